@@ -1,0 +1,28 @@
+// ============================================================================
+// mklu_regfile_ram.sv : register file wrapper, 128 x 64 1R1W
+// ============================================================================
+
+module mklu_regfile_ram (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data
+);
+
+  fakeregfile_128x64 u_macro (
+    .wclk      (clk),
+    .rclk      (clk),
+    .wen_in    (write_enable),
+    .ren_in    (read_enable),
+    .waddr_in  (write_address),
+    .raddr_in  (read_address),
+    .wdata_in  (write_data),
+    .wmask_in  (write_mask),
+    .rdata_out (read_data)
+  );
+
+endmodule
