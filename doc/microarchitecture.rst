@@ -14,26 +14,29 @@ of one probe entry with no contention.
 Edge   Level       Register loaded
 =====  ==========  ==============================================================
 E0     top         unpack beat register (key, value, keep, beat index)
-E1     partition   hash stage 1 (x1); value staging write address and data
-E2     partition   hash stage 2 (x2); value staging RAM write
+E1     partition   lane input register (key, value, beat); no logic ahead of it
+E2     partition   hash stage 1; value staging RAM write
 E2     top         offset decode stage 2 (row tag, row end counts)
-E3     partition   hash stage 3: bank, bucket; lane queue push; ``lane_bank`` out
-E4     top         scheduler mirror push with per-bank sequence numbers
-E5     top         grant register (``lane_grant``); crossbar selects
-E6     partition   lane queue pop; request payload register (``lane_req``)
-E7     top         request crossbar output register (24 bank ports)
-E8     partition   bank port register, written into the reorder window
-E9     partition   window pop: bucket and carry RAMs capture the address
-E10    partition   RAM read data register
-E11    partition   key compare: hit, way
-E12    partition   carry update and write; response register (``bank_resp``)
-E13    top         response queue write (8 per bank)
-E14    top         response port register (2 per lane column)
-E15    top         reorder buffer update
+E3     partition   hash stage 2; row tag input register
+E4     partition   hash stage 3: bank, bucket; lane queue push; ``lane_bank`` out
+E5     top         scheduler mirror push with per-bank sequence numbers
+E6     top         grant register (``lane_grant``); crossbar selects
+E7     partition   lane queue pop; request payload register (``lane_req``)
+E8     top         request crossbar output register (24 bank ports)
+E9     partition   bank port register, written into the reorder window
+E10    partition   window pop: bucket and carry RAMs capture the address
+E11    partition   RAM read data register
+E12    partition   key compare: hit, way
+E13    partition   carry update and write; response register (``bank_resp``)
+E14    top         response queue write (8 per bank)
+E15    top         response port register (2 per lane column)
+E16    top         reorder buffer update
 =====  ==========  ==============================================================
 
 A contention-free beat therefore has all its responses in the reorder buffer
-at E15, one edge inside the 16-cycle budget.
+at E16, within the 16-cycle budget. The lane input register costs one of
+those cycles: it keeps the partition's inputs free of logic, because they
+cross up to 400 um of die from the top's registers.
 
 2 Partition ``mklu_part``
 =========================
@@ -103,12 +106,12 @@ L = LANES_PER_PART, B = LANES_PER_PART, NSP = partition scan chains.
 2.2 Lane
 --------
 
-The lane registers its inputs at E1 together with hash stage 1, writes the
-value into value staging (RAM write at E2, address ``lane_in_beat``, probe
-mode only), finishes the hash at E3 and pushes the queue entry
-``{key, bucket, row tag, beat}`` at E3. ``lane_in_row_tag`` is sampled at E3
-(it is driven by the top from E2). ``lane_bank_valid`` and ``lane_bank`` are
-registered at E3.
+The lane registers its inputs at E1 with no logic ahead of the flops,
+writes the value into value staging (RAM write at E2, address
+``lane_in_beat``, probe mode only), runs the hash in stages E2 to E4 and
+pushes the queue entry ``{key, bucket, row tag, beat}`` at E4.
+``lane_in_row_tag`` is driven by the top from E2 and registered by the lane
+at E3. ``lane_bank_valid`` and ``lane_bank`` are registered at E4.
 
 The request queue is a shift queue of 8 entries in age order. A grant
 (``lane_grant_*`` registered by the top at edge ``G``) is applied at ``G+1``:
@@ -141,9 +144,9 @@ A carry record is ``{key_valid[31], probe_valid[30], row_tag[29:11],
 seq[10:0]}``. A read and a write of one address at the same edge read the old
 word.
 
-Probe: at pop (E9) the bucket word and both carry records are read. At E10
-the read data is registered. At E11 both ways are compared (key and
-key_valid). At E12, for the hit way, the record is taken with forwarding from
+Probe: at pop (E10) the bucket word and both carry records are read. At E11
+the read data is registered. At E12 both ways are compared (key and
+key_valid). At E13, for the hit way, the record is taken with forwarding from
 every update still in flight (the three pops before it, newest first, matched
 on bucket and way). If that record has probe_valid and the same row tag, the
 response carries ``cancel`` with the record's seq. The new record
@@ -196,27 +199,27 @@ rows need more offsets than that takes extra cycles.
 ----------------------------------
 
 The scheduler keeps, for each lane, a mirror of its queue: bank (4 bits) and
-bank sequence (7 bits) per entry. When ``lane_bank_valid`` arrives (E3), it
+bank sequence (7 bits) per entry. When ``lane_bank_valid`` arrives (E4), it
 gives each entry the sequence ``next[b] + (earlier lanes of this beat with the
-same bank)`` and pushes the mirror at E4.
+same bank)`` and pushes the mirror at E5.
 
 Each cycle each lane offers its two oldest mirror entries. For bank ``b`` with
 window base ``base[b]`` (its count of pops seen), an offer is eligible when
 ``(seq - base[b]) mod 128 < 8``. Each bank grants at most two eligible offers,
 the lowest offsets first; in load mode at most one, and none in the cycle
 after a load grant to the same bank. A lane whose two offers are both granted
-keeps only the oldest. The grant is registered at E5 (``lane_grant``), the
-mirror entry is removed at E5, and the crossbar select for bank port
-``(b, p)`` is registered at E5 and used at E7 on ``lane_req`` from E6.
+keeps only the oldest. The grant is registered at E6 (``lane_grant``), the
+mirror entry is removed at E6, and the crossbar select for bank port
+``(b, p)`` is registered at E6 and used at E8 on ``lane_req`` from E7.
 ``bank_pop`` pulses advance ``base[b]`` one cycle after they arrive.
 
 3.4 Response crossbar
 ---------------------
 
-Each bank's responses enter an 8-entry queue at E13, in bank order. Each lane
+Each bank's responses enter an 8-entry queue at E14, in bank order. Each lane
 column takes at most two responses per cycle from the queue heads whose entry
-belongs to it (rotating priority), registers them at E14, and the reorder
-buffer takes them at E15. A queue head that loses waits, so each bank's
+belongs to it (rotating priority), registers them at E15, and the reorder
+buffer takes them at E16. A queue head that loses waits, so each bank's
 responses stay in bank order. Each entry leaving a queue returns a
 ``bank_resp_credit`` pulse.
 

@@ -179,5 +179,5 @@ peak, 8,000 entries per 1,000 cycles (the bench prints
 
 When no two keys of a beat share a bank and the pipeline is otherwise empty,
 every response of a probe beat is in the reorder buffer within 16 cycles of
-the beat's acceptance (15 by design), and the beat's first result beat leaves
-``m_res`` at most 24 cycles after acceptance when its rows end within it.
+the beat's acceptance (16 by design), and the beat's first result beat leaves
+``m_res`` at most 25 cycles after acceptance when its rows end within it.
