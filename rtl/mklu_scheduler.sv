@@ -1,0 +1,457 @@
+// ============================================================================
+// mklu_scheduler.sv : lane queue mirrors, bank windows and grants
+// ============================================================================
+
+module mklu_scheduler
+  import mklu_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             load_mode,
+
+  // unpack
+  input  logic                             lanes_start,
+  input  logic [LANES-1:0]                 lanes_present,
+  output logic                             lane_room,
+  output logic                             sched_empty,
+
+  // partitions
+  input  logic [LANES-1:0]                 lane_bank_valid,
+  input  logic [LANES*BANK_W-1:0]          lane_bank,
+  output logic [LANES-1:0]                 lane_grant_valid,
+  output logic [LANES-1:0]                 lane_grant_sel,
+  input  logic [BANKS-1:0]                 bank_pop,
+
+  // request crossbar, with lane_grant_valid
+  output logic [LANES*BANK_W-1:0]          grant_bank,
+  output logic [LANES-1:0]                 grant_port,
+  output logic [LANES*WINDOW_SLOT_W-1:0]   grant_slot
+);
+
+  localparam int DEPTH    = LANE_QUEUE_DEPTH;
+  localparam int OFFERS   = 2 * LANES;
+  localparam int COUNT_W  = $clog2(DEPTH + 1);
+  localparam int RANK_W   = $clog2(LANES + 1);
+  localparam int OFFSET_W = $clog2(WINDOW_DEPTH);
+  localparam int TREE     = 32;
+
+  // An entry keeps the distance of its bank sequence from the window base of
+  // its bank instead of the sequence itself. Eligibility is then a compare
+  // with a constant in the grant cycle, and each bank_pop lowers the distance
+  // of every waiting entry of that bank by one.
+  typedef struct packed {
+    logic                     valid;
+    logic [BANK_W-1:0]        bank;
+    logic [BANK_SEQ_W-1:0]    distance;
+    logic [WINDOW_SLOT_W-1:0] slot;
+  } entry_t;
+
+  function automatic logic [BANKS-1:0] bank_decode(input logic [BANK_W-1:0] bank);
+    logic [BANKS-1:0] hot;
+    for (int b = 0; b < BANKS; b++) begin
+      hot[b] = (bank == BANK_W'(b));
+    end
+    return hot;
+  endfunction
+
+  // Reduces pairs of (any, many) flags in a balanced tree; returns 1 when at
+  // most one bit is set.
+  function automatic logic at_most_one(input logic [OFFERS-1:0] bits);
+    logic [TREE-1:0] any_set;
+    logic [TREE-1:0] many_set;
+    any_set  = TREE'(bits);
+    many_set = '0;
+    for (int width = TREE / 2; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        many_set[i] = many_set[2*i] | many_set[2*i+1] | (any_set[2*i] & any_set[2*i+1]);
+        any_set[i]  = any_set[2*i] | any_set[2*i+1];
+      end
+    end
+    return !many_set[0];
+  endfunction
+
+  entry_t                   mirror_q      [LANES][DEPTH];
+  logic [BANK_SEQ_W-1:0]    outstanding_q [BANKS];
+  logic [RANK_W-1:0]        beat_count_q  [BANKS];
+  logic [WINDOW_SLOT_W-1:0] next_slot_q   [BANKS];
+  logic [BANKS-1:0]         load_block_q;
+  logic [COUNT_W-1:0]       used_q        [LANES];
+
+  entry_t                   aged          [LANES][DEPTH+1];
+  entry_t                   moved         [LANES][DEPTH];
+  entry_t                   stay          [LANES][DEPTH];
+  entry_t                   mirror_d      [LANES][DEPTH];
+  entry_t                   incoming      [LANES];
+  logic [BANK_W-1:0]        incoming_bank [LANES];
+  logic [RANK_W-1:0]        rank          [LANES];
+  logic [RANK_W-1:0]        beat_count_d  [BANKS];
+  logic [BANK_SEQ_W-1:0]    pending       [BANKS];
+  logic [BANK_SEQ_W-1:0]    available     [BANKS];
+  logic [WINDOW_SLOT_W-1:0] slot_base     [BANKS];
+
+  entry_t                   offer         [OFFERS];
+  logic [OFFERS-1:0]        eligible;
+  logic [OFFERS-1:0]        lower         [OFFERS];
+  logic [OFFERS-1:0]        lowest;
+  logic [OFFERS-1:0]        granted;
+  logic [OFFERS-1:0]        kept;
+  logic [LANES-1:0]         grant_valid_d;
+  logic [LANES-1:0]         grant_sel_d;
+  logic [BANK_W-1:0]        grant_bank_d  [LANES];
+  logic [LANES-1:0]         grant_port_d;
+  logic [WINDOW_SLOT_W-1:0] grant_slot_d  [LANES];
+  logic [BANKS-1:0]         load_grant_d;
+
+  logic [COUNT_W-1:0]       used_d        [LANES];
+  logic [LANES-1:0]         lane_full_d;
+  logic [LANES-1:0]         lane_idle_d;
+
+  // ==========================================================================
+  // Window base
+  // ==========================================================================
+
+  // A pop seen in this cycle moves the base at the end of it, so the grant
+  // in the next cycle already uses the freed window slot.
+  always_comb begin
+    logic [BANK_SEQ_W-1:0] distance_less;
+    for (int l = 0; l < LANES; l++) begin
+      for (int j = 0; j < DEPTH; j++) begin
+        distance_less = mirror_q[l][j].distance - BANK_SEQ_W'(1);
+        aged[l][j]    = mirror_q[l][j];
+        if (|(bank_pop & bank_decode(mirror_q[l][j].bank))) begin
+          aged[l][j].distance = distance_less;
+        end
+      end
+      aged[l][DEPTH] = '0;
+    end
+  end
+
+  // ==========================================================================
+  // Sequence assignment
+  // ==========================================================================
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      incoming_bank[i] = lane_bank[i*BANK_W +: BANK_W];
+    end
+
+    for (int i = 0; i < LANES; i++) begin
+      rank[i] = '0;
+      for (int j = 0; j < i; j++) begin
+        if (lane_bank_valid[j] && incoming_bank[j] == incoming_bank[i]) begin
+          rank[i] = rank[i] + RANK_W'(1);
+        end
+      end
+    end
+
+    for (int b = 0; b < BANKS; b++) begin
+      beat_count_d[b] = '0;
+      for (int i = 0; i < LANES; i++) begin
+        if (lane_bank_valid[i] && incoming_bank[i] == BANK_W'(b)) begin
+          beat_count_d[b] = beat_count_d[b] + RANK_W'(1);
+        end
+      end
+    end
+
+    for (int i = 0; i < LANES; i++) begin
+      incoming[i]       = '0;
+      incoming[i].valid = lane_bank_valid[i];
+      incoming[i].bank  = incoming_bank[i];
+      for (int b = 0; b < BANKS; b++) begin
+        if (incoming_bank[i] == BANK_W'(b)) begin
+          incoming[i].distance = available[b] + BANK_SEQ_W'(rank[i]);
+          incoming[i].slot     = slot_base[b] + WINDOW_SLOT_W'(rank[i]);
+        end
+      end
+    end
+  end
+
+  // The counts of a beat are added to the bank totals one cycle late, which
+  // keeps the adder off the path from lane_bank.
+  always_comb begin
+    logic [BANK_SEQ_W-1:0] pending_less;
+    for (int b = 0; b < BANKS; b++) begin
+      pending[b]   = outstanding_q[b] + BANK_SEQ_W'(beat_count_q[b]);
+      pending_less = pending[b] - BANK_SEQ_W'(1);
+      available[b] = bank_pop[b] ? pending_less : pending[b];
+      slot_base[b] = next_slot_q[b] + WINDOW_SLOT_W'(beat_count_q[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int b = 0; b < BANKS; b++) begin
+        outstanding_q[b] <= '0;
+        beat_count_q[b]  <= '0;
+        next_slot_q[b]   <= '0;
+      end
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        outstanding_q[b] <= available[b];
+        beat_count_q[b]  <= beat_count_d[b];
+        next_slot_q[b]   <= slot_base[b];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Grant
+  // ==========================================================================
+
+  // offers and window check
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      offer[2*l]   = mirror_q[l][0];
+      offer[2*l+1] = mirror_q[l][1];
+    end
+    for (int o = 0; o < OFFERS; o++) begin
+      eligible[o] = offer[o].valid
+                  && offer[o].distance < BANK_SEQ_W'(WINDOW_DEPTH)
+                  && !(|(load_block_q & bank_decode(offer[o].bank)));
+    end
+  end
+
+  // Offsets in the window are unique per bank, so an offer is taken when at
+  // most one eligible offer of its bank (none in load mode) has a lower one.
+  always_comb begin
+    for (int o = 0; o < OFFERS; o++) begin
+      lower[o] = '0;
+      for (int k = 0; k < OFFERS; k++) begin
+        if (k != o) begin
+          lower[o][k] = eligible[k]
+                      && offer[k].bank == offer[o].bank
+                      && offer[k].distance[OFFSET_W-1:0] < offer[o].distance[OFFSET_W-1:0];
+        end
+      end
+      lowest[o]  = !(|lower[o]);
+      granted[o] = eligible[o] && (lowest[o] || (!load_mode && at_most_one(lower[o])));
+    end
+  end
+
+  // one grant per lane, the oldest
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      grant_valid_d[l] = granted[2*l] | granted[2*l+1];
+      grant_sel_d[l]   = !granted[2*l];
+      kept[2*l]        = granted[2*l];
+      kept[2*l+1]      = granted[2*l+1] & !granted[2*l];
+      if (granted[2*l]) begin
+        grant_bank_d[l] = offer[2*l].bank;
+        grant_port_d[l] = !lowest[2*l];
+        grant_slot_d[l] = offer[2*l].slot;
+      end else begin
+        grant_bank_d[l] = offer[2*l+1].bank;
+        grant_port_d[l] = !lowest[2*l+1];
+        grant_slot_d[l] = offer[2*l+1].slot;
+      end
+    end
+  end
+
+  // In load mode a bank with an eligible offer always grants one, so the
+  // spacing is taken from eligibility. A grant that its lane then drops
+  // still blocks the bank for a cycle, which keeps the grant out of this path.
+  always_comb begin
+    load_grant_d = '0;
+    for (int o = 0; o < OFFERS; o++) begin
+      if (eligible[o]) begin
+        load_grant_d = load_grant_d | bank_decode(offer[o].bank);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_grant_valid <= '0;
+      lane_grant_sel   <= '0;
+      load_block_q     <= '0;
+    end else begin
+      lane_grant_valid <= grant_valid_d;
+      lane_grant_sel   <= grant_sel_d;
+      load_block_q     <= load_mode ? load_grant_d : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      grant_bank[l*BANK_W +: BANK_W]               <= grant_bank_d[l];
+      grant_port[l]                                <= grant_port_d[l];
+      grant_slot[l*WINDOW_SLOT_W +: WINDOW_SLOT_W] <= grant_slot_d[l];
+    end
+  end
+
+  // ==========================================================================
+  // Mirrors
+  // ==========================================================================
+
+  // Removal first, then the push behind what remains, as in the lane queue.
+  // Both outcomes of each entry are formed before the grant is known, so the
+  // grant only drives the last multiplexer.
+  always_comb begin
+    logic prior_valid;
+    for (int l = 0; l < LANES; l++) begin
+      prior_valid = 1'b1;
+      for (int j = 0; j < DEPTH; j++) begin
+        if (aged[l][j].valid && !aged[l][j+1].valid) begin
+          moved[l][j] = incoming[l];
+        end else begin
+          moved[l][j] = aged[l][j+1];
+        end
+        if (!aged[l][j].valid && prior_valid) begin
+          stay[l][j] = incoming[l];
+        end else begin
+          stay[l][j] = aged[l][j];
+        end
+        prior_valid = aged[l][j].valid;
+        if (grant_valid_d[l] && (j > 0 || !grant_sel_d[l])) begin
+          mirror_d[l][j] = moved[l][j];
+        end else begin
+          mirror_d[l][j] = stay[l][j];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int l = 0; l < LANES; l++) begin
+        for (int j = 0; j < DEPTH; j++) begin
+          mirror_q[l][j] <= '0;
+        end
+      end
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        for (int j = 0; j < DEPTH; j++) begin
+          mirror_q[l][j] <= mirror_d[l][j];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Lane room
+  // ==========================================================================
+
+  // A lane entry is counted from its release until the lane removes it, one
+  // edge after its grant. This covers the hash stages ahead of the mirror and
+  // the lag of the lane behind the mirror.
+  //
+  // lanes_start comes from the unpack beat register, one cycle after the
+  // release was decided. lane_room therefore includes it combinationally, so
+  // that the next decision already sees that beat. lanes_start must not
+  // depend on lane_room in the same cycle.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      used_d[l] = used_q[l]
+                + COUNT_W'(lanes_start & lanes_present[l])
+                - COUNT_W'(lane_grant_valid[l]);
+      lane_full_d[l] = used_d[l] >= COUNT_W'(DEPTH);
+      lane_idle_d[l] = used_d[l] == '0;
+    end
+  end
+
+  assign lane_room = !(|lane_full_d) && rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int l = 0; l < LANES; l++) begin
+        used_q[l] <= '0;
+      end
+      sched_empty <= 1'b1;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        used_q[l] <= used_d[l];
+      end
+      sched_empty <= &lane_idle_d;
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  logic [COUNT_W-1:0] mirror_count [LANES];
+  logic [RANK_W-1:0]  bank_grants  [BANKS];
+  logic [LANES-1:0]   lane_overflow;
+  logic [LANES-1:0]   lane_push_unexpected;
+  logic [LANES-1:0]   lane_above_depth;
+  logic [BANKS-1:0]   bank_over_granted;
+  logic [BANKS-1:0]   pop_below_base;
+  logic [2*BANKS-1:0] port_taken;
+  logic [2*BANKS-1:0] port_taken_twice;
+  logic [LANES-1:0]   lane_kept_twice;
+  logic [OFFERS-1:0]  outside_window;
+  logic [BANKS-1:0]   bank_granted;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      mirror_count[l] = '0;
+      for (int j = 0; j < DEPTH; j++) begin
+        mirror_count[l] = mirror_count[l] + COUNT_W'(mirror_q[l][j].valid);
+      end
+      lane_overflow[l]        = lane_bank_valid[l] && !grant_valid_d[l] && mirror_q[l][DEPTH-1].valid;
+      lane_push_unexpected[l] = lane_bank_valid[l]
+                              && used_q[l] <= mirror_count[l] + COUNT_W'(lane_grant_valid[l]);
+      lane_above_depth[l]     = used_q[l] > COUNT_W'(DEPTH);
+      lane_kept_twice[l]      = kept[2*l] & kept[2*l+1];
+    end
+    port_taken       = '0;
+    port_taken_twice = '0;
+    bank_granted     = '0;
+    for (int o = 0; o < OFFERS; o++) begin
+      outside_window[o] = kept[o] && offer[o].distance >= BANK_SEQ_W'(WINDOW_DEPTH);
+      if (kept[o]) begin
+        bank_granted = bank_granted | bank_decode(offer[o].bank);
+        for (int s = 0; s < 2 * BANKS; s++) begin
+          if (s == 2 * int'(offer[o].bank) + int'(!lowest[o])) begin
+            port_taken_twice[s] = port_taken[s];
+            port_taken[s]       = 1'b1;
+          end
+        end
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      bank_grants[b]       = RANK_W'(port_taken[2*b]) + RANK_W'(port_taken[2*b+1]);
+      bank_over_granted[b] = load_mode ? bank_grants[b] > RANK_W'(1) : bank_grants[b] > RANK_W'(2);
+      pop_below_base[b]    = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        for (int j = 0; j < DEPTH; j++) begin
+          if (bank_pop[b] && mirror_q[l][j].valid && mirror_q[l][j].bank == BANK_W'(b)
+              && mirror_q[l][j].distance == '0) begin
+            pop_below_base[b] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // no grant outside the window
+  assert property (@(posedge clk) disable iff (!rst_n)
+    outside_window == '0);
+
+  // at most two grants per bank, one in load mode
+  assert property (@(posedge clk) disable iff (!rst_n)
+    bank_over_granted == '0);
+
+  // one grant per lane, one lane per bank port
+  assert property (@(posedge clk) disable iff (!rst_n)
+    lane_kept_twice == '0 && port_taken_twice == '0);
+
+  // load grants to one bank at least two cycles apart
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !load_mode || ($past(bank_granted) & bank_granted) == '0);
+
+  // mirror and lane queue never overflow
+  assert property (@(posedge clk) disable iff (!rst_n)
+    lane_overflow == '0);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    lane_push_unexpected == '0);
+
+  // no lane counts more entries than its queue holds
+  assert property (@(posedge clk) disable iff (!rst_n)
+    lane_above_depth == '0);
+
+  // the bank cannot pop past a waiting entry
+  assert property (@(posedge clk) disable iff (!rst_n)
+    pop_below_base == '0);
+
+endmodule
