@@ -24,9 +24,9 @@ module mklu_control (
   input  logic [3:0]  inc_probe_entries,
   input  logic [3:0]  inc_probe_pairs,
   input  logic [3:0]  inc_probe_rows,
-  input  logic [3:0]  inc_load_inserted,
-  input  logic [3:0]  inc_load_duplicate,
-  input  logic [3:0]  inc_load_rejected,
+  input  logic [4:0]  inc_load_inserted,
+  input  logic [4:0]  inc_load_duplicate,
+  input  logic [4:0]  inc_load_rejected,
 
   // to the pipeline
   output logic        hold,
@@ -125,7 +125,7 @@ module mklu_control (
       rejected_q <= 1'b0;
     end else if (start_clear) begin
       rejected_q <= 1'b0;
-    end else if (inc_load_rejected != 4'd0) begin
+    end else if (inc_load_rejected != 5'd0) begin
       rejected_q <= 1'b1;
     end
   end
