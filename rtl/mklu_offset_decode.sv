@@ -17,13 +17,20 @@ module mklu_offset_decode
   input  logic                          s_off_tvalid,
   output logic                          s_off_tready,
 
-  // head of the key buffer
-  input  logic                          head_valid,
+  // head beat of the unpack
   input  logic [3:0]                    head_count,
+  input  logic [LANES:0]                head_hot,
   input  logic [LANES-1:0]              head_present,
   input  logic                          head_last,
   input  logic                          head_first,
-  output logic                          head_complete,
+  input  logic                          head_stored,
+  input  logic [LANES:0]                port_hot,
+  input  logic                          port_last,
+  input  logic [LANES:0]                stored_hot,
+  input  logic                          stored_last,
+  output logic                          port_ok,
+  output logic                          stored_complete,
+  output logic                          stored_open,
   input  logic                          beat_release,
   input  logic [BEAT_W-1:0]             released_beat,
 
@@ -42,8 +49,8 @@ module mklu_offset_decode
   localparam int SLOTS    = 2;
   localparam int QUEUE    = SLOTS * OFFSETS;
   localparam int LEVELS   = LANES + 1;
-  localparam int REACH    = LEVELS + LANES;
-  localparam int NEAR_W   = 5;
+  localparam int CODE_W   = LEVELS + LANES;
+  localparam int NEAR_W   = 7;
   localparam int SUM_W    = 5;
 
   // ==========================================================================
@@ -51,11 +58,11 @@ module mklu_offset_decode
   // ==========================================================================
 
   // Bit k of a level code is set when an offset lies more than k entries
-  // past the base of the head beat. Codes of consumed offsets never reach
-  // bit LANES, so the saturation at 13 loses nothing.
-  function automatic logic [LEVELS-1:0] offset_code(input logic [OFFSET_W-1:0] offset);
-    logic [LEVELS-1:0] code;
-    for (int k = 0; k < LEVELS; k++) begin
+  // past the base. Slots keep CODE_W bits, so a code can still be moved on
+  // by the entry count of a released beat one cycle after its release.
+  function automatic logic [CODE_W-1:0] offset_code(input logic [OFFSET_W-1:0] offset);
+    logic [CODE_W-1:0] code;
+    for (int k = 0; k < CODE_W; k++) begin
       code[k] = offset > OFFSET_W'(k);
     end
     return code;
@@ -70,30 +77,33 @@ module mklu_offset_decode
     return total;
   endfunction
 
+  // code moved on by a one-hot entry count
+  function automatic logic [LEVELS-1:0] shift_code(input logic [CODE_W-1:0] code, input logic [LANES:0] hot);
+    logic [LEVELS-1:0] moved;
+    moved = '0;
+    for (int c = 0; c <= LANES; c++) begin
+      moved = moved | (code[c +: LEVELS] & {LEVELS{hot[c]}});
+    end
+    return moved;
+  endfunction
+
   // ==========================================================================
-  // Offset queue
+  // Offset skid
   // ==========================================================================
 
-  logic [OFFSET_W-1:0] slot_offset [SLOTS][OFFSETS];
-  logic [LEVELS-1:0]   slot_level  [SLOTS][OFFSETS];
-  logic [OFFSETS-1:0]  slot_live   [SLOTS];
-  logic [SLOTS-1:0]    slot_used;
-  logic [SLOTS-1:0]    slot_fresh;
-  logic [SLOTS-1:0]    slot_last;
-  logic                head_slot;
-  logic                queue_ready;
-  logic                offsets_done;
-  logic [OFFSET_W-1:0] base;
-  logic [OFFSET_W:0]   base_far;
-  logic [LANES-1:0]    floor_code;
-
-  logic                write_slot;
+  // One offset beat waits here while both slots are in use. It joins the
+  // queue in the cycle where a slot is dropped, so a key beat finds the
+  // offsets of a third offset beat, or of the next probe, without a stall.
+  logic                off_ready;
+  logic                off_room;
   logic                off_accept;
   logic [OFFSETS-1:0]  off_keep;
-
-  assign s_off_tready = queue_ready & ~off_stop;
-  assign off_accept   = s_off_tvalid & s_off_tready;
-  assign write_slot   = slot_used[head_slot] ? ~head_slot : head_slot;
+  logic                skid_valid;
+  logic [OFFSET_W-1:0] skid_offset [OFFSETS];
+  logic [OFFSETS-1:0]  skid_keep;
+  logic                skid_last;
+  logic [CODE_W-1:0]   skid_code [OFFSETS];
+  logic                skid_fresh;
 
   always_comb begin
     for (int o = 0; o < OFFSETS; o++) begin
@@ -101,129 +111,320 @@ module mklu_offset_decode
     end
   end
 
-  always_ff @(posedge clk) begin
+  // ==========================================================================
+  // Offset queue
+  // ==========================================================================
+
+  logic [OFFSET_W-1:0] slot_offset [SLOTS][OFFSETS];
+  logic [CODE_W-1:0]   slot_code   [SLOTS][OFFSETS];
+  logic [OFFSETS-1:0]  slot_live   [SLOTS];
+  logic [SLOTS-1:0]    slot_used;
+  logic [SLOTS-1:0]    slot_fresh;
+  logic [SLOTS-1:0]    slot_last;
+  logic                head_slot;
+  logic                offsets_done;
+  logic [OFFSET_W-1:0] base;
+  logic [OFFSET_W:0]   base_far;
+  logic                base_zero;
+  logic [LANES-1:0]    floor_code;
+
+  // A released beat is applied to the queue one cycle later, from these
+  // registers. Its entry count then never meets the wide queue update in
+  // the cycle where it comes from the key port.
+  logic                lag_valid;
+  logic [3:0]          lag_count;
+  logic [LANES:0]      lag_hot;
+  logic                lag_last;
+  logic                lag_step;
+  logic                lag_end;
+
+  assign lag_step = lag_valid & ~lag_last;
+  assign lag_end  = lag_valid & lag_last;
+
+  // ==========================================================================
+  // Queue as seen by the head beat
+  // ==========================================================================
+
+  logic [SLOTS-1:0]    old_slots;
+  logic [LEVELS-1:0]   spent_terms;
+  logic                head_spent;
+  logic [SLOTS-1:0]    kept_used;
+  logic                view_head;
+  logic                skid_slot;
+  logic                skid_join;
+
+  // The slots of a probe whose last beat was released are dropped here, and
+  // so is a head slot that the released beat has used up. The latter is
+  // known from a term per entry count, registered with the release.
+  assign head_spent = lag_step & |(spent_terms & lag_hot);
+
+  always_comb begin
+    old_slots = '0;
+    if (lag_end && !offsets_done) begin
+      old_slots[head_slot]  = slot_used[head_slot];
+      old_slots[~head_slot] = slot_used[~head_slot] & ~slot_last[head_slot];
+    end else if (head_spent) begin
+      old_slots[head_slot] = 1'b1;
+    end
+  end
+
+  assign kept_used = slot_used & ~old_slots;
+  assign view_head = (old_slots[head_slot] & ~old_slots[~head_slot]) ? ~head_slot : head_slot;
+  assign skid_slot = kept_used[view_head] ? ~view_head : view_head;
+  assign skid_join = skid_valid & ~&kept_used;
+
+  logic [SLOTS-1:0]    view_used;
+  logic [SLOTS-1:0]    view_fresh;
+  logic [SLOTS-1:0]    view_last;
+  logic [OFFSETS-1:0]  view_live  [SLOTS];
+  logic [LEVELS-1:0]   view_level [SLOTS][OFFSETS];
+  logic                view_done;
+  logic                view_base_zero;
+  logic [LANES-1:0]    view_floor;
+
+  always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (!slot_used[s] && (write_slot == 1'(s))) begin
+      if (skid_join && skid_slot == 1'(s)) begin
+        view_used[s]  = 1'b1;
+        view_fresh[s] = skid_fresh;
+        view_last[s]  = skid_last;
+        view_live[s]  = skid_keep;
         for (int o = 0; o < OFFSETS; o++) begin
-          slot_offset[s][o] <= s_off_tdata[OFFSET_W*o +: OFFSET_W];
+          if (lag_end) begin
+            view_level[s][o] = LEVELS'(offset_code(skid_offset[o]));
+          end else if (lag_step) begin
+            view_level[s][o] = shift_code(skid_code[o], lag_hot);
+          end else begin
+            view_level[s][o] = skid_code[o][LEVELS-1:0];
+          end
         end
-        slot_last[s] <= s_off_tlast;
+      end else begin
+        view_used[s]  = kept_used[s];
+        view_fresh[s] = slot_fresh[s];
+        view_last[s]  = slot_last[s];
+        view_live[s]  = old_slots[s] ? '0 : slot_live[s];
+        for (int o = 0; o < OFFSETS; o++) begin
+          if (lag_end) begin
+            view_level[s][o] = LEVELS'(offset_code(slot_offset[s][o]));
+          end else if (lag_step) begin
+            view_level[s][o] = shift_code(slot_code[s][o], lag_hot);
+          end else begin
+            view_level[s][o] = slot_code[s][o][LEVELS-1:0];
+          end
+        end
       end
     end
   end
+
+  // The skid takes a new beat at the edge where it joins the queue, and a
+  // beat goes straight to a slot that is free once the skid has joined.
+  // Both follow from registers alone.
+  logic [SLOTS-1:0]    port_write;
+  logic                skid_write;
+
+  assign off_room     = ~skid_valid | skid_join;
+  assign s_off_tready = off_ready & off_room & ~off_stop;
+  assign off_accept   = s_off_tvalid & s_off_tready;
+
+  always_comb begin
+    port_write = '0;
+    if (!view_used[view_head]) begin
+      port_write[view_head] = off_accept;
+    end else if (!view_used[~view_head]) begin
+      port_write[~view_head] = off_accept;
+    end
+  end
+
+  assign skid_write = off_accept & &view_used;
+
+  assign view_done      = offsets_done & ~lag_end;
+  assign view_base_zero = lag_end | (base_zero & ~(lag_step & (lag_count != '0)));
+  assign view_floor     = lag_valid ? '0 : floor_code;
 
   // ==========================================================================
   // Queue in age order
   // ==========================================================================
 
-  logic [LANES:0]      count_hot;
-  logic [LANES-1:0]    below_count;
   logic [LEVELS-1:0]   level [QUEUE];
   logic [QUEUE-1:0]    live;
-  logic [QUEUE-1:0]    past;
   logic                current_0;
   logic                current_1;
-  logic                past_0;
-  logic                past_1;
-  logic                any_past;
   logic                closed;
-  logic                preconsume;
-  logic                probe_pass;
-  logic                any_pass;
 
-  always_comb begin
-    for (int k = 0; k <= LANES; k++) begin
-      count_hot[k] = (head_count == 4'(k));
-    end
-    for (int k = 0; k < LANES; k++) begin
-      below_count[k] = (4'(k) < head_count);
-    end
-  end
-
-  // A beat that arrived at the last edge holds codes against base 0, which
-  // only the first beat of a probe may use.
-  assign current_0 = slot_used[head_slot] & (head_first | ~slot_fresh[head_slot]) & ~offsets_done & ~load_mode;
-  assign current_1 = current_0 & slot_used[~head_slot] & (head_first | ~slot_fresh[~head_slot]) & ~slot_last[head_slot];
+  // A slot written at the last edge holds codes against base 0, which only
+  // the first beat of a probe may use.
+  assign current_0 = view_used[view_head] & (head_first | ~view_fresh[view_head]) & ~view_done & ~load_mode;
+  assign current_1 = current_0 & view_used[~view_head] & (head_first | ~view_fresh[~view_head]) & ~view_last[view_head];
+  assign closed    = view_done | (current_0 & view_last[view_head]) | (current_1 & view_last[~view_head]);
 
   always_comb begin
     for (int o = 0; o < OFFSETS; o++) begin
-      level[o]           = slot_level[head_slot][o];
-      level[OFFSETS + o] = slot_level[~head_slot][o];
-      live[o]            = current_0 & slot_live[head_slot][o];
-      live[OFFSETS + o]  = current_1 & slot_live[~head_slot][o];
-    end
-    for (int j = 0; j < QUEUE; j++) begin
-      past[j] = live[j] & |(level[j] & count_hot);
+      level[o]           = view_level[view_head][o];
+      level[OFFSETS + o] = view_level[~view_head][o];
+      live[o]            = current_0 & view_live[view_head][o];
+      live[OFFSETS + o]  = current_1 & view_live[~view_head][o];
     end
   end
-
-  assign past_0   = |past[OFFSETS-1:0];
-  assign past_1   = |past[QUEUE-1:OFFSETS];
-  assign any_past = past_0 | past_1;
-  assign closed   = offsets_done | (current_0 & slot_last[head_slot]) | (current_1 & slot_last[~head_slot]);
-
-  // rows of the head beat are known
-  assign head_complete = load_mode | closed | (~head_last & any_past);
-
-  // A beat that needs more offsets than the queue holds takes them in
-  // passes before it moves on.
-  assign preconsume = head_valid & ~head_complete & (|live);
-  assign probe_pass = preconsume | (beat_release & ~load_mode);
-  assign any_pass   = preconsume | beat_release;
-
-  // ==========================================================================
-  // Consumption
-  // ==========================================================================
-
-  logic [LEVELS-1:0]   running    [QUEUE];
-  logic [QUEUE-1:0]    consumed;
-  logic [QUEUE-1:0]    decreasing;
-  logic [QUEUE-1:0]    lead;
-  logic [LANES-1:0]    ends_at    [QUEUE];
 
   // Clamping to the predecessor is a running OR of the level codes. An
   // offset ends a row at position k when its clamped code stops at bit k.
+  // Offsets taken by the beat released at the last edge have clamped code
+  // zero and so take no part below.
+  logic [LEVELS-1:0]   running [QUEUE];
+  logic [QUEUE-1:0]    decreasing;
+  logic [LEVELS-1:0]   reached;
+
   always_comb begin
     logic [LEVELS-1:0] seen;
-    logic [LANES:0]    ends;
-    seen = {1'b0, floor_code};
+    seen    = {1'b0, view_floor};
+    reached = '0;
     for (int j = 0; j < QUEUE; j++) begin
       if (live[j]) begin
-        seen = seen | level[j];
+        seen    = seen | level[j];
+        reached = reached | level[j];
       end
       running[j]    = seen;
-      consumed[j]   = probe_pass & live[j] & (head_last | ~|(seen & count_hot));
       decreasing[j] = live[j] & |(seen & ~level[j]);
-      ends          = {1'b0, seen[LANES-1:0] & below_count};
-      lead[j]       = consumed[j] & ~ends[0];
-      ends_at[j]    = {LANES{consumed[j]}} & ends[LANES-1:0] & ~ends[LANES:1];
     end
   end
 
-  logic                all_taken;
-  logic                taken_0;
-  logic                taken_1;
+  // ==========================================================================
+  // Release terms
+  // ==========================================================================
+
+  // A beat at the port may move on at its acceptance when an offset lies
+  // past its end, or with the probe's last offsets taken when one reaches
+  // its end (tlast: when none lies past it). Each count has its own term of
+  // the queue alone, and the port's one-hot count only selects one.
+  logic [LANES:0]      port_terms;
+  logic [LANES:0]      last_terms;
+
+  always_comb begin
+    port_terms[0] = reached[0];
+    last_terms[0] = closed & ~reached[0];
+    for (int k = 1; k <= LANES; k++) begin
+      port_terms[k] = reached[k] | (closed & running[QUEUE-1][k-1]);
+      last_terms[k] = closed & ~reached[k];
+    end
+  end
+
+  // A tlast beat with offsets beyond its end is stored first, because the
+  // clamp of those offsets needs its count from a register.
+  assign port_ok = load_mode | |(port_hot & (port_last ? last_terms : port_terms));
+
+  logic                stored_past;
+  logic                stored_end;
+  logic [LANES-1:0]    stored_below;
+  logic                preconsume;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      stored_below[k] = |(stored_hot >> (k + 1));
+    end
+  end
+
+  assign stored_past     = |(reached & stored_hot);
+  assign stored_end      = |(running[QUEUE-1][LANES-1:0] & stored_hot[LANES:1]);
+  assign stored_complete = load_mode | closed | (~stored_last & stored_past);
+  assign stored_open     = ~load_mode & ~stored_last & closed & ~stored_past & ~stored_end;
+
+  // A stored beat that needs more offsets than the queue holds takes them
+  // in passes before it moves on.
+  assign preconsume = head_stored & ~stored_complete & (|live);
+
+  // ==========================================================================
+  // Consumption and queue update
+  // ==========================================================================
+
+  logic [QUEUE-1:0]    consumed;
+  logic [OFFSETS-1:0]  live_left [SLOTS];
+  logic                passed;
   logic                done_0;
   logic                done_1;
   logic [SLOTS-1:0]    popped;
-  logic [SLOTS-1:0]    used_next;
-  logic                advance;
-  logic                probe_end;
 
-  assign all_taken = probe_pass & (preconsume | head_last | ~any_past);
-  assign taken_0   = current_0 & (all_taken | (probe_pass & ~past_0));
-  assign taken_1   = current_1 & all_taken;
-  assign done_0    = slot_used[head_slot] & (taken_0 | (~|slot_live[head_slot] & ~slot_last[head_slot]));
-  assign done_1    = done_0 & slot_used[~head_slot] & (taken_1 | (~|slot_live[~head_slot] & ~slot_last[~head_slot]));
-  assign advance   = beat_release & ~load_mode & ~head_last;
-  assign probe_end = beat_release & ~load_mode & head_last;
+  always_comb begin
+    for (int j = 0; j < QUEUE; j++) begin
+      consumed[j] = (lag_step & live[j] & ~running[j][0])
+                  | (preconsume & live[j] & (stored_last | ~|(running[j] & stored_hot)));
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      live_left[s] = view_live[s];
+    end
+    for (int o = 0; o < OFFSETS; o++) begin
+      live_left[view_head][o]  = view_live[view_head][o] & ~consumed[o];
+      live_left[~view_head][o] = view_live[~view_head][o] & ~consumed[OFFSETS + o];
+    end
+  end
+
+  // Whether a slot keeps an offset is taken from the OR of its codes, not
+  // from the running OR per offset, which is too long a path here. An
+  // offset stays when its clamped code passes the count of the pass.
+  logic [LEVELS-1:0]   head_codes;
+  logic [LEVELS-1:0]   second_codes;
+  logic [LEVELS-1:0]   head_reach;
+  logic [LEVELS-1:0]   second_reach;
+  logic                head_any;
+  logic                second_any;
+  logic                head_left;
+  logic                second_left;
+
+  always_comb begin
+    head_codes   = '0;
+    second_codes = '0;
+    for (int o = 0; o < OFFSETS; o++) begin
+      head_codes   = head_codes | (level[o] & {LEVELS{live[o]}});
+      second_codes = second_codes | (level[OFFSETS + o] & {LEVELS{live[OFFSETS + o]}});
+    end
+    head_any     = |live[OFFSETS-1:0];
+    second_any   = |live[QUEUE-1:OFFSETS];
+    head_reach   = head_codes | ({1'b0, view_floor} & {LEVELS{head_any}});
+    second_reach = second_codes | (({1'b0, view_floor} | head_codes) & {LEVELS{second_any}});
+    if (preconsume) begin
+      head_left   = ~stored_last & |(head_reach & stored_hot);
+      second_left = ~stored_last & |(second_reach & stored_hot);
+    end else if (lag_step) begin
+      head_left   = head_reach[0];
+      second_left = second_reach[0];
+    end else begin
+      head_left   = head_any;
+      second_left = second_any;
+    end
+    if (!current_0) begin
+      head_left = |view_live[view_head];
+    end
+    if (!current_1) begin
+      second_left = |view_live[~view_head];
+    end
+  end
+
+  // A slot goes once it has no offset left. The slot with the probe's last
+  // offsets goes only after a pass over it, which then marks the probe's
+  // offsets done.
+  assign passed = lag_step | preconsume;
+  assign done_0 = view_used[view_head] & ~head_left
+                & (~view_last[view_head] | (current_0 & passed));
+  assign done_1 = done_0 & view_used[~view_head] & ~second_left
+                & (~view_last[~view_head] | (current_1 & passed));
 
   always_comb begin
     popped             = '0;
-    popped[head_slot]  = done_0;
-    popped[~head_slot] = done_1;
-    for (int s = 0; s < SLOTS; s++) begin
-      used_next[s] = (slot_used[s] & ~popped[s]) | (off_accept & (write_slot == 1'(s)));
+    popped[view_head]  = done_0;
+    popped[~view_head] = done_1;
+  end
+
+  logic                skid_next;
+  logic [OFFSET_W-1:0] base_next;
+
+  assign skid_next = (skid_valid & ~skid_join) | skid_write;
+
+  always_comb begin
+    if (lag_end) begin
+      base_next = '0;
+    end else if (lag_step) begin
+      base_next = base + OFFSET_W'(lag_count);
+    end else begin
+      base_next = base;
     end
   end
 
@@ -232,84 +433,105 @@ module mklu_offset_decode
       slot_used    <= '0;
       slot_fresh   <= '0;
       head_slot    <= 1'b0;
-      queue_ready  <= 1'b0;
+      off_ready    <= 1'b0;
+      skid_valid   <= 1'b0;
       offsets_done <= 1'b0;
       base         <= '0;
-      base_far     <= (OFFSET_W+1)'(32);
+      base_far     <= (OFFSET_W+1)'(128);
+      base_zero    <= 1'b1;
       floor_code   <= '0;
+      lag_valid    <= 1'b0;
+      spent_terms  <= '0;
       for (int s = 0; s < SLOTS; s++) begin
         slot_live[s] <= '0;
       end
     end else begin
-      slot_used   <= used_next;
-      queue_ready <= ~&used_next;
-      head_slot   <= head_slot ^ (done_0 & ~done_1);
       for (int s = 0; s < SLOTS; s++) begin
-        slot_fresh[s] <= off_accept & (write_slot == 1'(s));
-        if (off_accept && (write_slot == 1'(s))) begin
-          slot_live[s] <= off_keep;
-        end else begin
-          for (int o = 0; o < OFFSETS; o++) begin
-            slot_live[s][o] <= slot_live[s][o] & ~consumed[OFFSETS*(s ^ int'(head_slot)) + o];
-          end
-        end
+        slot_used[s]  <= (view_used[s] & ~popped[s]) | port_write[s];
+        slot_fresh[s] <= port_write[s] & ~view_base_zero;
+        slot_live[s]  <= port_write[s] ? off_keep : live_left[s];
       end
-
-      if (probe_end) begin
-        offsets_done <= 1'b0;
-      end else if ((done_0 && current_0 && slot_last[head_slot]) || (done_1 && current_1 && slot_last[~head_slot])) begin
-        offsets_done <= 1'b1;
-      end
-
-      if (probe_end) begin
-        base     <= '0;
-        base_far <= (OFFSET_W+1)'(32);
-      end else if (advance) begin
-        base     <= base + OFFSET_W'(head_count);
-        base_far <= {1'b0, base} + (OFFSET_W+1)'(head_count) + (OFFSET_W+1)'(32);
-      end
-
-      if (beat_release) begin
-        floor_code <= '0;
-      end else if (preconsume) begin
-        floor_code <= running[QUEUE-1][LANES-1:0] & below_count;
-      end
+      head_slot    <= view_head ^ (done_0 & ~done_1);
+      skid_valid   <= skid_next;
+      off_ready    <= 1'b1;
+      offsets_done <= view_done | (done_0 & current_0 & view_last[view_head])
+                                | (done_1 & current_1 & view_last[~view_head]);
+      base         <= base_next;
+      base_far     <= {1'b0, base_next} + (OFFSET_W+1)'(128);
+      base_zero    <= view_base_zero;
+      floor_code   <= preconsume ? (running[QUEUE-1][LANES-1:0] & stored_below) : view_floor;
+      lag_valid    <= beat_release & ~load_mode;
+      spent_terms  <= {LEVELS{current_0 & ~view_last[view_head] & ~done_0}} & ~running[OFFSETS-1];
     end
   end
 
-  // Level codes are kept against the base of the next cycle. The wide
-  // compare only tells below base or beyond 31 entries; the low five bits
-  // of the distance come from a short subtract. The code against the end of
-  // the head beat is the code against its base shifted by its entry count.
-  logic [REACH-1:0]    reach [SLOTS][OFFSETS];
+  always_ff @(posedge clk) begin
+    lag_count <= head_count;
+    lag_hot   <= head_hot;
+    lag_last  <= head_last;
+  end
 
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
+  // Codes are kept against the base of the next cycle, which is the base
+  // plus the count of a beat released at the last edge. The wide compares
+  // only tell below base or beyond 127 entries. The low seven bits of the
+  // distance come from a short subtract, less the released count; a
+  // distance below that count puts the offset below the next base.
+  function automatic logic [CODE_W-1:0] next_code(input logic [OFFSET_W-1:0] offset);
+    logic              below;
+    logic              far;
+    logic [NEAR_W-1:0] near;
+    logic [NEAR_W-1:0] step;
+    logic [NEAR_W-1:0] ahead;
+    logic              under;
+    logic [CODE_W-1:0] code;
+    below = offset < base;
+    far   = {1'b0, offset} >= base_far;
+    near  = offset[NEAR_W-1:0] - base[NEAR_W-1:0];
+    step  = lag_step ? NEAR_W'(lag_count) : '0;
+    ahead = offset[NEAR_W-1:0] - base[NEAR_W-1:0] - step;
+    under = ~far & (near < step);
+    for (int k = 0; k < CODE_W; k++) begin
+      code[k] = ~below & ~under & (far | (ahead > NEAR_W'(k)));
+    end
+    return lag_end ? offset_code(offset) : code;
+  endfunction
+
+  // The skid keeps its codes current like a slot, so it is usable in the
+  // cycle it joins the queue.
+  always_ff @(posedge clk) begin
+    if (off_room) begin
+      skid_keep  <= off_keep;
+      skid_last  <= s_off_tlast;
+      skid_fresh <= ~view_base_zero;
       for (int o = 0; o < OFFSETS; o++) begin
-        logic              below;
-        logic              far;
-        logic [NEAR_W-1:0] near;
-        below = slot_offset[s][o] < base;
-        far   = {1'b0, slot_offset[s][o]} >= base_far;
-        near  = slot_offset[s][o][NEAR_W-1:0] - base[NEAR_W-1:0];
-        for (int k = 0; k < REACH; k++) begin
-          reach[s][o][k] = ~below & (far | (near > NEAR_W'(k)));
-        end
+        skid_offset[o] <= s_off_tdata[OFFSET_W*o +: OFFSET_W];
+        skid_code[o]   <= offset_code(s_off_tdata[OFFSET_W*o +: OFFSET_W]);
+      end
+    end else begin
+      skid_fresh <= 1'b0;
+      for (int o = 0; o < OFFSETS; o++) begin
+        skid_code[o] <= next_code(skid_offset[o]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      for (int o = 0; o < OFFSETS; o++) begin
-        if (off_accept && (write_slot == 1'(s))) begin
-          slot_level[s][o] <= offset_code(s_off_tdata[OFFSET_W*o +: OFFSET_W]);
-        end else if (probe_end) begin
-          slot_level[s][o] <= offset_code(slot_offset[s][o]);
-        end else if (advance) begin
-          slot_level[s][o] <= LEVELS'(reach[s][o] >> head_count);
-        end else begin
-          slot_level[s][o] <= reach[s][o][LEVELS-1:0];
+      if (skid_join && skid_slot == 1'(s)) begin
+        slot_last[s] <= skid_last;
+        for (int o = 0; o < OFFSETS; o++) begin
+          slot_offset[s][o] <= skid_offset[o];
+          slot_code[s][o]   <= next_code(skid_offset[o]);
+        end
+      end else if (!view_used[s]) begin
+        slot_last[s] <= s_off_tlast;
+        for (int o = 0; o < OFFSETS; o++) begin
+          slot_offset[s][o] <= s_off_tdata[OFFSET_W*o +: OFFSET_W];
+          slot_code[s][o]   <= offset_code(s_off_tdata[OFFSET_W*o +: OFFSET_W]);
+        end
+      end else begin
+        for (int o = 0; o < OFFSETS; o++) begin
+          slot_code[s][o] <= next_code(slot_offset[s][o]);
         end
       end
     end
@@ -319,11 +541,23 @@ module mklu_offset_decode
   // Pass register (E0)
   // ==========================================================================
 
-  logic [3:0]          head_position [LANES];
+  // Row ends are kept against the queue alone. Positions at or past the
+  // beat's count are masked in the stages after, where the count is a
+  // register. Only a stored tlast beat clamps offsets to its last entry.
+  logic [QUEUE-1:0]    lead;
+  logic [LANES-1:0]    ends_at [QUEUE];
+  logic [LANES-1:0]    clamp_at;
 
   always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      head_position[i] = count_ones(head_present & ((LANES'(1) << i) - LANES'(1)));
+    for (int k = 0; k < LANES; k++) begin
+      clamp_at[k] = head_stored & stored_last & stored_hot[k+1];
+    end
+    for (int j = 0; j < QUEUE; j++) begin
+      lead[j] = live[j] & ((head_first & ~running[j][0])
+                         | (head_stored & stored_last & stored_hot[0] & running[j][0]));
+      for (int k = 0; k < LANES; k++) begin
+        ends_at[j][k] = live[j] & running[j][k] & (~running[j][k+1] | clamp_at[k]);
+      end
     end
   end
 
@@ -333,7 +567,6 @@ module mklu_offset_decode
   logic                pass_first;
   logic [3:0]          pass_count;
   logic [LANES-1:0]    pass_present;
-  logic [3:0]          pass_position [LANES];
   logic [QUEUE-1:0]    pass_lead;
   logic [QUEUE-1:0]    pass_decreasing;
   logic                pass_over;
@@ -344,7 +577,7 @@ module mklu_offset_decode
       pass_valid   <= 1'b0;
       pass_release <= 1'b0;
     end else begin
-      pass_valid   <= any_pass;
+      pass_valid   <= preconsume | beat_release;
       pass_release <= beat_release;
     end
   end
@@ -356,10 +589,7 @@ module mklu_offset_decode
     pass_present    <= head_present;
     pass_lead       <= lead;
     pass_decreasing <= decreasing;
-    pass_over       <= probe_pass & head_last & any_past;
-    for (int i = 0; i < LANES; i++) begin
-      pass_position[i] <= head_position[i];
-    end
+    pass_over       <= head_stored & stored_last & stored_past & ~load_mode;
     for (int j = 0; j < QUEUE; j++) begin
       pass_ends_at[j] <= ends_at[j];
     end
@@ -407,13 +637,15 @@ module mklu_offset_decode
     row_closed = row_at_all | extra_row;
     for (int k = 0; k < LANES; k++) begin
       rows_before[k]   = count_ones(row_closed & ((LANES'(1) << k) - LANES'(1)));
-      lane_position[k] = LANES'(1) << pass_position[k];
+      lane_position[k] = LANES'(1) << count_ones(pass_present & ((LANES'(1) << k) - LANES'(1)));
     end
   end
 
   logic                stage1_valid;
   logic                stage1_release;
   logic                stage1_first;
+  logic                stage1_last;
+  logic [3:0]          stage1_count;
   logic [BEAT_W-1:0]   stage1_beat;
   logic [LANES-1:0]    stage1_present;
   logic [SUM_W-1:0]    stage1_rows   [LANES];
@@ -444,6 +676,8 @@ module mklu_offset_decode
 
   always_ff @(posedge clk) begin
     stage1_first   <= pass_first;
+    stage1_last    <= pass_last;
+    stage1_count   <= pass_count;
     stage1_beat    <= released_beat;
     stage1_present <= pass_present;
     stage1_lead    <= lead_rows;
@@ -468,10 +702,22 @@ module mklu_offset_decode
   logic [ROW_COUNT_W-1:0] final_rows   [LANES];
   logic [ROW_COUNT_W-1:0] final_lead;
   logic                   too_many;
+  logic [ROW_COUNT_W-1:0] tail_rows;
+  logic [ROW_COUNT_W-1:0] lead_room;
+  logic [ROW_COUNT_W-1:0] last_rows;
+  logic                   tail_close;
 
   function automatic logic [SUM_W-1:0] cap_partial(input logic [SUM_W:0] value);
     return (value > (SUM_W+1)'(16)) ? SUM_W'(16) : value[SUM_W-1:0];
   endfunction
+
+  logic [LANES-1:0]       stage1_below;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      stage1_below[k] = 4'(k) < stage1_count;
+    end
+  end
 
   always_comb begin
     too_many = 1'b0;
@@ -479,20 +725,29 @@ module mklu_offset_decode
       sum_rows[k] = (SUM_W+1)'(partial_rows[k]) + (SUM_W+1)'(stage1_rows[k]) + (SUM_W+1)'(stage1_extra[k]);
       if (sum_rows[k] > (SUM_W+1)'(15)) begin
         final_rows[k] = 4'd15;
-        too_many      = too_many | stage1_release;
+        too_many      = too_many | (stage1_release & stage1_below[k]);
       end else begin
         final_rows[k] = sum_rows[k][ROW_COUNT_W-1:0];
       end
     end
-    sum_lead = (SUM_W+1)'(partial_lead) + (SUM_W+1)'(stage1_lead);
-    if (!stage1_first) begin
-      final_lead = '0;
-    end else if (sum_lead > (SUM_W+1)'(15)) begin
-      final_lead = 4'd15;
+    last_rows = '0;
+    for (int k = 0; k < LANES; k++) begin
+      if (stage1_count == 4'(k + 1)) begin
+        last_rows = final_rows[k];
+      end
+    end
+
+    // Lead rows of a later beat end at the last entry of the beat before,
+    // so they share its limit of 15 rows.
+    lead_room = stage1_first ? 4'd15 : 4'd15 - tail_rows;
+    sum_lead  = (SUM_W+1)'(partial_lead) + (SUM_W+1)'(stage1_lead);
+    if (sum_lead > (SUM_W+1)'(lead_room)) begin
+      final_lead = lead_room;
       too_many   = too_many | stage1_release;
     end else begin
       final_lead = sum_lead[ROW_COUNT_W-1:0];
     end
+    tail_close = ~stage1_first & (tail_rows == '0) & (final_lead != '0);
   end
 
   always_ff @(posedge clk) begin
@@ -500,6 +755,7 @@ module mklu_offset_decode
       row_valid    <= 1'b0;
       off_error    <= 1'b0;
       row_tag      <= '0;
+      tail_rows    <= '0;
       partial_lead <= '0;
       for (int k = 0; k < LANES; k++) begin
         partial_rows[k] <= '0;
@@ -508,8 +764,13 @@ module mklu_offset_decode
       row_valid <= stage1_release;
       off_error <= stage1_error | too_many;
       if (stage1_release) begin
-        row_tag      <= row_tag + ROW_TAG_W'(count_ones(stage1_closed));
+        row_tag      <= row_tag + ROW_TAG_W'(count_ones(stage1_closed & stage1_below)) + ROW_TAG_W'(tail_close);
         partial_lead <= '0;
+        if (stage1_last) begin
+          tail_rows <= '0;
+        end else if (stage1_count != '0) begin
+          tail_rows <= last_rows;
+        end
         for (int k = 0; k < LANES; k++) begin
           partial_rows[k] <= '0;
         end
@@ -556,10 +817,15 @@ module mklu_offset_decode
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(off_accept && (&slot_used)));
+      assert (!(off_accept && !off_room));
       assert (!(preconsume && beat_release));
-      assert (!(beat_release && !head_complete));
+      assert (!(beat_release && head_stored && !stored_complete));
       assert ((consumed & ~live) == '0);
+      assert (!(slot_used != '0 && !slot_used[head_slot]));
+      assert (head_left == |live_left[view_head]);
+      assert (!(current_1 && second_left != |live_left[~view_head]));
+      assert (!(head_stored && head_hot != stored_hot));
+      assert (!(stage1_release && !stage1_first && stage1_count != '0 && sum_lead != '0));
     end
   end
 

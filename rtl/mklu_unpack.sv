@@ -1,5 +1,5 @@
 // ============================================================================
-// mklu_unpack.sv : stream slaves, key buffer and beat release
+// mklu_unpack.sv : stream slaves, skid buffer and beat release
 // ============================================================================
 
 module mklu_unpack
@@ -60,42 +60,58 @@ module mklu_unpack
   output logic                          off_error
 );
 
-  localparam int DEPTH = 3;
-
   // ==========================================================================
-  // Key buffer
+  // Entry counts
   // ==========================================================================
 
-  logic [LANES*KEY_W-1:0]   entry_key     [DEPTH];
-  logic [LANES*VALUE_W-1:0] entry_value   [DEPTH];
-  logic [LANES-1:0]         entry_present [DEPTH];
-  logic [3:0]               entry_count   [DEPTH];
-  logic [DEPTH-1:0]         entry_last;
-  logic [DEPTH-1:0]         entry_used;
-  logic [1:0]               read_index;
-  logic [1:0]               write_index;
-  logic [1:0]               fill;
-  logic                     key_ready;
-  logic                     probe_start;
-  logic [BEAT_W-1:0]        beat_index;
+  // One-hot count of a beat at the port, built from groups of four lanes so
+  // that it is ready early for the release decision.
+  function automatic logic [LANES:0] port_hot_of(input logic [LANES-1:0] present);
+    logic [4:0]     group [3];
+    logic [8:0]     pair;
+    logic [LANES:0] hot;
+    for (int g = 0; g < 3; g++) begin
+      logic [2:0] total;
+      total = 3'(present[4*g]) + 3'(present[4*g+1]) + 3'(present[4*g+2]) + 3'(present[4*g+3]);
+      for (int n = 0; n < 5; n++) begin
+        group[g][n] = total == 3'(n);
+      end
+    end
+    pair = '0;
+    for (int a = 0; a < 5; a++) begin
+      for (int b = 0; b < 5; b++) begin
+        pair[a+b] = pair[a+b] | (group[0][a] & group[1][b]);
+      end
+    end
+    hot = '0;
+    for (int p = 0; p < 9; p++) begin
+      for (int c = 0; c < 5; c++) begin
+        hot[p+c] = hot[p+c] | (pair[p] & group[2][c]);
+      end
+    end
+    return hot;
+  endfunction
 
-  function automatic logic [1:0] next_index(input logic [1:0] index);
-    return (index == 2'(DEPTH - 1)) ? 2'd0 : index + 2'd1;
+  function automatic logic [LANES:0] count_hot_of(input logic [3:0] count);
+    logic [LANES:0] hot;
+    for (int k = 0; k <= LANES; k++) begin
+      hot[k] = count == 4'(k);
+    end
+    return hot;
   endfunction
 
   // ==========================================================================
   // Stream handshakes
   // ==========================================================================
 
+  logic                     key_ready;
   logic                     stop;
   logic                     key_accept;
   logic [LANES-1:0]         port_present;
   logic [3:0]               port_count;
+  logic [LANES:0]           port_hot;
   logic                     port_empty;
-  logic [1:0]               youngest;
-  logic                     youngest_open;
-  logic                     merge;
-  logic                     push;
+  logic                     port_kept;
 
   // A new probe or load waits at a boundary while a mode, seed or clear
   // change is pending.
@@ -112,24 +128,47 @@ module mklu_unpack
     end
   end
 
-  assign port_empty    = ~|port_present;
-  assign youngest      = (write_index == 2'd0) ? 2'(DEPTH - 1) : write_index - 2'd1;
-  assign youngest_open = (fill != 2'd0) & ~entry_last[youngest];
+  assign port_hot = port_hot_of(port_present);
 
-  // A beat without entries is not stored. In probe mode its tlast moves to
-  // the last stored beat of the probe, which then knows it holds the last
-  // entry; a probe without any entry keeps its empty tlast beat.
-  assign merge = key_accept & port_empty & s_key_tlast & ~load_mode & youngest_open;
-  assign push  = key_accept & (~port_empty | (s_key_tlast & ~load_mode & ~youngest_open));
+  // Beats without entries are dropped, except a probe's tlast beat.
+  assign port_empty = ~|port_present;
+  assign port_kept  = ~port_empty | (s_key_tlast & ~load_mode);
+
+  // ==========================================================================
+  // Beat storage
+  // ==========================================================================
+
+  // The unpack register holds the head beat while it waits (held). The skid
+  // register takes the beat accepted behind it. tready is the registered
+  // state of the skid, so a beat that cannot move on is always caught.
+  logic                     held;
+  logic [3:0]               held_count;
+  logic                     skid_valid;
+  logic                     skid_last;
+  logic [3:0]               skid_count;
+  logic [LANES-1:0]         skid_present;
+  logic [LANES*KEY_W-1:0]   skid_key;
+  logic [LANES*VALUE_W-1:0] skid_value;
+
+  logic                     merge;
+  logic                     skid_push;
+  logic                     port_push;
+  logic                     skid_full;
+
+  // An empty tlast beat behind a held beat of its probe ends the probe
+  // there, and takes no beat index.
+  assign merge     = key_accept & port_empty & s_key_tlast & ~load_mode & held & ~alloc_tlast;
+  assign skid_push = key_accept & port_kept & held & ~merge;
+  assign port_push = key_accept & port_kept & ~held;
+  assign skid_full = held & (skid_valid | skid_push);
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < DEPTH; e++) begin
-      if (!entry_used[e] && (write_index == 2'(e))) begin
-        entry_key[e]     <= s_key_tdata;
-        entry_value[e]   <= s_val_tdata;
-        entry_present[e] <= port_present;
-        entry_count[e]   <= port_count;
-      end
+    if (!skid_valid) begin
+      skid_key     <= s_key_tdata;
+      skid_value   <= s_val_tdata;
+      skid_present <= port_present;
+      skid_count   <= port_count;
+      skid_last    <= s_key_tlast;
     end
   end
 
@@ -138,105 +177,97 @@ module mklu_unpack
   // ==========================================================================
 
   logic                     head_valid;
-  logic                     head_last;
+  logic                     head_stored;
   logic [3:0]               head_count;
+  logic [LANES:0]           head_hot;
   logic [LANES-1:0]         head_present;
-  logic                     head_complete;
-  logic                     look_ahead;
+  logic                     head_last;
+  logic [LANES:0]           stored_hot;
+  logic                     stored_last;
+  logic                     port_ok;
+  logic                     stored_complete;
+  logic                     stored_open;
+  logic                     next_seen;
+  logic                     release_ok;
   logic                     beat_release;
+  logic                     probe_start;
+  logic                     first_next;
 
-  // A probe beat moves on once the beat after it is stored, because only
-  // then is it known whether later entries exist to end the last row.
-  assign look_ahead   = load_mode | head_last | (fill >= 2'd2);
-  assign beat_release = head_valid & look_ahead & head_complete & lane_room & rob_room;
+  // The head is the held beat, else the skid beat, else the beat accepted
+  // at this edge. The selects are registers, so a port beat meets only a
+  // short mux on its way to the release decision.
+  always_comb begin
+    if (held) begin
+      head_count   = held_count;
+      head_present = alloc_present;
+      head_last    = alloc_tlast;
+    end else if (skid_valid) begin
+      head_count   = skid_count;
+      head_present = skid_present;
+      head_last    = skid_last;
+    end else begin
+      head_count   = port_count;
+      head_present = port_present;
+      head_last    = s_key_tlast;
+    end
+  end
+
+  assign head_stored = held | skid_valid;
+  assign head_valid  = head_stored | port_push;
+  assign stored_hot  = count_hot_of(held ? held_count : skid_count);
+  assign stored_last = held ? alloc_tlast : skid_last;
+  assign head_hot    = head_stored ? stored_hot : port_hot;
+
+  // A held beat whose last row runs to the end of the probe waits for the
+  // next beat with entries, which is in the skid or at the port.
+  assign next_seen    = held & (skid_valid | (key_accept & ~port_empty));
+  assign release_ok   = head_stored ? (stored_complete & (~stored_open | next_seen) & ~merge) : (port_push & port_ok);
+  assign beat_release = release_ok & lane_room & rob_room;
+
+  // The beat index and the first-beat flag follow beat_valid, one edge
+  // after the release, to keep them off the port's path.
+  assign probe_start = load_mode | (beat_valid ? alloc_tlast : first_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_used    <= '0;
-      entry_last    <= '0;
-      read_index    <= '0;
-      write_index   <= '0;
-      fill          <= '0;
+      held          <= 1'b0;
+      skid_valid    <= 1'b0;
       key_ready     <= 1'b0;
       at_boundary   <= 1'b1;
-      probe_start   <= 1'b1;
-      beat_index    <= '0;
+      first_next    <= 1'b1;
+      alloc_beat    <= '0;
       probe_entries <= '0;
     end else begin
-      for (int e = 0; e < DEPTH; e++) begin
-        if (push && (write_index == 2'(e))) begin
-          entry_used[e] <= 1'b1;
-          entry_last[e] <= s_key_tlast;
-        end else if (beat_release && (read_index == 2'(e))) begin
-          entry_used[e] <= 1'b0;
-        end else if (merge && (youngest == 2'(e))) begin
-          entry_last[e] <= 1'b1;
-        end
-      end
-      if (beat_release) begin
-        read_index <= next_index(read_index);
-        beat_index <= beat_index + 1'b1;
-      end
-      if (push) begin
-        write_index <= next_index(write_index);
-      end
-      fill      <= fill + 2'(push) - 2'(beat_release);
-      key_ready <= (fill + 2'(push) - 2'(beat_release)) < 2'(DEPTH);
+      held       <= head_valid & ~beat_release;
+      skid_valid <= skid_full;
+      key_ready  <= ~skid_full;
       if (key_accept) begin
         at_boundary <= s_key_tlast;
       end
-      if (load_mode) begin
-        probe_start <= 1'b1;
-      end else if (beat_release) begin
-        probe_start <= head_last;
-      end
+      first_next <= probe_start;
+      alloc_beat <= alloc_beat + BEAT_W'(beat_valid);
       probe_entries <= (key_accept && !load_mode) ? port_count : '0;
     end
-  end
-
-  // Head fields are kept in their own registers, so the release decision
-  // starts at a flop instead of behind the buffer's read mux.
-  logic [1:0]               head_index;
-  logic                     head_write;
-
-  assign head_index = beat_release ? next_index(read_index) : read_index;
-  assign head_write = push & (write_index == head_index);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_valid <= 1'b0;
-      head_last  <= 1'b0;
-    end else begin
-      head_valid <= head_write | entry_used[head_index];
-      if (head_write) begin
-        head_last <= s_key_tlast;
-      end else if (merge && (youngest == head_index)) begin
-        head_last <= 1'b1;
-      end else begin
-        head_last <= entry_last[head_index];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    head_count   <= head_write ? port_count : entry_count[head_index];
-    head_present <= head_write ? port_present : entry_present[head_index];
   end
 
   // ==========================================================================
   // Unpack register (E0)
   // ==========================================================================
 
-  // Data follows the head every cycle and is qualified by beat_valid, which
-  // keeps the release decision off the enable of 1,600 flops.
+  // Data loads whenever no beat is held, from the skid or the port, and is
+  // qualified by beat_valid. The enable is a register, not the release.
   always_ff @(posedge clk) begin
-    lane_in_key   <= entry_key[read_index];
-    lane_in_value <= entry_value[read_index];
-    alloc_present <= head_present;
-    alloc_tlast   <= head_last;
-    alloc_first   <= probe_start;
-    alloc_load    <= load_mode;
-    alloc_beat    <= beat_index;
+    if (!held) begin
+      lane_in_key   <= skid_valid ? skid_key : s_key_tdata;
+      lane_in_value <= skid_valid ? skid_value : s_val_tdata;
+      alloc_present <= skid_valid ? skid_present : port_present;
+      held_count    <= skid_valid ? skid_count : port_count;
+      alloc_tlast   <= skid_valid ? skid_last : s_key_tlast;
+    end else if (merge) begin
+      alloc_tlast   <= 1'b1;
+    end
+    alloc_first <= probe_start;
+    alloc_load  <= load_mode;
   end
 
   always_ff @(posedge clk) begin
@@ -264,9 +295,9 @@ module mklu_unpack
   logic                     off_stop;
   logic                     decode_busy;
 
-  // Offsets stop with the keys once every accepted probe has left the key
-  // buffer, so a pending change cannot starve a probe of its offsets.
-  assign off_stop = load_mode | (stop & (fill == 2'd0));
+  // Offsets stop with the keys once every accepted probe has moved on, so a
+  // pending change cannot starve a probe of its offsets.
+  assign off_stop = load_mode | (stop & ~held & ~skid_valid);
 
   mklu_offset_decode u_offset_decode (
     .clk             (clk),
@@ -278,12 +309,19 @@ module mklu_unpack
     .s_off_tlast     (s_off_tlast),
     .s_off_tvalid    (s_off_tvalid),
     .s_off_tready    (s_off_tready),
-    .head_valid      (head_valid),
     .head_count      (head_count),
+    .head_hot        (head_hot),
     .head_present    (head_present),
     .head_last       (head_last),
     .head_first      (probe_start),
-    .head_complete   (head_complete),
+    .head_stored     (head_stored),
+    .port_hot        (port_hot),
+    .port_last       (s_key_tlast),
+    .stored_hot      (stored_hot),
+    .stored_last     (stored_last),
+    .port_ok         (port_ok),
+    .stored_complete (stored_complete),
+    .stored_open     (stored_open),
     .beat_release    (beat_release),
     .released_beat   (alloc_beat),
     .lane_in_row_tag (lane_in_row_tag),
@@ -295,7 +333,7 @@ module mklu_unpack
     .decode_busy     (decode_busy)
   );
 
-  assign unpack_empty = (fill == 2'd0) & ~beat_valid & ~decode_busy;
+  assign unpack_empty = ~held & ~skid_valid & ~beat_valid & ~decode_busy;
 
   // ==========================================================================
   // Checks
@@ -305,11 +343,8 @@ module mklu_unpack
     if (rst_n) begin
       assert (!(key_accept && hold && at_boundary));
       assert (!(beat_release && !(lane_room && rob_room)));
-      assert (!(push && fill == 2'(DEPTH)));
-      assert (!(merge && push));
-      assert (head_valid == entry_used[read_index]);
-      assert (!head_valid || (head_last == entry_last[read_index] && head_count == entry_count[read_index]
-              && head_present == entry_present[read_index]));
+      assert (!(key_accept && skid_valid));
+      assert (!(held && skid_valid && !alloc_tlast && skid_present == '0));
     end
   end
 
