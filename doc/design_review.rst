@@ -1,0 +1,180 @@
+===========================================
+MKLU Map-Key Lookup Unit: Design Review
+===========================================
+
+1 Findings
+==========
+
+The table below lists every fault shown against the plan with its failing
+case, and gives for each the fix that the design adopted, its status in the
+Specification and the Microarchitecture, and the testbench run
+(``+test=NAME``) or model that covers it. The protocol model and the bank
+pipeline model found no fault beyond those listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 7 31 10 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Status
+     - Covered by
+   * - R1
+     - Each key has one bucket, and 3,072 two-way buckets hold 6,144 slots.
+       Of 4,096 random keys about 16% find both ways taken, and of 6,144
+       about 27%, whatever the seed. The plan gave no outcome for a full
+       bucket.
+     - high
+     - A key whose bucket is full is rejected, counted in LOAD_REJECTED and
+       flagged in STATUS.REJECTED, and the limit is stated. A second
+       candidate bucket was not adopted, because its second read per probe
+       halves the bank rate.
+     - fixed (Specification, 1.2)
+     - ``+test=load_full``
+   * - R2
+     - Keys K, J, K of one row are popped by one bank on three consecutive
+       cycles. The second K reads its carry record before the first K has
+       written it, and forwarding from the newest update finds J, another
+       slot, so no cancel is sent and K is emitted twice.
+     - high
+     - The carry update forwards from all three updates in flight, newest
+       first, matched on bucket and way.
+     - fixed (Microarchitecture, 2.3)
+     - ``+test=cancel_bank``, bank pipeline model
+   * - R3
+     - Two loads into bucket 17 of bank 5, popped two cycles apart, both
+       read way 0 as free, and the second overwrites the first. The write
+       of the first also takes the single bucket RAM port from a later
+       read.
+     - high
+     - At most one load grant per bank every second cycle, and the bucket
+       word and key-valid bits of the load popped two cycles before are
+       forwarded.
+     - fixed (Microarchitecture, 2.3 and 3.3)
+     - ``+test=load_bucket``, bank pipeline model
+   * - R4
+     - In a row longer than 32 beats, K at beat 10 lane 5 has been emitted
+       in part, J is at beat 42 lane 5 and K again at beat 50. The cancel
+       of (10, 5) lands on the entry of beat 42, and J is lost.
+     - high
+     - A cancel is applied only to an entry whose beat is allocated with
+       exactly the beat index of the cancel. Any other cancel is dropped.
+     - fixed (Specification, 1.3)
+     - ``+test=long_rows``, protocol model
+   * - R5
+     - A (lane 0) and B (lane 5) hold one key in one row. The response of
+       B with cancel(A) reaches lane column 5 before the response of A gets
+       through a busy port of column 0, the hit of A marks it live again,
+       and both are emitted.
+     - high
+     - The sticky cancelled bit first proposed was replaced (see R12).
+       Each bank's responses keep bank order through its response queue,
+       and a queue head that loses arbitration waits, so A always responds
+       before B.
+     - fixed (Specification, 1.3, Microarchitecture, 3.4)
+     - ``+test=contention``, protocol model
+   * - R6
+     - The row tag has 20 bits in offset decode and 19 in the carry record.
+       A slot last hit in row 5 then matches row 524,293 and cancels a live
+       entry.
+     - medium
+     - The row tag has 19 bits everywhere. The carry clear at the tag wrap
+       first proposed was dropped (see R13).
+     - fixed (Specification, 1.3)
+     - protocol model
+   * - R7
+     - Offsets 3, 3, 7 describe three rows, but entries 2 and 6 carry only
+       two row ends, so every later row is shifted by one. One key beat can
+       also end more than eight rows.
+     - high
+     - Offset decode gives each entry the count of rows that end at it and
+       the first beat the count of empty rows before entry 0. The resolver
+       emits one row-end position per empty row, and offset beats are taken
+       at their own rate.
+     - fixed (Specification, 1.3, Microarchitecture, 3.2)
+     - ``+test=empty_rows``
+   * - R8
+     - The divider of the AXI4-Lite master can run on the other parity,
+       which leaves 740.7 - 600 - 25 = 116 ps instead of 856 ps while the
+       internal clock meets timing. A divider without reset stays unknown
+       in a four-state simulation.
+     - high
+     - ``cfg_clk`` is forwarded on ``cfg_clk_out`` and the master is
+       clocked from that pin. The divider is reset only while both resets
+       are asserted.
+     - fixed (Specification, 2)
+     - ``+test=resets`` (odd-length core reset, then an access in the
+       first ``cfg_clk`` cycle), four-state reset simulation
+   * - R9
+     - Three partitions of 160 um and two channels fill the die width, so
+       the southwest partition covers the corner where the clocks and
+       AXI4-Lite enter.
+     - medium
+     - A channel of at most 12 um between the west die edge and the
+       southwest partition holds the registers, divider, clock mux, reset
+       synchronizers and clock root. The longer root is counted in the
+       insertion delay budget.
+     - open until the first top floorplan
+     - first top floorplan picture and its clock latency report
+   * - R10
+     - With each lane offering only its queue head and a credit lag of two
+       or three cycles, the scheduler reaches 8.25 to 9.1 entries per cycle
+       against the required 8.0.
+     - medium
+     - Each lane offers its two oldest requests, which is estimated at 9.4
+       to 9.7 entries per cycle.
+     - fixed (Microarchitecture, 3.3)
+     - ``+test=workload`` (``FIGURE entries_per_kcycle``)
+   * - R11
+     - In a row of more than 128 beats, K at beat 0 lane 3 is emitted in
+       part. The next K, at beat 128 lane 2, carries cancel(0, 3), whose
+       beat index now names beat 128. With a cancel kept until its target
+       responds, it removes a later K at beat 128 lane 3, the newest winner
+       of the row.
+     - high
+     - A cancel is applied only to an entry in the buffer that is older
+       than the cancelling entry, has responded and hit the same slot.
+     - fixed (Specification, 1.3)
+     - ``+test=long_rows``, protocol model
+   * - R12
+     - A cancel that arrives before the response of its target cannot pass
+       the slot check, because the slot of the target is not yet written.
+       The sticky cancelled bit of R5 therefore never takes effect.
+     - high
+     - The response queues keep bank order, so the genuine target of a
+       cancel has always responded when the cancel arrives. A cancel whose
+       target has not responded is stale and is dropped.
+     - fixed (Specification, 1.3, Microarchitecture, 3.4)
+     - ``+test=contention``, protocol model
+   * - R13
+     - A carry clear at the row-tag wrap has no correct position, because
+       the wrap can fall inside a beat and the banks see the entries of
+       that beat at different times.
+     - medium
+     - No clear is needed. Row tags count only non-empty rows, and a cancel
+       applies only within the 384 entries of the buffer, so a 19-bit tag
+       cannot alias there.
+     - fixed (Specification, 1.3)
+     - protocol model (2-bit tags against a 4-entry buffer, the smallest
+       width that holds)
+   * - R14
+     - The offset stream had no end marker, so a probe whose last rows are
+       empty, or whose last offsets do not fill a beat, could not be closed
+       on the offset stream.
+     - medium
+     - ``s_off_tlast`` marks the offset beat with the last offsets of a
+       probe, and that beat may carry none.
+     - fixed (Specification, 1.3, Interfaces, 1)
+     - ``+test=empty_rows``
+   * - R15
+     - Pacing load grants alone does not keep a read and a write off the
+       single-port bucket RAM. Loads granted two cycles apart can pop at
+       edges 1 and 4 when the second waits in the window, and the second
+       read then meets the write of the first.
+     - high
+     - Loads pop only on even cycles, and the bucket word is written three
+       cycles after its read, on an odd cycle.
+     - fixed (Microarchitecture, 2.3)
+     - bank pipeline model, ``+test=load_bucket``
