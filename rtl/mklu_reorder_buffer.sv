@@ -575,7 +575,9 @@ module mklu_reorder_buffer
         responded[b]    <= '0;
         cancelled[b]    <= '0;
       end
-      if (row_hot[b]) begin
+      // Offset decode reports every beat, load beats too, with zero counts;
+      // a load beat is complete at allocation and keeps its flags.
+      if (row_hot[b] && !beat_load[b]) begin
         beat_decoded[b] <= 1'b1;
         beat_lead[b]    <= row_taken_lead;
         beat_ends[b]    <= {row_ends, row_taken_lead != '0};
@@ -584,7 +586,7 @@ module mklu_reorder_buffer
         beat_empty[b]   <= row_empty;
       end
       for (int l = 0; l < LANES; l++) begin
-        if (row_hot[b]) begin
+        if (row_hot[b] && !beat_load[b]) begin
           end_count[b][l] <= row_present[l] ? row_taken_count[l*ROW_COUNT_W +: ROW_COUNT_W] : '0;
         end
         if (responding[b][l]) begin
@@ -897,7 +899,7 @@ module mklu_reorder_buffer
     !alloc_taken || (alloc_position == tail_position && !allocated[alloc_position]));
 
   row_ends_once: assert property (@(posedge clk) disable iff (!rst_n)
-    !row_taken || row_target_ready);
+    !row_taken || beat_load[row_position] || row_target_ready);
 
   row_after_allocation: assert property (@(posedge clk) disable iff (!rst_n)
     !row_valid || allocated[row_beat[ROB_INDEX_W-1:0]]);

@@ -1,0 +1,286 @@
+# =============================================================================
+# mklu_model.py : reference model of the map-key lookup unit
+# =============================================================================
+
+MASK64 = (1 << 64) - 1
+
+LANES = 12
+BANKS = 12
+BUCKETS = 256
+WAYS = 2
+OFFSETS_PER_BEAT = 8
+ROB_BEATS = 32
+ROW_LIMIT = 15
+
+PAIR_BIT = 1 << 77
+ROW_END_BIT = 1 << 78
+CONTINUED_BIT = 1 << 79
+
+LOAD_INSERTED = "inserted"
+LOAD_DUPLICATE = "duplicate"
+LOAD_REJECTED = "rejected"
+
+# -----------------------------------------------------------------------------
+# Hash
+# -----------------------------------------------------------------------------
+
+
+def rotl(x, n):
+    return ((x << n) | (x >> (64 - n))) & MASK64
+
+
+def mix(x, a, b):
+    return x ^ rotl(x, a) ^ rotl(x, b)
+
+
+def hash_key(key, seed):
+    s0 = (key ^ seed) & MASK64
+    x1 = mix((s0 + rotl(s0, 13)) & MASK64, 29, 47)
+    x2 = mix((x1 + rotl(x1, 31)) & MASK64, 11, 37)
+    return mix(x2, 19, 53)
+
+
+def bank_bucket(key, seed):
+    h = hash_key(key, seed)
+    return ((h >> 32) * BANKS) >> 32, h & 0xFF
+
+
+def slot_of(bank, bucket, way):
+    return bank * 512 + bucket * 2 + way
+
+
+# -----------------------------------------------------------------------------
+# Stimulus generator
+# -----------------------------------------------------------------------------
+# The testbench computes the same two functions, so a case file carries 32-bit
+# key identifiers and no values. mix64 is the output function of splitmix64.
+
+
+def mix64(z):
+    z &= MASK64
+    z = ((z ^ (z >> 30)) * 0xBF58476D1CE4E5B9) & MASK64
+    z = ((z ^ (z >> 27)) * 0x94D049BB133111EB) & MASK64
+    return z ^ (z >> 31)
+
+
+VALUE_BASE = 0x56414C5500000000
+
+
+def key_of(key_id):
+    return mix64(key_id)
+
+
+def value_of(line, lane):
+    return mix64(VALUE_BASE + line * 16 + lane)
+
+
+# -----------------------------------------------------------------------------
+# Rows of a probe
+# -----------------------------------------------------------------------------
+
+
+class Row:
+    def __init__(self, number):
+        self.number = number
+        self.entries = []
+        self.pairs = []
+        self.first_beat = None
+        self.close_beat = None
+
+    @property
+    def empty(self):
+        return not self.entries
+
+    @property
+    def span(self):
+        if self.empty:
+            return 0
+        return self.close_beat - self.first_beat + 1
+
+    @property
+    def may_split(self):
+        # Only a row that is open while the buffer holds 32 complete beats
+        # can be emitted in part.
+        return self.span > ROB_BEATS
+
+
+class Entry:
+    def __init__(self, index, beat, lane, key, value):
+        self.index = index
+        self.beat = beat
+        self.lane = lane
+        self.key = key
+        self.value = value
+        self.slot = None
+
+
+class Beat:
+    """One key beat: keys of present lanes (None where absent), values and tlast."""
+
+    def __init__(self, keys, values, last=False, line=None):
+        assert len(keys) == LANES and len(values) == LANES
+        self.keys = list(keys)
+        self.values = list(values)
+        self.last = last
+        self.line = line
+
+
+def split_rows(entry_count, offsets):
+    """Returns the rows as (start, end, tail) and the offset error flag."""
+    error = False
+    clamped = []
+    previous = 0
+    for offset in offsets:
+        if offset < previous:
+            offset = previous
+            error = True
+        if offset > entry_count:
+            offset = entry_count
+            error = True
+        clamped.append(offset)
+        previous = offset
+
+    rows = []
+    start = 0
+    at_place = {}
+    for offset in clamped:
+        at_place[offset] = at_place.get(offset, 0) + 1
+        if at_place[offset] > ROW_LIMIT:
+            error = True
+            continue
+        rows.append((start, offset, False))
+        start = offset
+
+    # entries after the last offset
+    if start < entry_count:
+        rows.append((start, entry_count, True))
+    return rows, error
+
+
+# -----------------------------------------------------------------------------
+# Unit
+# -----------------------------------------------------------------------------
+
+
+class Mklu:
+    def __init__(self):
+        self.seed = 0
+        self.load_mode = False
+        self.probe_entries = 0
+        self.probe_pairs = 0
+        self.probe_rows = 0
+        self.off_error = False
+        self.core_reset()
+
+    def core_reset(self):
+        self.clear()
+        self.probe_entries = 0
+        self.probe_pairs = 0
+        self.probe_rows = 0
+
+    def clear(self):
+        self.table = [[[None] * WAYS for _ in range(BUCKETS)] for _ in range(BANKS)]
+        self.inserted = 0
+        self.duplicates = 0
+        self.rejected = 0
+
+    @property
+    def status_rejected(self):
+        return self.rejected > 0
+
+    def status(self, busy=False, clearing=False):
+        return ((1 if self.load_mode else 0)
+                | (2 if busy else 0)
+                | (4 if clearing else 0)
+                | (8 if self.status_rejected else 0)
+                | (16 if self.off_error else 0))
+
+    # load
+    def load_key(self, key):
+        bank, bucket = bank_bucket(key, self.seed)
+        ways = self.table[bank][bucket]
+        for way in range(WAYS):
+            if ways[way] == key:
+                self.duplicates += 1
+                return LOAD_DUPLICATE, slot_of(bank, bucket, way)
+        for way in range(WAYS):
+            if ways[way] is None:
+                ways[way] = key
+                self.inserted += 1
+                return LOAD_INSERTED, slot_of(bank, bucket, way)
+        self.rejected += 1
+        return LOAD_REJECTED, None
+
+    def load(self, beats):
+        outcomes = []
+        for beat in beats:
+            for lane in range(LANES):
+                if beat.keys[lane] is not None:
+                    outcomes.append(self.load_key(beat.keys[lane]))
+        return outcomes
+
+    def lookup(self, key):
+        bank, bucket = bank_bucket(key, self.seed)
+        ways = self.table[bank][bucket]
+        for way in range(WAYS):
+            if ways[way] is not None and ways[way] == key:
+                return slot_of(bank, bucket, way)
+        return None
+
+    # probe
+    def probe(self, beats, offsets):
+        """Looks up one probe. beats end with the tlast beat; offsets are the
+        present offsets of all its offset beats in order. Returns the rows in
+        emission order, each with its winning pairs."""
+        entries = []
+        for number, beat in enumerate(beats):
+            for lane in range(LANES):
+                if beat.keys[lane] is not None:
+                    entry = Entry(len(entries), number, lane, beat.keys[lane], beat.values[lane])
+                    entry.slot = self.lookup(entry.key)
+                    entries.append(entry)
+        last_beat = len(beats) - 1
+
+        boundaries, error = split_rows(len(entries), offsets)
+        if error:
+            self.off_error = True
+
+        rows = []
+        for start, end, tail in boundaries:
+            row = Row(len(rows))
+            row.entries = entries[start:end]
+            if row.entries:
+                row.first_beat = row.entries[0].beat
+                row.close_beat = last_beat if tail else row.entries[-1].beat
+            row.pairs = self.winners(row.entries)
+            rows.append(row)
+
+        self.probe_entries += len(entries)
+        self.probe_rows += len(rows)
+        self.probe_pairs += sum(len(row.pairs) for row in rows)
+        return rows
+
+    @staticmethod
+    def positions(rows):
+        """Result positions of a probe in order, each with a flag that marks the
+        last row end, which the result beat carrying it flags with tlast."""
+        words = []
+        for row in rows:
+            if row.pairs:
+                for entry in row.pairs:
+                    words.append([PAIR_BIT | (entry.slot << 64) | entry.value, False])
+                words[-1][0] |= ROW_END_BIT
+            else:
+                words.append([ROW_END_BIT, False])
+        if words:
+            words[-1][1] = True
+        return [tuple(word) for word in words]
+
+    @staticmethod
+    def winners(entries):
+        # last wins: the latest hit of each slot in the row survives
+        latest = {}
+        for entry in entries:
+            if entry.slot is not None:
+                latest[entry.slot] = entry
+        return sorted(latest.values(), key=lambda entry: entry.index)

@@ -1,0 +1,201 @@
+# =============================================================================
+# test_model.py : self-tests of the reference model
+# =============================================================================
+
+import filecmp
+import os
+import random
+import tempfile
+import unittest
+
+import gen_cases
+import mklu_model as model
+from mklu_model import Beat, Mklu, LANES
+
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+
+def rotl_by_string(x, n):
+    bits = format(x, "064b")
+    return int(bits[n:] + bits[:n], 2)
+
+
+def hash_by_string(key, seed):
+    def mix(x, a, b):
+        return x ^ rotl_by_string(x, a) ^ rotl_by_string(x, b)
+    s0 = key ^ seed
+    x1 = mix((s0 + rotl_by_string(s0, 13)) % 2**64, 29, 47)
+    x2 = mix((x1 + rotl_by_string(x1, 31)) % 2**64, 11, 37)
+    return mix(x2, 19, 53)
+
+
+def beats_of(keys, start_line=0):
+    """Packs keys (None for an absent lane) into beats, tlast on the last."""
+    beats = []
+    for first in range(0, len(keys), LANES):
+        lanes = keys[first:first + LANES]
+        lanes += [None] * (LANES - len(lanes))
+        line = start_line + len(beats)
+        values = [model.value_of(line, lane) for lane in range(LANES)]
+        beats.append(Beat(lanes, values, line=line))
+    beats[-1].last = True
+    return beats
+
+
+def keys_in_bank(unit, bank, count, bucket=None, skip=()):
+    found = []
+    key_id = 1
+    while len(found) < count:
+        key = model.key_of(key_id)
+        b, c = model.bank_bucket(key, unit.seed)
+        if b == bank and (bucket is None or c == bucket) and key not in skip:
+            found.append(key)
+        key_id += 1
+    return found
+
+
+class HashTest(unittest.TestCase):
+    def test_against_string_rotation(self):
+        rng = random.Random(5)
+        for _ in range(200):
+            key, seed = rng.getrandbits(64), rng.getrandbits(64)
+            self.assertEqual(model.hash_key(key, seed), hash_by_string(key, seed))
+
+    def test_zero_key_and_seed(self):
+        self.assertEqual(model.hash_key(0, 0), 0)
+        self.assertEqual(model.bank_bucket(0, 0), (0, 0))
+
+    def test_ranges_and_spread(self):
+        rng = random.Random(6)
+        counts = [0] * model.BANKS
+        for _ in range(12000):
+            bank, bucket = model.bank_bucket(rng.getrandbits(64), 0x1234)
+            self.assertTrue(0 <= bank < 12 and 0 <= bucket < 256)
+            counts[bank] += 1
+        self.assertTrue(all(800 < count < 1200 for count in counts))
+
+    def test_mix64_known_values(self):
+        # splitmix64 from state 0 gives 0xe220a8397b1dcdaf as its first output
+        self.assertEqual(model.mix64(0x9E3779B97F4A7C15), 0xE220A8397B1DCDAF)
+        self.assertEqual(model.key_of(0), 0)
+
+
+class LoadTest(unittest.TestCase):
+    def test_rejection_rates(self):
+        for count, low, high in ((4096, 0.14, 0.18), (6144, 0.25, 0.29)):
+            rng = random.Random(count)
+            unit = Mklu()
+            unit.seed = rng.getrandbits(64)
+            for _ in range(count):
+                unit.load_key(rng.getrandbits(64))
+            self.assertTrue(low < unit.rejected / count < high)
+            self.assertEqual(unit.inserted + unit.rejected, count)
+
+    def test_bucket_fill_order(self):
+        unit = Mklu()
+        a, b, c = keys_in_bank(unit, 5, 3, bucket=17)
+        self.assertEqual(unit.load_key(a), (model.LOAD_INSERTED, 5 * 512 + 34))
+        self.assertEqual(unit.load_key(a), (model.LOAD_DUPLICATE, 5 * 512 + 34))
+        self.assertEqual(unit.load_key(b), (model.LOAD_INSERTED, 5 * 512 + 35))
+        self.assertEqual(unit.load_key(c), (model.LOAD_REJECTED, None))
+        self.assertEqual(unit.load_key(b), (model.LOAD_DUPLICATE, 5 * 512 + 35))
+        self.assertEqual((unit.inserted, unit.duplicates, unit.rejected), (2, 2, 1))
+        self.assertTrue(unit.status_rejected)
+        unit.clear()
+        self.assertFalse(unit.status_rejected)
+        self.assertIsNone(unit.lookup(a))
+
+    def test_zero_key_misses_empty_table(self):
+        unit = Mklu()
+        self.assertIsNone(unit.lookup(0))
+        unit.load_key(0)
+        self.assertEqual(unit.lookup(0), 0)
+
+
+class RowTest(unittest.TestCase):
+    def test_empty_rows_keep_their_end(self):
+        rows, error = model.split_rows(9, [3, 3, 7])
+        self.assertEqual(rows, [(0, 3, False), (3, 3, False), (3, 7, False), (7, 9, True)])
+        self.assertFalse(error)
+
+    def test_leading_and_trailing_empty_rows(self):
+        rows, error = model.split_rows(4, [0, 0, 4, 4])
+        self.assertEqual(rows, [(0, 0, False), (0, 0, False), (0, 4, False), (4, 4, False)])
+        self.assertFalse(error)
+
+    def test_clamping(self):
+        rows, error = model.split_rows(10, [6, 2, 12])
+        self.assertEqual(rows, [(0, 6, False), (6, 6, False), (6, 10, False)])
+        self.assertTrue(error)
+
+    def test_row_limit(self):
+        rows, error = model.split_rows(5, [0] * 17 + [5] * 16)
+        self.assertEqual(len(rows), 30)
+        self.assertTrue(error)
+        rows, error = model.split_rows(5, [0] * 15 + [2] * 15)
+        self.assertEqual(len(rows), 31)
+        self.assertFalse(error)
+
+    def test_no_offsets(self):
+        self.assertEqual(model.split_rows(7, []), ([(0, 7, True)], False))
+        self.assertEqual(model.split_rows(0, []), ([], False))
+
+
+class ProbeTest(unittest.TestCase):
+    def setUp(self):
+        self.unit = Mklu()
+        self.unit.seed = 0x0123456789ABCDEF
+        self.k, self.j, self.l = keys_in_bank(self.unit, 3, 3)
+        self.miss = keys_in_bank(self.unit, 3, 1, skip=(self.k, self.j, self.l))[0]
+        self.unit.load(beats_of([self.k, self.j, self.l]))
+
+    def test_last_wins_within_row(self):
+        beats = beats_of([self.k, self.j, self.k, self.l, self.miss, self.j])
+        rows = self.unit.probe(beats, [6])
+        self.assertEqual(len(rows), 1)
+        self.assertEqual([(p.beat, p.lane) for p in rows[0].pairs], [(0, 2), (0, 3), (0, 5)])
+
+    def test_rows_do_not_cancel_each_other(self):
+        beats = beats_of([self.k, self.k, self.j])
+        rows = self.unit.probe(beats, [1])
+        self.assertEqual([[p.lane for p in row.pairs] for row in rows], [[0], [1, 2]])
+        self.assertTrue(rows[1].pairs[0].slot == rows[0].pairs[0].slot)
+
+    def test_absent_lanes_and_split_flag(self):
+        keys = ([self.k, None] * 6) * 40
+        rows = self.unit.probe(beats_of(keys), [])
+        self.assertEqual(len(rows), 1)
+        self.assertEqual(rows[0].span, 40)
+        self.assertTrue(rows[0].may_split)
+        self.assertEqual(len(rows[0].pairs), 1)
+        self.assertEqual(rows[0].pairs[0].index, 239)
+
+    def test_positions(self):
+        beats = beats_of([self.miss, self.k, self.j, self.miss])
+        rows = self.unit.probe(beats, [0, 1, 3])
+        words = Mklu.positions(rows)
+        self.assertEqual([word >> 77 for word, _ in words], [2, 2, 1, 3, 2])
+        self.assertEqual([last for _, last in words], [False, False, False, False, True])
+        self.assertEqual(words[2][0] & (2**64 - 1), beats[0].values[1])
+
+    def test_counters(self):
+        beats = beats_of([self.k, self.miss, self.j])
+        self.unit.probe(beats, [0, 2])
+        self.assertEqual((self.unit.probe_entries, self.unit.probe_rows, self.unit.probe_pairs),
+                         (3, 3, 2))
+
+
+class CaseFileTest(unittest.TestCase):
+    def test_committed_cases_are_current(self):
+        with tempfile.TemporaryDirectory() as folder:
+            for builder in gen_cases.BUILDERS:
+                case = builder()
+                case.write_files(folder)
+                for suffix in ("script", "keys", "offsets", "expect"):
+                    name = "%s_%s.hex" % (case.name, suffix)
+                    self.assertTrue(filecmp.cmp(os.path.join(folder, name),
+                                                os.path.join(CASES, name), shallow=False), name)
+
+
+if __name__ == "__main__":
+    unittest.main()

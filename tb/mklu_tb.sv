@@ -1,0 +1,1297 @@
+// =============================================================================
+// mklu_tb.sv : self-checking top-level testbench of the lookup unit
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module mklu_tb;
+
+  import mklu_pkg::*;
+  import mklu_tb_pkg::*;
+
+  // ===========================================================================
+  // Clocks, resets and ports
+  // ===========================================================================
+
+  real period_ns;
+  real quarter_ns;
+
+  logic core_clk;
+  logic scan_clk;
+  logic core_rst_n;
+  logic cfg_rst_n;
+  logic cfg_clk_out;
+
+  logic                   test_mode;
+  logic                   scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  logic [LANES*KEY_W-1:0]   s_key_tdata;
+  logic [LANES*8-1:0]       s_key_tkeep;
+  logic                     s_key_tlast;
+  logic                     s_key_tvalid;
+  logic                     s_key_tready;
+  logic [LANES*VALUE_W-1:0] s_val_tdata;
+  logic                     s_val_tvalid;
+  logic                     s_val_tready;
+  logic [255:0]             s_off_tdata;
+  logic [31:0]              s_off_tkeep;
+  logic                     s_off_tlast;
+  logic                     s_off_tvalid;
+  logic                     s_off_tready;
+
+  logic [POSITIONS*POSITION_W-1:0] m_res_tdata;
+  logic                            m_res_tlast;
+  logic                            m_res_tvalid;
+  logic                            m_res_tready;
+
+  logic [11:0] s_axil_awaddr;
+  logic        s_axil_awvalid;
+  logic        s_axil_awready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0]  s_axil_wstrb;
+  logic        s_axil_wvalid;
+  logic        s_axil_wready;
+  logic [1:0]  s_axil_bresp;
+  logic        s_axil_bvalid;
+  logic        s_axil_bready;
+  logic [11:0] s_axil_araddr;
+  logic        s_axil_arvalid;
+  logic        s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0]  s_axil_rresp;
+  logic        s_axil_rvalid;
+  logic        s_axil_rready;
+
+  mklu dut (
+    .core_clk       (core_clk),
+    .scan_clk       (scan_clk),
+    .core_rst_n     (core_rst_n),
+    .cfg_rst_n      (cfg_rst_n),
+    .cfg_clk_out    (cfg_clk_out),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .s_key_tdata    (s_key_tdata),
+    .s_key_tkeep    (s_key_tkeep),
+    .s_key_tlast    (s_key_tlast),
+    .s_key_tvalid   (s_key_tvalid),
+    .s_key_tready   (s_key_tready),
+    .s_val_tdata    (s_val_tdata),
+    .s_val_tvalid   (s_val_tvalid),
+    .s_val_tready   (s_val_tready),
+    .s_off_tdata    (s_off_tdata),
+    .s_off_tkeep    (s_off_tkeep),
+    .s_off_tlast    (s_off_tlast),
+    .s_off_tvalid   (s_off_tvalid),
+    .s_off_tready   (s_off_tready),
+    .m_res_tdata    (m_res_tdata),
+    .m_res_tlast    (m_res_tlast),
+    .m_res_tvalid   (m_res_tvalid),
+    .m_res_tready   (m_res_tready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready)
+  );
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.7407;
+    quarter_ns = period_ns / 4.0;
+    core_clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    forever begin
+      #5.0;
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // ===========================================================================
+  // Case memories
+  // ===========================================================================
+
+  logic [KEY_LINE_W-1:0]    key_mem    [KEY_DEPTH];
+  logic [OFFSET_LINE_W-1:0] offset_mem [OFFSET_DEPTH];
+  logic [EXPECT_W-1:0]      expect_mem [EXPECT_DEPTH];
+  logic [SCRIPT_W-1:0]      script_mem [SCRIPT_DEPTH];
+
+  string       test_name;
+  string       scenario;
+
+  // ===========================================================================
+  // Shared bench state
+  // ===========================================================================
+
+  int          errors;
+  longint      cycle;
+  longint      cycle_limit;
+  bit          checks_on;
+
+  // stream pointers, advanced by the monitor
+  int          key_next;
+  int          key_end;
+  int          offset_next;
+  int          offset_end;
+  int          expect_next;
+  int          expect_end;
+  bit          traffic_load;
+  bit          mode_known;
+
+  // style
+  int          key_gap_pct;
+  int          offset_gap_pct;
+  int          ready_low_pct;
+  int          val_skew;
+  logic [3:0]  ready_mode;
+  bit          values_in_load;
+  int          key_delay;
+  int          burst_length;
+  logic [31:0] random_state;
+
+  // driver state
+  bit          key_presenting;
+  int          key_wait;
+  int          val_wait;
+  bit          offset_presenting;
+  int          offset_wait;
+  int          ready_run;
+
+  // guards and measurements
+  longint      guard_until;
+  bit          measuring;
+  longint      measure_first;
+  longint      measure_last;
+  longint      measure_entries;
+  bit          latency_armed;
+  int          latency_max;
+  longint      latency_start;
+  bit          held_active;
+  longint      held_until;
+
+  // observed since the last core reset
+  longint      seen_pairs;
+  longint      seen_rows;
+  longint      seen_entries;
+  longint      total_pairs;
+  longint      total_continued;
+  longint      total_rows;
+
+  // result checking
+  logic [POSITIONS*POSITION_W-1:0] last_res_tdata;
+  logic                            last_res_tlast;
+  bit                              last_res_stalled;
+
+  int          row_count;
+  int          row_record;
+  int          row_serial;
+  logic [12:0] row_slot [8192];
+  logic [63:0] row_value [8192];
+  bit          row_cont [8192];
+  bit          row_live [8192];
+  int          slot_place [8192];
+  int          slot_serial [8192];
+
+  // AXI4-Lite snapshot at each core_clk edge
+  logic        cfg_before_edge;
+  logic        cfg_last_edge;
+  int          divider_settle;
+  longint      cfg_cycle;
+  logic        snap_awready;
+  logic        snap_wready;
+  logic        snap_bvalid;
+  logic [1:0]  snap_bresp;
+  logic        snap_arready;
+  logic        snap_rvalid;
+  logic [31:0] snap_rdata;
+  logic [1:0]  snap_rresp;
+  bit          axi_background;
+  bit          reset_background;
+
+  // ===========================================================================
+  // Reporting
+  // ===========================================================================
+
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH ERROR [%s] cycle %0d: %s", scenario, cycle, message);
+    if (errors >= 10) finish_run();
+  endtask
+
+  task automatic finish_run();
+    $display("results: %0d rows, %0d pairs, %0d of them continued", total_rows, total_pairs,
+             total_continued);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("test %s: all checks passed", test_name);
+      $display("BENCH PASS");
+    end else begin
+      $display("test %s: %0d errors", test_name, errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  function automatic int next_random(input int range);
+    random_state = xorshift32(random_state);
+    return (range <= 0) ? 0 : int'(random_state % 32'(range));
+  endfunction
+
+  function automatic int present_count(input logic [11:0] present);
+    int count;
+    count = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      count += int'(present[lane]);
+    return count;
+  endfunction
+
+  // ===========================================================================
+  // Monitor and scoreboard (rising edge of core_clk)
+  // ===========================================================================
+
+  task automatic abort_traffic();
+    key_end = key_next;
+    offset_end = offset_next;
+    expect_next = expect_end;
+    key_presenting = 1'b0;
+    offset_presenting = 1'b0;
+    row_count = 0;
+    row_record = -1;
+    row_serial++;
+    latency_armed = 1'b0;
+    measuring = 1'b0;
+    last_res_stalled = 1'b0;
+  endtask
+
+  function automatic int find_row_record(input int from);
+    for (int index = from; index < expect_end; index++)
+      if (expect_mem[index][63:60] == EXPECT_ROW)
+        return index;
+    return -1;
+  endfunction
+
+  task automatic close_row();
+    int expected;
+    int received;
+    int compared;
+    logic [63:0] word;
+    logic [12:0] slot;
+    logic [63:0] value;
+    string detail;
+
+    expected = row_record - expect_next;
+    received = 0;
+    for (int place = 0; place < row_count; place++)
+      received += int'(row_live[place]);
+
+    compared = 0;
+    detail = "";
+    for (int place = 0; place < row_count; place++) begin
+      if (!row_live[place])
+        continue;
+      if (compared >= expected) begin
+        detail = $sformatf("extra pair slot %0d", row_slot[place]);
+        break;
+      end
+      word = expect_mem[expect_next + compared];
+      slot = word[44:32];
+      value = value_of(int'(word[31:4]), int'(word[3:0]));
+      if (row_slot[place] != slot || row_value[place] != value) begin
+        detail = $sformatf("pair %0d is slot %0d value %h, expected slot %0d value %h (key line %0d lane %0d)",
+                           compared, row_slot[place], row_value[place], slot, value,
+                           word[31:4], word[3:0]);
+        break;
+      end
+      compared++;
+    end
+    if (detail == "" && received != expected)
+      detail = $sformatf("%0d pairs, expected %0d", received, expected);
+    if (detail != "")
+      fail($sformatf("row %0d: %s", expect_mem[row_record][31:0], detail));
+
+    expect_next = row_record + 1;
+    row_count = 0;
+    row_record = -1;
+    row_serial++;
+  endtask
+
+  task automatic take_position(input logic [79:0] position, input bit beat_has_last,
+                               inout bit probe_done, inout bit saw_last);
+    logic        cont;
+    logic        row_end;
+    logic        pair;
+    logic [12:0] slot;
+    logic [63:0] value;
+    logic [63:0] record;
+
+    cont = position[79];
+    row_end = position[78];
+    pair = position[77];
+    slot = position[76:64];
+    value = position[63:0];
+
+    if (probe_done)
+      fail("result beat holds positions of two probes");
+    if (expect_next >= expect_end) begin
+      fail($sformatf("unexpected result position %h", position));
+      return;
+    end
+
+    if (row_record < 0) begin
+      row_record = find_row_record(expect_next);
+      if (row_record < 0) begin
+        fail("expectation has no row record");
+        return;
+      end
+    end
+    record = expect_mem[row_record];
+
+    if (cont && !pair)
+      fail($sformatf("continued position %h without a pair", position));
+    if (cont && !record[58])
+      fail($sformatf("row %0d of at most 32 beats emitted in part", record[31:0]));
+    if (position[76:64] >= 13'd6144 && pair)
+      fail($sformatf("slot %0d out of range", slot));
+    if (!pair && position[76:0] != '0)
+      fail($sformatf("row end position %h carries data", position));
+
+    if (pair) begin
+      seen_pairs++;
+      total_pairs++;
+      if (cont)
+        total_continued++;
+      if (slot_serial[slot] == row_serial && row_live[slot_place[slot]]) begin
+        if (row_cont[slot_place[slot]])
+          row_live[slot_place[slot]] = 1'b0;
+        else
+          fail($sformatf("row %0d: slot %0d emitted twice", record[31:0], slot));
+      end
+      if (row_count >= 8192) begin
+        fail("row longer than the bench can hold");
+        return;
+      end
+      row_slot[row_count] = slot;
+      row_value[row_count] = value;
+      row_cont[row_count] = cont;
+      row_live[row_count] = 1'b1;
+      slot_place[slot] = row_count;
+      slot_serial[slot] = row_serial;
+      row_count++;
+    end
+
+    if (row_end) begin
+      seen_rows++;
+      total_rows++;
+      close_row();
+      if (record[59]) begin
+        probe_done = 1'b1;
+        saw_last = 1'b1;
+        if (!beat_has_last)
+          fail("last row end of a probe without m_res_tlast");
+      end
+    end
+  endtask
+
+  task automatic take_result_beat();
+    logic [79:0] position;
+    bit idle_seen;
+    bit probe_done;
+    bit saw_last;
+
+    idle_seen = 1'b0;
+    probe_done = 1'b0;
+    saw_last = 1'b0;
+    for (int index = 0; index < POSITIONS; index++) begin
+      position = m_res_tdata[index*POSITION_W +: POSITION_W];
+      if (!position[77] && !position[78]) begin
+        if (position != '0)
+          fail($sformatf("idle position %0d is not zero: %h", index, position));
+        idle_seen = 1'b1;
+        continue;
+      end
+      if (idle_seen)
+        fail($sformatf("position %0d follows an idle position", index));
+      take_position(position, m_res_tlast, probe_done, saw_last);
+    end
+    if (m_res_tdata[POSITION_W-1:0] == '0)
+      fail("result beat with no position");
+    if (m_res_tlast && !saw_last)
+      fail("m_res_tlast on a beat without the last row end of a probe");
+  endtask
+
+  always @(posedge core_clk) begin
+    logic key_accept;
+    logic val_accept;
+    logic offset_accept;
+    logic res_accept;
+
+    cycle++;
+    cfg_last_edge = cfg_before_edge;
+    cfg_before_edge = cfg_clk_out;
+
+    // cfg_clk_out keeps toggling through either reset alone
+    if (!core_rst_n && !cfg_rst_n)
+      divider_settle = 4;
+    else if (divider_settle > 0)
+      divider_settle--;
+    else if (checks_on && cfg_before_edge == cfg_last_edge)
+      fail("cfg_clk_out lost its phase");
+    snap_awready = s_axil_awready;
+    snap_wready = s_axil_wready;
+    snap_bvalid = s_axil_bvalid;
+    snap_bresp = s_axil_bresp;
+    snap_arready = s_axil_arready;
+    snap_rvalid = s_axil_rvalid;
+    snap_rdata = s_axil_rdata;
+    snap_rresp = s_axil_rresp;
+
+    key_accept = s_key_tvalid && s_key_tready;
+    val_accept = s_val_tvalid && s_val_tready;
+    offset_accept = s_off_tvalid && s_off_tready;
+    res_accept = m_res_tvalid && m_res_tready;
+
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
+      finish_run();
+    end
+
+    if (checks_on) begin
+      // reset and clear
+      if (!core_rst_n) begin
+        if (s_key_tready || s_val_tready || s_off_tready)
+          fail("stream ready during core reset");
+        if (m_res_tvalid)
+          fail("m_res_tvalid during core reset");
+      end else if (cycle < guard_until) begin
+        if (key_accept || val_accept || offset_accept)
+          fail("beat accepted during the table clear after core reset");
+        if (m_res_tvalid)
+          fail("m_res_tvalid during the table clear after core reset");
+      end
+
+      // stream rules
+      if (mode_known && traffic_load) begin
+        if (s_val_tready)
+          fail("s_val_tready in load mode");
+        if (s_off_tready)
+          fail("s_off_tready in load mode");
+      end else if (mode_known) begin
+        if (key_accept != val_accept)
+          fail("key and value beats not accepted together");
+        if (s_key_tready && !s_val_tvalid)
+          fail("s_key_tready without s_val_tvalid");
+        if (s_val_tready && !s_key_tvalid)
+          fail("s_val_tready without s_key_tvalid");
+      end
+      if (held_active && key_accept)
+        fail("key beat accepted while a mode or seed change waits");
+
+      // result stream holds while stalled
+      if (last_res_stalled && core_rst_n) begin
+        if (!m_res_tvalid)
+          fail("m_res_tvalid dropped before the beat was taken");
+        else if (m_res_tdata != last_res_tdata || m_res_tlast != last_res_tlast)
+          fail("result beat changed while stalled");
+      end
+    end
+    last_res_stalled = m_res_tvalid && !m_res_tready && core_rst_n;
+    last_res_tdata = m_res_tdata;
+    last_res_tlast = m_res_tlast;
+    if (held_active && cycle >= held_until)
+      held_active = 1'b0;
+
+    // key beats
+    if (key_accept && core_rst_n) begin
+      if (key_next >= key_end) begin
+        if (checks_on)
+          fail("key beat accepted that was not presented");
+      end else begin
+        if (!traffic_load)
+          seen_entries += longint'(present_count(key_mem[key_next][KEY_PRESENT_LSB +: LANES]));
+        if (measuring) begin
+          if (measure_first < 0)
+            measure_first = cycle;
+          measure_last = cycle;
+          measure_entries += longint'(present_count(key_mem[key_next][KEY_PRESENT_LSB +: LANES]));
+        end
+        if (latency_armed && latency_start < 0)
+          latency_start = cycle;
+        key_next++;
+        key_presenting = 1'b0;
+        key_wait = (next_random(100) < key_gap_pct) ? 1 + next_random(3) : 0;
+      end
+    end
+
+    // offset beats
+    if (offset_accept && core_rst_n) begin
+      if (offset_next >= offset_end) begin
+        if (checks_on)
+          fail("offset beat accepted that was not presented");
+      end else begin
+        offset_next++;
+        offset_presenting = 1'b0;
+        offset_wait = (next_random(100) < offset_gap_pct) ? 1 + next_random(4) : 0;
+      end
+    end
+
+    // result beats
+    if (latency_armed && latency_start >= 0 && res_accept && core_rst_n) begin
+      $display("latency %0d cycles from key beat to first result beat", cycle - latency_start);
+      if (cycle - latency_start > longint'(latency_max))
+        fail($sformatf("first result beat %0d cycles after acceptance, limit %0d",
+                       cycle - latency_start, latency_max));
+      latency_armed = 1'b0;
+    end
+
+    if (res_accept && core_rst_n && checks_on)
+      take_result_beat();
+  end
+
+  always @(posedge cfg_clk_out) begin
+    cfg_cycle++;
+    if (checks_on && !cfg_rst_n && (snap_awready || snap_wready || snap_arready))
+      fail("AXI4-Lite ready during cfg reset");
+  end
+
+  // ===========================================================================
+  // Stream drivers (falling edge of core_clk)
+  // ===========================================================================
+
+  task automatic drive_key_beat(input int line);
+    logic [KEY_LINE_W-1:0] word;
+    logic [11:0] present;
+    word = key_mem[line];
+    present = word[KEY_PRESENT_LSB +: LANES];
+    for (int lane = 0; lane < LANES; lane++) begin
+      s_key_tdata[lane*KEY_W +: KEY_W] = key_of(word[lane*32 +: 32]);
+      s_val_tdata[lane*VALUE_W +: VALUE_W] = value_of(line, lane);
+      if (word[KEY_SPARSE_BIT])
+        s_key_tkeep[lane*8 +: 8] = present[lane] ? 8'h01 : 8'hFE;
+      else
+        s_key_tkeep[lane*8 +: 8] = present[lane] ? 8'hFF : 8'h00;
+    end
+    s_key_tlast = word[KEY_LAST_BIT];
+  endtask
+
+  task automatic drive_offset_beat(input int line);
+    logic [OFFSET_LINE_W-1:0] word;
+    logic [7:0] present;
+    word = offset_mem[line];
+    present = word[OFFSET_PRESENT_LSB +: 8];
+    s_off_tdata = word[255:0];
+    for (int index = 0; index < 8; index++) begin
+      if (word[OFFSET_SPARSE_BIT])
+        s_off_tkeep[index*4 +: 4] = present[index] ? 4'h1 : 4'hE;
+      else
+        s_off_tkeep[index*4 +: 4] = present[index] ? 4'hF : 4'h0;
+    end
+    s_off_tlast = word[OFFSET_LAST_BIT];
+  endtask
+
+  always @(negedge core_clk) begin
+    // key and value beats
+    if (key_next < key_end) begin
+      if (!key_presenting) begin
+        if (key_wait > 0) begin
+          key_wait--;
+          s_key_tvalid = 1'b0;
+          if (!(traffic_load && values_in_load))
+            s_val_tvalid = 1'b0;
+        end else begin
+          drive_key_beat(key_next);
+          key_presenting = 1'b1;
+          if (traffic_load) begin
+            s_key_tvalid = 1'b1;
+            s_val_tvalid = values_in_load;
+          end else if (val_skew > 0 && next_random(2) == 1) begin
+            val_wait = next_random(val_skew + 1);
+            s_key_tvalid = (next_random(2) == 0) || (val_wait == 0);
+            s_val_tvalid = !s_key_tvalid || (val_wait == 0);
+          end else begin
+            val_wait = 0;
+            s_key_tvalid = 1'b1;
+            s_val_tvalid = 1'b1;
+          end
+        end
+      end else if (!traffic_load) begin
+        if (val_wait > 0)
+          val_wait--;
+        if (val_wait == 0) begin
+          s_key_tvalid = 1'b1;
+          s_val_tvalid = 1'b1;
+        end
+      end
+    end else begin
+      key_presenting = 1'b0;
+      s_key_tvalid = 1'b0;
+      s_val_tvalid = traffic_load && values_in_load;
+    end
+
+    // offset beats
+    if (offset_next < offset_end) begin
+      if (!offset_presenting) begin
+        if (offset_wait > 0) begin
+          offset_wait--;
+          s_off_tvalid = 1'b0;
+        end else begin
+          drive_offset_beat(offset_next);
+          offset_presenting = 1'b1;
+          s_off_tvalid = 1'b1;
+        end
+      end
+    end else begin
+      offset_presenting = 1'b0;
+      s_off_tvalid = 1'b0;
+    end
+
+    // result sink
+    case (ready_mode)
+      READY_ALWAYS: m_res_tready = 1'b1;
+      READY_RANDOM: m_res_tready = next_random(100) >= ready_low_pct;
+      READY_LOW:    m_res_tready = 1'b0;
+      default: begin
+        if (ready_run <= 0) begin
+          m_res_tready = !m_res_tready;
+          ready_run = 1 + next_random(burst_length);
+        end
+        ready_run--;
+      end
+    endcase
+  end
+
+  // ===========================================================================
+  // AXI4-Lite master (driven a quarter period after core_clk rises)
+  // ===========================================================================
+
+  task automatic tick();
+    @(posedge core_clk);
+    #(quarter_ns);
+  endtask
+
+  // true when the core_clk edge of this tick was a rising edge of cfg_clk_out
+  function automatic bit cfg_edge();
+    return !cfg_before_edge && cfg_clk_out;
+  endfunction
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data,
+                           input logic [3:0] strobe, input int order, input int bready_delay,
+                           output logic [1:0] response, output bit aborted);
+    bit address_done;
+    bit data_done;
+    int delay;
+    int waited;
+
+    aborted = 1'b0;
+    response = 2'b11;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    delay = 0;
+    waited = 0;
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = strobe;
+    s_axil_awvalid = (order != 2);
+    s_axil_wvalid = (order != 1);
+    s_axil_bready = 1'b0;
+
+    forever begin
+      tick();
+      if (!cfg_rst_n) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (!cfg_edge())
+        continue;
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("AXI4-Lite write to %h timed out", address));
+        break;
+      end
+      if (s_axil_awvalid && snap_awready) begin
+        s_axil_awvalid = 1'b0;
+        address_done = 1'b1;
+      end
+      if (s_axil_wvalid && snap_wready) begin
+        s_axil_wvalid = 1'b0;
+        data_done = 1'b1;
+      end
+      if (s_axil_bready && snap_bvalid) begin
+        response = snap_bresp;
+        s_axil_bready = 1'b0;
+        break;
+      end
+      if (snap_bvalid && !(address_done && data_done))
+        fail("write response before the address and data were taken");
+
+      // the held-back channel starts two cfg_clk cycles later
+      delay++;
+      if (order == 1 && !data_done && delay >= 2)
+        s_axil_wvalid = 1'b1;
+      if (order == 2 && !address_done && delay >= 2)
+        s_axil_awvalid = 1'b1;
+      if (address_done && data_done) begin
+        if (bready_delay > 0)
+          bready_delay--;
+        else
+          s_axil_bready = 1'b1;
+      end
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, input int rready_delay,
+                          output logic [31:0] data, output logic [1:0] response,
+                          output bit aborted);
+    bit address_done;
+    int waited;
+
+    aborted = 1'b0;
+    data = '0;
+    response = 2'b11;
+    address_done = 1'b0;
+    waited = 0;
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b0;
+
+    forever begin
+      tick();
+      if (!cfg_rst_n) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (!cfg_edge())
+        continue;
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("AXI4-Lite read of %h timed out", address));
+        break;
+      end
+      if (s_axil_arvalid && snap_arready) begin
+        s_axil_arvalid = 1'b0;
+        address_done = 1'b1;
+      end
+      if (s_axil_rready && snap_rvalid) begin
+        data = snap_rdata;
+        response = snap_rresp;
+        break;
+      end
+      if (snap_rvalid && !address_done)
+        fail("read data before the address was taken");
+      if (address_done) begin
+        if (rready_delay > 0)
+          rready_delay--;
+        else
+          s_axil_rready = 1'b1;
+      end
+    end
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+  endtask
+
+  task automatic check_write(input logic [127:0] op);
+    logic [1:0] response;
+    bit aborted;
+    axi_write(op[11:0], op[43:12], op[47:44], int'(op[51:50]), int'(op[59:52]), response, aborted);
+    if (!aborted && response != op[49:48])
+      fail($sformatf("write of %h to %h: response %0d, expected %0d",
+                     op[43:12], op[11:0], response, op[49:48]));
+  endtask
+
+  task automatic check_read(input logic [127:0] op);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    axi_read(op[11:0], int'(op[85:78]), data, response, aborted);
+    if (aborted)
+      return;
+    if (response != op[77:76])
+      fail($sformatf("read of %h: response %0d, expected %0d", op[11:0], response, op[77:76]));
+    if ((data & op[75:44]) != (op[43:12] & op[75:44]))
+      fail($sformatf("read of %h: %h, expected %h under mask %h",
+                     op[11:0], data, op[43:12], op[75:44]));
+  endtask
+
+  task automatic poll(input logic [127:0] op);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    for (int attempt = 0; attempt < int'(op[91:76]); attempt++) begin
+      axi_read(op[11:0], 0, data, response, aborted);
+      if (!aborted && response == RESP_OKAY && (data & op[75:44]) == (op[43:12] & op[75:44]))
+        return;
+    end
+    fail($sformatf("register %h stayed %h, waited for %h under mask %h",
+                   op[11:0], data, op[43:12], op[75:44]));
+  endtask
+
+  // A read and a write of one register offered in the same cfg_clk cycle. The
+  // read must return the old value when it is taken no later than the write.
+  task automatic same_cycle(input logic [127:0] op);
+    longint address_cycle;
+    longint data_cycle;
+    longint read_cycle;
+    bit write_done;
+    bit read_done;
+    logic [31:0] data;
+    int waited;
+
+    s_axil_awaddr = op[11:0];
+    s_axil_wdata = op[43:12];
+    s_axil_wstrb = 4'hF;
+    s_axil_araddr = op[11:0];
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_arvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+    address_cycle = -1;
+    data_cycle = -1;
+    read_cycle = -1;
+    write_done = 1'b0;
+    read_done = 1'b0;
+    waited = 0;
+    while (!(write_done && read_done)) begin
+      tick();
+      if (!cfg_edge())
+        continue;
+      waited++;
+      if (waited > 400) begin
+        fail("same-cycle read and write timed out");
+        break;
+      end
+      if (s_axil_awvalid && snap_awready) begin
+        s_axil_awvalid = 1'b0;
+        address_cycle = cfg_cycle;
+      end
+      if (s_axil_wvalid && snap_wready) begin
+        s_axil_wvalid = 1'b0;
+        data_cycle = cfg_cycle;
+      end
+      if (s_axil_arvalid && snap_arready) begin
+        s_axil_arvalid = 1'b0;
+        read_cycle = cfg_cycle;
+      end
+      if (s_axil_bready && snap_bvalid) begin
+        s_axil_bready = 1'b0;
+        write_done = 1'b1;
+      end
+      if (s_axil_rready && snap_rvalid) begin
+        s_axil_rready = 1'b0;
+        data = snap_rdata;
+        read_done = 1'b1;
+      end
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    $display("same-cycle access: address taken at cfg cycle %0d, data at %0d, read at %0d",
+             address_cycle, data_cycle, read_cycle);
+    if (read_done && (read_cycle <= address_cycle || read_cycle <= data_cycle) && data != op[75:44])
+      fail($sformatf("read taken with the write returned %h, expected the old value %h",
+                     data, op[75:44]));
+    if (read_done && data != op[75:44] && data != op[43:12])
+      fail($sformatf("read beside a write returned %h", data));
+  endtask
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+
+  task automatic hold_reset(input bit core, input bit cfg, input int edges);
+    for (int edge_count = 0; edge_count < edges; edge_count++)
+      tick();
+    if (core)
+      core_rst_n = 1'b1;
+    if (cfg)
+      cfg_rst_n = 1'b1;
+    if (core) begin
+      guard_until = cycle + 128;
+      seen_pairs = 0;
+      seen_rows = 0;
+      seen_entries = 0;
+    end
+  endtask
+
+  task automatic apply_reset(input logic [127:0] op);
+    bit core;
+    bit cfg;
+    int length;
+    int phase;
+    bit mid;
+    bit background;
+
+    core = op[0];
+    cfg = op[1];
+    length = int'(op[15:8]);
+    phase = int'(op[17:16]);
+    mid = op[18];
+    background = op[19];
+
+    // phase 1 and 2 start where cfg_clk_out is low or high after the edge
+    if (phase != 0)
+      while (cfg_clk_out != (phase == 2))
+        tick();
+    if (mid)
+      #(2.0 * quarter_ns);
+    if (core) begin
+      core_rst_n = 1'b0;
+      abort_traffic();
+    end
+    if (cfg)
+      cfg_rst_n = 1'b0;
+
+    // a start on the falling edge needs one more rising edge for the full length
+    if (mid)
+      length++;
+    if (background) begin
+      reset_background = 1'b1;
+      fork
+        begin
+          automatic bit hold_core = core;
+          automatic bit hold_cfg = cfg;
+          automatic int hold_length = length;
+          hold_reset(hold_core, hold_cfg, hold_length);
+          reset_background = 1'b0;
+        end
+      join_none
+    end else begin
+      hold_reset(core, cfg, length);
+    end
+  endtask
+
+  // ===========================================================================
+  // Script
+  // ===========================================================================
+
+  task automatic start_traffic(input logic [127:0] op);
+    int key_start;
+    int offset_start;
+    int expect_start;
+
+    if (key_next < key_end || offset_next < offset_end)
+      fail("traffic started while earlier beats are still offered");
+    key_start = int'(op[15:0]);
+    offset_start = int'(op[47:32]);
+    expect_start = int'(op[83:64]);
+    traffic_load = op[104];
+    mode_known = !op[106];
+    key_next = key_start;
+    key_end = key_start + int'(op[31:16]);
+    key_wait = key_delay;
+    offset_next = offset_start;
+    offset_end = offset_start + int'(op[63:48]);
+    offset_wait = 0;
+    if (expect_next >= expect_end) begin
+      expect_next = expect_start;
+      expect_end = expect_start + int'(op[103:84]);
+    end else if (expect_start == expect_end) begin
+      expect_end = expect_start + int'(op[103:84]);
+    end else begin
+      fail("expected results do not follow on");
+    end
+    if (op[105]) begin
+      measuring = 1'b1;
+      measure_first = -1;
+      measure_last = -1;
+      measure_entries = 0;
+    end
+  endtask
+
+  task automatic wait_traffic(input logic [127:0] op);
+    longint start;
+    bit drivers_only;
+    start = cycle;
+    drivers_only = op[32];
+    while (key_next < key_end || offset_next < offset_end ||
+           (!drivers_only && (expect_next < expect_end || row_count != 0))) begin
+      tick();
+      if (cycle - start > longint'(op[31:0])) begin
+        fail($sformatf("traffic stalled: key beat %0d of %0d, offset beat %0d of %0d, expected word %0d of %0d",
+                       key_next, key_end, offset_next, offset_end, expect_next, expect_end));
+        abort_traffic();
+        return;
+      end
+    end
+    if (!drivers_only)
+      measuring = 1'b0;
+  endtask
+
+  task automatic figure(input logic [127:0] op);
+    longint span;
+    longint rate;
+    span = measure_last - measure_first + 1;
+    if (measure_first < 0 || span <= 0) begin
+      fail("no probe beat was measured");
+      return;
+    end
+    rate = (measure_entries * 1000) / span;
+    $display("workload: %0d probe entries in %0d cycles", measure_entries, span);
+    $display("FIGURE entries_per_kcycle %0d", rate);
+    if (rate < longint'(op[31:0]))
+      fail($sformatf("sustained rate %0d entries per 1000 cycles is below %0d", rate, op[31:0]));
+  endtask
+
+  task automatic observed(input logic [127:0] op);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    longint expected;
+    case (op[13:12])
+      2'd0:    expected = seen_pairs;
+      2'd1:    expected = seen_rows;
+      default: expected = seen_entries;
+    endcase
+    axi_read(op[11:0], 0, data, response, aborted);
+    if (!aborted && (response != RESP_OKAY || data != expected[31:0]))
+      fail($sformatf("counter %h reads %0d, the outputs show %0d", op[11:0], data, expected));
+  endtask
+
+  task automatic set_style(input logic [127:0] op);
+    key_gap_pct = int'(op[7:0]);
+    offset_gap_pct = int'(op[15:8]);
+    ready_low_pct = int'(op[23:16]);
+    val_skew = int'(op[31:24]);
+    ready_mode = op[35:32];
+    values_in_load = op[36];
+    key_delay = int'(op[47:40]);
+    burst_length = (op[63:48] == 0) ? 1 : int'(op[63:48]);
+    if (op[95:64] != 0)
+      random_state = op[95:64];
+  endtask
+
+  function automatic string label_of(input logic [127:0] op);
+    string text;
+    text = "";
+    for (int index = 12; index >= 0; index--)
+      if (op[16 + index*8 +: 8] != 8'h00)
+        text = $sformatf("%s%c", text, op[16 + index*8 +: 8]);
+    return text;
+  endfunction
+
+  task automatic run_script();
+    logic [127:0] op;
+    for (int pc = 0; pc < SCRIPT_DEPTH; pc++) begin
+      op = script_mem[pc];
+      case (op[127:120])
+        OP_END:
+          return;
+        OP_WRITE:
+          if (op[60]) begin
+            axi_background = 1'b1;
+            fork
+              begin
+                automatic logic [127:0] write_op = op;
+                check_write(write_op);
+                axi_background = 1'b0;
+              end
+            join_none
+            tick();
+          end else begin
+            check_write(op);
+          end
+        OP_READ:
+          check_read(op);
+        OP_POLL:
+          poll(op);
+        OP_TRAFFIC:
+          start_traffic(op);
+        OP_WAIT:
+          wait_traffic(op);
+        OP_STYLE:
+          set_style(op);
+        OP_CYCLES:
+          repeat (int'(op[31:0])) tick();
+        OP_RESET:
+          apply_reset(op);
+        OP_RESET_WAIT:
+          while (reset_background) tick();
+        OP_FIGURE:
+          figure(op);
+        OP_OBSERVED:
+          observed(op);
+        OP_LATENCY: begin
+          latency_armed = 1'b1;
+          latency_max = int'(op[7:0]);
+          latency_start = -1;
+        end
+        OP_HELD: begin
+          held_active = 1'b1;
+          held_until = cycle + longint'(op[31:0]);
+          while (held_active) tick();
+        end
+        OP_SAME_CYCLE:
+          same_cycle(op);
+        OP_SCENARIO: begin
+          scenario = label_of(op);
+          $display("scenario %s at cycle %0d", scenario, cycle);
+        end
+        OP_AXI_JOIN:
+          while (axi_background) tick();
+        OP_LIMIT:
+          cycle_limit = longint'(op[31:0]);
+        OP_MODE_OPEN:
+          mode_known = 1'b0;
+        default: begin
+          fail($sformatf("unknown script operation %h", op[127:120]));
+          return;
+        end
+      endcase
+    end
+  endtask
+
+  // ===========================================================================
+  // Run
+  // ===========================================================================
+
+  initial begin
+    string folder;
+
+    // Both resets fall just after time zero: the synchronizers assert on
+    // that edge, which a level present from time zero would not give them
+    // from a random start state.
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    s_key_tdata = '0;
+    s_key_tkeep = '0;
+    s_key_tlast = 1'b0;
+    s_key_tvalid = 1'b0;
+    s_val_tdata = '0;
+    s_val_tvalid = 1'b0;
+    s_off_tdata = '0;
+    s_off_tkeep = '0;
+    s_off_tlast = 1'b0;
+    s_off_tvalid = 1'b0;
+    m_res_tready = 1'b0;
+    s_axil_awaddr = '0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_araddr = '0;
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+
+    errors = 0;
+    cycle = 0;
+    cycle_limit = 3000000;
+    checks_on = 1'b0;
+    key_next = 0;
+    key_end = 0;
+    offset_next = 0;
+    offset_end = 0;
+    expect_next = 0;
+    expect_end = 0;
+    traffic_load = 1'b0;
+    mode_known = 1'b0;
+    key_gap_pct = 0;
+    offset_gap_pct = 0;
+    ready_low_pct = 0;
+    val_skew = 0;
+    ready_mode = READY_ALWAYS;
+    values_in_load = 1'b0;
+    key_delay = 0;
+    burst_length = 1;
+    random_state = 32'h2545_F491;
+    key_presenting = 1'b0;
+    key_wait = 0;
+    val_wait = 0;
+    offset_presenting = 1'b0;
+    offset_wait = 0;
+    ready_run = 0;
+    guard_until = 0;
+    measuring = 1'b0;
+    measure_first = -1;
+    measure_last = -1;
+    measure_entries = 0;
+    latency_armed = 1'b0;
+    latency_max = 0;
+    latency_start = -1;
+    held_active = 1'b0;
+    held_until = 0;
+    seen_pairs = 0;
+    seen_rows = 0;
+    seen_entries = 0;
+    total_pairs = 0;
+    total_continued = 0;
+    total_rows = 0;
+    last_res_tdata = '0;
+    last_res_tlast = 1'b0;
+    last_res_stalled = 1'b0;
+    row_count = 0;
+    row_record = -1;
+    row_serial = 1;
+    cfg_before_edge = 1'b0;
+    cfg_last_edge = 1'b0;
+    divider_settle = 4;
+    cfg_cycle = 0;
+    axi_background = 1'b0;
+    reset_background = 1'b0;
+    scenario = "start";
+    for (int index = 0; index < 8192; index++) begin
+      slot_serial[index] = 0;
+      slot_place[index] = 0;
+      row_live[index] = 1'b0;
+    end
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("no +test=NAME given");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (!$value$plusargs("cases=%s", folder))
+      folder = "tests/cases";
+    $readmemh({folder, "/", test_name, "_script.hex"}, script_mem);
+    $readmemh({folder, "/", test_name, "_keys.hex"}, key_mem);
+    $readmemh({folder, "/", test_name, "_offsets.hex"}, offset_mem);
+    $readmemh({folder, "/", test_name, "_expect.hex"}, expect_mem);
+    $display("test %s, core_clk period %0.4f ns", test_name, period_ns);
+
+    // first reset at its minimum length, then the table clear
+    repeat (2) @(posedge core_clk);
+    checks_on = 1'b1;
+    repeat (6) @(posedge core_clk);
+    #(quarter_ns);
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    guard_until = cycle + 128;
+
+    run_script();
+    repeat (20) tick();
+    if (expect_next < expect_end)
+      fail("expected results remain at the end of the script");
+    finish_run();
+  end
+
+endmodule
