@@ -14,11 +14,11 @@ of one probe entry with no contention.
 Edge   Level       Register loaded
 =====  ==========  ==============================================================
 E0     top         unpack beat register (key, value, keep, beat index)
-E1     partition   lane input register (key, value, beat); no logic ahead of it
-E2     partition   hash stage 1; value staging RAM write
+E1     partition   hash stage 1 (split sum of key XOR seed); value staging address and data
+E2     partition   hash stage 2; value staging RAM write
 E2     top         offset decode stage 2 (row tag, row end counts)
-E3     partition   hash stage 2; row tag input register
-E4     partition   hash stage 3: bank, bucket; lane queue push; ``lane_bank`` out
+E3     partition   hash stage 3: bank, bucket; lane queue push; ``lane_bank`` out
+E4     top         scheduler input register (``lane_bank``)
 E5     top         scheduler mirror push with per-bank sequence numbers
 E6     top         grant register (``lane_grant``); crossbar selects
 E7     partition   lane queue pop; request payload register (``lane_req``)
@@ -34,9 +34,9 @@ E16    top         reorder buffer update
 =====  ==========  ==============================================================
 
 A contention-free beat therefore has all its responses in the reorder buffer
-at E16, within the 16-cycle budget. The lane input register costs one of
-those cycles: it keeps the partition's inputs free of logic, because they
-cross up to 400 um of die from the top's registers.
+at E16, within the 16-cycle budget. One of those cycles is the scheduler's
+input register: the bank numbers cross up to 400 um of die from the
+partitions, and the sequence assignment behind them needs a whole cycle.
 
 2 Partition ``mklu_part``
 =========================
@@ -106,12 +106,12 @@ L = LANES_PER_PART, B = LANES_PER_PART, NSP = partition scan chains.
 2.2 Lane
 --------
 
-The lane registers its inputs at E1 with no logic ahead of the flops,
-writes the value into value staging (RAM write at E2, address
-``lane_in_beat``, probe mode only), runs the hash in stages E2 to E4 and
-pushes the queue entry ``{key, bucket, row tag, beat}`` at E4.
-``lane_in_row_tag`` is driven by the top from E2 and registered by the lane
-at E3. ``lane_bank_valid`` and ``lane_bank`` are registered at E4.
+The lane runs the first hash stage straight from its inputs at E1 (the key
+XOR seed and a sum split at bit 32), writes the value into value staging (RAM
+write at E2, address ``lane_in_beat``, probe mode only), finishes the hash at
+E3 and pushes the queue entry ``{key, bucket, row tag, beat}`` at E3.
+``lane_in_row_tag`` is driven by the top from E2 and sampled at E3.
+``lane_bank_valid`` and ``lane_bank`` are registered at E3.
 
 The request queue is a shift queue of 8 entries in age order. A grant
 (``lane_grant_*`` registered by the top at edge ``G``) is applied at ``G+1``:
@@ -199,7 +199,7 @@ rows need more offsets than that takes extra cycles.
 ----------------------------------
 
 The scheduler keeps, for each lane, a mirror of its queue: bank (4 bits) and
-bank sequence (7 bits) per entry. When ``lane_bank_valid`` arrives (E4), it
+bank sequence (7 bits) per entry. ``lane_bank_valid`` is registered at the top's input (E4); the scheduler then
 gives each entry the sequence ``next[b] + (earlier lanes of this beat with the
 same bank)`` and pushes the mirror at E5.
 

@@ -21,10 +21,10 @@ module mklu_hash
     return x ^ rotl(x, a) ^ rotl(x, b);
   endfunction
 
-  // The first adder is split at its middle to shorten stage 1: the upper
-  // half is added for both carries ahead of the register and the carry
-  // selects one after it. Each stage registers its sum and the following
-  // stage applies the mix.
+  // The key arrives late from the top, so the first adder is split at its
+  // middle. The upper half is added for both carries ahead of the register
+  // and the carry selects one after it. Each stage registers its sum and the
+  // following stage applies the mix.
   localparam int HALF = KEY_W / 2;
 
   logic [KEY_W-1:0] key_seed;

@@ -33,17 +33,12 @@ module mklu_lane
   output logic [VALUE_W-1:0]   value_read_data
 );
 
-  logic                 input_clk;
-  logic                 input_valid;
-  logic [KEY_W-1:0]     input_key;
-  logic [BEAT_W-1:0]    input_beat;
-  logic [VALUE_W-1:0]   input_value;
-  logic                 input_value_write;
   logic                 stage1_clk;
   logic                 stage1_valid;
   logic [KEY_W-1:0]     stage1_key;
   logic [BEAT_W-1:0]    stage1_beat;
-  logic [ROW_TAG_W-1:0] row_tag;
+  logic [VALUE_W-1:0]   stage1_value;
+  logic                 stage1_value_write;
   logic                 stage2_clk;
   logic                 stage2_valid;
   logic [KEY_W-1:0]     stage2_key;
@@ -58,49 +53,27 @@ module mklu_lane
   // Hash pipeline
   // ----------------------------------------------------------------------------
 
-  // Inputs cross the die from the top, so they are registered with no
-  // logic ahead of the flops and the hash starts one edge later.
-  mklu_clock_gate u_input_gate (
-    .clk         (clk),
-    .enable      (in_valid),
-    .test_enable (scan_en),
-    .gated_clk   (input_clk)
-  );
-
-  always_ff @(posedge input_clk) begin
-    input_key   <= in_key;
-    input_beat  <= in_beat;
-    input_value <= in_value;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      input_valid       <= 1'b0;
-      input_value_write <= 1'b0;
-    end else begin
-      input_valid       <= in_valid;
-      input_value_write <= in_valid && !load_mode;
-    end
-  end
-
   // stage 1
   mklu_clock_gate u_stage1_gate (
     .clk         (clk),
-    .enable      (input_valid),
+    .enable      (in_valid),
     .test_enable (scan_en),
     .gated_clk   (stage1_clk)
   );
 
   always_ff @(posedge stage1_clk) begin
-    stage1_key  <= input_key;
-    stage1_beat <= input_beat;
+    stage1_key   <= in_key;
+    stage1_beat  <= in_beat;
+    stage1_value <= in_value;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage1_valid <= 1'b0;
+      stage1_valid       <= 1'b0;
+      stage1_value_write <= 1'b0;
     end else begin
-      stage1_valid <= input_valid;
+      stage1_valid       <= in_valid;
+      stage1_value_write <= in_valid && !load_mode;
     end
   end
 
@@ -128,7 +101,7 @@ module mklu_lane
   mklu_hash u_hash (
     .stage1_clk (stage1_clk),
     .stage2_clk (stage2_clk),
-    .key        (input_key),
+    .key        (in_key),
     .seed       (seed),
     .bank       (hash_bank),
     .bucket     (hash_bucket)
@@ -153,12 +126,6 @@ module mklu_lane
   // Request queue
   // ----------------------------------------------------------------------------
 
-  // The top drives the row tag two edges after the key, one edge ahead of
-  // the push.
-  always_ff @(posedge stage2_clk) begin
-    row_tag <= in_row_tag;
-  end
-
   mklu_lane_queue u_queue (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -166,7 +133,7 @@ module mklu_lane
     .push         (stage2_valid),
     .push_key     (stage2_key),
     .push_bucket  (hash_bucket),
-    .push_row_tag (row_tag),
+    .push_row_tag (in_row_tag),
     .push_beat    (stage2_beat),
     .grant_valid  (grant_valid),
     .grant_sel    (grant_sel),
@@ -183,9 +150,9 @@ module mklu_lane
 
   mklu_regfile_ram u_value_ram (
     .clk           (clk),
-    .write_enable  (input_value_write),
-    .write_address (input_beat),
-    .write_data    (input_value),
+    .write_enable  (stage1_value_write),
+    .write_address (stage1_beat),
+    .write_data    (stage1_value),
     .write_mask    ('1),
     .read_enable   (value_read),
     .read_address  (value_read_address),

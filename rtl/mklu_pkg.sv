@@ -43,7 +43,7 @@ package mklu_pkg;
 
   // scan chains
   localparam int PART_SCAN_CHAINS = 8;
-  localparam int TOP_SCAN_CHAINS  = 16;
+  localparam int TOP_SCAN_CHAINS  = 40;
   localparam int SCAN_CHAINS      = TOP_SCAN_CHAINS + PARTS * PART_SCAN_CHAINS;
 
 endpackage

@@ -28,6 +28,24 @@ module mklu_scheduler
   output logic [LANES*WINDOW_SLOT_W-1:0]   grant_slot
 );
 
+  // Bank numbers cross the die from the partitions, so they are registered
+  // before the sequence assignment, which then has a whole cycle.
+  logic [LANES-1:0]        bank_valid_in;
+  logic [LANES*BANK_W-1:0] bank_in;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_valid_in <= '0;
+    end else begin
+      bank_valid_in <= lane_bank_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_in <= lane_bank;
+  end
+
+
   localparam int DEPTH    = LANE_QUEUE_DEPTH;
   localparam int OFFERS   = 2 * LANES;
   localparam int COUNT_W  = $clog2(DEPTH + 1);
@@ -132,13 +150,13 @@ module mklu_scheduler
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      incoming_bank[i] = lane_bank[i*BANK_W +: BANK_W];
+      incoming_bank[i] = bank_in[i*BANK_W +: BANK_W];
     end
 
     for (int i = 0; i < LANES; i++) begin
       rank[i] = '0;
       for (int j = 0; j < i; j++) begin
-        if (lane_bank_valid[j] && incoming_bank[j] == incoming_bank[i]) begin
+        if (bank_valid_in[j] && incoming_bank[j] == incoming_bank[i]) begin
           rank[i] = rank[i] + RANK_W'(1);
         end
       end
@@ -147,7 +165,7 @@ module mklu_scheduler
     for (int b = 0; b < BANKS; b++) begin
       beat_count_d[b] = '0;
       for (int i = 0; i < LANES; i++) begin
-        if (lane_bank_valid[i] && incoming_bank[i] == BANK_W'(b)) begin
+        if (bank_valid_in[i] && incoming_bank[i] == BANK_W'(b)) begin
           beat_count_d[b] = beat_count_d[b] + RANK_W'(1);
         end
       end
@@ -155,7 +173,7 @@ module mklu_scheduler
 
     for (int i = 0; i < LANES; i++) begin
       incoming[i]       = '0;
-      incoming[i].valid = lane_bank_valid[i];
+      incoming[i].valid = bank_valid_in[i];
       incoming[i].bank  = incoming_bank[i];
       for (int b = 0; b < BANKS; b++) begin
         if (incoming_bank[i] == BANK_W'(b)) begin
@@ -167,7 +185,7 @@ module mklu_scheduler
   end
 
   // The counts of a beat are added to the bank totals one cycle late, which
-  // keeps the adder off the path from lane_bank.
+  // keeps the adder off the path from the bank numbers.
   always_comb begin
     logic [BANK_SEQ_W-1:0] pending_less;
     for (int b = 0; b < BANKS; b++) begin
@@ -388,8 +406,8 @@ module mklu_scheduler
       for (int j = 0; j < DEPTH; j++) begin
         mirror_count[l] = mirror_count[l] + COUNT_W'(mirror_q[l][j].valid);
       end
-      lane_overflow[l]        = lane_bank_valid[l] && !grant_valid_d[l] && mirror_q[l][DEPTH-1].valid;
-      lane_push_unexpected[l] = lane_bank_valid[l]
+      lane_overflow[l]        = bank_valid_in[l] && !grant_valid_d[l] && mirror_q[l][DEPTH-1].valid;
+      lane_push_unexpected[l] = bank_valid_in[l]
                               && used_q[l] <= mirror_count[l] + COUNT_W'(lane_grant_valid[l]);
       lane_above_depth[l]     = used_q[l] > COUNT_W'(DEPTH);
       lane_kept_twice[l]      = kept[2*l] & kept[2*l+1];
