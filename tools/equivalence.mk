@@ -1,0 +1,59 @@
+# ============================================================================
+# equivalence.mk : eqcheck of synthesized netlists against the RTL
+# ============================================================================
+
+EQCHECK         ?= eqcheck
+EQUIV_THREADS   ?= 4
+EQUIV_WALL_S    ?= 3600
+
+# eqcheck refuses paths through a link and inputs in its own folder, so each
+# job runs in the real build folder with its inputs one level below.
+EQUIV_DIR = $(abspath $(realpath $(BUILD)))/equiv
+
+.PHONY: equiv-part equiv-top
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+quoted_list = [$(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(item)')))]
+
+# level, netlist folder, RTL files, clocks, reference options, job lines, block views
+define equiv_job
+	rm -rf $(EQUIV_DIR)/$(1)
+	mkdir -p $(EQUIV_DIR)/$(1)/in
+	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS) $(7)) $(5) \
+	  -o $(EQUIV_DIR)/$(1)/in/ref.v --findings $(EQUIV_DIR)/$(1)/in/ref.findings $(3) \
+	  2>&1 | tee $(EQUIV_DIR)/$(1)/ref.log
+	cp $(2)/$(1).v $(EQUIV_DIR)/$(1)/in/net.v
+	cp -r $(2)/stages $(EQUIV_DIR)/$(1)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(1)'" \
+	  "verilog_design2_top: '$(1)'" \
+	  "liberty_files: $(call quoted_list,$(SYNTH_LIBS) $(7))" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: $(call quoted_list,$(4))" \
+	  "hints: ['in/stages']" \
+	  "report_json: 'report.json'" \
+	  "threads: $(EQUIV_THREADS)" \
+	  "budget_wall_s: $(EQUIV_WALL_S)" \
+	  $(6) > $(EQUIV_DIR)/$(1)/job.yaml
+	cd $(EQUIV_DIR)/$(1) && $(EQCHECK) --config job.yaml 2>&1 | tee equiv.log
+endef
+
+equiv-part: $(PART_NETLIST)
+	$(call equiv_job,mklu_part,$(SYNTH_DIR)/mklu_part,$(PART_FILES),core_clk,,,)
+
+# Functional mode only: test_mode and scan_en are held at 0, so scan_clk
+# reaches no register and core_clk alone ticks (cfg_clk is its divided
+# copy). The partition is a box; its timing view defines it where one
+# exists, since the synthesis stages that guide the proof need a definition.
+EQUIV_TOP_JOB := "constants: {test_mode: 0, scan_en: 0, scan_clk: 0}" \
+                 "reset: {core_rst_n: 0, cfg_rst_n: 0}" "reset_cycles: 8"
+
+equiv-top: $(TOP_NETLIST)
+	$(call equiv_job,mklu,$(SYNTH_DIR)/mklu,$(TOP_FILES),core_clk,$(if $(wildcard $(PART_VIEW)),,--blackbox mklu_part),$(EQUIV_TOP_JOB),$(wildcard $(PART_VIEW)))

@@ -1,0 +1,175 @@
+# ============================================================================
+# layout.mk : floorplan, power grid and placement with laypnr
+# ============================================================================
+
+# Each stage reads the database of the stage before and writes its own .odb
+# and .def under build/layout/LEVEL/. A stage reruns only when the hash of its
+# scripts, inputs and settings changes, so editing one script restarts the
+# flow from that stage, and a touched file alone restarts nothing.
+
+LAYOUT_PNR     := laypnr
+LAYOUT_VIEWER  := openroad
+LAYOUT_THREADS := 4
+
+LAYOUT_BUILD    := build/layout
+LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+
+ASAP7_LEF_DIR := $(LAYOUT_PLATFORM)/lef
+ASAP7_LIB_DIR := $(LAYOUT_PLATFORM)/lib/NLDM
+ASAP7_VTS     := R L SL
+
+LAYOUT_LEFS := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
+               $(foreach vt,$(ASAP7_VTS),$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(ASAP7_LEF_DIR)/fakeram_256x128.lef \
+               $(ASAP7_LEF_DIR)/fakeregfile_128x64.lef
+
+LAYOUT_SS_LIBS := $(foreach vt,$(ASAP7_VTS), \
+                    $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+                    $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+                    $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+                    $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+                    $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+LAYOUT_MACRO_LIBS ?= $(ASAP7_LIB_DIR)/fakeram_256x128.lib \
+                     $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
+LAYOUT_LIBS := $(LAYOUT_SS_LIBS) $(LAYOUT_MACRO_LIBS)
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+LAYOUT_PART_DIR     := $(LAYOUT_BUILD)/mklu_part
+LAYOUT_PART_NETLIST ?= build/synth/mklu_part/mklu_part.v
+LAYOUT_PART_SDC     := constraints/mklu_part_func.sdc
+LAYOUT_PART_SETTINGS = LAYOUT_DESIGN=mklu_part LAYOUT_TOP_LAYER=M6 LAYOUT_UTILIZATION=63 \
+                LAYOUT_NETLIST=$(LAYOUT_PART_NETLIST) LAYOUT_SDC=$(LAYOUT_PART_SDC)
+
+LAYOUT_TOP_DIR     := $(LAYOUT_BUILD)/mklu
+LAYOUT_TOP_NETLIST ?= build/synth/mklu/mklu.v
+LAYOUT_TOP_SDC     := constraints/mklu_func.sdc
+LAYOUT_PART_VIEWS   = $(LAYOUT_PART_DIR)/mklu_part.lef $(LAYOUT_PART_DIR)/mklu_part_slow.lib
+LAYOUT_TOP_SETTINGS = LAYOUT_DESIGN=mklu LAYOUT_TOP_LAYER=M7 \
+                      LAYOUT_NETLIST=$(LAYOUT_TOP_NETLIST) LAYOUT_SDC=$(LAYOUT_TOP_SDC) \
+                      LAYOUT_BLOCK_LEFS=$(LAYOUT_PART_DIR)/mklu_part.lef \
+                      LAYOUT_BLOCK_LIBS=$(LAYOUT_PART_DIR)/mklu_part_slow.lib
+
+LAYOUT_COMMON = flow/setup.tcl flow/rules.tcl
+
+# ----------------------------------------------------------------------------
+# Stage rule
+# ----------------------------------------------------------------------------
+
+# $(call layout_stage,DIR,STAGE,SCRIPT,PREVIOUS,INPUTS,SETTINGS)
+define layout_stage
+$(1)/$(2).hash: $(5) $(LAYOUT_COMMON) $(if $(4),$(1)/$(4).done) FORCE | $(1)/logs $(1)/reports
+	@{ echo '$(6) $(LAYOUT_ENV)'; sha256sum $(5) $(LAYOUT_COMMON) $(if $(4),$(1)/$(4).odb); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(1)/$(2).done: $(1)/$(2).hash
+	@echo "layout: $(1) $(2)"
+	@rm -f $(1)/$(2).odb $(1)/$(2).def $$@
+	@env $(6) $(LAYOUT_ENV) LAYOUT_OUT_DIR=$(1) LAYOUT_IN_DB=$(if $(4),$(1)/$(4).odb) \
+	  $(LAYOUT_PNR) -no_splash -threads $(LAYOUT_THREADS) -exit $(3) > $(1)/logs/$(2).log 2>&1 \
+	  || { tail -20 $(1)/logs/$(2).log; exit 1; }
+	@touch $$@
+endef
+
+LAYOUT_ENV = LAYOUT_FLOW=flow LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+             LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_LIBS="$(LAYOUT_LIBS)"
+
+$(LAYOUT_PART_DIR)/logs $(LAYOUT_PART_DIR)/reports $(LAYOUT_TOP_DIR)/logs $(LAYOUT_TOP_DIR)/reports:
+	mkdir -p $@
+
+FORCE:
+.PHONY: FORCE
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+
+$(eval $(call layout_stage,$(LAYOUT_PART_DIR),1_floorplan,flow/part/floorplan.tcl,, \
+  flow/part/floorplan.tcl flow/scan/swap.tcl $(LAYOUT_PART_NETLIST) $(LAYOUT_PART_SDC),$(LAYOUT_PART_SETTINGS)))
+$(eval $(call layout_stage,$(LAYOUT_PART_DIR),2_pdn,flow/part/pdn.tcl,1_floorplan, \
+  flow/part/pdn.tcl flow/grid.tcl $(LAYOUT_PART_SDC),$(LAYOUT_PART_SETTINGS)))
+$(eval $(call layout_stage,$(LAYOUT_PART_DIR),3_pins,flow/part/pins.tcl,2_pdn, \
+  flow/part/pins.tcl $(LAYOUT_PART_SDC),$(LAYOUT_PART_SETTINGS)))
+$(eval $(call layout_stage,$(LAYOUT_PART_DIR),4_place,flow/part/place.tcl,3_pins, \
+  flow/part/place.tcl flow/scan/stitch.tcl $(LAYOUT_PART_SDC),$(LAYOUT_PART_SETTINGS)))
+
+$(eval $(call layout_stage,$(LAYOUT_PART_DIR),5_groute,flow/groute.tcl,4_place, \
+  flow/groute.tcl $(LAYOUT_PART_SDC),$(LAYOUT_PART_SETTINGS)))
+$(eval $(call layout_stage,$(LAYOUT_PART_DIR),6_abstract,flow/part/abstract.tcl,4_place, \
+  flow/part/abstract.tcl $(LAYOUT_PART_SDC),$(LAYOUT_PART_SETTINGS)))
+
+floorplan-part: $(LAYOUT_PART_DIR)/3_pins.done
+place-part: $(LAYOUT_PART_DIR)/4_place.done $(LAYOUT_PART_DIR)/5_groute.done
+abstract-part: $(LAYOUT_PART_DIR)/6_abstract.done
+
+.PHONY: floorplan-part place-part abstract-part
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+# The top starts from the partition's abstract, so a new partition layout
+# that changes its views restarts the top from its floorplan.
+$(eval $(call layout_stage,$(LAYOUT_TOP_DIR),1_floorplan,flow/top/floorplan.tcl,, \
+  flow/top/floorplan.tcl flow/scan/swap.tcl $(LAYOUT_TOP_NETLIST) $(LAYOUT_TOP_SDC) $(LAYOUT_PART_VIEWS), \
+  $(LAYOUT_TOP_SETTINGS)))
+$(eval $(call layout_stage,$(LAYOUT_TOP_DIR),2_pdn,flow/top/pdn.tcl,1_floorplan, \
+  flow/top/pdn.tcl flow/grid.tcl $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_SETTINGS)))
+$(eval $(call layout_stage,$(LAYOUT_TOP_DIR),3_pins,flow/top/pins.tcl,2_pdn, \
+  flow/top/pins.tcl $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_SETTINGS)))
+$(eval $(call layout_stage,$(LAYOUT_TOP_DIR),4_place,flow/top/place.tcl,3_pins, \
+  flow/top/place.tcl flow/scan/stitch.tcl $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_SETTINGS)))
+$(eval $(call layout_stage,$(LAYOUT_TOP_DIR),5_groute,flow/groute.tcl,4_place, \
+  flow/groute.tcl $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_SETTINGS)))
+
+$(LAYOUT_PART_VIEWS): $(LAYOUT_PART_DIR)/6_abstract.done
+
+floorplan-top: $(LAYOUT_TOP_DIR)/3_pins.done
+place-top: $(LAYOUT_TOP_DIR)/4_place.done $(LAYOUT_TOP_DIR)/5_groute.done
+
+.PHONY: floorplan-top place-top
+
+# ----------------------------------------------------------------------------
+# Pictures and checks
+# ----------------------------------------------------------------------------
+
+LAYOUT_PICTURE_WIDTH := 480
+
+# $(call layout_picture,DIR,DESIGN,STAGE,LEFS)
+define layout_picture
+$(1)/$(2).png: $(1)/$(3).done flow/picture.tcl
+	@echo "layout: picture of $(1) $(3)"
+	@QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(LAYOUT_LEFS) $(4)" PICTURE_DEF=$(1)/$(3).def PICTURE_PNG=$$@ \
+	  PICTURE_WIDTH=$(LAYOUT_PICTURE_WIDTH) $(LAYOUT_VIEWER) -no_init -exit flow/picture.tcl \
+	  > $(1)/logs/picture.log 2>&1 || { tail -20 $(1)/logs/picture.log; exit 1; }
+endef
+
+$(eval $(call layout_picture,$(LAYOUT_PART_DIR),mklu_part,4_place,))
+# At the top's scale the cells are too small to draw, so its picture shows
+# the floorplan: partitions, spine, channels and pins.
+$(eval $(call layout_picture,$(LAYOUT_TOP_DIR),mklu,3_pins,$(LAYOUT_PART_DIR)/mklu_part.lef))
+
+picture-part: $(LAYOUT_PART_DIR)/mklu_part.png
+picture-top: $(LAYOUT_TOP_DIR)/mklu.png
+
+# The check runs on every level placed so far, the partition first.
+LAYOUT_CHECKED = $(wildcard $(LAYOUT_PART_DIR)/4_place.odb $(LAYOUT_TOP_DIR)/4_place.odb)
+
+check-floorplan: $(LAYOUT_PART_DIR)/4_place.done
+	@test -f $(LAYOUT_PART_DIR)/4_place.odb
+	@status=0; for db in $(LAYOUT_CHECKED); do \
+	  dir=$$(dirname $$db); \
+	  if [ $$dir = $(LAYOUT_TOP_DIR) ]; then settings='$(LAYOUT_TOP_SETTINGS)'; else settings='$(LAYOUT_PART_SETTINGS)'; fi; \
+	  env $$settings $(LAYOUT_ENV) LAYOUT_IN_DB=$$db LAYOUT_OUT_DIR=$$dir \
+	    $(LAYOUT_PNR) -no_splash -threads $(LAYOUT_THREADS) -exit scripts/check_floorplan.tcl \
+	    > $$dir/logs/check_floorplan.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)|check_floorplan' $$dir/logs/check_floorplan.log; \
+	done; exit $$status
+
+.PHONY: picture-part picture-top check-floorplan
