@@ -1,0 +1,85 @@
+# ============================================================================
+# abstract.tcl : partition abstract and timing view for the top
+# ============================================================================
+
+# The timing view is written from the constraints less set_driving_cell,
+# which would count the input driver into every arc of the view.
+set views_sdc $::env(LAYOUT_OUT_DIR)/mklu_part_views.sdc
+set source_sdc [open $::env(LAYOUT_SDC)]
+set filtered [open $views_sdc w]
+foreach line [split [read $source_sdc] "\n"] {
+  if {![string match "*set_driving_cell*" $line]} {
+    puts $filtered $line
+  }
+}
+close $source_sdc
+close $filtered
+set ::env(LAYOUT_SDC) $views_sdc
+
+source $::env(LAYOUT_FLOW)/setup.tcl
+source $::env(LAYOUT_FLOW)/rules.tcl
+
+estimate_parasitics -placement
+write_timing_model -library_name mklu_part_slow $::env(LAYOUT_OUT_DIR)/mklu_part_slow.lib
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+
+# Every layer in use is blocked over the whole partition, but for M6. There
+# the obstruction covers only the four signal tracks of each gap between
+# reserved tracks, with the design rules of a minimum-width wire, which is
+# what those tracks hold. The reserved tracks stay open to the chip above,
+# and the gaps that hold the power wires stay open for the top's vias.
+set m6 [$tech findLayer M6]
+set reserved [lmap obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ne "M6"} continue
+  expr {([$box yMin] + [$box yMax]) / 2}
+}]
+set reserved [lsort -integer $reserved]
+set power_centers {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
+        lappend power_centers [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+}
+
+set edge [expr {[$m6 getWidth] / 2 + [$m6 getSpacing]}]
+set m6_blocks {}
+foreach lower [lrange $reserved 0 end-1] upper [lrange $reserved 1 end] {
+  set powered 0
+  foreach center $power_centers {
+    if {$center > $lower && $center < $upper} {
+      set powered 1
+      break
+    }
+  }
+  if {!$powered} {
+    lappend m6_blocks [format "     RECT  %.3f %.3f %.3f %.3f ;" 0 [to_um [expr {$lower + $edge}]] \
+      [to_um [[$block getDieArea] xMax]] [to_um [expr {$upper - $edge}]]]
+  }
+}
+
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+set abstract $::env(LAYOUT_OUT_DIR)/mklu_part.lef
+write_abstract_lef -bloat_occupied_layers $abstract
+
+set file [open $abstract]
+set text [read $file]
+close $file
+set m6_whole {\n    LAYER M6 ;\n     RECT [^;]* ;}
+set m6_rule [format "\n    LAYER M6 DESIGNRULEWIDTH %.3f ;\n%s" [to_um [$m6 getWidth]] [join $m6_blocks "\n"]]
+if {[regsub $m6_whole $text $m6_rule text] != 1} {
+  error "abstract: no single M6 obstruction to replace"
+}
+set file [open $abstract w]
+puts -nonewline $file $text
+close $file
+puts "abstract: M6 blocked on [llength $m6_blocks] of [expr {[llength $reserved] - 1}] gaps"

@@ -1,0 +1,146 @@
+# ============================================================================
+# floorplan.tcl : partition outline, macros, taps and scan flops
+# ============================================================================
+
+source $::env(LAYOUT_FLOW)/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set utilization [expr {$::env(LAYOUT_UTILIZATION) / 100.0}]
+set outline_area [expr {($cell_area + $macro_area) / $utilization}]
+
+# Height steps by 8.64 um, which holds whole pairs of rows, M4 pitches and
+# groups of five M6 tracks, so macros sit on the pin grid and the reserved
+# tracks repeat alike in every partition. Width steps by 1.728 um, a common
+# multiple of the site and the M5 and M7 pitches.
+set height_step [um 8.64]
+set width_step  [um 1.728]
+
+# aspect of the first outline estimate, 160 x 95 um
+set aspect [expr {95.0 / 160.0}]
+
+# The bucket RAMs take nearly the whole height, so at least one step is kept
+# under them for the lanes at the spine edge.
+set tallest 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set tallest [expr {max($tallest, [[$inst getMaster] getHeight])}]
+  }
+}
+set height [expr {$height_step * round(sqrt($outline_area * $aspect) * $dbu / $height_step)}]
+set height [expr {max($height, $height_step * int(ceil(double($tallest) / $height_step)) + $height_step)}]
+set width  [expr {$width_step * int(ceil($outline_area * $dbu * $dbu / $height / $width_step))}]
+set die_um [list 0 0 [to_um $width] [to_um $height]]
+
+initialize_floorplan -die_area $die_um -core_area $die_um -site asap7sc7p5t
+source $::env(LAYOUT_PLATFORM)/openRoad/make_tracks.tcl
+
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, outline %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area [to_um $width] [to_um $height] \
+  [expr {100.0 * ($cell_area + $macro_area) * $dbu * $dbu / $width / $height}]]
+
+# The figures behind the outline stay with the database for the checks.
+odb::dbDoubleProperty_create $block synthesized_cell_area $cell_area
+odb::dbDoubleProperty_create $block macro_area $macro_area
+odb::dbDoubleProperty_create $block target_utilization $::env(LAYOUT_UTILIZATION)
+
+source $::env(LAYOUT_FLOW)/rules.tcl
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The bucket RAMs stand at the west and east edges and the six register files
+# line the north edge between them, every one with its pins facing the middle
+# of the partition. Lane 0 takes the west half and lane 1 the east half, the
+# carry files next to their bucket RAM and value staging in the middle.
+set bucket_rams {}
+set carry_files {}
+set value_files {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {$master_name eq "fakeram_256x128"} {
+    lappend bucket_rams $inst
+  } elseif {$master_name eq "fakeregfile_128x64"} {
+    if {[string match -nocase *value* [$inst getName]]} {
+      lappend value_files $inst
+    } else {
+      lappend carry_files $inst
+    }
+  }
+}
+
+proc by_name {instances} {
+  set named [lmap inst $instances { list [$inst getName] $inst }]
+  return [lmap pair [lsort -dictionary -index 0 $named] { lindex $pair 1 }]
+}
+set bucket_rams [by_name $bucket_rams]
+set carry_files [by_name $carry_files]
+set value_files [by_name $value_files]
+
+if {[llength $bucket_rams] != 2 || [llength $carry_files] != 4 || [llength $value_files] != 2} {
+  error "floorplan: expected 2 bucket RAMs, 4 carry and 2 value files"
+}
+
+# west to east along the north edge
+set north_row [list \
+  [lindex $bucket_rams 0] [lindex $carry_files 0] [lindex $carry_files 1] \
+  [lindex $value_files 0] [lindex $value_files 1] \
+  [lindex $carry_files 3] [lindex $carry_files 2] [lindex $bucket_rams 1]]
+
+# Macro pins lie on the west edge in R0, so the west half is mirrored.
+set taken 0
+foreach inst $north_row {
+  incr taken [[$inst getMaster] getWidth]
+}
+set grid_x [um 0.432]
+set channel [expr {$grid_x * (($width - $taken) / 7 / $grid_x)}]
+set middle_extra [expr {$width - $taken - 7 * $channel}]
+
+set x 0
+set index 0
+foreach inst $north_row {
+  set master [$inst getMaster]
+  set y [expr {$height - [$master getHeight]}]
+  set orientation [expr {$index < 4 ? "MY" : "R0"}]
+  place_macro -macro_name [$inst getName] -location [list [to_um $x] [to_um $y]] \
+    -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  incr x [expr {[$master getWidth] + $channel}]
+  if {$index == 3} {
+    incr x $middle_extra
+  }
+  incr index
+}
+puts [format "floorplan: macro channels %.3f um" [to_um $channel]]
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+
+set macro_halo 1.08
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_$primary_vt \
+  -endcap_master TAPCELL_ASAP7_75t_$primary_vt \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+source $::env(LAYOUT_FLOW)/scan/swap.tcl
+
+save_stage 1_floorplan
