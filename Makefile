@@ -7,7 +7,7 @@ SHELL        := /bin/bash
 BUILD        ?= build
 SIGNOFF      ?= signoff
 
-.PHONY: all help test early ci model signoff clean-signoff
+.PHONY: all help test mutants early early-part early-top ci model signoff
 
 all: help
 
@@ -27,9 +27,35 @@ help:
 # function checks
 # ----------------------------------------------------------------------------
 
+# The partition is tested where it stands, by the top's bench, so its own
+# run checks the lock and its design file only.
 test:
 	$(SIGNOFF) run signoff/mklu.toml --only lock,design,bench --out $(BUILD)/signoff/mklu.test
 	$(SIGNOFF) run signoff/mklu_part.toml --only lock,design --out $(BUILD)/signoff/mklu_part.test
+
+mutants:
+	$(SIGNOFF) run signoff/mklu.toml --only mutants --out $(BUILD)/signoff/mklu.mutants
+
+# ----------------------------------------------------------------------------
+# constraints before routing
+# ----------------------------------------------------------------------------
+
+early: early-part early-top
+
+# The partition is judged on its placed layout, with taps; the top on its
+# synthesized netlist until it places.
+early-part: $(BUILD)/layout/mklu_part/4_place.done
+	$(SIGNOFF) run signoff/mklu_part.toml --early $(BUILD)/layout/mklu_part/4_place.def --out $(BUILD)/signoff/mklu_part.early
+
+early-top: $(BUILD)/synth/mklu/mklu.v
+	$(SIGNOFF) run signoff/mklu.toml --early $(BUILD)/synth/mklu/mklu.v --out $(BUILD)/signoff/mklu.early
+
+# ----------------------------------------------------------------------------
+# continuous integration
+# ----------------------------------------------------------------------------
+
+ci:
+	bash scripts/ci.sh
 
 # ----------------------------------------------------------------------------
 # protocol models

@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : continuous integration steps, with a pass/fail count
+# ============================================================================
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# Runs one step, keeps its log, and stops at the first failure, since the
+# later steps build on the earlier ones.
+step() {
+  local name=$1
+  shift
+  local log="build/ci/$name.log"
+  local start=$SECONDS
+  echo "ci: $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of $log:"
+    tail -n 30 "$log"
+    summary
+    exit 1
+  fi
+}
+
+summary() {
+  echo "ci: ${failures[*]:-no failure}"
+  echo "ci: $passed passed, $failed failed"
+}
+
+mkdir -p build/ci
+
+# function checks
+step test            make test
+step mutants         make mutants
+
+# partition: synthesis to placement
+step synth-part      make synth-part
+step place-part      make place-part
+step early-part      make early-part
+step check-part      make check-floorplan
+step equiv-part      make equiv-part
+
+# top: synthesis and floorplan
+step synth-top       make synth-top
+step early-top       make early-top
+step floorplan-top   make floorplan-top
+
+summary
