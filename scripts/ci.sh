@@ -48,6 +48,7 @@ step place-part      make place-part
 step early-part      make early-part
 step check-part      make check-floorplan
 step equiv-part      make equiv-part
+step abstract-part   make abstract-part
 
 # top: synthesis and floorplan
 step synth-top       make synth-top

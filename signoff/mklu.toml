@@ -34,7 +34,10 @@ sdc  = ["constraints/mklu_shift.sdc"]
 name = "mklu_part"
 lef  = "$part/mklu_part.lef"
 gds  = "$part/final.gds"
-lib  = { slow = "$part/mklu_part_slow.lib", typical = "$part/mklu_part_typical.lib", fast = "$part/mklu_part_fast.lib" }
+# Only the slow-corner view is written until the partition is routed, so it
+# stands for every corner, as a view with one corner only; the typical and
+# fast views join it then.
+lib  = "$part/mklu_part_slow.lib"
 
 [[macro]]
 name  = "fakeram_256x128"
