@@ -1,0 +1,6 @@
+run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,note
+r01,f9cb0e0,mklu_part,synthesis,-264,,,,,7134,trial synthesis; input path lane_in_key to hash stage 1 in plain timing
+r02,3fda862,mklu_part,global route,+18.8,0,,5,,12000,placed WNS +22.9 ps at SS with OCV; 63% starting utilization
+r03,3fda862,mklu,placement (scratch),-210,,,697000,,119490,top of 176184 cells in a 92.16 um spine; density 87%
+r04,2e646c9,mklu,bench,,,,,,,eleven runs pass; 8928 entries per 1000 cycles
+r05,2e646c9,mklu,mutants,,,,,,,25 of 30 caught in the main draw (bar 26)

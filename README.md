@@ -1,0 +1,54 @@
+# MKLU map-key lookup unit
+
+MKLU is the map-key lookup unit of a columnar scan accelerator: 12 lanes and
+12 hash banks in six hardened partitions (`mklu_part`) about a horizontal
+spine, with the top (`mklu`) holding unpack, offset decode, scheduler,
+crossbars, reorder buffer, resolver and AXI4-Lite registers. It targets
+ASAP7 at a 1.35 GHz core clock. The specification is `doc/spec.rst`, the
+ports and registers `doc/interface.rst`, the units `doc/microarchitecture.rst`
+and the review table `doc/design_review.rst`.
+
+![placed partition](doc/images/mklu_part_placed.png)
+
+The picture is the partition after placement (run r02): bucket RAMs at the
+east and west edges, register files along the north edge, logic between.
+
+## Targets and results
+
+Figures come from commit 2e646c9 and the runs in `runs/runs.csv`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sustained probe rate | 8,000 entries per 1,000 cycles | 8,928 | r04 |
+| First result of a contention-free beat | 24 cycles after acceptance | 24 | r04 |
+| Bench runs | all pass | 11 of 11 | r04 |
+| Mutants, main draw | 26 of 30 | 25 of 30 (open) | r05 |
+| Partition placed WNS at SS, OCV | -37 ps or better | +22.9 ps | r02 |
+| Partition global-route overflow | 0 | 5 tracks | r02 |
+| Top cells | 76,000 planned (114,000 ceiling) | 179,165 (open) | first top synthesis |
+| Top placement | placed within 5% of the period | not placed: spine overflows (open) | r03 |
+| Sign-off of either level | SIGNOFF PASS | not run whole (open) | |
+
+## Closed and open
+
+Closed: the RTL of both levels at full size, the reference model and the
+self-checking bench, constraints by mode, synthesis of both levels, the
+partition's floorplan, grid, rules and placement, the early constraint runs
+of both levels, and the partition's equivalence proof.
+
+Open: the top's own logic is far larger than planned and does not fit the
+first spine (r03); the top is not placed; one more mutant must be caught;
+the partition's typical and fast timing views, clock trees, routing and the
+whole sign-off are not done. `signoff/pending` lists each open sign-off item.
+
+## Use
+
+The test command is `make ci` (what `.ci/run` runs): the function checks and
+mutants under the sign-off command, partition synthesis, placement, early run,
+floorplan check and equivalence, then top synthesis, early run and floorplan.
+`make model` runs the Murphi protocol models (not in CI).
+
+Tools needed: the `signoff` command (the project's sign-off), Yosys,
+OpenROAD, Verilator, Python 3, GNU make, rumur for `make model`, and the
+synthesis, place-and-route, simulation and equivalence tools named in
+`tools/README.rst`, which also says which tool runs each step.
