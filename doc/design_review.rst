@@ -90,7 +90,9 @@ pipeline model found no fault beyond those listed.
        also end more than eight rows.
      - high
      - Offset decode gives each entry the count of rows that end at it and
-       the first beat the count of empty rows before entry 0. The resolver
+       each beat its count of rows before entry 0, which holds the empty
+       rows at the start of a probe, or for an empty tlast beat the rows
+       that end at the last entry of the probe. The resolver
        emits one row-end position per empty row, and offset beats are taken
        at their own rate.
      - fixed (Specification, 1.3, Microarchitecture, 3.2)
@@ -116,7 +118,8 @@ pipeline model found no fault beyond those listed.
        southwest partition holds the registers, divider, clock mux, reset
        synchronizers and clock root. The longer root is counted in the
        insertion delay budget.
-     - open until the first top floorplan
+     - fixed in the first top floorplan (west channel 10.368 um), clock
+       latency open until the clock tree is built
      - first top floorplan picture and its clock latency report
    * - R10
      - With each lane offering only its queue head and a credit lag of two
@@ -126,7 +129,8 @@ pipeline model found no fault beyond those listed.
      - Each lane offers its two oldest requests, which is estimated at 9.4
        to 9.7 entries per cycle.
      - fixed (Microarchitecture, 3.3)
-     - ``+test=workload`` (``FIGURE entries_per_kcycle``)
+     - ``+test=workload`` (``FIGURE entries_per_kcycle``), measured 8,928
+       entries per 1,000 cycles
    * - R11
      - In a row of more than 128 beats, K at beat 0 lane 3 is emitted in
        part. The next K, at beat 128 lane 2, carries cancel(0, 3), whose

@@ -7,27 +7,27 @@ MKLU Map-Key Lookup Unit: Microarchitecture
 
 Cycle numbers count rising edges of ``core_clk`` from the edge ``E0`` at
 which a key beat is accepted. ``Ek`` names the edge at which a register is
-loaded; its output is valid in the cycle after it. The table gives the path
+loaded, and its output is valid in the cycle after it. The table gives the path
 of one probe entry with no contention.
 
 =====  ==========  ==============================================================
 Edge   Level       Register loaded
 =====  ==========  ==============================================================
 E0     top         unpack beat register (key, value, keep, beat index)
-E1     partition   hash stage 1 (split sum of key XOR seed); value staging address and data
-E2     partition   hash stage 2; value staging RAM write
+E1     partition   hash stage 1 (split sum of key XOR seed), value staging address and data
+E2     partition   hash stage 2, value staging RAM write
 E2     top         offset decode stage 2 (row tag, row end counts)
-E3     partition   hash stage 3: bank, bucket; lane queue push; ``lane_bank`` out
+E3     partition   hash stage 3 (bank, bucket), lane queue push, ``lane_bank`` out
 E4     top         scheduler input register (``lane_bank``)
 E5     top         scheduler mirror push with per-bank sequence numbers
-E6     top         grant register (``lane_grant``); crossbar selects
-E7     partition   lane queue pop; request payload register (``lane_req``)
+E6     top         grant register (``lane_grant``), crossbar selects
+E7     partition   lane queue pop, request payload register (``lane_req``)
 E8     top         request crossbar output register (24 bank ports)
 E9     partition   bank port register, written into the reorder window
-E10    partition   window pop: bucket and carry RAMs capture the address
+E10    partition   window pop, bucket and carry RAMs capture the address
 E11    partition   RAM read data register
-E12    partition   key compare: hit, way
-E13    partition   carry update and write; response register (``bank_resp``)
+E12    partition   key compare (hit, way)
+E13    partition   carry update and write, response register (``bank_resp``)
 E14    top         response queue write (8 per bank)
 E15    top         response port register (2 per lane column)
 E16    top         reorder buffer update
@@ -35,24 +35,32 @@ E16    top         reorder buffer update
 
 A contention-free beat therefore has all its responses in the reorder buffer
 at E16, within the 16-cycle budget. One of those cycles is the scheduler's
-input register: the bank numbers cross up to 400 um of die from the
+input register. The bank numbers cross up to 400 um of die from the
 partitions, and the sequence assignment behind them needs a whole cycle.
+
+The result path of a beat starts at the edge ``R`` at which its last
+response lands. Its summary flag is set at R+1, the resolver selects it and
+starts the value read at R+2, the three plan stages are loaded at R+3 to R+5,
+the packer takes it with its values at R+6 and the output register at R+7.
+With ``m_res_tready`` high the first result beat transfers at R+8, which is
+E24 for a contention-free beat whose rows end within it.
 
 2 Partition ``mklu_part``
 =========================
 
 The partition holds ``LANES_PER_PART`` lanes and as many banks. It has no
-parameter set by its instance and no identity of its own: global lane and
-bank numbers are added by the top. Local lane ``l`` of partition ``p`` is
-global lane ``p * LANES_PER_PART + l``; bank numbering is the same.
+parameter set by its instance and no identity of its own, because global lane
+and bank numbers are added by the top. Local lane ``l`` of partition ``p`` is
+global lane ``p * LANES_PER_PART + l``, and banks are numbered the same way.
 
 2.1 Partition ports
 -------------------
 
-Per-lane buses are packed with local lane 0 in the low bits; per-bank buses
-likewise; per-port buses of a bank are packed port 0 low within the bank.
-All outputs are driven straight from registers. All inputs except the clock
-are registered, or go to RAM or register inputs only, within the partition.
+Per-lane and per-bank buses are packed with local lane or bank 0 in the low
+bits. The per-port buses of a bank are packed with port 0 low within the
+bank. All outputs are driven straight from registers. All inputs except the
+clock are registered, or go to RAM or register inputs only, within the
+partition. The ports are listed in the table below.
 
 =====================  ===  =========  ==================================================
 Port                   Dir  Width      Function
@@ -101,7 +109,12 @@ val_rd_addr            in   7          beat index
 val_rd_data            out  64L        values, three edges after the top's address register
 =====================  ===  =========  ==================================================
 
-L = LANES_PER_PART, B = LANES_PER_PART, NSP = partition scan chains.
+L = LANES_PER_PART and B = LANES_PER_PART. NSP, the number of scan chains
+of the partition, is 8.
+
+Against the mean clock arrival, the partition's input budget is 300 ps ahead of the pin and its
+output budget 560 ps after the pin. This leaves the top's registers room for
+about 400 um of repeated wire and the crossbar selects on either side.
 
 2.2 Lane
 --------
@@ -114,11 +127,16 @@ E3 and pushes the queue entry ``{key, bucket, row tag, beat}`` at E3.
 ``lane_bank_valid`` and ``lane_bank`` are registered at E3.
 
 The request queue is a shift queue of 8 entries in age order. A grant
-(``lane_grant_*`` registered by the top at edge ``G``) is applied at ``G+1``:
-the selected entry is removed, younger entries move down, and its payload is
+(``lane_grant_*`` registered by the top at edge ``G``) is applied at ``G+1``.
+The selected entry is removed, younger entries move down, and its payload is
 registered on ``lane_req_*``. A push at the same edge goes behind the
-remaining entries. The top mirrors the queue one edge earlier, and keeps the
-lane queue from overflowing; the lane asserts that it never does.
+remaining entries. The mirror in the top drops a granted entry at G, one
+edge before the lane does. The top keeps the lane queue from overflowing, and
+the lane asserts that it never does.
+
+The hash stages, the request queue entries and the value read register are
+clocked through clock gate wrappers, whose test enable is ``scan_en``. The
+banks gate their pipeline registers the same way.
 
 2.3 Bank
 --------
@@ -129,11 +147,11 @@ slot ``base`` when it is occupied, when the response credit allows, and in
 load mode only on even cycles (a parity register that toggles every cycle
 from reset). Each pop asserts ``bank_pop`` for one cycle at that edge.
 
-Response credit: the bank starts with 8 credits, spends one for each pop and
+The bank starts with 8 response credits, spends one for each pop and
 regains one for each ``bank_resp_credit`` pulse. It pops only with a credit
 left, so the top's 8-entry response queue never overflows.
 
-Memories of one bank:
+Each bank has three memories:
 
 * bucket RAM, ``fakeram_256x128``, 1RW, address bucket, word
   ``{key way 1, key way 0}``,
@@ -144,7 +162,7 @@ A carry record is ``{key_valid[31], probe_valid[30], row_tag[29:11],
 seq[10:0]}``. A read and a write of one address at the same edge read the old
 word.
 
-Probe: at pop (E10) the bucket word and both carry records are read. At E11
+A probe reads the bucket word and both carry records at its pop (E10). At E11
 the read data is registered. At E12 both ways are compared (key and
 key_valid). At E13, for the hit way, the record is taken with forwarding from
 every update still in flight (the three pops before it, newest first, matched
@@ -152,15 +170,17 @@ on bucket and way). If that record has probe_valid and the same row tag, the
 response carries ``cancel`` with the record's seq. The new record
 ``{1, 1, row_tag, seq}`` is written with a 32-bit mask. A miss writes nothing.
 
-Load: the scheduler grants at most one load per bank every second cycle and
+In load mode the scheduler grants at most one load per bank every second cycle and
 the bank pops loads on even cycles only. The bucket word is read at pop and
 written three cycles later (an odd cycle), so reads and writes never meet on
 the single port. The bucket word and key-valid bits of the load popped two
 cycles before are forwarded. A duplicate or a full bucket writes nothing.
 An insert writes the bucket word with the new key in its way and the record
-``{1, 0, 0, 0}``.
+``{1, 0, 0, 0}``. The bank pipeline model shows that popping loads only on
+even cycles is what keeps the single port of the bucket RAM free. The pacing
+of load grants to one in two cycles only limits how far the window fills.
 
-Table clear: on ``table_clear`` each bank writes zero records to all 128 words
+On ``table_clear`` each bank writes zero records to all 128 words
 of both carry RAMs, one word per cycle, and holds ``table_busy`` until done.
 The top sends no request while a clear runs.
 
@@ -178,77 +198,199 @@ partition registers them at ``T+1``, the value RAMs capture the address at
 3.1 Unpack
 ----------
 
-Skid buffers on the key, value and offset streams. The unpack register holds
-one key beat (keys, values, present mask, tlast, beat index). The beat moves
-on (edge E0 for latency purposes is its acceptance) when the lane queues have
-room, the reorder buffer has a free beat, offset decode can take it, and no
-mode or seed change or clear is waiting. The beat index counts beats modulo
-128 from reset.
+The key and value streams share one skid register and the unpack register.
+``s_key_tready`` comes from a register that is high while the skid register
+is free. It is gated by the reset, by a waiting change at a probe boundary
+and, in probe mode, by ``s_val_tvalid``. A beat at the port that can move on
+loads the unpack register at the edge that accepts it (E0). A beat that
+cannot move on is held in the unpack register, and the beat accepted behind
+it goes to the skid register. The data of the unpack register loads whenever
+no beat is held, from the skid register or the port, and ``beat_valid``
+qualifies it.
+
+A beat moves on when each lane queue has room, the reorder buffer has a
+free beat, offset decode has its row ends (3.2), and no mode, seed or clear
+change waits at a probe boundary. The beat index counts released beats
+modulo 128 from the core reset. An empty key beat without tlast is dropped
+at the port. An empty tlast beat that arrives while a beat of its probe is
+held sets the tlast of the held beat and is not stored.
 
 3.2 Offset decode
 -----------------
 
-Two stages. For each key beat it gives each present entry its row tag and the
-count of rows that end at it (0 to 15), and for the first beat of a probe the
-count of empty rows before entry 0 (0 to 15). It waits for offsets until it
-has seen one past the beat's last entry or the offset beat with
-``s_off_tlast``. Offsets are in a queue of two offset beats; a key beat whose
-rows need more offsets than that takes extra cycles.
+Offsets wait in a queue of two offset beats with a one-beat offset skid in
+front of it. A skid beat joins the queue in the cycle in which a queue beat
+is dropped, so a key beat finds the offsets of a third offset beat, or of the
+next probe, without a stall. A released key beat is applied to the queue one
+cycle after its release, which is why its offsets must arrive at least one
+cycle ahead of it for the contention-free latency.
+
+A beat at the port may move on at its acceptance when an offset lies past its
+last entry, or when the probe's offset beat with ``s_off_tlast`` is in the
+queue and fixes where its rows end. A stored beat that needs more offsets
+than the queue holds takes them in passes before it moves on. A beat without
+tlast whose last row is still open after the last offset of the probe waits
+for the next beat with entries, or for an empty tlast beat.
+
+Three stages follow the release. The pass register (E0) holds the row ends
+per offset. Stage 1 (E1) counts the rows that end at each entry position and
+checks the offsets. Stage 2 (E2) gives each present entry its row tag and
+its count of row ends (0 to 15), and the beat its lead count (0 to 15), which
+is the count of rows before its entry 0. The lead count holds the empty rows
+at the start of a probe, or for an empty tlast beat the rows that end at the
+probe's last entry. The row tag goes to the lanes and the counts to the
+reorder buffer.
 
 3.3 Scheduler and request crossbar
 ----------------------------------
 
-The scheduler keeps, for each lane, a mirror of its queue: bank (4 bits) and
-bank sequence (7 bits) per entry. ``lane_bank_valid`` is registered at the top's input (E4); the scheduler then
-gives each entry the sequence ``next[b] + (earlier lanes of this beat with the
-same bank)`` and pushes the mirror at E5.
+The scheduler keeps, for each lane, a mirror of its request queue in age
+order. Each mirror entry holds the bank (4 bits), its distance from the
+window base of that bank (7 bits) and its window slot (3 bits). The bank
+numbers of a beat are registered at the top's input (E4). At E5 each new
+entry is pushed with a distance equal to the requests of its bank that have
+not been popped, plus the earlier lanes of the beat with the same bank. Its
+window slot advances in the same way. A ``bank_pop`` pulse is applied at the
+edge that ends the cycle in which it is seen. The distance of each mirror
+entry of that bank then drops by one, so the grant of the next cycle can
+already use the freed window slot.
 
-Each cycle each lane offers its two oldest mirror entries. For bank ``b`` with
-window base ``base[b]`` (its count of pops seen), an offer is eligible when
-``(seq - base[b]) mod 128 < 8``. Each bank grants at most two eligible offers,
-the lowest offsets first; in load mode at most one, and none in the cycle
-after a load grant to the same bank. A lane whose two offers are both granted
-keeps only the oldest. The grant is registered at E6 (``lane_grant``), the
-mirror entry is removed at E6, and the crossbar select for bank port
-``(b, p)`` is registered at E6 and used at E8 on ``lane_req`` from E7.
-``bank_pop`` pulses advance ``base[b]`` one cycle after they arrive.
+Each cycle each lane offers its two oldest mirror entries. An offer is
+eligible when its distance is below 8 and its bank is not blocked. Each bank
+grants its eligible offer of lowest distance on port 0 and, in probe mode,
+the next one on port 1. A lane whose two offers are both granted keeps the
+oldest, and the other grant lapses. In load mode a bank grants one offer and
+is blocked for the cycle after any grant it makes, even when the lane keeps
+its other offer instead. The grant (``lane_grant``), the crossbar select and
+the window slot are registered at E6, and the mirror entry is removed at E6.
+The request crossbar registers the payload of ``lane_req`` from E7 on its 24
+bank ports at E8.
+
+The scheduler also counts each lane's entries from release until the lane
+removes them, one edge after the grant. The unpack releases a beat only while
+each lane holds fewer than 8.
 
 3.4 Response crossbar
 ---------------------
 
 Each bank's responses enter an 8-entry queue at E14, in bank order. Each lane
 column takes at most two responses per cycle from the queue heads whose entry
-belongs to it (rotating priority), registers them at E15, and the reorder
-buffer takes them at E16. A queue head that loses waits, so each bank's
-responses stay in bank order. Each entry leaving a queue returns a
-``bank_resp_credit`` pulse.
+belongs to it. Priority rotates by one bank every cycle, so no head waits
+more than 12 cycles at the front of its queue. The responses are registered
+at E15, and the reorder buffer takes them at E16. A queue head that loses
+waits, so each bank's responses stay in bank order. Each entry that leaves a
+queue returns a ``bank_resp_credit`` pulse.
 
 3.5 Reorder buffer
 ------------------
 
-32 beats of 12 entries, indexed by beat index modulo 32, allocated in beat
-order. Per beat: allocated, full beat index (7 bits), tlast, first beat of
-probe, empty rows before entry 0. Per entry: present, responded, hit,
-cancelled, slot (13 bits), row end count (4 bits). A response writes its
-entry. A cancel in a response is checked against the rules of the
-specification (allocated, exact beat index, older, responded, same slot,
-not itself) in the cycle it arrives and sets the target's cancelled bit.
+The buffer holds 32 beats of 12 entries, indexed by beat index modulo 32 and
+allocated in beat order. Allocations and row ends are registered on arrival.
+The state of each beat and of each entry is listed below.
+
+==========  ================================================================
+Level       State
+==========  ================================================================
+beat        allocated, decoded, beat index [6:5], tlast, first beat of a
+            probe, load, lead count, closes a row, leaves a row open,
+            empty tlast beat
+entry       present, responded, hit, cancelled, cancel pending, slot (13
+            bits), row end count (4 bits), cancel target (beat distance and
+            lane)
+==========  ================================================================
+
+A response sets the responded bit of its entry at E16. Hit, slot and cancel
+are written one edge later from arrival registers, in time for the resolver.
+
+A cancel is stored in the cancelling entry. On arrival it is kept only when
+its target is an older entry at most 31 beats back, as the difference of the
+beat indices tells. Stored cancels are checked one per cycle in a six-stage
+pipeline, against the rules of the Specification, section 1.3:
+
+#. The oldest beat with a pending cancel, counted from the head, is loaded.
+#. Its lowest lane with a pending cancel is picked.
+#. The canceller's target distance, target lane and slot are read.
+#. The target's buffer position is formed.
+#. The target's responded bit, hit bit and slot are fetched.
+#. They are compared, and the target must still be in the buffer against the
+   head of that cycle. A match sets the target's cancelled bit at the next
+   edge.
+
+Checking the target of each response port at arrival would need 24 read
+ports into 384 entries. A beat that carries an unchecked cancel is not
+complete, so no row resolves before its cancels have landed.
+
+A beat is complete when it is allocated and decoded, all present entries have
+responded, and none of its cancels is pending, in the check pipeline or
+arriving. Load beats are complete at allocation, and their responses only
+update the load counters. Two scans around the ring from the head, in
+carry-lookahead form, give the summary for the resolver. A beat is ready
+when it is complete and its last row closes within it, or every beat up to
+the one that closes that row is complete. It can be emitted in part when it
+is complete, its last row is open, no later beat closes that row and all
+other beats are complete, which needs the buffer to hold 32 complete beats.
+The summary lags the entry state by one edge.
 
 3.6 Resolver
 ------------
 
-Takes the oldest beat when its entries and, for a row that continues past it,
-every later beat up to that row's end have responded; or, with the buffer
-full of complete beats, emits it in part. It reads the beat's values from
-value staging, packs up to 8 positions per result beat, frees the beat, and
-counts pairs and rows. Load beats are freed without output; their responses
-update the load counters.
+The resolver takes beats in buffer order. A beat is selected when it is
+ready, or when it can be emitted in part and the buffer is full. At
+selection the resolver reads the beat's state and, for a probe beat, starts
+the value read for all lanes (2.4). When the next beat in the buffer is an
+empty tlast beat whose row ends have arrived, the selected beat takes over
+the tlast, so the last row end and ``m_res_tlast`` meet in one result beat.
 
-3.7 Registers and clocking
---------------------------
+Three plan stages follow. Plan stage 1 decides for each entry whether it
+emits a pair, ends a row, carries ``cont`` or is held, and the number of
+positions that it gives. Plan stages 2 and 3 form the position of each entry
+by sums in groups of four. From beat to beat the plan carries three flags: a
+winner is held back, a row is open, and a probe has positions out but no
+tlast yet.
 
-AXI4-Lite registers in the ``cfg_clk`` domain. ``cfg_clk`` is a divide-by-two
-register on ``core_clk`` followed by a buffer, forwarded to ``cfg_clk_out``.
-A clock mux wrapper selects ``scan_clk`` for both domains when ``test_mode``
-is 1. Each reset has its own synchronizer wrapper. The partitions get their
-reset from a register stage of the synchronized core reset.
+The last winner of an open row is held back until its row ends or a later
+winner of the row arrives, since only then is its ``row_end`` bit known. It
+is kept in the packer and emitted as the first entry of a later beat's plan.
+A beat emitted in part holds nothing back.
+
+The packer holds the beat being packed and one waiting beat, and it takes a
+beat together with its values at R+6. It emits up to 8 positions per result
+beat, and a beat can need more than one result beat. The result stream is
+driven from an output register with a skid register behind it, so
+``m_res_tready`` reaches only load enables. The beat's buffer entry is freed
+when the packer has finished it, and the pairs and row ends of each result
+beat are counted when it is taken.
+
+The values of a beat arrive four edges after its selection and cannot wait.
+When the packer cannot take a beat at plan stage 3, that beat and all
+younger ones in flight are dropped. The selection returns to the dropped
+beat, the carried flags are restored from the last beat that the packer
+took, and the value reads are started again.
+
+3.7 Registers, control and clocking
+-----------------------------------
+
+The AXI4-Lite registers are in the ``cfg_clk`` domain. The mode and seed in
+effect, STATUS and the counters are in the ``core_clk`` domain. Because
+``cfg_clk`` is derived from ``core_clk``, the core reads CTRL.MODE and the
+seed directly, and it takes them only at an idle point. A write of CLEAR and
+a write that clears OFF_ERROR each flip a toggle register in ``cfg_clk``,
+which the core compares with a copy one ``core_clk`` cycle old.
+
+The core asserts ``hold`` while a clear is requested or running, or while
+the registered mode or seed differs from the one in effect. With ``hold``
+asserted the unpack takes no key beat after a tlast. The idle point is
+reached when the last accepted key beat had tlast, the unpack, scheduler,
+reorder buffer, resolver and result port are empty, and no clear runs. A
+waiting clear starts there, and a mode or seed change is taken at the first
+idle point without a waiting clear.
+
+``cfg_clk`` is a divide-by-two register on ``core_clk`` followed by a buffer,
+forwarded to ``cfg_clk_out``. Two clock mux wrappers, each a kit inverter
+and AO22 cell, select ``scan_clk`` for both domains when ``test_mode`` is 1.
+The core reset is synchronized into ``core_clk``, and the register reset into
+both ``cfg_clk`` and ``core_clk``. The divider is reset while both
+synchronized resets in ``core_clk`` are asserted. The synchronized core reset
+passes one register stage (``rst_n``) to the units and the partitions. The
+stream readies and ``m_res_tvalid`` are gated by both the synchronizer output
+and that register.

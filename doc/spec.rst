@@ -6,23 +6,29 @@ MKLU Map-Key Lookup Unit: Specification
 ==========
 
 MKLU is the map-key lookup unit of one scan pipeline. It holds a build table
-of 64-bit keys in 12 hash banks. In load mode it inserts keys from the key
-stream into the table. In probe mode it takes twelve entries per beat (a
-64-bit key and a 64-bit value each) together with the map offsets that divide
-the entries into rows (maps), looks every key up, and emits for each row the
-slot and value of every entry that hit the table, where a later entry of the
-same row that hits the same slot replaces the earlier one (last wins). Each
-row is closed by a row-end marker.
+of 64-bit keys in 12 hash banks. In load mode it inserts the keys of the key
+stream into the table. In probe mode it takes twelve entries per beat, each a
+64-bit key and a 64-bit value, together with map offsets that divide the
+entries into rows (maps). The unit looks up each key and, for each row,
+emits the slot and value of the entries that hit the table. When a later
+entry of a row hits the same slot as an earlier one, the later entry wins and
+the earlier one is not emitted. Each row is closed by a row-end marker.
 
-The unit has 12 lanes and 12 banks. Lane ``i`` takes entry ``i`` of a beat.
-Each bank holds 256 buckets of two ways, so the table has 6,144 slots.
+The unit has 12 lanes and 12 banks, and lane ``i`` takes entry ``i`` of a
+beat. Each bank holds 256 buckets of two ways, so the table has 6,144 slots.
+Lanes and banks are built as six identical hardened partitions
+(``mklu_part``), each with ``LANES_PER_PART`` = 2 lanes and their banks. This
+is the top of the parameter's range of 1 to 2. The top level (``mklu``) holds
+the stream interfaces, the scheduler, both crossbars, the reorder buffer, the
+resolver and the registers. The unit is built in ASAP7 for a core clock of
+1.35 GHz. Ports and registers are specified in the Interfaces document, and
+the units and their cycle timing in the Microarchitecture document.
 
 1.1 Hash, bank, bucket and slot
 -------------------------------
 
-Every key is hashed with the 64-bit seed. All operations are on 64-bit
+Each key is hashed with the 64-bit seed. All operations are on 64-bit
 unsigned values, ``rotl(x, n)`` rotates left by ``n`` bits and ``^`` is XOR.
-The mix function is used in three pipeline stages.
 
 .. code-block:: text
 
@@ -35,149 +41,418 @@ The mix function is used in three pipeline stages.
    bucket        = h[7:0]                         (0 to 255)
    slot          = bank * 512 + bucket * 2 + way  (0 to 6,143)
 
-Additions are modulo 2^64. ``way`` is 0 or 1. Slot bits [12:9] are the bank,
-[8:1] the bucket and [0] the way.
+Additions are modulo 2^64, and ``way`` is 0 or 1. Slot bits [12:9] hold the
+bank, [8:1] the bucket and [0] the way.
 
 1.2 Load mode
 -------------
 
 Each present entry of a key beat is a key to insert. Values and offsets are
 not used in load mode, and ``s_val_tready`` and ``s_off_tready`` stay low.
-Keys are inserted in stream order (beat order, then lane order). For each key
-the bank examines its bucket:
+Keys are inserted in stream order (beat order, then lane order), so of two
+equal keys in one load the first is inserted and the second is a duplicate.
+For each key the bank examines its bucket:
 
 * If a valid way of the bucket holds the same key, the key is a duplicate.
   The table is unchanged and LOAD_DUPLICATE is incremented.
-* Otherwise, if way 0 is free, the key is written to way 0; else if way 1 is
-  free, to way 1. LOAD_INSERTED is incremented.
+* Otherwise, if way 0 is free, the key is written to way 0, and else, if way
+  1 is free, to way 1. LOAD_INSERTED is incremented.
 * Otherwise both ways hold other keys and the key is rejected. The table is
   unchanged, LOAD_REJECTED is incremented and STATUS.REJECTED is set.
 
-Rejection is a stated limit of the design: each key has exactly one bucket,
-so a random key set does not fill every slot. Loading 4,096 random keys
-rejects about 16% of them and 6,144 random keys about 27%, whatever the seed.
-A second candidate bucket was not adopted, because it would need a second
-bucket read per probe and halve the bank rate.
+Rejection is a stated limit of the design. Each key has exactly one bucket,
+so a random key set does not fill all slots. Loading 4,096 random keys
+rejects about 16% of them, and loading 6,144 random keys about 27%, whatever
+the seed. A second candidate bucket was not adopted, because it needs a
+second bucket read per probe and halves the bank rate without reaching full
+occupancy either.
 
-A table clear empties every way. It runs after each core reset and when
-CTRL.CLEAR is written with 1, takes 128 cycles plus a few cycles of
-pipeline, and resets the three load counters and STATUS.REJECTED. While it
-runs, STATUS.CLEARING is 1 and no key beat is accepted.
+A load ends with the key beat that has ``s_key_tlast`` set. Key beats
+without a present entry are dropped in load mode, although one with
+``s_key_tlast`` set still ends the load.
+
+A table clear empties all ways. It runs after each core reset and after a
+write of 1 to CTRL.CLEAR, and it resets the three load counters and
+STATUS.REJECTED. It writes the 128 words of both carry memories of each bank,
+one word per cycle, so STATUS.CLEARING is 1 for about 130 cycles. No key or
+offset beat is accepted while it runs.
 
 1.3 Probe mode
 --------------
 
-Keys and values arrive in lockstep, one beat each, and a beat is accepted
-only when both streams are valid. The entries of a probe are numbered from 0
-in stream order, counting present entries only. A probe ends with the key beat
-that has ``s_key_tlast`` set.
+Keys and values arrive in lockstep, and a beat is accepted only when both
+streams are valid. The entries of a probe are numbered from 0 in stream
+order, counting present entries only. A probe ends with the key beat that
+has ``s_key_tlast`` set.
 
 Row offsets arrive on the offset stream, eight 32-bit offsets per beat, each
 present where its ``tkeep`` bits are set. Offset ``o_r`` of a probe ends row
-``r``: row ``r`` holds entries ``o_(r-1)`` to ``o_r - 1`` (with ``o_(-1) = 0``).
-A row with ``o_r = o_(r-1)`` is empty. The offset beat with ``s_off_tlast``
-set carries the last offsets of the probe, and may carry none. Entries after
-the last offset form one more row, closed at the end of the probe. Offsets
-are taken at their own rate: one key beat can end more than eight rows, and
-one offset beat can span many key beats.
+``r``, so row ``r`` holds entries ``o_(r-1)`` to ``o_r - 1`` (with
+``o_(-1) = 0``). A row with ``o_r = o_(r-1)`` is empty. The offset beat with
+``s_off_tlast`` set carries the last offsets of the probe, and it may carry
+none. Entries after the last offset form one more row, which is closed at the
+end of the probe. Offsets are taken at their own rate, because one key beat
+can end more than eight rows and one offset beat can span many key beats.
 
-An offset smaller than its predecessor is taken as equal to it, and an offset
-larger than the probe's entry count is taken as that count; both set
-STATUS.OFF_ERROR. At most 15 rows may end at one entry, and at most 15 empty
-rows may precede the first entry. Further rows at that place are dropped and
-set STATUS.OFF_ERROR.
+Offsets that break these rules are repaired, and STATUS.OFF_ERROR is set:
 
-For each entry the bank of its key compares both ways of its bucket. The entry
-hits when a valid way holds the key. The row of an entry is identified by its
-row tag: the count, modulo 2^19, of non-empty rows that began before it since
-the last core reset. Empty rows take no tag.
+* An offset smaller than its predecessor is taken as equal to it.
+* An offset larger than the entry count of the probe is taken as that count.
+* At most 15 offsets of a probe may have the same value (after the two rules
+  above). Further offsets of that value are dropped.
 
-Last wins: when an entry hits slot S and the latest earlier entry of the same
-row that hit S is still held in the reorder buffer, that earlier entry is
-cancelled and is not emitted. The carry record of each slot holds the row tag
-and entry sequence (beat index modulo 128 and lane) of the latest entry that
-hit it. A cancel is applied only to an entry that
+The third rule limits the rows that end at one entry to 15, and the empty
+rows before entry 0 to 15.
 
-* is still in the reorder buffer (its beat is allocated and holds exactly the
-  cancel's beat index),
-* is older than the cancelling entry (an earlier beat within the buffer, or
-  the same beat and a lower lane),
-* has responded and hit the same slot.
+Each entry carries the row tag of its row. The row tag is the count, modulo
+2^19, of the non-empty rows that began before the entry's own row since the
+last core reset. All entries of one row have the same tag, and empty rows take
+no tag.
 
-Any other cancel is dropped. The bank's responses reach the reorder buffer in
-bank order, so the genuine target of a cancel has always responded before the
-cancel arrives; a cancel whose target has not responded is stale and is
-dropped. Because a cancel applies only within the 32 beats of the buffer
-(384 entries, hence at most 384 row tags), the 19-bit row tag cannot alias
-there, and the carry records need no clear when the tag wraps.
+For each entry the bank of its key compares both ways of its bucket, and the
+entry hits when a valid way holds the key. Last wins within a row. The carry
+record of each slot holds the row tag and the entry sequence (beat index
+modulo 128 and lane) of the latest entry that hit it. When an entry hits
+slot S and the record of S has the same row tag, the bank sends a cancel of
+the entry that the record names. A cancel is applied only to an entry that
+
+* is still in the reorder buffer, which means that its beat is allocated and
+  holds exactly the beat index of the cancel,
+* is older than the cancelling entry (an earlier beat, or the same beat and a
+  lower lane),
+* has responded, and has hit the same slot.
+
+Any other cancel is dropped. The responses of a bank reach the reorder
+buffer in bank order, so the genuine target of a cancel has always responded
+before the cancel arrives, and a cancel whose target has not responded is
+stale. A cancel applies only within the 32 beats of the reorder buffer (384
+entries, and so at most 384 row tags), so the 19-bit row tag cannot alias
+there. The carry records are not cleared when the tag wraps.
 
 1.4 Results
 -----------
 
-Rows are emitted in order. A row's positions are its winning entries (hit and
-not cancelled) in entry order, each with pair valid set, its slot and its
-value. The last position of a row has row end set. A row with no winner,
-empty rows included, gives one position with only row end set.
+Rows are emitted in probe order. The positions of a row are its winning
+entries (hit and not cancelled) in entry order, each with pair valid set, its
+slot and its value. The last position of a row has row end set. A row with no
+winner, an empty row included, gives one position with only row end set.
 
-Positions are packed into result beats from position 0 upward with no gap;
-positions after the last used one are idle (all bits zero). ``m_res_tlast``
-marks the beat that holds the last row end of a probe, and a result beat never
-holds positions of two probes.
+Positions are packed into result beats of eight from position 0 upward, and
+the positions after the last used one are idle. ``m_res_tlast`` marks the
+result beat that holds the last row end of a probe, and a result beat never
+holds positions of two probes. The position format is given in the
+Interfaces document, section 1.3.
 
 The reorder buffer holds 32 beats. A row that is still open when the buffer
-is full of complete beats is emitted in part: the winners of its oldest beat
-are emitted with continued set and row end clear, and the beat is freed. A
-later pair of the same row and slot supersedes an earlier continued pair at
-the receiver. A cancel whose target was emitted in part is dropped.
+holds 32 complete beats is emitted in part. The winners of the oldest beat
+that belong to the open row are emitted with continued set and row end
+clear, and the beat is freed. Continued is set only on these pairs, and the
+part that finally closes the row is emitted normally, with continued clear
+and its row end. Row end is never set together with continued. A later pair
+of the same row and slot supersedes an earlier continued pair at the
+receiver, because a cancel whose target has left the buffer is dropped.
 
-1.5 Mode, seed and clear
+1.5 Empty key beats
+-------------------
+
+A key beat without a present entry and without ``s_key_tlast`` is dropped.
+An empty key beat with ``s_key_tlast`` ends the probe. If the last beat with
+entries has not yet left the unpack, that beat takes over the tlast and the
+empty beat leaves no trace. Otherwise the empty beat takes its own beat index
+and reorder buffer entry. The rows that end at the last entry of the probe,
+as far as the beat before could not yet count them, are given to the empty
+beat as its count of rows before its entry 0 (its lead count).
+
+A probe with no entries and no offsets gives no result beat. A probe with no
+entries but with offsets gives one row-end position for each empty row.
+
+If an empty tlast beat arrives after the positions of the probe's last row
+have been packed, and no row is left for it, the probe is closed by a result
+beat in which all positions are idle and ``m_res_tlast`` is set.
+
+1.6 Mode, seed and clear
 ------------------------
 
 CTRL.MODE and the SEED registers can be written at any time. The core takes
-them over only at an idle point: no entry in flight, no result pending, and
-the last accepted key beat had ``s_key_tlast`` set (or none was accepted since
-reset). A key beat that arrives while a new mode or seed waits is held off
-until the change is taken. CTRL.CLEAR starts a table clear at the next idle
-point.
+them over only at an idle point. An idle point is reached when the last
+accepted key beat had ``s_key_tlast`` set (or no key beat was accepted since
+the core reset), and all entries and results in flight have drained, the
+result port included. A change written in the middle of a probe or load
+therefore waits for its tlast and for that drain. Key beats after that tlast
+are held off until the change is taken, and so are offset beats once all
+key beats of the probe have moved on. CTRL.CLEAR starts a table clear at the
+next idle point. When a clear and a mode or seed change are both waiting, the
+clear runs first and the change is taken at the idle point after it.
 
 2 Clocks and resets
 ===================
 
-``core_clk`` runs at 1.35 GHz (740.7 ps). ``cfg_clk`` is ``core_clk`` divided
-by two inside the unit and clocks the AXI4-Lite registers. It is forwarded on
-``cfg_clk_out``; the AXI4-Lite master is clocked from that pin, so its
-transfers are timed from it. ``scan_clk`` (100 MHz) clocks every register
-while ``test_mode`` is 1; the divider is then bypassed.
+``core_clk`` runs at 1.35 GHz (740.7 ps) and clocks the lookup pipeline, the
+counters and STATUS. ``cfg_clk`` is ``core_clk`` divided by two inside the
+unit and clocks the AXI4-Lite registers. It is forwarded on ``cfg_clk_out``,
+and the AXI4-Lite master is clocked from that pin. ``scan_clk`` (100 MHz)
+clocks every register while ``test_mode`` is 1.
 
-Both resets are active low, asserted asynchronously and released
+Both resets are active low. They are asserted asynchronously and released
 synchronously inside the unit. Each must be held for at least 8 cycles of
-``core_clk``.
+``core_clk``, which covers the two synchronizer stages, the register stage
+that distributes the core reset and the divider.
 
-* ``core_rst_n`` alone resets the lookup pipeline, the counters and the row
-  tag, discards all entries and results in flight, and starts a table clear
-  when it is released. The registers keep their values. During the reset and
-  the clear, ``s_key_tready``, ``s_val_tready`` and ``s_off_tready`` are low
-  and ``m_res_tvalid`` is low.
-* ``cfg_rst_n`` alone returns the registers to their reset values. AXI4-Lite
-  ready signals are low during it. The lookup pipeline runs on; it takes the
-  reset values of MODE and SEED at its next idle point.
+* ``core_rst_n`` alone resets the lookup pipeline, the counters, STATUS and
+  the row tag, discards all entries and results in flight, and starts a
+  table clear when it is released. The registers keep their values. The
+  mode and seed in effect return to probe mode and 0, and the core takes
+  CTRL.MODE and SEED again at the first idle point after the clear. During
+  the reset and the clear, ``s_key_tready``, ``s_val_tready`` and
+  ``s_off_tready`` are low, and ``m_res_tvalid`` is low.
+* ``cfg_rst_n`` alone returns the registers to their reset values, and the
+  AXI4-Lite ready and valid outputs are low while it is asserted. The lookup
+  pipeline runs on. The counters and STATUS, which live in the core clock
+  domain, are unchanged, and the core takes the reset values of MODE and
+  SEED at its next idle point.
 * The clock divider is reset only while both resets are asserted, so
   ``cfg_clk`` keeps running through either reset alone and ``cfg_clk_out``
   keeps its phase.
 
-An AXI4-Lite transfer in the first ``cfg_clk`` cycle after ``cfg_rst_n``
-is released is accepted.
+The release of each reset and the first transfers after it are given in the
+Interfaces document, section 3.
 
 3 Throughput and latency
 ========================
 
-The peak is 12 entries per cycle. The sustained workload loads 4,096 random
-keys, then probes with keys of which half are loaded keys and half absent,
-in rows of uniformly 1 to 16 entries. It must sustain at least two-thirds of
-peak, 8,000 entries per 1,000 cycles (the bench prints
-``FIGURE entries_per_kcycle N``).
+The peak is 12 entries per cycle. The result port carries at most 8
+positions per cycle, so a stream in which more than two-thirds of the
+entries win is bound by the result port.
 
-When no two keys of a beat share a bank and the pipeline is otherwise empty,
-every response of a probe beat is in the reorder buffer within 16 cycles of
-the beat's acceptance (16 by design), and the beat's first result beat leaves
-``m_res`` at most 25 cycles after acceptance when its rows end within it.
+The sustained workload loads 4,096 random keys, then probes with keys of
+which half are loaded keys and half are absent, in rows of 1 to 16 entries
+drawn uniformly. It must sustain two-thirds of the peak, which is 8,000
+entries per 1,000 cycles. The testbench measures 8,928 entries per 1,000
+cycles on this workload (``FIGURE entries_per_kcycle``).
+
+The latency below holds for a probe beat in which no two keys share a bank,
+with the pipeline otherwise empty and ``m_res_tready`` high. All responses
+of the beat are in the reorder buffer 16 cycles after the beat's acceptance at
+the port. This needs the offsets that end its rows to have been accepted at
+least one cycle before the beat. A beat without tlast whose last row is still
+open after the last offset of the probe waits in the unpack for the next key
+beat, because its rows depend on where the probe ends. When the rows of the
+beat end within it, its first result beat transfers at most 24 cycles after
+the beat's acceptance. The testbench measures 24 cycles.
+
+4 Size
+======
+
+The table below gives the sizes measured at first synthesis against the
+plan.
+
+==========================  ==============  ============  ===================
+Level                       Cells           Flops         Plan (cells)
+==========================  ==============  ============  ===================
+partition ``mklu_part``     about 17,500    about 6,100   42,000
+top ``mklu``, own logic     about 176,000   about 35,500  38,000 to 65,000
+whole unit                  about 280,000                 290,000
+==========================  ==============  ============  ===================
+
+The partition came out at less than half its plan, and ``LANES_PER_PART``
+stays at 2, the top of its range. The design is not padded to reach the
+planned size. The total is close to the plan, but the top holds far more than
+planned. Its largest units, in flops at first synthesis, are listed below.
+
+==========================  ============
+Unit                        Flops
+==========================  ============
+reorder buffer              13,600
+unpack                      5,600
+response crossbar           4,500
+resolver                    4,300
+request crossbar            2,900
+scheduler                   1,800
+==========================  ============
+
+The unpack was then cut by about 2,500 flops, to one skid beat and the unpack
+register. The top's logic stands in the spine between the partition rows, so
+the spine is the binding constraint of the floorplan (section 5.3).
+
+5 Floorplan and clocking
+========================
+
+5.1 Data flow
+-------------
+
+Keys, values and offsets arrive from the column decoder, which abuts the west
+edge, and results go to the aggregator across the tile to the east. Each
+entry crosses the unit twice between the top and the partitions. Its bank
+number and request go out to the lane and bank partitions, and its response
+returns to the reorder buffer. Both crossbars connect all six partitions, so
+they are placed in a horizontal spine between two rows of partitions. The
+spine runs from west to east in data-flow order: unpack and offset decode at
+the west end, the scheduler and request crossbar in the middle, and the
+response crossbar, reorder buffer and resolver toward the east end.
+
+5.2 Partition
+-------------
+
+The partition holds two bucket RAMs (``fakeram_256x128``, 16.72 x 84 um) and
+six register files (``fakeregfile_128x64``, 8.36 x 33.6 um), 4,494 um2 in
+all. The bucket RAMs stand at the east and west edges with their pins facing
+inward. The register files line the edge away from the spine, each lane's
+carry files next to its bucket RAM and both value staging files in the
+middle. The banks sit between the macros, and the lanes at the spine edge,
+where all signal pins are placed. The clock pin is at the middle of the
+spine edge. The partition is drawn as a top-row partition, so its pins are on
+its south edge.
+
+The height is set by the bucket RAM. Heights step by 8.64 um, which holds
+whole pairs of rows, M4 pitches and groups of five M6 tracks. The 84 um RAM
+takes ten steps, and one more step is kept below it for the lanes, which
+gives 95.04 um. The width follows from the cell and macro area at a
+utilization of 63%, in steps of 1.728 um.
+
+5.3 Top
+-------
+
+The die is a 3:2 landscape rectangle. The six partitions stand in two rows of
+three about the horizontal spine. The top row is placed R0 with its pins on
+the south edge, and the bottom row is mirrored (MX), so the pins of all
+partitions face the spine. The channels between partitions and east of the
+last are plain and at most 12 um wide. A west channel of at most 12 um between the
+west die edge and the southwest partition holds the registers, the clock
+divider, the clock muxes and the reset synchronizers. The clock and
+AXI4-Lite pins enter at the southwest corner. Column inputs are on the west
+edge of the spine and results on its east edge.
+
+The width is three partitions and four channels, and the height two
+partitions and the spine. The spine carries both crossbars and is the
+tightest place for wires, so it is made as tall as the rules allow, which
+gives the widest die whose channels stay within 12 um.
+
+The first layout gave the figures in the table below.
+
+=================================  =============================================
+Item                               First layout
+=================================  =============================================
+partition outline                  126.144 x 95.040 um, utilization 63%
+die                                423.36 x 282.24 um
+spine height                       92.16 um
+channels                           11.52 um, west channel 10.368 um
+top cells in the spine             about 25,600 um2, 66% of the spine area
+top placement                      density 87%, global route overflows
+=================================  =============================================
+
+The top's logic does not fit that spine. After placement the spine is 87%
+dense, and the global route overflows across the spine. The outline is
+therefore being revised.
+
+.. rubric:: Revised outline
+
+The figures of the revised outline (partition outline, die, spine height,
+spine density and global route) are entered here once its first placement
+has run.
+
+5.4 Layers and manufacturability rules
+--------------------------------------
+
+Partitions route on M1 to M6, and the top on M1 to M7. M8 and M9 carry
+power. The manufacturability rules are applied to the stock kit as
+tightenings by one script, which each layout stage reads:
+
+* Every fifth track of M6 and M7 is reserved over the whole outline for chip
+  nets, counted from the first track of each layer.
+* Clock nets above the leaf buffers route only on M5 to M7 at the top, and on
+  M5 to M6 inside partitions.
+* Every cell with five or more signal pins, scan flops included, gets one
+  site of padding on each side.
+
+The mirrored bottom row is placed 0.032 um above the die edge, which puts the
+reserved M6 tracks of its partitions on those of the top. The top row stands
+on a multiple of five M6 tracks for the same reason.
+
+5.5 Power
+---------
+
+Static IR drop is limited to 3% per rail. The partition has a share of 1%,
+and the top a share of 2%, because the drops of the two levels add. The
+analysis takes 3.0 mW for each ``fakeram_256x128`` and 2.0 mW for each
+``fakeregfile_128x64``, which is 18 mW for the macros of one partition.
+
+Between reserved tracks of M6 and M7 only minimum-width wires fit, so the
+straps on those layers are groups of four minimum-width wires (VDD, VSS,
+VDD, VSS). The partition's grid has rails on M1 and M2, straps on M5 that
+also take the supply down to the SRAM bars on M4, and narrow M6 straps after
+one reserved track in every 80, which are also its supply pins. The top adds
+narrow straps on M6 in the spine and on M7, and wide straps of 0.48 um on M8
+and M9 at a pitch of 10.24 um. Its supply pins are on M9.
+
+5.6 Clocks
+----------
+
+The clocks, their sources and their timing settings are given in the table
+below.
+
+===============  =================================  ==========  ===========
+Clock            Source                             Period      Mode
+===============  =================================  ==========  ===========
+``core_clk``     port ``core_clk``                  740.7 ps    func
+``cfg_clk``      buffer after the divider register  1,481.4 ps  func
+``cfg_clk_out``  port ``cfg_clk_out``               1,481.4 ps  func
+``scan_clk``     port ``scan_clk``                  10 ns       shift
+===============  =================================  ==========  ===========
+
+``cfg_clk`` is ``core_clk`` divided by two in a divider register followed by
+a buffer. The generated clock is defined on the buffer output, because a
+generated clock on the register's own output pin stops the clock tree
+builder. ``cfg_clk_out`` is a generated clock on the port, derived from
+``cfg_clk``, and the AXI4-Lite budgets count from it. In shift mode
+``test_mode`` is 1, and clock mux wrappers built from a kit AO22 cell and an
+inverter pass ``scan_clk`` to all registers in place of ``core_clk`` and
+the divider. The partitions have ``core_clk`` as their only clock pin, which
+carries ``scan_clk`` in shift mode.
+
+Timing is checked in the modes ``func`` and ``shift``, at the slow corner
+(SS, 0.63 V, 100 C) and the fast corner. Clock uncertainty is 25 ps for setup
+and 10 ps for hold, and on-chip variation is 5%. The Liberty views of both
+SRAM macros are typical only, so their arcs are derated by 10%, and timing
+figures that rest on them are estimates.
+
+The clocks enter at the southwest corner, where the chip's clock spine ends.
+The insertion delay is at most 640 ps from the ``core_clk`` port, or 765 ps
+for registers behind the divider, and the skew at most 120 ps. These budgets
+balance the unit with the other scan pipelines. The trunk runs from the
+southwest corner along the spine on M5 to M7 and taps the clock pin of each
+partition and the clusters of the top's registers. The first layout stops
+after global route, so the tree and its insertion delay have not been
+measured yet.
+
+5.7 Resets
+----------
+
+Each reset is released by a two-stage synchronizer in each clock domain that
+it reaches. Their flops are the only flops of the design with an
+asynchronous reset, because ASAP7 scan flops have none. The synchronized core
+reset passes one more register stage before it reaches the units and the
+partitions, which reset their flops synchronously. The path from a reset port
+to the first synchronizer stages is bounded at one ``core_clk`` period.
+
+6 Verification
+==============
+
+The self-checking testbench is written from this specification and checks
+the result stream, the registers and the port rules against the reference
+model. It has eleven runs: the sustained workload, a full load, last-wins
+cancels, loads into one bucket, long rows, response port contention, offset
+rules, resets at their minimum length (in two variants) and registers, and a
+latency run. All pass on the RTL.
+
+The request, response and cancel ordering and the bank pipeline were model
+checked in Murphi before their RTL was written. The protocol model has two
+lanes, two banks, two keys, a window of two, a reorder buffer of two beats,
+and beat indices and row tags modulo 4. It leaves out load mode, misses,
+empty rows and beats, the offset stream, tlast, value staging and result
+packing, and it explores 8.3 million states in under three minutes. The
+bank pipeline model runs cycle by cycle with two buckets that share one carry
+word, three updates in flight and a one-bit row tag. It leaves out response
+credits, the reorder window in probe mode, the response queue and the length
+of the table clear, and it explores 12.7 million states. Neither model found
+a fault beyond those in the Design Review. The bank pipeline model also
+settled the pacing of loads (Microarchitecture, section 2.3).

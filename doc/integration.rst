@@ -1,0 +1,151 @@
+============================================
+MKLU Map-Key Lookup Unit: Integration Notes
+============================================
+
+1 Placement and clocks
+======================
+
+The chip holds eight units, one per scan pipeline. Each unit is a hard block
+(``mklu``) that contains its six partitions. It is placed with its west edge
+against the column decoder, its east edge toward the result
+aggregator and its southwest corner at the end of the chip's clock spine.
+
+``core_clk`` (1.35 GHz) and ``scan_clk`` (100 MHz) enter on the south edge
+at the southwest corner. The insertion delay and skew budgets of the unit,
+which balance it with the other pipelines, are given in the Specification,
+section 5.6. ``test_mode`` selects ``scan_clk`` through plain AO22 clock
+muxes without glitch protection, so it must change only while both clocks
+are stopped or low.
+
+The AXI4-Lite master must be clocked from ``cfg_clk_out``, which is
+``core_clk`` divided by two inside the unit. The AXI4-Lite budgets count from
+that pin, and a master on a divider of its own could run on the other phase.
+``cfg_clk_out`` keeps running, and keeps its phase, through either reset
+alone. It restarts in a known phase when both resets are asserted together.
+
+2 Resets
+========
+
+``core_rst_n`` and ``cfg_rst_n`` are active low and may be asserted at any
+time, in any order and without regard to the clock. Each must be held for
+at least 8 cycles of ``core_clk``, and ``core_clk`` must run while they are
+released. At power-up both are asserted together, so that the divider starts
+in a known phase. They can then be released in either order.
+
+A release of ``core_rst_n`` starts a table clear of about 130 cycles, and the
+build table must be loaded again after each core reset. The stream ports
+accept nothing until the clear is done. The AXI4-Lite ports accept a transfer
+from the second rising edge of ``cfg_clk_out`` after ``cfg_rst_n`` is
+released. What each reset alone does is given in the Specification,
+section 2, and the ports during and after a reset in the Interfaces,
+section 3.
+
+3 Scan
+======
+
+The unit has two modes. In ``func`` mode ``test_mode`` and ``scan_en`` are
+0. In ``shift`` mode both are 1, and ``scan_clk`` clocks all registers of
+the unit and its partitions. Capture is not a timed mode of the unit.
+
+The unit has 88 scan chains. The table below gives the bits of ``scan_in``
+and ``scan_out`` that each chain uses. Partition ``p`` holds lanes ``2p`` and
+``2p + 1`` and their banks.
+
+==============  ================================================
+Bits            Chains
+==============  ================================================
+[39:0]          the top's own flops, 40 chains
+[40+8p+c]       chain ``c`` (0 to 7) of partition ``p`` (0 to 5)
+==============  ================================================
+
+The scan outputs are 0 in the RTL, and the chains are stitched in the layout.
+A chain holds at most 1,024 flops, all of one clock, so the flops of
+``cfg_clk`` have chains of their own. The flops of the reset synchronizers
+are in no chain. The scan flops have only an inverting output, so the data is
+inverted at each stage of a chain. ``scan_en`` reaches the scan flops and
+the test enables of the clock gates through a buffer tree of its own. The
+layout reports the order of each chain for pattern generation.
+
+4 Hand-off views
+================
+
+The unit and its partition are each handed over with the views listed below.
+The partition's views are needed only to rebuild or time the unit.
+
+=================  ==========================================================
+View               Contents
+=================  ==========================================================
+GDS                routed layout, partitions and SRAM macros merged
+LEF                abstract with pins and obstructions
+Liberty            timing views at the slow, typical and fast corners
+netlist            gate netlist with the scan chains stitched
+SPEF               parasitics extracted from the routed layout
+SDC                constraints of the modes ``func`` and ``shift``
+=================  ==========================================================
+
+The SRAM macros have typical-only timing views, so each timing view of the
+unit rests on a derated estimate for their arcs. The flow has so far run to
+global route, and only the partition's abstract and its slow-corner timing
+view, which the unit's own layout reads, exist. The other views come with
+routing and sign-off.
+
+5 Port budgets and pins
+=======================
+
+Each budget below is the part of the clock period that is used outside the
+unit. It is counted from the mean arrival of the clock at the unit's
+registers and applies to inputs and outputs alike. Inputs are timed with a
+``BUFx4`` driver and outputs with a 5 fF load, 10 fF on ``m_res_*``.
+
+======================================  ========================================  ===========  ==============
+Ports                                   Pins                                      Clock        Budget
+======================================  ========================================  ===========  ==============
+``s_key_*``, ``s_val_*``, ``s_off_*``   west edge, within the spine               core_clk     300 ps
+``m_res_*``                             east edge, within the spine               core_clk     370 ps
+``s_axil_*``                            west edge, beside the south row           cfg_clk_out  600 ps
+``scan_*`` of the top's chains          west edge, beside the south row           core_clk     30% (222 ps)
+``scan_*`` of a partition's chains      north or south edge, over the             core_clk     30% (222 ps)
+                                        partition's row
+``core_rst_n``, ``cfg_rst_n``           west edge, beside the south row           none         740.7 ps
+``cfg_clk_out``, ``test_mode``          west edge, beside the south row           none
+``core_clk``, ``scan_clk``              south edge, in the west channel on M5
+======================================  ========================================  ===========  ==============
+
+In ``shift`` mode each port other than the clocks and resets has 30% of the
+10 ns ``scan_clk`` period (3 ns). The resets are asynchronous. Their wire to
+the first synchronizer stages is bounded at one ``core_clk`` period, and
+they have no hold requirement. The pins of the west and east edges are on M4
+and M6, those of the north and south edges on M5 and M7. A partition's scan
+ports stand on the die edge behind its own row, because a chain's last flop
+must reach its port within 222 ps in ``func`` mode.
+
+6 Power
+=======
+
+The unit is fed on its M9 straps, which are 0.48 um wide at a pitch of
+10.24 um and are its supply pins (VDD and VSS). The IR-drop analysis takes
+its supply points on these straps on a 50 um grid. Static IR drop within the
+unit is limited to 3% per rail, divided as 2% for the top and 1% for each
+partition. The drop of the chip's grid above the M9 pins is not part of it.
+Macro power is taken as 3.0 mW for each of the 12 ``fakeram_256x128`` and
+2.0 mW for each of the 36 ``fakeregfile_128x64``, 108 mW in all.
+
+7 Manufacturability rules
+=========================
+
+The unit is built to the rules below, and the chip must keep them over the
+unit's outline:
+
+* Every fifth track of M6 and M7, counted from the first track of each layer,
+  is empty over the whole outline. These tracks are for chip nets, which may
+  cross the unit only on them, since M8 and M9 carry the unit's power.
+* Clock nets above the leaf buffers run only on M5 to M7. The chip's clock
+  wires to ``core_clk`` and ``scan_clk`` arrive on M5.
+* Every cell with five or more signal pins, scan flops included, has one
+  site of padding on each side. A cell that the chip adds inside the outline,
+  for an ECO or as a spare, keeps the same padding.
+
+The rule script and a conformance report are handed over with the views.
+The report is taken from the routed databases and lists the signal wires on
+reserved tracks, the listed cells without padding and the clock trunks
+below M5.
