@@ -56,4 +56,4 @@ EQUIV_TOP_JOB := "constants: {test_mode: 0, scan_en: 0, scan_clk: 0}" \
                  "reset: {core_rst_n: 0, cfg_rst_n: 0}" "reset_cycles: 8"
 
 equiv-top: $(TOP_NETLIST)
-	$(call equiv_job,mklu,$(SYNTH_DIR)/mklu,$(TOP_FILES),core_clk,$(if $(wildcard $(PART_VIEW)),,--blackbox mklu_part),$(EQUIV_TOP_JOB),$(wildcard $(PART_VIEW)))
+	$(call equiv_job,mklu,$(SYNTH_DIR)/mklu,$(TOP_FILES),core_clk,$(if $(wildcard $(PART_VIEW)),,--blackbox mklu_part),$(EQUIV_TOP_JOB),$(abspath $(wildcard $(PART_VIEW))))

@@ -41,17 +41,20 @@ LAYOUT_LIBS := $(LAYOUT_SS_LIBS) $(LAYOUT_MACRO_LIBS)
 # Levels
 # ----------------------------------------------------------------------------
 
+include flow/settings.mk
+
 LAYOUT_PART_DIR     := $(LAYOUT_BUILD)/mklu_part
 LAYOUT_PART_NETLIST ?= build/synth/mklu_part/mklu_part.v
 LAYOUT_PART_SDC     := constraints/mklu_part_func.sdc
-LAYOUT_PART_SETTINGS = LAYOUT_DESIGN=mklu_part LAYOUT_TOP_LAYER=M6 LAYOUT_UTILIZATION=63 \
-                LAYOUT_NETLIST=$(LAYOUT_PART_NETLIST) LAYOUT_SDC=$(LAYOUT_PART_SDC)
+LAYOUT_PART_SETTINGS = LAYOUT_DESIGN=mklu_part LAYOUT_TOP_LAYER=$(PART_TOP_LAYER) \
+                       LAYOUT_UTILIZATION=$(PART_UTILIZATION) \
+                       LAYOUT_NETLIST=$(LAYOUT_PART_NETLIST) LAYOUT_SDC=$(LAYOUT_PART_SDC)
 
 LAYOUT_TOP_DIR     := $(LAYOUT_BUILD)/mklu
 LAYOUT_TOP_NETLIST ?= build/synth/mklu/mklu.v
 LAYOUT_TOP_SDC     := constraints/mklu_func.sdc
 LAYOUT_PART_VIEWS   = $(LAYOUT_PART_DIR)/mklu_part.lef $(LAYOUT_PART_DIR)/mklu_part_slow.lib
-LAYOUT_TOP_SETTINGS = LAYOUT_DESIGN=mklu LAYOUT_TOP_LAYER=M7 \
+LAYOUT_TOP_SETTINGS = LAYOUT_DESIGN=mklu LAYOUT_TOP_LAYER=$(TOP_TOP_LAYER) \
                       LAYOUT_NETLIST=$(LAYOUT_TOP_NETLIST) LAYOUT_SDC=$(LAYOUT_TOP_SDC) \
                       LAYOUT_BLOCK_LEFS=$(LAYOUT_PART_DIR)/mklu_part.lef \
                       LAYOUT_BLOCK_LIBS=$(LAYOUT_PART_DIR)/mklu_part_slow.lib
@@ -100,7 +103,7 @@ $(eval $(call layout_stage,$(LAYOUT_PART_DIR),4_place,flow/part/place.tcl,3_pins
   flow/part/place.tcl flow/scan/stitch.tcl $(LAYOUT_PART_SDC),$(LAYOUT_PART_SETTINGS)))
 
 $(eval $(call layout_stage,$(LAYOUT_PART_DIR),5_groute,flow/groute.tcl,4_place, \
-  flow/groute.tcl $(LAYOUT_PART_SDC),$(LAYOUT_PART_SETTINGS)))
+  flow/groute.tcl flow/congestion.tcl $(LAYOUT_PART_SDC),$(LAYOUT_PART_SETTINGS)))
 $(eval $(call layout_stage,$(LAYOUT_PART_DIR),6_abstract,flow/part/abstract.tcl,4_place, \
   flow/part/abstract.tcl $(LAYOUT_PART_SDC),$(LAYOUT_PART_SETTINGS)))
 
@@ -126,7 +129,7 @@ $(eval $(call layout_stage,$(LAYOUT_TOP_DIR),3_pins,flow/top/pins.tcl,2_pdn, \
 $(eval $(call layout_stage,$(LAYOUT_TOP_DIR),4_place,flow/top/place.tcl,3_pins, \
   flow/top/place.tcl flow/scan/stitch.tcl $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_SETTINGS)))
 $(eval $(call layout_stage,$(LAYOUT_TOP_DIR),5_groute,flow/groute.tcl,4_place, \
-  flow/groute.tcl $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_SETTINGS)))
+  flow/groute.tcl flow/congestion.tcl $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_SETTINGS)))
 
 $(LAYOUT_PART_VIEWS): $(LAYOUT_PART_DIR)/6_abstract.done
 
