@@ -14,6 +14,8 @@ set_global_routing_layer_adjustment M2-$rule_top_layer 0.25
 global_route -allow_congestion -congestion_iterations 30 \
   -congestion_report_file $reports/groute_congestion.rpt -verbose
 
+source $::env(LAYOUT_FLOW)/congestion.tcl
+
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns

@@ -40,10 +40,12 @@ puts "rules: one site of padding on [llength $padded_masters] masters"
 
 set die [$block getDieArea]
 
+# A partition whose signals stop at M5 still draws its supply on M6, so M6
+# is reserved at every level and M7 where the level routes on it.
+set reserve_top [expr {max([[$tech findLayer $rule_top_layer] getRoutingLevel], [[$tech findLayer M6] getRoutingLevel])}]
 set reserved_layers {}
 foreach name {M6 M7} {
-  set layer [$tech findLayer $name]
-  if {[$layer getRoutingLevel] <= [[$tech findLayer $rule_top_layer] getRoutingLevel]} {
+  if {[[$tech findLayer $name] getRoutingLevel] <= $reserve_top} {
     lappend reserved_layers $name
   }
 }
@@ -88,5 +90,11 @@ if {$existing_reserve == 0} {
 # ----------------------------------------------------------------------------
 
 # Clock nets that reach no register or macro pin (those above the leaf
-# buffers) are kept between M5 and the top layer.
-set_routing_layers -signal M2-$rule_top_layer -clock $rule_clock_layer-$rule_top_layer
+# buffers) are kept between M5 and the top layer. The router takes no clock
+# range of one layer, so where the top layer is M5 the trunks must be held
+# to M5 net by net once the tree is built.
+if {$rule_top_layer eq $rule_clock_layer} {
+  set_routing_layers -signal M2-$rule_top_layer
+} else {
+  set_routing_layers -signal M2-$rule_top_layer -clock $rule_clock_layer-$rule_top_layer
+}

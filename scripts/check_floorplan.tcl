@@ -64,7 +64,10 @@ foreach inst [$block getInsts] {
   }
 }
 set level [expr {[llength $partitions] > 0 ? "top" : "partition"}]
-set top_layer [expr {$level eq "top" ? "M7" : "M6"}]
+
+# The level's own top layer may lie below its limit, never above it.
+set layer_limit [expr {$level eq "top" ? "M7" : "M6"}]
+set top_layer $::env(LAYOUT_TOP_LAYER)
 puts "check_floorplan: [$block getName], $level level"
 
 # ----------------------------------------------------------------------------
@@ -99,16 +102,25 @@ if {$level eq "partition"} {
   check outline/width_step [expr {$die_width % [um 1.728] == 0}] [format "%.3f um" [to_um $die_width]]
   check outline/height_step [expr {$die_height % [um 8.64] == 0}] [format "%.3f um" [to_um $die_height]]
 
+  # The outline starts at the target utilization, or lower where it is
+  # widened for the spine: then its width is the least that gives the
+  # spine its height in the top's 3:2 die with channels of 12 um.
   set target [odb::dbDoubleProperty_find $block target_utilization]
   set synthesized [odb::dbDoubleProperty_find $block synthesized_cell_area]
   set macro_area [odb::dbDoubleProperty_find $block macro_area]
-  if {$target eq "NULL" || $synthesized eq "NULL" || $macro_area eq "NULL"} {
+  set spine [odb::dbDoubleProperty_find $block spine_height]
+  if {$target eq "NULL" || $synthesized eq "NULL" || $macro_area eq "NULL" || $spine eq "NULL"} {
     check utilization/starting 0 "the floorplan left no figures"
   } else {
     set starting [expr {100.0 * ([$synthesized getValue] + [$macro_area getValue]) \
       / ([to_um $die_width] * [to_um $die_height])}]
-    check utilization/starting [expr {abs($starting - [$target getValue]) <= 1.5}] \
-      [format "%.1f%% for a target of %.0f%%" $starting [$target getValue]]
+    set spine_width [expr {[um 1.728] * int(ceil((1.5 * ([um [$spine getValue]] + 2 * $die_height) - [um 48])
+      / 3.0 / [um 1.728]))}]
+    set at_target [expr {abs($starting - [$target getValue]) <= 1.5}]
+    set for_spine [expr {$starting < [$target getValue] && $die_width == $spine_width}]
+    check utilization/starting [expr {$at_target || $for_spine}] \
+      [format "%.1f%% for a target of %.0f%%, width %.3f um, %.3f um for a spine of %.3f um" \
+        $starting [$target getValue] [to_um $die_width] [to_um $spine_width] [$spine getValue]]
   }
 } else {
   set ratio [expr {double($die_width) / $die_height}]
@@ -432,8 +444,9 @@ foreach name [expr {$level eq "partition" ? {M6} : {M6 M7}}] {
 }
 
 check layers/top_routing_layer \
-  [expr {[$block getMaxRoutingLayer] == [[$tech findLayer $top_layer] getRoutingLevel]}] \
-  "level [$block getMaxRoutingLayer], $top_layer wanted"
+  [expr {[$block getMaxRoutingLayer] == [[$tech findLayer $top_layer] getRoutingLevel]
+    && [$block getMaxRoutingLayer] <= [[$tech findLayer $layer_limit] getRoutingLevel]}] \
+  "level [$block getMaxRoutingLayer], $top_layer wanted, $layer_limit at most"
 
 set high_wires 0
 foreach net [$block getNets] {

@@ -71,11 +71,19 @@ foreach obstruction [$block getObstructions] {
 set abstract $::env(LAYOUT_OUT_DIR)/mklu_part.lef
 write_abstract_lef -bloat_occupied_layers $abstract
 
+# A partition routed on M5 and below has only its supply straps on M6.
+# These are pins of the abstract already, so the whole M6 block goes and the
+# top routes over the partition between them.
 set file [open $abstract]
 set text [read $file]
 close $file
 set m6_whole {\n    LAYER M6 ;\n     RECT [^;]* ;}
-set m6_rule [format "\n    LAYER M6 DESIGNRULEWIDTH %.3f ;\n%s" [to_um [$m6 getWidth]] [join $m6_blocks "\n"]]
+if {[[$tech findLayer $rule_top_layer] getRoutingLevel] < [$m6 getRoutingLevel]} {
+  set m6_blocks {}
+  set m6_rule ""
+} else {
+  set m6_rule [format "\n    LAYER M6 DESIGNRULEWIDTH %.3f ;\n%s" [to_um [$m6 getWidth]] [join $m6_blocks "\n"]]
+}
 if {[regsub $m6_whole $text $m6_rule text] != 1} {
   error "abstract: no single M6 obstruction to replace"
 }

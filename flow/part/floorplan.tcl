@@ -43,12 +43,44 @@ foreach inst [$block getInsts] {
 }
 set height [expr {$height_step * round(sqrt($outline_area * $aspect) * $dbu / $height_step)}]
 set height [expr {max($height, $height_step * int(ceil(double($tallest) / $height_step)) + $height_step)}]
-set width  [expr {$width_step * int(ceil($outline_area * $dbu * $dbu / $height / $width_step))}]
+set logic_width [expr {$width_step * int(ceil($outline_area * $dbu * $dbu / $height / $width_step))}]
+
+# ----------------------------------------------------------------------------
+# Width for the spine
+# ----------------------------------------------------------------------------
+
+# The top stands the partitions in two rows about the spine, in a 3:2 die
+# that is three partitions and four channels of at most 12 um wide. A
+# partition W wide and H high therefore gives a spine of 2/3 (3 W + 48) - 2 H,
+# and the partition is made as wide as the spine needs, if its logic needs
+# less.
+#
+# The spine holds the top's own cells, 25,600 um2 as synthesized and about
+# 34,600 um2 once placed with scan flops, padding and repair, and carries
+# the column buses and both crossbars along its length on M2, M4 and M6.
+# These give the spine 62 horizontal tracks a micron, after the reserve and
+# the router's margin of a quarter. In the global route of the top, the
+# busiest column of a 92.16 um spine (partitions at 63%) asked for 7,900
+# tracks, 138% of what it had, and that of a 158.4 um spine for 10,200 to
+# 10,500 (103 to 106%), with 0.4 to 2.7% of the die over capacity as the
+# placement's seed varies. Its cells then fill 42% of it, which leaves the
+# room that routing needs between them.
+#
+#   spine      158.4 um (55 steps of 2.88 um)
+#   partition  158.976 x 95.04 um, 50% utilization at the start
+#   die        522.72 x 348.48 um, channels 11.52 um, west channel 11.232 um
+set spine_height [um 158.4]
+set channel_sum  [um 48]
+set spine_width [expr {$width_step * int(ceil((1.5 * ($spine_height + 2 * $height) - $channel_sum)
+  / 3.0 / $width_step))}]
+set width [expr {max($logic_width, $spine_width)}]
 set die_um [list 0 0 [to_um $width] [to_um $height]]
 
 initialize_floorplan -die_area $die_um -core_area $die_um -site asap7sc7p5t
 source $::env(LAYOUT_PLATFORM)/openRoad/make_tracks.tcl
 
+puts [format "floorplan: width %.3f um for the logic, %.3f um for a spine of %.3f um" \
+  [to_um $logic_width] [to_um $spine_width] [to_um $spine_height]]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, outline %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $macro_area [to_um $width] [to_um $height] \
   [expr {100.0 * ($cell_area + $macro_area) * $dbu * $dbu / $width / $height}]]
@@ -57,6 +89,7 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, outline %.3f x %.3f um
 odb::dbDoubleProperty_create $block synthesized_cell_area $cell_area
 odb::dbDoubleProperty_create $block macro_area $macro_area
 odb::dbDoubleProperty_create $block target_utilization $::env(LAYOUT_UTILIZATION)
+odb::dbDoubleProperty_create $block spine_height [to_um $spine_height]
 
 source $::env(LAYOUT_FLOW)/rules.tcl
 

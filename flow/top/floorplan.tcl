@@ -34,7 +34,9 @@ set part_height [$part_master getHeight]
 # east of the last), height two partition rows and the spine, and width over
 # height exactly 3:2. The spine carries both crossbars and is the tightest
 # place for wires, so it is made as tall as the rules allow: the widest die
-# whose channels stay within 12 um. Height steps by 2.88 um, so that the
+# whose channels stay within 12 um. The spine's height thus follows from
+# the partition width, which the partition's floorplan chooses for the
+# spine's cells and wires. Height steps by 2.88 um, so that the
 # north row stands on a multiple of five M6 tracks (0.32 um) and keeps its
 # reserved tracks on the top's, and the width stays on the site grid.
 set height_step [um 2.88]
@@ -61,11 +63,16 @@ if {$free - 3 * $channel > $channel_max} {
   incr channel $x_grid
 }
 set west_channel [expr {$free - 3 * $channel}]
+if {$channel > $channel_max || $west_channel > $channel_max} {
+  error "floorplan: no channels of at most 12 um on the x grid fit the partition width"
+}
 
 puts [format "floorplan: die %.3f x %.3f um, spine %.3f um, channels %.3f um, west channel %.3f um" \
   [to_um $width] [to_um $height] [to_um $spine] [to_um $channel] [to_um $west_channel]]
 puts [format "floorplan: top cells %.0f um2, %.1f%% of the spine" $cell_area \
   [expr {100.0 * $cell_area / $spine_area}]]
+puts [format "floorplan: partitions and top cells %.1f%% of the die" \
+  [expr {100.0 * (6 * [to_um $part_width] * [to_um $part_height] + $cell_area) / [to_um $width] / [to_um $height]}]]
 
 source $::env(LAYOUT_FLOW)/rules.tcl
 
