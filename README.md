@@ -24,9 +24,9 @@ Figures come from commit 2e646c9 and the runs in `runs/runs.csv`.
 | Bench runs | all pass | 11 of 11 | r04 |
 | Mutants, main draw | 26 of 30 | 25 of 30 (open) | r05 |
 | Partition placed WNS at SS, OCV | -37 ps or better | +22.9 ps | r02 |
-| Partition global-route overflow | 0 | 5 tracks | r02 |
+| Partition global-route overflow | 0 | 0 tracks, +12.8 ps (158.976 um wide for the spine) | r06 |
 | Top cells | 76,000 planned (114,000 ceiling) | 179,165 (open) | first top synthesis |
-| Top placement | placed within 5% of the period | not placed: spine overflows (open) | r03 |
+| Top placement | placed within 5% of the period, no overflow | placed; global route -281 ps, overflow 8,966 tracks (open) | r07 |
 | Sign-off of either level | SIGNOFF PASS | not run whole (open) | |
 
 ## Closed and open
@@ -36,8 +36,9 @@ self-checking bench, constraints by mode, synthesis of both levels, the
 partition's floorplan, grid, rules and placement, the early constraint runs
 of both levels, and the partition's equivalence proof.
 
-Open: the top's own logic is far larger than planned and does not fit the
-first spine (r03); the top is not placed; one more mutant must be caught;
+Open: the top's own logic is far larger than planned; with the spine widened
+to 158.4 um the top places but still overflows by 8,966 tracks and misses
+setup by 281 ps in two deep logic paths (r07); one more mutant must be caught;
 the partition's typical and fast timing views, clock trees, routing and the
 whole sign-off are not done. `signoff/pending` lists each open sign-off item.
 
