@@ -77,7 +77,8 @@
       "+test=resets",
       "+test=resets_random +verilator+rand+reset+2 +verilator+seed+3",
       "+test=registers",
-      "+test=latency"
+      "+test=latency",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

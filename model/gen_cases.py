@@ -59,6 +59,7 @@ OP_SCENARIO = 0x0F
 OP_AXI_JOIN = 0x10
 OP_LIMIT = 0x11
 OP_MODE_OPEN = 0x12
+OP_TEST_MODE = 0x13
 
 READY_ALWAYS = 0
 READY_RANDOM = 1
@@ -261,6 +262,9 @@ class Case:
             self.op(OP_MODE_OPEN)
         self.op(OP_RESET, fields((which, 0, 2), (length, 8, 8), (phase, 16, 2),
                                  (int(mid), 18, 1), (int(background), 19, 1)))
+        self.after_reset(which)
+
+    def after_reset(self, which):
         if which & CFG:
             self.ctrl_mode = 0
             self.seed_register = 0
@@ -287,6 +291,13 @@ class Case:
 
     def reset_wait(self):
         self.op(OP_RESET_WAIT)
+
+    def test_mode(self, on, length=8):
+        """Selects scan_clk for every register (on) or the functional clocks,
+        with both resets held across the change."""
+        self.op(OP_MODE_OPEN)
+        self.op(OP_TEST_MODE, fields((int(on), 0, 1), (length, 8, 8)))
+        self.after_reset(BOTH)
 
     # -------------------------------------------------------------------------
     # Keys, beats and offsets
@@ -337,8 +348,9 @@ class Case:
         values = [model.value_of(line, lane) for lane in range(LANES)]
         return Beat(keys, values, last, line)
 
-    def offset_line(self, offsets, last=False, sparse=False):
-        """Adds one offset beat. offsets holds up to eight, None where absent."""
+    def offset_line(self, offsets, last=False, sparse=False, delay=0):
+        """Adds one offset beat. offsets holds up to eight, None where absent;
+        delay is the count of idle cycles before the beat is presented."""
         offsets = list(offsets) + [None] * (8 - len(offsets))
         word = 0
         present = 0
@@ -351,6 +363,7 @@ class Case:
         word |= present << 256
         word |= int(last) << 264
         word |= int(sparse) << 265
+        word |= delay << 266
         self.offset_lines.append(word)
 
     @staticmethod
@@ -377,8 +390,9 @@ class Case:
             beats.append([None] * LANES)
         return beats
 
-    def offset_beats(self, offsets, holes=0.0, sparse=False, empty_last=False):
-        """Spreads offsets over offset beats, tlast on the last one."""
+    def offset_beats(self, offsets, holes=0.0, sparse=False, empty_last=False, delays=()):
+        """Spreads offsets over offset beats, tlast on the last one. delays
+        gives the idle cycles before each beat, zero where not listed."""
         lines = []
         current = []
         queue = list(offsets)
@@ -394,7 +408,8 @@ class Case:
             lines.append(current)
         start = len(self.offset_lines)
         for index, line in enumerate(lines):
-            self.offset_line(line, last=index == len(lines) - 1, sparse=sparse)
+            delay = delays[index] if index < len(delays) else 0
+            self.offset_line(line, last=index == len(lines) - 1, sparse=sparse, delay=delay)
         return start, len(lines)
 
     # -------------------------------------------------------------------------
@@ -430,10 +445,39 @@ class Case:
               apply=True):
         """Probes beats of identifiers with the given row end offsets."""
         key_start = len(self.key_lines)
+        offset_start = len(self.offset_lines)
+        expect_start = len(self.expect)
+        rows = self.probe_lines(beat_ids, offsets, (), holes, sparse_offsets, sparse_keys,
+                                empty_last, apply)
+        self.traffic(key_start, len(self.key_lines) - key_start, offset_start,
+                     len(self.offset_lines) - offset_start, expect_start,
+                     len(self.expect) - expect_start, measure=measure, mode_open=mode_open)
+        if wait:
+            self.wait()
+        return rows
+
+    def probe_chain(self, probes, wait=True):
+        """Sends several probes as one stream, so that offset beats of a probe
+        can arrive while the key beats of the probe before are still decoded.
+        probes holds (beat_ids, offsets) pairs, or (beat_ids, offsets, delays)
+        with the idle cycles before each offset beat."""
+        key_start = len(self.key_lines)
+        offset_start = len(self.offset_lines)
+        expect_start = len(self.expect)
+        for probe in probes:
+            self.probe_lines(*probe)
+        self.traffic(key_start, len(self.key_lines) - key_start, offset_start,
+                     len(self.offset_lines) - offset_start, expect_start,
+                     len(self.expect) - expect_start)
+        if wait:
+            self.wait()
+
+    def probe_lines(self, beat_ids, offsets, delays=(), holes=0.0, sparse_offsets=False,
+                    sparse_keys=False, empty_last=False, apply=True):
+        """Adds the key and offset beats of one probe and its expected results."""
         beats = [self.key_line(ids, last=index == len(beat_ids) - 1, sparse=sparse_keys)
                  for index, ids in enumerate(beat_ids)]
-        offset_start, offset_count = self.offset_beats(offsets, holes, sparse_offsets, empty_last)
-        expect_start = len(self.expect)
+        self.offset_beats(offsets, holes, sparse_offsets, empty_last, delays)
         rows = self.unit.probe(beats, offsets) if apply else []
         for row in rows:
             for entry in row.pairs:
@@ -444,10 +488,6 @@ class Case:
                 self.pairs_exact = False
             self.expect.append(fields((EXPECT_ROW, 60, 4), (int(row is rows[-1]), 59, 1),
                                       (int(row.may_split), 58, 1), (row.number, 0, 32)))
-        self.traffic(key_start, len(beats), offset_start, offset_count, expect_start,
-                     len(self.expect) - expect_start, measure=measure, mode_open=mode_open)
-        if wait:
-            self.wait()
         return rows
 
     # -------------------------------------------------------------------------
@@ -667,7 +707,65 @@ def build_cancel():
     probe_rows(rows)
     case.style()
     case.check_registers()
+
+    # A lane behind an absent lane takes the row tag of its position, not of
+    # its lane. Each beat repeats one key within a row around lane 8, which
+    # sits at position 7 when one lower lane is absent.
+    case.scenario("sparse lanes")
+    pool = [k, j, l, m, n, a, b, c, d] + fillers
+    patterns = []
+    for absent in range(8):
+        patterns.append(((absent,), list(range(absent)), (8, 10), True))
+        if absent < 7:
+            patterns.append(((absent,), list(range(absent)), (7, 8), True))
+        patterns.append(((absent,), [0, 0, 2][:absent], (8, 0), False))
+    patterns += [
+        ((), list(range(9)), (9, 11), True),
+        ((3,), list(range(8)), (9, 11), True),
+        ((1, 5), [0, 1, 1, 3, 4, 5, 6], (8, 11), True),
+        ((7,), [2, 2, 5], (0, 8), True),
+        ((2,), [], (11, 8), False),
+    ]
+    case.probe(*sparse_tag_probe(case, pool, patterns), sparse_keys=True)
+    case.check_registers()
     return case
+
+
+def sparse_tag_probe(case, pool, patterns):
+    """Builds one probe from (absent lanes, row end positions, key pair,
+    closed) patterns, one beat each. A row ends after each listed entry
+    position of the beat, and also at its last entry when closed is set. The
+    pair names two lanes that get the same key; a pair (lane, 0) whose row
+    stays open puts its second key in lane 0 of the next beat."""
+    beat_ids = []
+    offsets = []
+    entries = 0
+    carried = None
+    for number, (absent, ends, pair, closed) in enumerate(patterns):
+        key = pool[number % len(pool)]
+        others = [key_id for key_id in pool if key_id != key]
+        case.rng.shuffle(others)
+        lanes = [None] * LANES
+        for lane in range(LANES):
+            if lane in absent:
+                continue
+            lanes[lane] = others.pop() if case.rng.random() < 0.7 else case.fresh_ids(1)[0]
+        if carried is not None:
+            lanes[0] = carried
+            carried = None
+        first, second = pair
+        lanes[first] = key
+        if second == 0 and not closed:
+            carried = key
+        else:
+            lanes[second] = key
+        present = sum(1 for key_id in lanes if key_id is not None)
+        offsets += [entries + end + 1 for end in ends]
+        if closed:
+            offsets.append(entries + present)
+        entries += present
+        beat_ids.append(lanes)
+    return beat_ids, offsets
 
 
 # -----------------------------------------------------------------------------
@@ -998,6 +1096,71 @@ def build_offsets():
     case.scenario("no rows")
     case.probe([[None] * LANES], [])
     case.cycles(100)
+    case.check_registers()
+
+    # Probes sent as one stream, so that the offsets of a probe wait in the
+    # queue, in either slot, while the last key beat of the probe before is
+    # decoded. Offset 8 stands in several places of the first offset beat.
+    case.scenario("chained")
+    shapes = [
+        (1, [1, 2, 3, 4, 5, 6, 8, 12]),
+        (2, [0, 0, 2, 4, 8, 8, 8, 9, 16, 24]),
+        (1, [3, 3, 3, 5, 7, 7, 8]),
+        (2, [2, 8, 9, 10, 12, 14, 16, 18, 20, 22, 24]),
+        (1, [8] * 7 + [10]),
+        (2, [2, 4, 6, 8, 8, 8, 8, 8, 13, 24]),
+        (1, [4, 8, 12]),
+        (2, [0, 8] + list(range(9, 25))),
+        (1, [5, 6, 6, 7, 7, 8, 8, 11, 12]),
+        (2, [6, 8, 13, 16, 16, 18, 19, 20, 21, 23]),
+    ]
+    chain = [(Case.pack(entries(12 * beats, 0.2)), offsets) for beats, offsets in shapes]
+    case.style()
+    case.probe_chain(chain)
+    case.probe_chain(chain[::-1])
+    case.style(key_gap=40, seed=74)
+    case.probe_chain(chain)
+    case.probe_chain(chain[::-1])
+    # results held back until the buffer and both queues are full
+    case.style(ready=READY_LOW)
+    case.probe_chain(chain + chain[::-1] + chain[1:] + chain[:1], wait=False)
+    case.cycles(300)
+    case.style()
+    case.wait()
+
+    # The key beats wait for the offsets of every second probe, and the
+    # offsets of the probe after follow at once, so that they wait in the
+    # queue when its first key beat is decoded.
+    case.scenario("offsets ahead")
+    singles = [offsets for beats, offsets in shapes if beats == 1 and len(offsets) > 6]
+    chain = []
+    for number in range(24):
+        for delay in (6, 0):
+            offsets = singles[(number + delay) % len(singles)]
+            chain.append((Case.pack(entries(12, 0.2)), offsets, [delay]))
+        if number == 11:
+            chain.append((Case.pack(entries(24, 0.2)), shapes[1][1], [6, 0]))
+    case.probe_chain(chain)
+
+    # Offsets that come late: the key beats wait for the first offset beat
+    # of each probe, and the last offset beat follows it after 0 to 2 idle
+    # cycles, about when the last key beat of the probe is decoded. Probes
+    # of one offset beat come between, once or twice, so that the last
+    # offset beat lands in either slot.
+    case.scenario("late offsets")
+    late = [
+        (3, [6, 12, 18, 24, 25, 26, 27, 30, 33, 36]),
+        (2, [1, 2, 3, 4, 5, 6, 7, 20, 22, 24]),
+        (3, [3, 9, 14, 20, 25, 28, 29, 31, 32, 36]),
+        (2, [3, 6, 9, 12, 15, 18, 21, 23, 24]),
+    ]
+    chain = []
+    for gap in range(3):
+        for beats, offsets in late:
+            short = (Case.pack(entries(12, 0.2)), [2, 5, 9, 12], [6])
+            probe = (Case.pack(entries(12 * beats, 0.2)), offsets, [6, gap])
+            chain += [short, probe, short, short, probe, short, probe]
+    case.probe_chain(chain)
     case.check_registers()
     return case
 
@@ -1375,6 +1538,56 @@ def build_latency():
 
 
 # -----------------------------------------------------------------------------
+# Test 11: registers and table clear on scan_clk
+# -----------------------------------------------------------------------------
+
+
+def build_test_mode():
+    case = Case("test_mode", 1111)
+    case.limit(40000)
+    common_start(case)
+    case.set_seed(case.rng.getrandbits(64))
+    small_load_probe(case, 12)
+    case.check_registers()
+
+    case.scenario("scan clock")
+    case.test_mode(True)
+    case.poll(ADDR_STATUS, STATUS_CLEARING, STATUS_CLEARING)
+    case.wait_idle()
+    case.check_registers()
+    case.write(ADDR_SEED_LO, 0x5CA11E57)
+    case.write(ADDR_SEED_HI, 0x0C10C4ED, strobe=0x6)
+    case.read(ADDR_SEED_LO)
+    case.read(ADDR_SEED_HI)
+    case.write(ADDR_SEED_HI, 0x7E570000, order=1, bready_delay=2)
+    case.read(ADDR_SEED_HI, rready_delay=3)
+    case.read(0x018, 0, response=SLVERR)
+    case.set_mode(True)
+    case.check_registers()
+    case.clear()
+    case.set_mode(False)
+    case.check_registers()
+
+    case.scenario("scan resets")
+    case.reset(CORE)
+    case.poll(ADDR_STATUS, STATUS_CLEARING, STATUS_CLEARING)
+    case.wait_idle()
+    case.read(ADDR_SEED_HI)
+    case.reset(CFG)
+    case.read(ADDR_SEED_HI, 0)
+    case.wait_idle()
+    case.check_registers()
+
+    case.scenario("functional")
+    case.test_mode(False)
+    case.wait_idle()
+    case.set_seed(case.rng.getrandbits(64))
+    small_load_probe(case, 12)
+    case.check_registers()
+    return case
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 
@@ -1390,6 +1603,7 @@ BUILDERS = [
     lambda: build_resets("resets_random", 818, short=True),
     build_registers,
     build_latency,
+    build_test_mode,
 ]
 
 

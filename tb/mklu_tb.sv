@@ -15,6 +15,7 @@ module mklu_tb;
 
   real period_ns;
   real quarter_ns;
+  real scan_quarter_ns;
 
   logic core_clk;
   logic scan_clk;
@@ -122,9 +123,10 @@ module mklu_tb;
   end
 
   initial begin
+    scan_quarter_ns = 2.5;
     scan_clk = 1'b0;
     forever begin
-      #5.0;
+      #(2.0 * scan_quarter_ns);
       scan_clk = ~scan_clk;
     end
   end
@@ -229,6 +231,7 @@ module mklu_tb;
   logic [1:0]  snap_rresp;
   bit          axi_background;
   bit          reset_background;
+  bit          scan_clocked;
 
   // ===========================================================================
   // Reporting
@@ -270,6 +273,17 @@ module mklu_tb;
   // ===========================================================================
   // Monitor and scoreboard (rising edge of core_clk)
   // ===========================================================================
+
+  task automatic take_snapshot();
+    snap_awready = s_axil_awready;
+    snap_wready = s_axil_wready;
+    snap_bvalid = s_axil_bvalid;
+    snap_bresp = s_axil_bresp;
+    snap_arready = s_axil_arready;
+    snap_rvalid = s_axil_rvalid;
+    snap_rdata = s_axil_rdata;
+    snap_rresp = s_axil_rresp;
+  endtask
 
   task automatic abort_traffic();
     key_end = key_next;
@@ -456,16 +470,10 @@ module mklu_tb;
       divider_settle = 4;
     else if (divider_settle > 0)
       divider_settle--;
-    else if (checks_on && cfg_before_edge == cfg_last_edge)
+    else if (checks_on && !scan_clocked && cfg_before_edge == cfg_last_edge)
       fail("cfg_clk_out lost its phase");
-    snap_awready = s_axil_awready;
-    snap_wready = s_axil_wready;
-    snap_bvalid = s_axil_bvalid;
-    snap_bresp = s_axil_bresp;
-    snap_arready = s_axil_arready;
-    snap_rvalid = s_axil_rvalid;
-    snap_rdata = s_axil_rdata;
-    snap_rresp = s_axil_rresp;
+    if (!scan_clocked)
+      take_snapshot();
 
     key_accept = s_key_tvalid && s_key_tready;
     val_accept = s_val_tvalid && s_val_tready;
@@ -553,6 +561,8 @@ module mklu_tb;
         offset_next++;
         offset_presenting = 1'b0;
         offset_wait = (next_random(100) < offset_gap_pct) ? 1 + next_random(4) : 0;
+        if (offset_next < offset_end)
+          offset_wait += int'(offset_mem[offset_next][OFFSET_DELAY_LSB +: 8]);
       end
     end
 
@@ -567,6 +577,12 @@ module mklu_tb;
 
     if (res_accept && core_rst_n && checks_on)
       take_result_beat();
+  end
+
+  // In test mode every register of the unit takes scan_clk.
+  always @(posedge scan_clk) begin
+    if (scan_clocked)
+      take_snapshot();
   end
 
   always @(posedge cfg_clk_out) begin
@@ -686,13 +702,18 @@ module mklu_tb;
   // ===========================================================================
 
   task automatic tick();
-    @(posedge core_clk);
-    #(quarter_ns);
+    if (scan_clocked) begin
+      @(posedge scan_clk);
+      #(scan_quarter_ns);
+    end else begin
+      @(posedge core_clk);
+      #(quarter_ns);
+    end
   endtask
 
-  // true when the core_clk edge of this tick was a rising edge of cfg_clk_out
+  // true when the edge of this tick was a rising edge of the register clock
   function automatic bit cfg_edge();
-    return !cfg_before_edge && cfg_clk_out;
+    return scan_clocked || (!cfg_before_edge && cfg_clk_out);
   endfunction
 
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data,
@@ -986,6 +1007,20 @@ module mklu_tb;
     end
   endtask
 
+  // The clock select moves while both resets are held, so a short clock
+  // pulse from the select lands in reset. The AXI4-Lite master then follows
+  // scan_clk, which clocks the registers in test mode.
+  task automatic set_test_mode(input logic [127:0] op);
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    abort_traffic();
+    repeat (8) tick();
+    test_mode = op[0];
+    scan_clocked = op[0];
+    $display("test_mode %0d at cycle %0d", test_mode, cycle);
+    hold_reset(1'b1, 1'b1, int'(op[15:8]));
+  endtask
+
   // ===========================================================================
   // Script
   // ===========================================================================
@@ -1007,7 +1042,7 @@ module mklu_tb;
     key_wait = key_delay;
     offset_next = offset_start;
     offset_end = offset_start + int'(op[63:48]);
-    offset_wait = 0;
+    offset_wait = (offset_next < offset_end) ? int'(offset_mem[offset_start][OFFSET_DELAY_LSB +: 8]) : 0;
     if (expect_next >= expect_end) begin
       expect_next = expect_start;
       expect_end = expect_start + int'(op[103:84]);
@@ -1158,6 +1193,8 @@ module mklu_tb;
           cycle_limit = longint'(op[31:0]);
         OP_MODE_OPEN:
           mode_known = 1'b0;
+        OP_TEST_MODE:
+          set_test_mode(op);
         default: begin
           fail($sformatf("unknown script operation %h", op[127:120]));
           return;
@@ -1258,6 +1295,7 @@ module mklu_tb;
     cfg_cycle = 0;
     axi_background = 1'b0;
     reset_background = 1'b0;
+    scan_clocked = 1'b0;
     scenario = "start";
     for (int index = 0; index < 8192; index++) begin
       slot_serial[index] = 0;

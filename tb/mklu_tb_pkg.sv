@@ -42,10 +42,12 @@ package mklu_tb_pkg;
   localparam int KEY_LAST_BIT    = 396;
   localparam int KEY_SPARSE_BIT  = 397;
 
-  // offset line: offsets [255:0], present [263:256], tlast [264], sparse keep [265]
+  // offset line: offsets [255:0], present [263:256], tlast [264], sparse keep [265],
+  // idle cycles before the beat [273:266]
   localparam int OFFSET_PRESENT_LSB = 256;
   localparam int OFFSET_LAST_BIT    = 264;
   localparam int OFFSET_SPARSE_BIT  = 265;
+  localparam int OFFSET_DELAY_LSB   = 266;
 
   // expected word kinds
   localparam logic [3:0] EXPECT_PAIR = 4'd1;
@@ -74,6 +76,7 @@ package mklu_tb_pkg;
   localparam logic [7:0] OP_AXI_JOIN   = 8'h10;
   localparam logic [7:0] OP_LIMIT      = 8'h11;
   localparam logic [7:0] OP_MODE_OPEN  = 8'h12;
+  localparam logic [7:0] OP_TEST_MODE  = 8'h13;
 
   // result sink behaviour
   localparam logic [3:0] READY_ALWAYS = 4'd0;
