@@ -21,8 +21,8 @@ Figures come from commit 2e646c9 and the runs in `runs/runs.csv`.
 |---|---|---|---|
 | Sustained probe rate | 8,000 entries per 1,000 cycles | 8,928 | r04 |
 | First result of a contention-free beat | 24 cycles after acceptance | 24 | r04 |
-| Bench runs | all pass | 11 of 11 | r04 |
-| Mutants, main draw | 26 of 30 | 25 of 30 (open) | r05 |
+| Bench runs | all pass | 12 of 12 | r08 |
+| Mutants, main draw / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | r08 |
 | Partition placed WNS at SS, OCV | -37 ps or better | +22.9 ps | r02 |
 | Partition global-route overflow | 0 | 0 tracks, +12.8 ps (158.976 um wide for the spine) | r06 |
 | Top cells | 76,000 planned (114,000 ceiling) | 179,165 (open) | first top synthesis |
@@ -38,7 +38,7 @@ of both levels, and the partition's equivalence proof.
 
 Open: the top's own logic is far larger than planned; with the spine widened
 to 158.4 um the top places but still overflows by 8,966 tracks and misses
-setup by 281 ps in two deep logic paths (r07); one more mutant must be caught;
+setup by 281 ps in two deep logic paths (r07);
 the partition's typical and fast timing views, clock trees, routing and the
 whole sign-off are not done. `signoff/pending` lists each open sign-off item.
 
