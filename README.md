@@ -15,7 +15,7 @@ east and west edges, register files along the north edge, logic between.
 
 ## Targets and results
 
-Figures come from commit 2e646c9 and the runs in `runs/runs.csv`.
+Each figure names its run; `runs/runs.csv` gives the commit of each run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
