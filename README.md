@@ -10,7 +10,7 @@ and the review table `doc/design_review.rst`.
 
 ![placed partition](doc/images/mklu_part_placed.png)
 
-The picture is the partition after placement (run r02): bucket RAMs at the
+The picture is the partition after placement (run r02; its cells are not drawn yet, only the outline and macros): bucket RAMs at the
 east and west edges, register files along the north edge, logic between.
 
 ## Targets and results
@@ -25,9 +25,9 @@ Each figure names its run; `runs/runs.csv` gives the commit of each run.
 | Mutants, main draw / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | r08 |
 | Partition placed WNS at SS, OCV | -37 ps or better | +22.9 ps | r02 |
 | Partition global-route overflow | 0 | 0 tracks, +12.8 ps (158.976 um wide for the spine) | r06 |
-| Top cells | 76,000 planned (114,000 ceiling) | 179,165 (open) | first top synthesis |
+| Top cells | 76,000 planned (114,000 ceiling) | 179,918 (open) | r09 |
 | Top placement | placed within 5% of the period, no overflow | placed; global route -281 ps, overflow 8,966 tracks (open) | r07 |
-| Sign-off of either level | SIGNOFF PASS | not run whole (open) | |
+| Sign-off of either level | SIGNOFF PASS | not run whole (open) | none |
 
 ## Closed and open
 
