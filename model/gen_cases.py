@@ -72,6 +72,11 @@ BOTH = 3
 
 EXPECT_PAIR = 1
 EXPECT_ROW = 2
+EXPECT_CLOSE = 3
+
+# Idle cycles ahead of a late empty tlast beat, ample for the beat before it
+# to leave the unpack and have its rows packed.
+LATE_GAP = 80
 
 FULL = 0xFFFFFFFF
 
@@ -102,6 +107,8 @@ class Case:
         self.ctrl_mode = 0
         self.seed_register = 0
         self.clear_pending = False
+        self.in_flight = False
+        self.mode_reverts = False
         self.pairs_exact = True
         self.load_counters_known = True
         self.probe_counters_known = True
@@ -258,27 +265,28 @@ class Case:
     # -------------------------------------------------------------------------
 
     def reset(self, which, length=8, phase=0, mid=False, background=False):
-        if which & CFG:
-            self.op(OP_MODE_OPEN)
+        # After a register reset in load mode the core returns to probe mode
+        # at an idle point that the bench cannot time, at once when idle and
+        # else after the traffic in flight.
+        if which & CFG and self.ctrl_mode:
+            if which & CORE or not self.in_flight:
+                self.op(OP_MODE_OPEN)
+            else:
+                self.mode_reverts = True
         self.op(OP_RESET, fields((which, 0, 2), (length, 8, 8), (phase, 16, 2),
                                  (int(mid), 18, 1), (int(background), 19, 1)))
         self.after_reset(which)
 
     def after_reset(self, which):
+        # A register reset leaves the mode and seed in effect, the table, the
+        # counters and STATUS to the core, which takes the reset values of
+        # MODE and SEED at its next idle point.
         if which & CFG:
             self.ctrl_mode = 0
             self.seed_register = 0
             self.clear_pending = False
-            unit = self.unit
-            if unit.inserted or unit.duplicates or unit.rejected:
-                self.load_counters_known = False
-            if unit.probe_entries or unit.probe_rows or unit.probe_pairs:
-                self.probe_counters_known = False
-            if unit.status_rejected:
-                self.rejected_known = False
-            if unit.off_error:
-                self.off_error_known = False
         if which & CORE:
+            self.in_flight = False
             off_error = self.unit.off_error
             self.unit.core_reset()
             self.unit.off_error = off_error
@@ -327,8 +335,9 @@ class Case:
                 found.append(key_id)
         return found
 
-    def key_line(self, ids, last=False, sparse=False):
-        """Adds one key beat. ids holds twelve identifiers, None where absent."""
+    def key_line(self, ids, last=False, sparse=False, delay=0):
+        """Adds one key beat. ids holds twelve identifiers, None where absent;
+        delay is the count of idle cycles before the beat is presented."""
         line = len(self.key_lines)
         word = 0
         present = 0
@@ -344,9 +353,10 @@ class Case:
         word |= present << 384
         word |= int(last) << 396
         word |= int(sparse) << 397
+        word |= delay << 398
         self.key_lines.append(word)
         values = [model.value_of(line, lane) for lane in range(LANES)]
-        return Beat(keys, values, last, line)
+        return Beat(keys, values, last, line, late=delay >= LATE_GAP)
 
     def offset_line(self, offsets, last=False, sparse=False, delay=0):
         """Adds one offset beat. offsets holds up to eight, None where absent;
@@ -425,9 +435,15 @@ class Case:
                                    (expect_start, 64, 20), (expect_count, 84, 20),
                                    (int(load), 104, 1), (int(measure), 105, 1),
                                    (int(mode_open), 106, 1)))
+        self.in_flight = True
 
     def wait(self, timeout=20000, drivers_only=False):
         self.op(OP_WAIT, fields((timeout, 0, 32), (int(drivers_only), 32, 1)))
+        if not drivers_only:
+            self.in_flight = False
+            if self.mode_reverts:
+                self.op(OP_MODE_OPEN)
+                self.mode_reverts = False
 
     def load(self, beat_ids, wait=True, sparse=False, mode_open=False, apply=True):
         """Loads beats of identifiers; tlast on the last beat."""
@@ -442,13 +458,13 @@ class Case:
 
     def probe(self, beat_ids, offsets, wait=True, holes=0.0, sparse_offsets=False,
               sparse_keys=False, empty_last=False, measure=False, mode_open=False,
-              apply=True):
+              apply=True, late_last=False):
         """Probes beats of identifiers with the given row end offsets."""
         key_start = len(self.key_lines)
         offset_start = len(self.offset_lines)
         expect_start = len(self.expect)
         rows = self.probe_lines(beat_ids, offsets, (), holes, sparse_offsets, sparse_keys,
-                                empty_last, apply)
+                                empty_last, apply, late_last)
         self.traffic(key_start, len(self.key_lines) - key_start, offset_start,
                      len(self.offset_lines) - offset_start, expect_start,
                      len(self.expect) - expect_start, measure=measure, mode_open=mode_open)
@@ -460,7 +476,8 @@ class Case:
         """Sends several probes as one stream, so that offset beats of a probe
         can arrive while the key beats of the probe before are still decoded.
         probes holds (beat_ids, offsets) pairs, or (beat_ids, offsets, delays)
-        with the idle cycles before each offset beat."""
+        with the idle cycles before each offset beat, and the further
+        arguments of probe_lines after those."""
         key_start = len(self.key_lines)
         offset_start = len(self.offset_lines)
         expect_start = len(self.expect)
@@ -473,12 +490,16 @@ class Case:
             self.wait()
 
     def probe_lines(self, beat_ids, offsets, delays=(), holes=0.0, sparse_offsets=False,
-                    sparse_keys=False, empty_last=False, apply=True):
-        """Adds the key and offset beats of one probe and its expected results."""
-        beats = [self.key_line(ids, last=index == len(beat_ids) - 1, sparse=sparse_keys)
+                    sparse_keys=False, empty_last=False, apply=True, late_last=False):
+        """Adds the key and offset beats of one probe and its expected results.
+        late_last holds the last key beat back by LATE_GAP idle cycles."""
+        last = len(beat_ids) - 1
+        beats = [self.key_line(ids, last=index == last, sparse=sparse_keys,
+                               delay=LATE_GAP if late_last and index == last else 0)
                  for index, ids in enumerate(beat_ids)]
         self.offset_beats(offsets, holes, sparse_offsets, empty_last, delays)
         rows = self.unit.probe(beats, offsets) if apply else []
+        idle_close = apply and self.unit.idle_close
         for row in rows:
             for entry in row.pairs:
                 line = beats[entry.beat].line
@@ -486,8 +507,11 @@ class Case:
                                           (line, 4, 28), (entry.lane, 0, 4)))
             if row.may_split:
                 self.pairs_exact = False
-            self.expect.append(fields((EXPECT_ROW, 60, 4), (int(row is rows[-1]), 59, 1),
+            closes = row is rows[-1] and not idle_close
+            self.expect.append(fields((EXPECT_ROW, 60, 4), (int(closes), 59, 1),
                                       (int(row.may_split), 58, 1), (row.number, 0, 32)))
+        if idle_close:
+            self.expect.append(fields((EXPECT_CLOSE, 60, 4),))
         return rows
 
     # -------------------------------------------------------------------------
@@ -498,7 +522,7 @@ class Case:
         self.op(OP_END)
         assert len(self.key_lines) <= 8192 and len(self.offset_lines) <= 4096
         assert len(self.expect) <= 32768 and len(self.script) <= 4096
-        tables = (("script", self.script, 32), ("keys", self.key_lines, 100),
+        tables = (("script", self.script, 32), ("keys", self.key_lines, 102),
                   ("offsets", self.offset_lines, 75), ("expect", self.expect, 16))
         for suffix, words, digits in tables:
             path = os.path.join(folder, "%s_%s.hex" % (self.name, suffix))
@@ -1044,6 +1068,33 @@ def build_offsets():
     case.probe([[None] * LANES], [0, 0])
     case.probe([[None] * LANES, [None] * LANES], [0])
 
+    # The empty tlast beat comes long after the beat before it. When that
+    # beat closed the last row, the probe ends with a result beat of idle
+    # positions and m_res_tlast. A tail row, or an offset past the entry
+    # count, keeps the beat waiting, and the tlast joins the last row end.
+    case.scenario("late tlast")
+
+    def late(count, offsets, **options):
+        beats = Case.pack(entries(count), trailing_empty=1, **options)
+        return case.probe(beats, offsets, late_last=True, sparse_keys="absent" in options)
+
+    late(24, [12, 24])
+    late(30, [5, 30, 30])
+    late(7, [0, 7])
+    late(12, list(range(1, 13)))
+    late(20, [3, 3, 20], absent=lambda beat, lane: lane in (2, 9))
+    late(20, [7])
+    late(12, [])
+    late(24, [8, 30])
+    case.read(ADDR_STATUS, STATUS_OFF_ERROR, STATUS_OFF_ERROR)
+    case.write(ADDR_STATUS, STATUS_OFF_ERROR)
+    case.style(ready=READY_RANDOM, ready_low=30, seed=75)
+    closed = (Case.pack(entries(36), trailing_empty=1), [10, 20, 36], (), 0.0, False, False,
+              False, True, True)
+    case.probe_chain([closed, (Case.pack(entries(12)), [4, 12]), closed])
+    case.style()
+    case.check_registers()
+
     case.scenario("slow offsets")
     case.style(offset_gap=80, seed=71)
     case.probe(Case.pack(entries(96)), offsets_of([1] * 40 + [0] * 10 + [2] * 28), holes=0.3)
@@ -1350,7 +1401,77 @@ def build_resets(name, seed, short):
         case.check_registers()
         small_load_probe(case, 12)
         case.check_registers()
+
+        # A register reset alone, while idle, in a load and in a probe. The
+        # core keeps its table, mode and seed until the next idle point, its
+        # counters and STATUS, and starts no clear.
+        case.scenario("cfg when idle")
+        seed, table = sticky_state(case)
+        case.reset(CFG, phase=1)
+        case.read(ADDR_STATUS, STATUS_REJECTED | STATUS_OFF_ERROR)
+        case.check_registers()
+        table_kept(case, seed, table)
+
+        case.scenario("cfg in load")
+        seed, table = sticky_state(case)
+        case.set_mode(True)
+        case.style(key_gap=30, seed=84)
+        more = case.fresh_ids(1200)
+        case.load(Case.pack(more), wait=False)
+        case.cycles(40)
+        case.reset(CFG, phase=2, mid=True)
+        case.read(ADDR_STATUS, STATUS_MODE | STATUS_BUSY | STATUS_OFF_ERROR,
+                  STATUS_MODE | STATUS_BUSY | STATUS_CLEARING | STATUS_OFF_ERROR)
+        case.wait()
+        case.style()
+        case.poll(ADDR_STATUS, 0, STATUS_MODE | STATUS_BUSY | STATUS_CLEARING)
+        case.idle_point()
+        case.check_registers()
+        table_kept(case, seed, table + more)
+
+        case.scenario("cfg in probe")
+        seed, table = sticky_state(case)
+        case.style(ready=READY_RANDOM, ready_low=40, seed=85)
+        beat_ids, offsets = random_probe(case, table, 40)
+        case.probe(beat_ids, offsets, wait=False)
+        case.cycles(30)
+        case.reset(CFG, phase=1, mid=True)
+        case.read(ADDR_STATUS, STATUS_REJECTED | STATUS_OFF_ERROR,
+                  STATUS_MODE | STATUS_CLEARING | STATUS_REJECTED | STATUS_OFF_ERROR)
+        case.wait()
+        case.style()
+        case.check_registers()
+        table_kept(case, seed, table)
     return case
+
+
+def sticky_state(case):
+    """Loads a table in which one key is rejected and leaves OFF_ERROR set,
+    with one clear and one write that cleared OFF_ERROR behind it. Returns
+    the seed and the keys offered to the table."""
+    seed = case.rng.getrandbits(64)
+    case.set_seed(seed)
+    case.set_mode(True)
+    case.clear()
+    crowded = case.ids_where(3, bank=4, bucket=99)
+    table = crowded + case.fresh_ids(200)
+    case.load(Case.pack(table))
+    case.set_mode(False)
+    case.probe(Case.pack(table[3:13]), [6, 3, 40])
+    case.write(ADDR_STATUS, STATUS_OFF_ERROR)
+    case.read(ADDR_STATUS, 0, STATUS_OFF_ERROR)
+    case.probe(Case.pack(table[13:23]), [4, 2, 10])
+    case.check_registers()
+    case.read(ADDR_STATUS, STATUS_REJECTED | STATUS_OFF_ERROR)
+    return seed, table
+
+
+def table_kept(case, seed, table):
+    """Probes keys of the table again under its own seed."""
+    case.set_seed(seed)
+    sample = table[:36] + table[-36:] + case.fresh_ids(12)
+    case.probe(Case.pack(sample), offsets_of([30, 30, 24]))
+    case.check_registers()
 
 
 # -----------------------------------------------------------------------------

@@ -115,14 +115,21 @@ class Entry:
 
 
 class Beat:
-    """One key beat: keys of present lanes (None where absent), values and tlast."""
+    """One key beat: keys of present lanes (None where absent), values and
+    tlast. late marks a beat that arrives after the beats before it have
+    been packed."""
 
-    def __init__(self, keys, values, last=False, line=None):
+    def __init__(self, keys, values, last=False, line=None, late=False):
         assert len(keys) == LANES and len(values) == LANES
         self.keys = list(keys)
         self.values = list(values)
         self.last = last
         self.line = line
+        self.late = late
+
+    @property
+    def empty(self):
+        return all(key is None for key in self.keys)
 
 
 def split_rows(entry_count, offsets):
@@ -170,6 +177,7 @@ class Mklu:
         self.probe_pairs = 0
         self.probe_rows = 0
         self.off_error = False
+        self.idle_close = False
         self.core_reset()
 
     def core_reset(self):
@@ -245,6 +253,13 @@ class Mklu:
         if error:
             self.off_error = True
 
+        # A late empty tlast beat finds no row left when the beat before it
+        # closed the last row. A tail row, or an offset past the entry count,
+        # keeps that beat waiting for the tlast instead.
+        self.idle_close = bool(entries and beats[-1].late and beats[-1].empty
+                               and not boundaries[-1][2]
+                               and all(offset <= len(entries) for offset in offsets))
+
         rows = []
         for start, end, tail in boundaries:
             row = Row(len(rows))
@@ -261,9 +276,11 @@ class Mklu:
         return rows
 
     @staticmethod
-    def positions(rows):
+    def positions(rows, idle_close=False):
         """Result positions of a probe in order, each with a flag that marks the
-        last row end, which the result beat carrying it flags with tlast."""
+        last row end, which the result beat carrying it flags with tlast. With
+        idle_close the flag moves to a closing idle position of value 0, which
+        stands for a result beat of idle positions only."""
         words = []
         for row in rows:
             if row.pairs:
@@ -272,6 +289,8 @@ class Mklu:
                 words[-1][0] |= ROW_END_BIT
             else:
                 words.append([ROW_END_BIT, False])
+        if idle_close:
+            words.append([0, False])
         if words:
             words[-1][1] = True
         return [tuple(word) for word in words]

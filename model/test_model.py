@@ -42,6 +42,15 @@ def beats_of(keys, start_line=0):
     return beats
 
 
+def with_late_tlast(beats):
+    """Moves the tlast to an empty beat that arrives late."""
+    beats[-1].last = False
+    line = beats[-1].line + 1
+    values = [model.value_of(line, lane) for lane in range(LANES)]
+    beats.append(Beat([None] * LANES, values, last=True, line=line, late=True))
+    return beats
+
+
 def keys_in_bank(unit, bank, count, bucket=None, skip=()):
     found = []
     key_id = 1
@@ -183,6 +192,92 @@ class ProbeTest(unittest.TestCase):
         self.unit.probe(beats, [0, 2])
         self.assertEqual((self.unit.probe_entries, self.unit.probe_rows, self.unit.probe_pairs),
                          (3, 3, 2))
+
+
+class LateTlastTest(unittest.TestCase):
+    def setUp(self):
+        self.unit = Mklu()
+        self.keys = keys_in_bank(self.unit, 6, 20)
+        self.unit.load(beats_of(self.keys))
+
+    def probe(self, count, offsets, late=True):
+        beats = beats_of(self.keys[:count])
+        if late:
+            beats = with_late_tlast(beats)
+        return self.unit.probe(beats, offsets)
+
+    def test_closed_rows_end_with_idle_beat(self):
+        rows = self.probe(20, [12, 20])
+        self.assertTrue(self.unit.idle_close)
+        words = Mklu.positions(rows, self.unit.idle_close)
+        self.assertEqual(words[-1], (0, True))
+        self.assertEqual([last for _, last in words].count(True), 1)
+        self.assertEqual(words[-2][0] >> 78 & 1, 1)
+        self.assertEqual(len(words), 21)
+
+    def test_empty_rows_at_the_end_are_counted_before(self):
+        self.probe(20, [7, 20, 20])
+        self.assertTrue(self.unit.idle_close)
+
+    def test_open_row_waits_for_tlast(self):
+        for offsets in ([7], [], [5, 30]):
+            rows = self.probe(20, offsets)
+            self.assertFalse(self.unit.idle_close, offsets)
+            self.assertEqual(Mklu.positions(rows, self.unit.idle_close)[-1][0] >> 78 & 1, 1)
+
+    def test_early_or_full_tlast_beat(self):
+        self.probe(20, [12, 20], late=False)
+        self.assertFalse(self.unit.idle_close)
+        beats = with_late_tlast(beats_of(self.keys[:20]))
+        beats[-1].keys[0] = self.keys[0]
+        self.unit.probe(beats, [12, 21])
+        self.assertFalse(self.unit.idle_close)
+
+    def test_probe_without_entries(self):
+        beats = with_late_tlast(beats_of([None]))
+        rows = self.unit.probe(beats, [0, 0])
+        self.assertFalse(self.unit.idle_close)
+        self.assertEqual(len(rows), 2)
+
+    def test_counters_ignore_idle_beat(self):
+        self.probe(20, [12, 20])
+        self.assertEqual((self.unit.probe_entries, self.unit.probe_rows, self.unit.probe_pairs),
+                         (20, 2, 20))
+
+
+class CaseTest(unittest.TestCase):
+    def test_offsets_case_closes_late_probes(self):
+        case = gen_cases.build_offsets()
+        closes = [index for index, word in enumerate(case.expect)
+                  if word >> 60 == gen_cases.EXPECT_CLOSE]
+        self.assertGreaterEqual(len(closes), 5)
+        for index in closes:
+            row = case.expect[index - 1]
+            self.assertEqual(row >> 60, gen_cases.EXPECT_ROW)
+            self.assertEqual(row >> 59 & 1, 0)
+        delays = [line >> 398 & 0xFF for line in case.key_lines]
+        self.assertTrue(all(delay in (0, gen_cases.LATE_GAP) for delay in delays))
+        self.assertGreaterEqual(delays.count(gen_cases.LATE_GAP), len(closes))
+
+    def test_register_reset_keeps_core_state(self):
+        case = gen_cases.Case("check", 1)
+        case.unit.inserted = 5
+        case.unit.off_error = True
+        case.ctrl_mode = 1
+        case.seed_register = 77
+        case.unit.load_mode = True
+        case.traffic(0, 1, load=True)
+        case.reset(gen_cases.CFG)
+        self.assertTrue(case.load_counters_known and case.off_error_known)
+        self.assertEqual((case.ctrl_mode, case.seed_register), (0, 0))
+        self.assertTrue(case.unit.load_mode)
+        opcodes = [word >> 120 for word in case.script]
+        self.assertNotIn(gen_cases.OP_MODE_OPEN, opcodes)
+        case.wait()
+        self.assertEqual(case.script[-1] >> 120, gen_cases.OP_MODE_OPEN)
+        case.idle_point()
+        self.assertFalse(case.unit.load_mode)
+        self.assertEqual(case.unit.inserted, 5)
 
 
 class CaseFileTest(unittest.TestCase):

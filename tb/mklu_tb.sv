@@ -372,6 +372,11 @@ module mklu_tb;
       fail($sformatf("unexpected result position %h", position));
       return;
     end
+    if (row_record < 0 && expect_mem[expect_next][63:60] == EXPECT_CLOSE) begin
+      fail($sformatf("position %h where a beat of idle positions with m_res_tlast was expected",
+                     position));
+      expect_next++;
+    end
 
     if (row_record < 0) begin
       row_record = find_row_record(expect_next);
@@ -449,8 +454,18 @@ module mklu_tb;
         fail($sformatf("position %0d follows an idle position", index));
       take_position(position, m_res_tlast, probe_done, saw_last);
     end
-    if (m_res_tdata[POSITION_W-1:0] == '0)
-      fail("result beat with no position");
+
+    // a probe closed by a late empty tlast beat
+    if (m_res_tdata[POSITION_W-1:0] == '0) begin
+      if (!m_res_tlast)
+        fail("result beat with no position and without m_res_tlast");
+      else if (expect_next >= expect_end || row_record >= 0 ||
+               expect_mem[expect_next][63:60] != EXPECT_CLOSE)
+        fail("unexpected result beat with no position");
+      else
+        expect_next++;
+      return;
+    end
     if (m_res_tlast && !saw_last)
       fail("m_res_tlast on a beat without the last row end of a probe");
   endtask
@@ -549,6 +564,8 @@ module mklu_tb;
         key_next++;
         key_presenting = 1'b0;
         key_wait = (next_random(100) < key_gap_pct) ? 1 + next_random(3) : 0;
+        if (key_next < key_end)
+          key_wait += int'(key_mem[key_next][KEY_DELAY_LSB +: 8]);
       end
     end
 
@@ -1040,6 +1057,8 @@ module mklu_tb;
     key_next = key_start;
     key_end = key_start + int'(op[31:16]);
     key_wait = key_delay;
+    if (key_next < key_end)
+      key_wait += int'(key_mem[key_start][KEY_DELAY_LSB +: 8]);
     offset_next = offset_start;
     offset_end = offset_start + int'(op[63:48]);
     offset_wait = (offset_next < offset_end) ? int'(offset_mem[offset_start][OFFSET_DELAY_LSB +: 8]) : 0;

@@ -27,7 +27,7 @@ package mklu_tb_pkg;
   // Case memories
   // ---------------------------------------------------------------------------
 
-  localparam int KEY_LINE_W    = 400;
+  localparam int KEY_LINE_W    = 408;
   localparam int OFFSET_LINE_W = 300;
   localparam int EXPECT_W      = 64;
   localparam int SCRIPT_W      = 128;
@@ -37,10 +37,12 @@ package mklu_tb_pkg;
   localparam int EXPECT_DEPTH = 32768;
   localparam int SCRIPT_DEPTH = 4096;
 
-  // key line: ids [383:0], present [395:384], tlast [396], sparse keep [397]
+  // key line: ids [383:0], present [395:384], tlast [396], sparse keep [397],
+  // idle cycles before the beat [405:398]
   localparam int KEY_PRESENT_LSB = 384;
   localparam int KEY_LAST_BIT    = 396;
   localparam int KEY_SPARSE_BIT  = 397;
+  localparam int KEY_DELAY_LSB   = 398;
 
   // offset line: offsets [255:0], present [263:256], tlast [264], sparse keep [265],
   // idle cycles before the beat [273:266]
@@ -50,8 +52,9 @@ package mklu_tb_pkg;
   localparam int OFFSET_DELAY_LSB   = 266;
 
   // expected word kinds
-  localparam logic [3:0] EXPECT_PAIR = 4'd1;
-  localparam logic [3:0] EXPECT_ROW  = 4'd2;
+  localparam logic [3:0] EXPECT_PAIR  = 4'd1;
+  localparam logic [3:0] EXPECT_ROW   = 4'd2;
+  localparam logic [3:0] EXPECT_CLOSE = 4'd3;
 
   // ---------------------------------------------------------------------------
   // Script operations
