@@ -11,6 +11,7 @@
     "rtl/mklu_reorder_window.sv",
     "rtl/mklu_carry_update.sv",
     "rtl/mklu_bank.sv",
+    "rtl/mklu_reorder_column.sv",
     "rtl/mklu_part.sv"
   ],
   "inc": [],

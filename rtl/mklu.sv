@@ -166,6 +166,7 @@ module mklu
   logic [4:0]                        load_duplicate;
   logic [4:0]                        load_rejected;
   logic [ROB_BEATS-1:0]              beat_ready;
+  logic [ROB_BEATS-1:0]              beat_ready_now;
   logic [ROB_BEATS-1:0]              beat_partial;
   logic [ROB_BEATS-1:0]              beat_empty_last;
   logic [ROB_INDEX_W-1:0]            head_position;
@@ -175,19 +176,30 @@ module mklu
   logic [ROB_BEATS-1:0]              take_hot;
   logic [BEAT_W-1:0]                 select_beat;
   logic [LANES-1:0]                  select_present;
-  logic [LANES-1:0]                  select_winner;
-  logic [LANES*ROW_COUNT_W-1:0]      select_end_count;
-  logic [LANES:0]                    select_ends;
   logic [ROW_COUNT_W-1:0]            select_lead_count;
   logic                              select_tlast;
   logic                              select_first;
   logic                              select_load;
-  logic [ROB_BEATS-1:0]              pack_hot;
-  logic [LANES*SLOT_W-1:0]           pack_slot;
-  logic [LANES-1:0]                  pack_cancelled;
+  logic [ROB_READS*LANES-1:0]        read_winner;
+  logic [ROB_READS*LANES*ROW_COUNT_W-1:0] read_count;
   logic                              val_rd_valid;
   logic [BEAT_W-1:0]                 val_rd_addr;
   logic [LANES*VALUE_W-1:0]          val_rd_data;
+  logic [LANES*SLOT_W-1:0]           val_rd_slot;
+
+  // reorder buffer columns in the partitions
+  logic [PARTS*ROB_BEATS-1:0]        part_complete;
+  logic [PARTS-1:0]                  cancel_turn;
+  logic [PARTS-1:0]                  part_cancel_valid;
+  logic [PARTS*BEAT_W-1:0]           part_cancel_beat;
+  logic [PARTS*LANE_W-1:0]           part_cancel_lane;
+  logic [PARTS*SLOT_W-1:0]           part_cancel_slot;
+  logic [PARTS-1:0]                  part_cancel_same;
+  logic [PARTS*LOCAL_LANE_W-1:0]     part_cancel_source;
+  logic [PARTS-1:0]                  apply_valid;
+  logic [LOCAL_LANE_W-1:0]           apply_lane;
+  logic [BEAT_W-1:0]                 apply_beat;
+  logic [SLOT_W-1:0]                 apply_slot;
   logic                              res_tvalid;
   logic [3:0]                        pairs_emitted;
   logic [3:0]                        rows_emitted;
@@ -389,6 +401,9 @@ module mklu
   localparam int LP = LANES_PER_PART;
   localparam int SP = PART_SCAN_CHAINS;
 
+  logic [ROB_READS*LP-1:0]             part_read_winner [PARTS];
+  logic [ROB_READS*LP*ROW_COUNT_W-1:0] part_read_count  [PARTS];
+
   for (genvar p = 0; p < PARTS; p++) begin : g_part
     mklu_part u_part (
       .core_clk             (clk),
@@ -432,8 +447,39 @@ module mklu
       .bank_resp_credit     (bank_resp_credit[p*LP +: LP]),
       .val_rd_valid         (val_rd_valid),
       .val_rd_addr          (val_rd_addr),
-      .val_rd_data          (val_rd_data[p*LP*VALUE_W +: LP*VALUE_W])
+      .val_rd_data          (val_rd_data[p*LP*VALUE_W +: LP*VALUE_W]),
+      .val_rd_slot          (val_rd_slot[p*LP*SLOT_W +: LP*SLOT_W]),
+      .beat_alloc           (alloc_valid),
+      .row_valid            (row_valid),
+      .row_position         (row_beat[ROB_INDEX_W-1:0]),
+      .lane_row_count       (row_end_count[p*LP*ROW_COUNT_W +: LP*ROW_COUNT_W]),
+      .resp_valid           (resp_valid[p*2*LP +: 2*LP]),
+      .resp_beat            (resp_beat[p*2*LP*BEAT_W +: 2*LP*BEAT_W]),
+      .resp_hit             (resp_hit[p*2*LP +: 2*LP]),
+      .resp_slot            (resp_slot[p*2*LP*SLOT_W +: 2*LP*SLOT_W]),
+      .resp_cancel          (resp_cancel[p*2*LP +: 2*LP]),
+      .resp_cancel_seq      (resp_cancel_seq[p*2*LP*SEQ_W +: 2*LP*SEQ_W]),
+      .beat_complete        (part_complete[p*ROB_BEATS +: ROB_BEATS]),
+      .cancel_turn          (cancel_turn[p]),
+      .cancel_valid         (part_cancel_valid[p]),
+      .cancel_beat          (part_cancel_beat[p*BEAT_W +: BEAT_W]),
+      .cancel_lane          (part_cancel_lane[p*LANE_W +: LANE_W]),
+      .cancel_slot          (part_cancel_slot[p*SLOT_W +: SLOT_W]),
+      .cancel_same          (part_cancel_same[p]),
+      .cancel_source        (part_cancel_source[p*LOCAL_LANE_W +: LOCAL_LANE_W]),
+      .apply_valid          (apply_valid[p]),
+      .apply_lane           (apply_lane),
+      .apply_beat           (apply_beat),
+      .apply_slot           (apply_slot),
+      .rob_read_position    (take_position),
+      .lane_read_winner     (part_read_winner[p]),
+      .lane_read_count      (part_read_count[p])
     );
+
+    for (genvar k = 0; k < ROB_READS; k++) begin : g_read
+      assign read_winner[k*LANES + p*LP +: LP]                         = part_read_winner[p][k*LP +: LP];
+      assign read_count[(k*LANES + p*LP)*ROW_COUNT_W +: LP*ROW_COUNT_W] = part_read_count[p][k*LP*ROW_COUNT_W +: LP*ROW_COUNT_W];
+    end
   end
 
   // The top's own chains are stitched in the layout.
@@ -469,56 +515,59 @@ module mklu
   // ----------------------------------------------------------------------------
 
   mklu_reorder_buffer u_reorder_buffer (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .alloc_valid       (alloc_valid),
-    .alloc_beat        (alloc_beat),
-    .alloc_present     (alloc_present),
-    .alloc_tlast       (alloc_tlast),
-    .alloc_first       (alloc_first),
-    .alloc_load        (alloc_load),
-    .rob_room          (rob_room),
-    .rob_empty         (rob_empty),
-    .row_valid         (row_valid),
-    .row_beat          (row_beat),
-    .row_end_count     (row_end_count),
-    .row_lead_count    (row_lead_count),
-    .resp_valid        (resp_valid),
-    .resp_beat         (resp_beat),
-    .resp_hit          (resp_hit),
-    .resp_slot         (resp_slot),
-    .resp_cancel       (resp_cancel),
-    .resp_cancel_seq   (resp_cancel_seq),
-    .resp_load         (resp_load),
-    .load_inserted     (load_inserted),
-    .load_duplicate    (load_duplicate),
-    .load_rejected     (load_rejected),
-    .beat_ready        (beat_ready),
-    .beat_partial      (beat_partial),
-    .beat_empty_last   (beat_empty_last),
-    .head_position     (head_position),
-    .rob_full          (rob_full),
-    .free_head         (free_head),
-    .take_position     (take_position),
-    .take_hot          (take_hot),
-    .select_beat       (select_beat),
-    .select_present    (select_present),
-    .select_winner     (select_winner),
-    .select_end_count  (select_end_count),
-    .select_ends       (select_ends),
-    .select_lead_count (select_lead_count),
-    .select_tlast      (select_tlast),
-    .select_first      (select_first),
-    .select_load       (select_load),
-    .pack_hot          (pack_hot),
-    .pack_slot         (pack_slot),
-    .pack_cancelled    (pack_cancelled)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .alloc_valid        (alloc_valid),
+    .alloc_beat         (alloc_beat),
+    .alloc_present      (alloc_present),
+    .alloc_tlast        (alloc_tlast),
+    .alloc_first        (alloc_first),
+    .alloc_load         (alloc_load),
+    .rob_room           (rob_room),
+    .rob_empty          (rob_empty),
+    .row_valid          (row_valid),
+    .row_beat           (row_beat),
+    .row_end_count      (row_end_count),
+    .row_lead_count     (row_lead_count),
+    .resp_valid         (resp_valid),
+    .resp_load          (resp_load),
+    .load_inserted      (load_inserted),
+    .load_duplicate     (load_duplicate),
+    .load_rejected      (load_rejected),
+    .part_complete      (part_complete),
+    .cancel_turn        (cancel_turn),
+    .part_cancel_valid  (part_cancel_valid),
+    .part_cancel_beat   (part_cancel_beat),
+    .part_cancel_lane   (part_cancel_lane),
+    .part_cancel_slot   (part_cancel_slot),
+    .part_cancel_same   (part_cancel_same),
+    .part_cancel_source (part_cancel_source),
+    .apply_valid        (apply_valid),
+    .apply_lane         (apply_lane),
+    .apply_beat         (apply_beat),
+    .apply_slot         (apply_slot),
+    .beat_ready         (beat_ready),
+    .beat_ready_now     (beat_ready_now),
+    .beat_partial       (beat_partial),
+    .beat_empty_last    (beat_empty_last),
+    .head_position      (head_position),
+    .rob_full           (rob_full),
+    .free_head          (free_head),
+    .take_position      (take_position),
+    .take_hot           (take_hot),
+    .select_beat        (select_beat),
+    .select_present     (select_present),
+    .select_lead_count  (select_lead_count),
+    .select_tlast       (select_tlast),
+    .select_first       (select_first),
+    .select_load        (select_load)
   );
 
   mklu_resolver u_resolver (
     .clk               (clk),
     .rst_n             (rst_n),
     .beat_ready        (beat_ready),
+    .beat_ready_now    (beat_ready_now),
     .beat_partial      (beat_partial),
     .beat_empty_last   (beat_empty_last),
     .head_position     (head_position),
@@ -528,19 +577,16 @@ module mklu
     .take_hot          (take_hot),
     .select_beat       (select_beat),
     .select_present    (select_present),
-    .select_winner     (select_winner),
-    .select_end_count  (select_end_count),
-    .select_ends       (select_ends),
     .select_lead_count (select_lead_count),
     .select_tlast      (select_tlast),
     .select_first      (select_first),
     .select_load       (select_load),
-    .pack_hot          (pack_hot),
-    .pack_slot         (pack_slot),
-    .pack_cancelled    (pack_cancelled),
+    .read_winner       (read_winner),
+    .read_count        (read_count),
     .val_rd_valid      (val_rd_valid),
     .val_rd_addr       (val_rd_addr),
     .val_rd_data       (val_rd_data),
+    .val_rd_slot       (val_rd_slot),
     .m_res_tdata       (m_res_tdata),
     .m_res_tlast       (m_res_tlast),
     .m_res_tvalid      (res_tvalid),

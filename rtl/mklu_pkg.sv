@@ -30,6 +30,8 @@ package mklu_pkg;
   localparam int ROB_BEATS        = 32;
   localparam int ROB_INDEX_W      = 5;
   localparam int ROW_COUNT_W      = 4;
+  localparam int ROB_READS        = 2;
+  localparam int LOCAL_LANE_W     = (LANES_PER_PART > 1) ? $clog2(LANES_PER_PART) : 1;
 
   // result stream
   localparam int POSITIONS      = 8;

@@ -10,6 +10,7 @@ module mklu_resolver
 
   // reorder buffer summary
   input  logic [ROB_BEATS-1:0]              beat_ready,
+  input  logic [ROB_BEATS-1:0]              beat_ready_now,
   input  logic [ROB_BEATS-1:0]              beat_partial,
   input  logic [ROB_BEATS-1:0]              beat_empty_last,
   input  logic [ROB_INDEX_W-1:0]            head_position,
@@ -21,23 +22,21 @@ module mklu_resolver
   output logic [ROB_BEATS-1:0]              take_hot,
   input  logic [BEAT_W-1:0]                 select_beat,
   input  logic [LANES-1:0]                  select_present,
-  input  logic [LANES-1:0]                  select_winner,
-  input  logic [LANES*ROW_COUNT_W-1:0]      select_end_count,
-  input  logic [LANES:0]                    select_ends,
   input  logic [ROW_COUNT_W-1:0]            select_lead_count,
   input  logic                              select_tlast,
   input  logic                              select_first,
   input  logic                              select_load,
 
-  // pack read, one-hot
-  output logic [ROB_BEATS-1:0]              pack_hot,
-  input  logic [LANES*SLOT_W-1:0]           pack_slot,
-  input  logic [LANES-1:0]                  pack_cancelled,
+  // lane columns read at the take position and the beat after it, read k
+  // of lane g at index k*LANES+g, one edge after take_position
+  input  logic [ROB_READS*LANES-1:0]        read_winner,
+  input  logic [ROB_READS*LANES*ROW_COUNT_W-1:0] read_count,
 
-  // value staging read, data four edges after the address register
+  // value and slot read, data four edges after the address register
   output logic                              val_rd_valid,
   output logic [BEAT_W-1:0]                 val_rd_addr,
   input  logic [LANES*VALUE_W-1:0]          val_rd_data,
+  input  logic [LANES*SLOT_W-1:0]           val_rd_slot,
 
   // result stream
   output logic [POSITIONS*POSITION_W-1:0]   m_res_tdata,
@@ -74,8 +73,10 @@ module mklu_resolver
   // The read of the beat at the take position is registered every cycle
   // and qualified by select_valid.
   logic                     select_valid;
+  logic                     read_fresh;
   logic [ROB_INDEX_W-1:0]   next_position;
   logic                     take_ready;
+  logic                     take_ready_now;
   logic                     take_partial;
   logic                     select_go;
 
@@ -85,9 +86,10 @@ module mklu_resolver
   always_comb begin
     next_position = take_position + 1'b1;
     next_hot      = {take_hot[ROB_BEATS-2:0], take_hot[ROB_BEATS-1]};
-    take_ready   = (beat_ready & take_hot) != '0;
+    take_ready_now = (beat_ready_now & take_hot) != '0;
+    take_ready     = (beat_ready & take_hot) != '0 || take_ready_now;
     take_partial = (beat_partial & take_hot) != '0 && rob_full;
-    select_go     = (take_ready || take_partial) && !kill && packer_room;
+    select_go     = (take_ready || take_partial) && !kill && packer_room && read_fresh;
     for (int b = 0; b < ROB_BEATS; b++) begin
       kill_hot[b] = plan3_position == ROB_INDEX_W'(b);
     end
@@ -114,6 +116,38 @@ module mklu_resolver
     end
   end
 
+  // The lane columns are read one edge behind the take position, for it
+  // and the beat after it. Their registers feed the select registers
+  // straight, so the read reflects the columns as of the same edge as the
+  // completion flags. The read that matches the take position is picked by
+  // whether a beat was taken since. After a kill the read of the old
+  // position is stale for a cycle, and no beat is taken.
+  logic                     moved;
+  logic                     stale;
+  logic [LANES-1:0]         winner_now;
+  logic [ROW_COUNT_W-1:0]   count_now     [LANES];
+  logic [LANES-1:0]         ends_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      moved <= 1'b0;
+      stale <= 1'b1;
+    end else begin
+      moved <= select_go;
+      stale <= kill;
+    end
+  end
+
+  assign read_fresh = !stale;
+
+  always_comb begin
+    winner_now = read_winner[int'(moved)*LANES +: LANES];
+    for (int l = 0; l < LANES; l++) begin
+      count_now[l] = read_count[(int'(moved)*LANES + l)*ROW_COUNT_W +: ROW_COUNT_W];
+      ends_now[l]  = count_now[l] != '0;
+    end
+  end
+
   logic [ROB_INDEX_W-1:0]   select_position;
   logic                     select_partial;
   logic                     select_last;
@@ -129,7 +163,7 @@ module mklu_resolver
   // last row end and m_res_tlast meet in one result beat.
   always_ff @(posedge clk) begin
     val_rd_addr          <= select_beat;
-    select_row_ends      <= select_load ? '0 : select_ends;
+    select_row_ends      <= select_load ? '0 : {ends_now, select_lead_count != '0};
     select_position      <= take_position;
     select_partial       <= !take_ready && !select_load;
     select_last          <= (select_tlast || ((beat_empty_last & next_hot) != '0 && next_position != head_position))
@@ -137,10 +171,10 @@ module mklu_resolver
     select_is_load       <= select_load;
     select_is_first      <= select_first;
     select_lanes_present <= select_present;
-    select_winners       <= {select_winner, 1'b0};
+    select_winners       <= {winner_now & select_present & {LANES{!select_load}}, 1'b0};
     select_counts[0]     <= select_lead_count;
     for (int l = 0; l < LANES; l++) begin
-      select_counts[l+1] <= select_end_count[l*ROW_COUNT_W +: ROW_COUNT_W];
+      select_counts[l+1] <= select_load ? '0 : count_now[l];
     end
   end
 
@@ -344,7 +378,6 @@ module mklu_resolver
 
   logic                     plan2_valid;
   logic [ROB_INDEX_W-1:0]   plan2_position;
-  logic [ROB_BEATS-1:0]     plan2_hot;
   logic [ENTRIES-1:0]       plan2_emit;
   logic [ENTRIES-1:0]       plan2_row_end;
   logic [ENTRIES-1:0]       plan2_continued;
@@ -367,9 +400,6 @@ module mklu_resolver
 
   always_ff @(posedge clk) begin
     plan2_position  <= plan1_position;
-    for (int b = 0; b < ROB_BEATS; b++) begin
-      plan2_hot[b] <= plan1_position == ROB_INDEX_W'(b);
-    end
     plan2_emit      <= plan1_emit;
     plan2_row_end   <= plan1_row_end;
     plan2_continued <= plan1_continued;
@@ -414,7 +444,6 @@ module mklu_resolver
   logic [ENTRIES-1:0]       plan3_continued;
   logic [ENTRIES-1:0]       plan3_held;
   logic [ENTRIES*OFFSET_W-1:0] plan3_offset;
-  logic [LANES*SLOT_W-1:0]  plan3_slot;
   logic [OFFSET_W-1:0]      plan3_final;
   logic                     plan3_any;
   logic                     plan3_idle;
@@ -431,7 +460,6 @@ module mklu_resolver
 
   always_ff @(posedge clk) begin
     plan3_position  <= plan2_position;
-    plan3_slot      <= pack_slot;
     plan3_emit      <= plan2_emit;
     plan3_row_end   <= plan2_row_end;
     plan3_continued <= plan2_continued;
@@ -450,13 +478,11 @@ module mklu_resolver
   // Packer hand-over
   // ==========================================================================
 
-  // The slots of a beat are read one stage ahead of its values. The values
-  // arrive four edges after its select and cannot wait.
-  // When the packer is still busy the beat and every younger one in flight
-  // are dropped and selected again.
+  // The values and slots of a beat arrive four edges after its select and
+  // cannot wait. When the packer is still busy the beat and every younger
+  // one in flight are dropped and selected again.
   logic                     accept;
 
-  assign pack_hot = plan2_hot;
   assign accept        = plan3_valid && packer_ready;
   assign kill          = plan3_valid && !packer_ready;
 
@@ -475,7 +501,7 @@ module mklu_resolver
     .beat_last       (plan3_last),
     .beat_state      (plan3_state),
     .beat_value      (val_rd_data),
-    .beat_slot       (plan3_slot),
+    .beat_slot       (val_rd_slot),
     .ready           (packer_ready),
     .room            (packer_room),
     .busy            (packer_busy),
@@ -494,9 +520,6 @@ module mklu_resolver
   // ==========================================================================
   // Assertions
   // ==========================================================================
-
-  no_cancelled_pair: assert property (@(posedge clk) disable iff (!rst_n)
-    !plan2_valid || (plan2_emit[ENTRIES-1:1] & pack_cancelled) == '0);
 
   probe_starts_closed: assert property (@(posedge clk) disable iff (!rst_n)
     !(select_valid && select_is_first && !select_is_load) || !(hold_state || open_state || owed_state));
