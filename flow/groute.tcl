@@ -21,4 +21,4 @@ report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/groute_setup.rpt
 
-save_stage 5_groute
+save_stage 4_groute

@@ -21,8 +21,24 @@ foreach lef $lefs {
   read_lef $lef
 }
 
-foreach lib $libs {
-  read_liberty $lib
+# Stages from the clock tree on repair hold at the fast corner too, so they
+# load both corners. The SRAMs have one typical view, read into each.
+if {[info exists ::env(LAYOUT_FAST_LIBS)] && $::env(LAYOUT_FAST_LIBS) ne ""} {
+  define_corners slow fast
+  foreach lib $libs {
+    read_liberty -corner slow $lib
+  }
+  set fast_libs $::env(LAYOUT_FAST_LIBS)
+  if {[info exists ::env(LAYOUT_BLOCK_FAST_LIBS)]} {
+    lappend fast_libs {*}$::env(LAYOUT_BLOCK_FAST_LIBS)
+  }
+  foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $libs {
+    read_liberty $lib
+  }
 }
 
 # ----------------------------------------------------------------------------

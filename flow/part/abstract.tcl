@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract.tcl : partition abstract and timing view for the top
+# abstract.tcl : partition abstract and one corner's timing view
 # ============================================================================
 
 # The timing view is written from the constraints less set_driving_cell,
@@ -19,8 +19,31 @@ set ::env(LAYOUT_SDC) $views_sdc
 source $::env(LAYOUT_FLOW)/setup.tcl
 source $::env(LAYOUT_FLOW)/rules.tcl
 
-estimate_parasitics -placement
-write_timing_model -library_name mklu_part_slow $::env(LAYOUT_OUT_DIR)/mklu_part_slow.lib
+set corner $::env(LAYOUT_VIEW_CORNER)
+
+# A routed partition is timed on its extracted wires behind its own tree.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  set ::clock_tree_built 1
+  read_sdc $::env(LAYOUT_SDC)
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(LAYOUT_PLATFORM)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+write_timing_model -library_name mklu_part_$corner $::env(LAYOUT_OUT_DIR)/mklu_part_$corner.lib
+puts "abstract: $corner timing view from a [expr {$routed ? {routed} : {placed}}] partition"
+
+# The abstract is written once, with the slow view.
+if {$corner ne "slow"} {
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Abstract

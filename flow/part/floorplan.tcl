@@ -144,13 +144,36 @@ set grid_x [um 0.432]
 set channel [expr {$grid_x * (($width - $taken) / 7 / $grid_x)}]
 set middle_extra [expr {$width - $taken - 7 * $channel}]
 
+# The M5 straps of the grid (5.4 um pitch from 0.3 um) cross the macros, and
+# a strap next to a pin column leaves the router no room for its vias. Each
+# macro is moved, by less than half a pitch, so that its pin edge lies midway
+# between two straps; the bucket RAMs stay flush with the partition's edges.
+set strap_pitch  [um 5.4]
+set strap_offset [um 0.3]
+set pin_target   [expr {$strap_offset + $strap_pitch / 2}]
+
 set x 0
 set index 0
 foreach inst $north_row {
   set master [$inst getMaster]
   set y [expr {$height - [$master getHeight]}]
   set orientation [expr {$index < 4 ? "MY" : "R0"}]
-  place_macro -macro_name [$inst getName] -location [list [to_um $x] [to_um $y]] \
+  set placed_x $x
+  if {[$master getName] ne "fakeram_256x128"} {
+    set pin_x [expr {$orientation eq "MY" ? $x + [$master getWidth] : $x}]
+    set shift [expr {($pin_target - $pin_x) % $strap_pitch}]
+    if {$shift > $strap_pitch / 2} {
+      set shift [expr {$shift - $strap_pitch}]
+    }
+    set placed_x [expr {$grid_x * round(double($x + $shift) / $grid_x)}]
+    # Pins facing west would sit right under M5 tracks, where the router
+    # drops vias onto them beside the supply bars; an offset of 32 nm puts
+    # them between tracks, as the mirrored macros' pins are.
+    if {$orientation eq "R0"} {
+      incr placed_x [um 0.032]
+    }
+  }
+  place_macro -macro_name [$inst getName] -location [list [to_um $placed_x] [to_um $y]] \
     -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   incr x [expr {[$master getWidth] + $channel}]

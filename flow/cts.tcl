@@ -1,0 +1,54 @@
+# ============================================================================
+# cts.tcl : clock tree, then setup and hold repair at both corners
+# ============================================================================
+
+source $::env(LAYOUT_FLOW)/flow_sdc.tcl
+source $::env(LAYOUT_FLOW)/setup.tcl
+source $::env(LAYOUT_FLOW)/rules.tcl
+
+set reports $::env(LAYOUT_OUT_DIR)/reports
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The trunk runs on M5, whose resistance is under half of the platform's
+# clock wire value, so the tree is sized for M5.
+set_wire_rc -clock -layer M5
+
+set clock_buffers [lmap size {4 8 12f} { format BUFx%s_ASAP7_75t_%s $size $primary_vt }]
+clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 40
+
+# The port budgets count from the mean arrival at the registers once the
+# tree stands, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_design_area
+report_clock_skew
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/cts_hold.rpt
+
+save_stage 5_cts

@@ -1,0 +1,47 @@
+# ============================================================================
+# route_detail.tcl : detailed route and antenna repair
+# ============================================================================
+
+source $::env(LAYOUT_FLOW)/flow_sdc.tcl
+source $::env(LAYOUT_FLOW)/setup.tcl
+source $::env(LAYOUT_FLOW)/rules.tcl
+
+set reports $::env(LAYOUT_OUT_DIR)/reports
+
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+
+# The guides of the saved global route are rebuilt from the same settings.
+set_global_routing_layer_adjustment M2-$rule_top_layer 0.25
+global_route -congestion_iterations 50
+
+# Fill goes in ahead of the router, since decap cells placed after it can
+# break the spacing to its wires. Each threshold flavour has its own
+# implant, so each gets its own fillers.
+set fillers {}
+foreach vt {R L SL} {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${name}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1 \
+  -bottom_routing_layer M1 -top_routing_layer $rule_top_layer
+
+# Antenna violations left by the router get diodes and a second pass.
+if {[check_antennas -report_file $reports/route_antennas.rpt] > 0} {
+  repair_antennas
+  remove_fillers
+  detailed_placement
+  filler_placement $fillers
+  global_connect
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1 \
+    -bottom_routing_layer M1 -top_routing_layer $rule_top_layer
+  check_antennas -report_file $reports/route_antennas.rpt
+}
+
+save_stage 7_route
