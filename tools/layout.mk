@@ -33,9 +33,20 @@ LAYOUT_SS_LIBS := $(foreach vt,$(ASAP7_VTS), \
                     $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
                     $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
                     $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+LAYOUT_FF_LIBS := $(foreach vt,$(ASAP7_VTS), \
+                    $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_FF_nldm_211120.lib.gz \
+                    $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_FF_nldm_220122.lib.gz \
+                    $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_FF_nldm_211120.lib.gz \
+                    $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_FF_nldm_220123.lib \
+                    $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_FF_nldm_211120.lib.gz)
 LAYOUT_MACRO_LIBS ?= $(ASAP7_LIB_DIR)/fakeram_256x128.lib \
                      $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
 LAYOUT_LIBS := $(LAYOUT_SS_LIBS) $(LAYOUT_MACRO_LIBS)
+LAYOUT_FAST_LIBS := $(LAYOUT_FF_LIBS) $(LAYOUT_MACRO_LIBS)
+
+LAYOUT_GDS := $(foreach vt,$(ASAP7_VTS),$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYOUT_TECH := $(LAYOUT_PLATFORM)/KLayout/asap7.lyt
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # ----------------------------------------------------------------------------
 # Levels
@@ -74,7 +85,7 @@ $(1)/$(2).hash: $(5) $(LAYOUT_COMMON) $(if $(4),$(1)/$(4).done) FORCE | $(1)/log
 $(1)/$(2).done: $(1)/$(2).hash
 	@echo "layout: $(1) $(2)"
 	@rm -f $(1)/$(2).odb $(1)/$(2).def $$@
-	@env $(6) $(LAYOUT_ENV) LAYOUT_OUT_DIR=$(1) LAYOUT_IN_DB=$(if $(4),$(1)/$(4).odb) \
+	@env $(LAYOUT_ENV) $(6) LAYOUT_OUT_DIR=$(1) LAYOUT_IN_DB=$(if $(4),$(1)/$(4).odb) \
 	  $(LAYOUT_PNR) -no_splash -threads $(LAYOUT_THREADS) -exit $(3) > $(1)/logs/$(2).log 2>&1 \
 	  || { tail -20 $(1)/logs/$(2).log; exit 1; }
 	@touch $$@
@@ -102,16 +113,45 @@ $(eval $(call layout_stage,$(LAYOUT_PART_DIR),3_pins,flow/part/pins.tcl,2_pdn, \
 $(eval $(call layout_stage,$(LAYOUT_PART_DIR),4_place,flow/part/place.tcl,3_pins, \
   flow/part/place.tcl flow/scan/stitch.tcl $(LAYOUT_PART_SDC),$(LAYOUT_PART_SETTINGS)))
 
-$(eval $(call layout_stage,$(LAYOUT_PART_DIR),5_groute,flow/groute.tcl,4_place, \
+$(eval $(call layout_stage,$(LAYOUT_PART_DIR),4_groute,flow/groute.tcl,4_place, \
   flow/groute.tcl flow/congestion.tcl $(LAYOUT_PART_SDC),$(LAYOUT_PART_SETTINGS)))
-$(eval $(call layout_stage,$(LAYOUT_PART_DIR),6_abstract,flow/part/abstract.tcl,4_place, \
-  flow/part/abstract.tcl $(LAYOUT_PART_SDC),$(LAYOUT_PART_SETTINGS)))
+
+# From the clock tree on, both corners are loaded for hold repair.
+LAYOUT_PART_LATE = $(LAYOUT_PART_SETTINGS) LAYOUT_FAST_LIBS="$(LAYOUT_FAST_LIBS)"
+LAYOUT_LATE_SCRIPTS = flow/flow_sdc.tcl
+
+$(eval $(call layout_stage,$(LAYOUT_PART_DIR),5_cts,flow/cts.tcl,4_place, \
+  flow/cts.tcl $(LAYOUT_LATE_SCRIPTS) $(LAYOUT_PART_SDC),$(LAYOUT_PART_LATE)))
+$(eval $(call layout_stage,$(LAYOUT_PART_DIR),6_route_global,flow/route_global.tcl,5_cts, \
+  flow/route_global.tcl $(LAYOUT_LATE_SCRIPTS) $(LAYOUT_PART_SDC),$(LAYOUT_PART_LATE)))
+$(eval $(call layout_stage,$(LAYOUT_PART_DIR),7_route,flow/route_detail.tcl,6_route_global, \
+  flow/route_detail.tcl $(LAYOUT_LATE_SCRIPTS) $(LAYOUT_PART_SDC),$(LAYOUT_PART_LATE)))
+$(eval $(call layout_stage,$(LAYOUT_PART_DIR),8_final,flow/final.tcl,7_route, \
+  flow/final.tcl $(LAYOUT_LATE_SCRIPTS) $(LAYOUT_PART_SDC),$(LAYOUT_PART_LATE)))
+
+# Views for the top, from the stage named by PART_VIEW_STAGE. Each timing
+# view is written in a session with its own corner alone, since with both
+# loaded the fast view takes the slow clock-to-output delays.
+PART_VIEW_STAGE ?= 8_final
+$(eval $(call layout_stage,$(LAYOUT_PART_DIR),9_views_slow,flow/part/abstract.tcl,$(PART_VIEW_STAGE), \
+  flow/part/abstract.tcl $(LAYOUT_PART_SDC),$(LAYOUT_PART_SETTINGS) LAYOUT_VIEW_CORNER=slow))
+$(eval $(call layout_stage,$(LAYOUT_PART_DIR),9_views_fast,flow/part/abstract.tcl,$(PART_VIEW_STAGE), \
+  flow/part/abstract.tcl $(LAYOUT_PART_SDC),$(LAYOUT_PART_SETTINGS) LAYOUT_VIEW_CORNER=fast LAYOUT_LIBS="$(LAYOUT_FAST_LIBS)"))
+
+$(LAYOUT_PART_DIR)/final.gds: $(LAYOUT_PART_DIR)/8_final.done scripts/gds_merge.py
+	@echo "layout: $(LAYOUT_PART_DIR) gds"
+	@$(LAYOUT_PYTHON) scripts/gds_merge.py --tech $(LAYOUT_TECH) --lef $(LAYOUT_LEFS) --gds $(LAYOUT_GDS) \
+	  --def $(LAYOUT_PART_DIR)/final.def --allow-empty 'fake*' --out $@ \
+	  > $(LAYOUT_PART_DIR)/logs/gds.log 2>&1 || { tail -20 $(LAYOUT_PART_DIR)/logs/gds.log; exit 1; }
 
 floorplan-part: $(LAYOUT_PART_DIR)/3_pins.done
-place-part: $(LAYOUT_PART_DIR)/4_place.done $(LAYOUT_PART_DIR)/5_groute.done
-abstract-part: $(LAYOUT_PART_DIR)/6_abstract.done
+place-part: $(LAYOUT_PART_DIR)/4_place.done $(LAYOUT_PART_DIR)/4_groute.done
+cts-part: $(LAYOUT_PART_DIR)/5_cts.done
+route-part: $(LAYOUT_PART_DIR)/7_route.done
+final-part: $(LAYOUT_PART_DIR)/8_final.done $(LAYOUT_PART_DIR)/final.gds
+abstract-part: $(LAYOUT_PART_DIR)/9_views_slow.done $(LAYOUT_PART_DIR)/9_views_fast.done
 
-.PHONY: floorplan-part place-part abstract-part
+.PHONY: floorplan-part place-part cts-part route-part final-part abstract-part
 
 # ----------------------------------------------------------------------------
 # Top
@@ -128,13 +168,13 @@ $(eval $(call layout_stage,$(LAYOUT_TOP_DIR),3_pins,flow/top/pins.tcl,2_pdn, \
   flow/top/pins.tcl $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_SETTINGS)))
 $(eval $(call layout_stage,$(LAYOUT_TOP_DIR),4_place,flow/top/place.tcl,3_pins, \
   flow/top/place.tcl flow/scan/stitch.tcl $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_SETTINGS)))
-$(eval $(call layout_stage,$(LAYOUT_TOP_DIR),5_groute,flow/groute.tcl,4_place, \
+$(eval $(call layout_stage,$(LAYOUT_TOP_DIR),4_groute,flow/groute.tcl,4_place, \
   flow/groute.tcl flow/congestion.tcl $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_SETTINGS)))
 
-$(LAYOUT_PART_VIEWS): $(LAYOUT_PART_DIR)/6_abstract.done
+$(LAYOUT_PART_VIEWS): $(LAYOUT_PART_DIR)/9_views_slow.done $(LAYOUT_PART_DIR)/9_views_fast.done
 
 floorplan-top: $(LAYOUT_TOP_DIR)/3_pins.done
-place-top: $(LAYOUT_TOP_DIR)/4_place.done $(LAYOUT_TOP_DIR)/5_groute.done
+place-top: $(LAYOUT_TOP_DIR)/4_place.done $(LAYOUT_TOP_DIR)/4_groute.done
 
 .PHONY: floorplan-top place-top
 
