@@ -44,8 +44,8 @@ package mklu_pkg;
   localparam logic [1:0] LOAD_REJECTED  = 2'd3;
 
   // scan chains
-  localparam int PART_SCAN_CHAINS = 8;
-  localparam int TOP_SCAN_CHAINS  = 40;
+  localparam int PART_SCAN_CHAINS = 10;
+  localparam int TOP_SCAN_CHAINS  = 28;
   localparam int SCAN_CHAINS      = TOP_SCAN_CHAINS + PARTS * PART_SCAN_CHAINS;
 
 endpackage

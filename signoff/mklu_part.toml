@@ -29,7 +29,8 @@ sdc  = ["constraints/mklu_part_shift.sdc"]
 # input leaves 415 ps inside for its logic, an output 155 ps for its buffer.
 
 [[timing.port]]
-name      = ["rst_n", "seed", "load_mode", "table_*", "lane_*", "bank_*", "val_rd_*"]
+name      = ["rst_n", "seed", "load_mode", "table_*", "lane_*", "bank_*", "val_rd_*",
+             "beat_*", "row_*", "resp_*", "cancel_*", "apply_*", "rob_*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.300]
 output_ns = [0.0, 0.560]

@@ -25,15 +25,16 @@ place_pin -pin_name core_clk -layer M5 \
 
 # The interfaces take stretches of the edge from west to east, each as long
 # as its share of the pins: lane inputs from the unpack at the west end, as
-# the columns enter the top at its west edge, then responses and value
-# reads, then the scheduler and request crossbar ports. Left to itself, the
-# pin placer gathered most pins in the middle 30 um of the edge, above the
-# lanes, and the top's wires crowded into them. Responses stand in the
-# middle because their outputs leave the bank registers with the least
-# budget of any partition path (155 ps), and the banks sit at both ends.
+# the columns enter the top at its west edge, then responses, value reads
+# and the reorder columns' ports, then the scheduler and request crossbar
+# ports. Left to itself, the pin placer gathered most pins in the middle
+# 30 um of the edge, above the lanes, and the top's wires crowded into
+# them. Responses stand in the middle because their outputs leave the bank
+# registers with the least budget of any partition path (155 ps), and the
+# banks sit at both ends.
 set interfaces {
-  column   {lane_in_* seed load_mode table_clear}
-  response {bank_resp_* table_busy val_rd_*}
+  column   {lane_in_* beat_alloc row_valid row_position lane_row_count seed load_mode table_clear}
+  response {bank_resp_* table_busy val_rd_* resp_* beat_complete cancel_* apply_* rob_read_* lane_read_*}
   request  {lane_bank* lane_grant_* lane_req_* bank_port_* bank_pop}
 }
 set interface_pins {}
