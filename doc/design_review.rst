@@ -182,3 +182,28 @@ pipeline model found no fault beyond those listed.
        cycles after its read, on an odd cycle.
      - fixed (Microarchitecture, 2.3)
      - bank pipeline model, ``+test=load_bucket``
+   * - R16
+     - The top held 179,900 cells against the plan's 38,000 to 65,000, and
+       a level that large does not fit the sign-off machine (about 110,000
+       cells a level). The reorder buffer alone was 61,600 cells, mostly
+       per-lane state of 384 entries.
+     - high
+     - The reorder buffer's lane columns move into the partitions, and the
+       top keeps the per-beat state. Cancels cross between partitions on
+       one shared channel that the partitions take in turn. The top falls
+       to 114,800 cells and the partition grows to 24,600.
+     - fixed (Microarchitecture, 2.5, 3.5)
+     - all runs, with latency 24 and 8,928 entries per 1,000 cycles
+   * - R17
+     - A partition has the cancel channel once every six cycles, even when
+       the others have nothing to send. A probe of one-beat rows with one
+       duplicate pair per beat, always in lanes 0 and 1, runs at 2,209
+       entries per 1,000 cycles, and at 8,737 when the pairs rotate over
+       the partitions.
+     - low
+     - None yet. The reorder buffer before the split gave 2,208 on both
+       cases, so this is no loss, and the sustained workload is unchanged.
+       A turn given by demand (a pending bit from each partition) would
+       lift the skewed case. Stated as a limit in the Specification.
+     - open (Specification, 3)
+     - scratch probes of the review only; no bench run

@@ -54,8 +54,8 @@ and ``scan_out`` that each chain uses. Partition ``p`` holds lanes ``2p`` and
 ==============  ================================================
 Bits            Chains
 ==============  ================================================
-[39:0]          the top's own flops, 40 chains
-[40+8p+c]       chain ``c`` (0 to 7) of partition ``p`` (0 to 5)
+[27:0]          the top's own flops, 28 chains
+[28+10p+c]      chain ``c`` (0 to 9) of partition ``p`` (0 to 5)
 ==============  ================================================
 
 The scan outputs are 0 in the RTL, and the chains are stitched in the layout.

@@ -30,7 +30,8 @@ E12    partition   key compare (hit, way)
 E13    partition   carry update and write, response register (``bank_resp``)
 E14    top         response queue write (8 per bank)
 E15    top         response port register (2 per lane column)
-E16    top         reorder buffer update
+E16    partition   reorder column update (responded, hit), completion flag
+E17    top         completion flags of the six partitions
 =====  ==========  ==============================================================
 
 A contention-free beat therefore has all its responses in the reorder buffer
@@ -39,11 +40,14 @@ input register. The bank numbers cross up to 400 um of die from the
 partitions, and the sequence assignment behind them needs a whole cycle.
 
 The result path of a beat starts at the edge ``R`` at which its last
-response lands. Its summary flag is set at R+1, the resolver selects it and
-starts the value read at R+2, the three plan stages are loaded at R+3 to R+5,
-the packer takes it with its values at R+6 and the output register at R+7.
-With ``m_res_tready`` high the first result beat transfers at R+8, which is
-E24 for a contention-free beat whose rows end within it.
+response lands in its reorder column. The top registers the partitions'
+completion flags at R+1. A beat whose last row closes within it is selected
+from these flags at R+2, and the value read starts then. Other beats go
+through the summary, set at R+2, and are selected at R+3. The three plan
+stages are loaded at R+3 to R+5, the packer takes the beat with its values
+and slots at R+6 and the output register at R+7. With ``m_res_tready`` high
+the first result beat transfers at R+8, which is E24 for a contention-free
+beat whose rows end within it.
 
 2 Partition ``mklu_part``
 =========================
@@ -107,13 +111,40 @@ bank_resp_credit       in   B          one response queue entry freed at the top
 val_rd_valid           in   1          value read, all lanes
 val_rd_addr            in   7          beat index
 val_rd_data            out  64L        values, three edges after the top's address register
+val_rd_slot            out  13L        slots of the same entries, with the values
+beat_alloc             in   1          beat allocated: index on lane_in_beat, present lanes on lane_in_valid
+row_valid              in   1          row end counts of one beat follow
+row_position           in   5          its buffer position
+lane_row_count         in   4L         rows that end at each lane's entry
+resp_valid             in   2L         response at lane column port
+resp_beat              in   7*2L       beat index of the response
+resp_hit               in   2L         hit
+resp_slot              in   13*2L      slot
+resp_cancel            in   2L         the response carries a cancel
+resp_cancel_seq        in   11*2L      entry sequence to cancel
+beat_complete          out  32         per buffer position: every present lane of the partition has
+                                       responded and none of its cancels is pending or in flight
+cancel_turn            in   1          the partition may send a cancel at the next edge
+cancel_valid           out  1          cancel on the shared channel
+cancel_beat            out  7          target beat index
+cancel_lane            out  4          target global lane
+cancel_slot            out  13         canceller's slot
+cancel_same            out  1          target in the canceller's own beat
+cancel_source          out  1          canceller's local lane
+apply_valid            in   1          cancel aimed at this partition
+apply_lane             in   1          target local lane
+apply_beat             in   7          target beat index
+apply_slot             in   13         slot that the target must hold
+rob_read_position      in   5          select read position
+lane_read_winner       out  2L         winner bit at that position and the next
+lane_read_count        out  4*2L       row end counts at that position and the next
 =====================  ===  =========  ==================================================
 
 L = LANES_PER_PART and B = LANES_PER_PART. NSP, the number of scan chains
-of the partition, is 8.
+of the partition, is 10.
 
 Against the mean clock arrival, the partition's input budget is 300 ps ahead of the pin and its
-output budget 560 ps after the pin. This leaves the top's registers room for
+output budget 520 ps after the pin. This leaves the top's registers room for
 about 400 um of repeated wire and the crossbar selects on either side.
 
 2.2 Lane
@@ -190,7 +221,31 @@ The top sends no request while a clear runs.
 The top registers ``val_rd_valid`` and ``val_rd_addr`` at edge ``T``. The
 partition registers them at ``T+1``, the value RAMs capture the address at
 ``T+2``, and ``val_rd_data`` is registered at ``T+3``. The top samples it at
-``T+4``.
+``T+4``. The slots of the same entries are read from the reorder columns
+beside the values and arrive with them on ``val_rd_slot``.
+
+2.5 Reorder column
+------------------
+
+Each lane has a reorder column that holds its entries of the 32 buffer
+positions: present, responded, hit, cancelled, cancel pending, slot, row end
+count, cancel target (beat distance and global lane) and the beat index bits
+[6:5] of the allocation. Allocation is written at E2 from the partition's
+input register, and the row end counts when ``row_valid`` arrives. A response
+sets responded and hit at E16 straight from the pins. Slot, cancel pending
+and target follow at E17. A cancel is kept only when its target is an older
+entry at most 31 beats back, as the difference of the beat indices tells.
+
+The partition's ``beat_complete`` bit of a position is set when every
+present lane has responded and none of its cancels is pending, waiting for a
+turn or in flight to its target. The partition picks its oldest pending
+cancel, counted from the head, and sends it when ``cancel_turn`` comes, which
+is once every six cycles. A cancel that arrives on ``apply_*`` is checked
+against the target entry: the beat index must match the stored one, and the
+entry must have responded and hit the same slot. A match sets cancelled one
+edge after the pin register. The select read returns, for the position on
+``rob_read_position`` and the one after it, each lane's winner bit (hit and
+not cancelled) and row end count, registered.
 
 3 Top ``mklu``
 ==============
@@ -285,51 +340,28 @@ queue returns a ``bank_resp_credit`` pulse.
 ------------------
 
 The buffer holds 32 beats of 12 entries, indexed by beat index modulo 32 and
-allocated in beat order. Allocations and row ends are registered on arrival.
-The state of each beat and of each entry is listed below.
+allocated in beat order. The entries themselves are the partitions' reorder
+columns (2.5). The top keeps the state of each beat: allocated, decoded,
+beat index [6:5], tlast, first beat of a probe, load, lead count, closes a
+row, leaves a row open and empty tlast beat. Allocations and row ends are
+registered on arrival and sent on to the partitions.
 
-==========  ================================================================
-Level       State
-==========  ================================================================
-beat        allocated, decoded, beat index [6:5], tlast, first beat of a
-            probe, load, lead count, closes a row, leaves a row open,
-            empty tlast beat
-entry       present, responded, hit, cancelled, cancel pending, slot (13
-            bits), row end count (4 bits), cancel target (beat distance and
-            lane)
-==========  ================================================================
+Cancels travel on one channel. The top gives the turn to the six partitions
+in rotation, one per cycle, so at most one cancel is checked per cycle, as
+many as a single drain in one unit would check. The top registers the
+channel, applies the lane order within one beat (a cancel of the canceller's
+own beat is kept only for a lower global lane), and routes the cancel to the
+target's partition. It lands there four edges after the pick at the
+earliest (E22 for a response at E16). The canceller's beat counts as
+incomplete until then, so no row resolves before its cancels have landed.
 
-A response sets the responded bit of its entry at E16. Hit, slot and cancel
-are written one edge later from arrival registers, in time for the resolver.
-
-A cancel is stored in the cancelling entry. On arrival it is kept only when
-its target is an older entry at most 31 beats back, as the difference of the
-beat indices tells. Stored cancels are checked one per cycle in a six-stage
-pipeline, against the rules of the Specification, section 1.3:
-
-#. The oldest beat with a pending cancel, counted from the head, is loaded.
-#. Its lowest lane with a pending cancel is picked.
-#. The canceller's target distance, target lane and slot are read.
-#. The target's buffer position is formed.
-#. The target's responded bit, hit bit and slot are fetched.
-#. They are compared, and the target must still be in the buffer against the
-   head of that cycle. A match sets the target's cancelled bit at the next
-   edge.
-
-Checking the target of each response port at arrival would need 24 read
-ports into 384 entries. A beat that carries an unchecked cancel is not
-complete, so no row resolves before its cancels have landed.
-
-A beat is complete when it is allocated and decoded, all present entries have
-responded, and none of its cancels is pending, in the check pipeline or
-arriving. Load beats are complete at allocation, and their responses only
-update the load counters. Two scans around the ring from the head, in
+A beat is complete when it is allocated and decoded and all six partitions
+report it complete. Two scans around the ring from the head, in
 carry-lookahead form, give the summary for the resolver. A beat is ready
 when it is complete and its last row closes within it, or every beat up to
 the one that closes that row is complete. It can be emitted in part when it
 is complete, its last row is open, no later beat closes that row and all
 other beats are complete, which needs the buffer to hold 32 complete beats.
-The summary lags the entry state by one edge.
 
 3.6 Resolver
 ------------
@@ -337,7 +369,11 @@ The summary lags the entry state by one edge.
 The resolver takes beats in buffer order. A beat is selected when it is
 ready, or when it can be emitted in part and the buffer is full. At
 selection the resolver reads the beat's state and, for a probe beat, starts
-the value read for all lanes (2.4). When the next beat in the buffer is an
+the value read for all lanes (2.4). The entries' winner bits and row end
+counts come from the partitions' select read, which is sent the take
+position and returns that position and the next one two edges later, so a
+beat taken in the cycle before still finds its successor's entries. After a
+restart the resolver waits one cycle before it selects again. When the next beat in the buffer is an
 empty tlast beat whose row ends have arrived, the selected beat takes over
 the tlast, so the last row end and ``m_res_tlast`` meet in one result beat.
 

@@ -230,6 +230,12 @@ drawn uniformly. It must sustain two-thirds of the peak, which is 8,000
 entries per 1,000 cycles. The testbench measures 8,928 entries per 1,000
 cycles on this workload (``FIGURE entries_per_kcycle``).
 
+Cancels pass between the partitions on one channel, and each partition has
+it once every six cycles. A stream whose duplicates all fall in the lanes
+of one partition is therefore bound to one cancel per six cycles. With one
+duplicate pair in lanes 0 and 1 of every one-beat row, about 2,200 entries
+per 1,000 cycles are reached.
+
 The latency below holds for a probe beat in which no two keys share a bank,
 with the pipeline otherwise empty and ``m_res_tready`` high. All responses
 of the beat are in the reorder buffer 16 cycles after the beat's acceptance at
@@ -439,10 +445,12 @@ to the first synchronizer stages is bounded at one ``core_clk`` period.
 
 The self-checking testbench is written from this specification and checks
 the result stream, the registers and the port rules against the reference
-model. It has eleven runs: the sustained workload, a full load, last-wins
+model. It has twelve runs: the sustained workload, a full load, last-wins
 cancels, loads into one bucket, long rows, response port contention, offset
-rules, resets at their minimum length (in two variants) and registers, and a
-latency run. All pass on the RTL.
+rules (with an empty tlast beat that arrives after the last row was
+emitted), resets at their minimum length (in two variants, one of them with
+a reset of the cfg_clk domain alone while idle, in a load and in a probe),
+registers, a latency run and a run in test mode.
 
 The request, response and cancel ordering and the bank pipeline were model
 checked in Murphi before their RTL was written. The protocol model has two
