@@ -278,12 +278,15 @@ module mklu_result_packer
   assign output_take = !m_res_tvalid || m_res_tready;
   assign output_full = skid_valid;
 
+  // tlast is a control output, so it is reset with tvalid and never unknown
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_res_tvalid <= 1'b0;
+      m_res_tlast  <= 1'b0;
       skid_valid   <= 1'b0;
     end else if (output_take) begin
       m_res_tvalid <= skid_valid || push;
+      m_res_tlast  <= skid_valid ? skid_last : push_last;
       skid_valid   <= 1'b0;
     end else if (push) begin
       skid_valid   <= 1'b1;
@@ -293,7 +296,6 @@ module mklu_result_packer
   always_ff @(posedge clk) begin
     if (output_take) begin
       m_res_tdata <= skid_valid ? skid_data : data;
-      m_res_tlast <= skid_valid ? skid_last : push_last;
     end
     if (push) begin
       skid_data <= data;
