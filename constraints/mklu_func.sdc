@@ -116,6 +116,6 @@ set_output_delay {*}$core_outside -min 0            [get_ports scan_out*]
 # Partition pins
 # ----------------------------------------------------------------------------
 # The six partitions are timed by their own views. Their port budgets are
-# 300 ps ahead of an input pin and 560 ps after an output pin, against the
+# 300 ps ahead of an input pin and 520 ps after an output pin, against the
 # mean clock arrival, which leaves the top's registers room for 400 um of
 # repeated wire and the crossbar selects on either side.

@@ -39,12 +39,14 @@ set_load 5 [all_outputs]
 # leaves, the top's launch (60 ps clock to output) and the repeated wire
 # (about 240 ps at the slow corner) take 300 ps ahead of an input, which
 # leaves 415 ps for the logic behind the pin and the setup of its register.
-# An output leaves its register through a buffer, about 120 ps of the 155 ps
-# kept inside, and the top keeps 560 ps for the wire, its select logic and
-# setup. The top times these pins through the partition's own timing views.
+# An output leaves its register through a buffer, about 120 ps. The bank's
+# response registers sit behind clock gates, whose branches reach them up to
+# 75 ps after the mean arrival of the tree, so 195 ps are kept inside and
+# the top keeps 520 ps for the wire, its select logic and setup. The top
+# times these pins through the partition's own timing views.
 
 set core_input_max  300
-set core_output_max 560
+set core_output_max 520
 
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]

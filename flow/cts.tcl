@@ -16,7 +16,9 @@ set reports $::env(LAYOUT_OUT_DIR)/reports
 # clock wire value, so the tree is sized for M5.
 set_wire_rc -clock -layer M5
 
-set clock_buffers [lmap size {4 8 12f} { format BUFx%s_ASAP7_75t_%s $size $primary_vt }]
+# LVT buffers, whatever flavour the logic has, keep the insertion delay
+# within its budget from the chip's clock spine.
+set clock_buffers [lmap size {4 8 12f} { format BUFx%s_ASAP7_75t_L $size }]
 clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 40
 

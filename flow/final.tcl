@@ -20,7 +20,14 @@ set_propagated_clock [all_clocks]
 # Written ahead of extraction, which drops the router's patches.
 save_stage 8_final
 write_def     $out/final.def
-write_verilog $out/final.v
+# Fill, decap and tap cells have no logic and stay out of the netlist.
+set physical_cells {}
+foreach vt {R L SL} {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10 TAPCELL} {
+    lappend physical_cells ${name}_ASAP7_75t_$vt
+  }
+}
+write_verilog -remove_cells $physical_cells $out/final.v
 write_sdc     $out/final.sdc
 
 # ----------------------------------------------------------------------------
@@ -28,6 +35,8 @@ write_sdc     $out/final.sdc
 # ----------------------------------------------------------------------------
 
 extract_parasitics -ext_model_file $::env(LAYOUT_PLATFORM)/rcx_patterns.rules
+write_spef $out/final.spef
+read_spef $out/final.spef
 report_design_area
 report_clock_skew
 report_clock_latency

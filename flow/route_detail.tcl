@@ -29,8 +29,24 @@ filler_placement $fillers
 global_connect
 check_placement
 
+proc route_violations {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1 \
-  -bottom_routing_layer M1 -top_routing_layer $rule_top_layer
+  -bottom_routing_layer M1 -top_routing_layer $rule_route_top_layer
+
+# The router stops once its rounds no longer gain. A new call starts from
+# the wires that stand and often clears the last few markers.
+for {set pass 1} {$pass <= 2 && [route_violations $reports/route_drc.rpt] > 0} {incr pass} {
+  puts "route: [route_violations $reports/route_drc.rpt] violations left, pass [expr {$pass + 1}]"
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1 \
+    -bottom_routing_layer M1 -top_routing_layer $rule_route_top_layer
+}
+puts "route: [route_violations $reports/route_drc.rpt] violations left"
 
 # Antenna violations left by the router get diodes and a second pass.
 if {[check_antennas -report_file $reports/route_antennas.rpt] > 0} {
@@ -40,7 +56,7 @@ if {[check_antennas -report_file $reports/route_antennas.rpt] > 0} {
   filler_placement $fillers
   global_connect
   detailed_route -output_drc $reports/route_drc.rpt -verbose 1 \
-    -bottom_routing_layer M1 -top_routing_layer $rule_top_layer
+    -bottom_routing_layer M1 -top_routing_layer $rule_route_top_layer
   check_antennas -report_file $reports/route_antennas.rpt
 }
 

@@ -28,7 +28,10 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 15
+# Extraction after the detailed route read hold up to 22 ps worse than the
+# global route's estimate, at the SRAM inputs and the input pins, so hold
+# is repaired here with a margin above that.
+repair_timing -hold -hold_margin 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_global_incremental.rpt
 check_placement

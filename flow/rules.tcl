@@ -90,11 +90,13 @@ if {$existing_reserve == 0} {
 # ----------------------------------------------------------------------------
 
 # Clock nets that reach no register or macro pin (those above the leaf
-# buffers) are kept between M5 and the top layer. The router takes no clock
-# range of one layer, so where the top layer is M5 the trunks must be held
-# to M5 net by net once the tree is built.
-if {$rule_top_layer eq $rule_clock_layer} {
-  set_routing_layers -signal M2-$rule_top_layer
-} else {
-  set_routing_layers -signal M2-$rule_top_layer -clock $rule_clock_layer-$rule_top_layer
+# buffers) are kept between M5 and the level's clock layer, M6 in a
+# partition and M7 at the top. In a partition that is above its signals,
+# whose top layer is M5.
+set rule_clock_top_layer $::env(LAYOUT_CLOCK_TOP_LAYER)
+set_routing_layers -signal M2-$rule_top_layer -clock $rule_clock_layer-$rule_clock_top_layer
+
+set rule_route_top_layer $rule_top_layer
+if {[[$tech findLayer $rule_clock_top_layer] getRoutingLevel] > [[$tech findLayer $rule_top_layer] getRoutingLevel]} {
+  set rule_route_top_layer $rule_clock_top_layer
 }

@@ -26,14 +26,15 @@ sdc  = ["constraints/mklu_part_shift.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 # The partition's own budgets, as derived in its functional constraints: an
-# input leaves 415 ps inside for its logic, an output 155 ps for its buffer.
+# input leaves 415 ps inside for its logic, an output 195 ps for its buffer
+# and the late clock of its register.
 
 [[timing.port]]
 name      = ["rst_n", "seed", "load_mode", "table_*", "lane_*", "bank_*", "val_rd_*",
              "beat_*", "row_*", "resp_*", "cancel_*", "apply_*", "rob_*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.300]
-output_ns = [0.0, 0.560]
+output_ns = [0.0, 0.520]
 
 [[timing.port]]
 name       = ["scan_*"]

@@ -34,6 +34,8 @@ if {$routed} {
   read_sdc $::env(LAYOUT_SDC)
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $::env(LAYOUT_PLATFORM)/rcx_patterns.rules
+  write_spef $::env(LAYOUT_OUT_DIR)/views_$corner.spef
+  read_spef $::env(LAYOUT_OUT_DIR)/views_$corner.spef
 } else {
   estimate_parasitics -placement
 }
@@ -94,16 +96,53 @@ foreach obstruction [$block getObstructions] {
 set abstract $::env(LAYOUT_OUT_DIR)/mklu_part.lef
 write_abstract_lef -bloat_occupied_layers $abstract
 
-# A partition routed on M5 and below has only its supply straps on M6.
-# These are pins of the abstract already, so the whole M6 block goes and the
-# top routes over the partition between them.
+# A partition whose signals stop at M5 has on M6 only its supply straps,
+# which are pins of the abstract already, and its clock trunks. The whole
+# M6 block goes, and each trunk wire is blocked instead, widened by the
+# spacing, so the top routes over the partition between them.
 set file [open $abstract]
 set text [read $file]
 close $file
 set m6_whole {\n    LAYER M6 ;\n     RECT [^;]* ;}
 if {[[$tech findLayer $rule_top_layer] getRoutingLevel] < [$m6 getRoutingLevel]} {
   set m6_blocks {}
+  set shape_iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  set spacing [$m6 getSpacing]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $shape_iterator begin [$net getWire]
+    while {[$shape_iterator next $shape]} {
+      set boxes {}
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        foreach box [$via getBoxes] {
+          if {[[$box getTechLayer] getName] eq "M6"} {
+            lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          }
+        }
+      } elseif {[[$shape getTechLayer] getName] eq "M6"} {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        lappend m6_blocks [format "     RECT  %.3f %.3f %.3f %.3f ;" \
+          [to_um [expr {$x0 - $spacing}]] [to_um [expr {$y0 - $spacing}]] \
+          [to_um [expr {$x1 + $spacing}]] [to_um [expr {$y1 + $spacing}]]]
+      }
+    }
+  }
   set m6_rule ""
+  if {[llength $m6_blocks]} {
+    set m6_rule [format "\n    LAYER M6 ;\n%s" [join $m6_blocks "\n"]]
+  }
 } else {
   set m6_rule [format "\n    LAYER M6 DESIGNRULEWIDTH %.3f ;\n%s" [to_um [$m6 getWidth]] [join $m6_blocks "\n"]]
 }
@@ -113,4 +152,4 @@ if {[regsub $m6_whole $text $m6_rule text] != 1} {
 set file [open $abstract w]
 puts -nonewline $file $text
 close $file
-puts "abstract: M6 blocked on [llength $m6_blocks] of [expr {[llength $reserved] - 1}] gaps"
+puts "abstract: [llength $m6_blocks] M6 obstructions"

@@ -141,7 +141,10 @@ foreach inst $north_row {
   incr taken [[$inst getMaster] getWidth]
 }
 set grid_x [um 0.432]
-set channel [expr {$grid_x * (($width - $taken) / 7 / $grid_x)}]
+# The two value files face each other across the middle channel, which so
+# takes two pin columns and the value and slot reads of both lanes; it gets
+# the width of two channels.
+set channel [expr {$grid_x * (($width - $taken) / 8 / $grid_x)}]
 set middle_extra [expr {$width - $taken - 7 * $channel}]
 
 # The M5 straps of the grid (5.4 um pitch from 0.3 um) cross the macros, and

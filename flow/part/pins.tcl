@@ -30,7 +30,7 @@ place_pin -pin_name core_clk -layer M5 \
 # ports. Left to itself, the pin placer gathered most pins in the middle
 # 30 um of the edge, above the lanes, and the top's wires crowded into
 # them. Responses stand in the middle because their outputs leave the bank
-# registers with the least budget of any partition path (155 ps), and the
+# registers with the least budget of any partition path (195 ps), and the
 # banks sit at both ends.
 set interfaces {
   column   {lane_in_* beat_alloc row_valid row_position lane_row_count seed load_mode table_clear}

@@ -1,0 +1,76 @@
+# ============================================================================
+# eco.tcl : timing repair on extracted wires of the routed level
+# ============================================================================
+
+source $::env(LAYOUT_FLOW)/flow_sdc.tcl
+source $::env(LAYOUT_FLOW)/setup.tcl
+source $::env(LAYOUT_FLOW)/rules.tcl
+
+set reports $::env(LAYOUT_OUT_DIR)/reports
+
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ----------------------------------------------------------------------------
+
+# Extraction reads setup a few picoseconds worse than the global route's
+# estimate on the input paths into the hash, so the last misses are
+# repaired here on the routed wires, with a small margin for the new cells.
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [$inst getLocation]
+}
+
+# The incremental global route drops the parasitics, so extraction comes
+# after it, and its figures are read back from its own file.
+remove_fillers
+global_route -start_incremental
+extract_parasitics -ext_model_file $::env(LAYOUT_PLATFORM)/rcx_patterns.rules
+write_spef $::env(LAYOUT_OUT_DIR)/eco.spef
+read_spef $::env(LAYOUT_OUT_DIR)/eco.spef
+report_worst_slack -max
+report_worst_slack -min
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+
+# Wires of every net whose cells are new or moved are taken out, and the
+# router puts them back.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets rerouted"
+
+global_route -end_incremental
+set fillers {}
+foreach vt {R L SL} {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${name}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 \
+  -bottom_routing_layer M1 -top_routing_layer $rule_route_top_layer
+
+save_stage 7_eco
