@@ -10,7 +10,7 @@ EQUIV_WALL_S    ?= 3600
 # job runs in the real build folder with its inputs one level below.
 EQUIV_DIR = $(abspath $(realpath $(BUILD)))/equiv
 
-.PHONY: equiv-part equiv-top
+.PHONY: equiv-part equiv-top equiv-part-final
 
 comma := ,
 empty :=
@@ -57,3 +57,37 @@ EQUIV_TOP_JOB := "constants: {test_mode: 0, scan_en: 0, scan_clk: 0}" \
 
 equiv-top: $(TOP_NETLIST)
 	$(call equiv_job,mklu,$(SYNTH_DIR)/mklu,$(TOP_FILES),core_clk,$(if $(wildcard $(PART_VIEW)),,--blackbox mklu_part),$(EQUIV_TOP_JOB),$(abspath $(wildcard $(PART_VIEW))))
+
+# The routed partition, with its scan chains stitched: scan_en is held at 0,
+# and scan_out, which the RTL ties low and the layout drives from the chains,
+# leaves the reference and becomes an internal net of a copy of the netlist.
+PART_FINAL_DIR := $(BUILD)/layout/mklu_part
+EQUIV_PART_FINAL := $(EQUIV_DIR)/mklu_part_final
+
+equiv-part-final: $(PART_FINAL_DIR)/8_final.done
+	rm -rf $(EQUIV_PART_FINAL)
+	mkdir -p $(EQUIV_PART_FINAL)/in
+	$(SYNTH) ref --top mklu_part $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+	  -o $(EQUIV_PART_FINAL)/in/ref.v --findings $(EQUIV_PART_FINAL)/in/ref.findings $(PART_FILES) \
+	  2>&1 | tee $(EQUIV_PART_FINAL)/ref.log
+	sed -E -e 's/^(\s*)output (\[[0-9]+:0\] )?scan_out;/\1wire \2scan_out;/' \
+	  -e '/^module mklu_part/,/\);/ s/\<scan_out,\s*//' \
+	  $(PART_FINAL_DIR)/final.v > $(EQUIV_PART_FINAL)/in/net.v
+	! grep -qE '^\s*output .*scan_out' $(EQUIV_PART_FINAL)/in/net.v
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'mklu_part'" \
+	  "verilog_design2_top: 'mklu_part'" \
+	  "liberty_files: $(call quoted_list,$(LAYOUT_SS_LIBS) $(LAYOUT_MACRO_LIBS))" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['core_clk']" \
+	  "constants: {scan_en: 0}" \
+	  "report_json: 'report.json'" \
+	  "threads: $(EQUIV_THREADS)" \
+	  "budget_wall_s: $(EQUIV_WALL_S)" > $(EQUIV_PART_FINAL)/job.yaml
+	cd $(EQUIV_PART_FINAL) && $(EQCHECK) --config job.yaml 2>&1 | tee equiv.log
+

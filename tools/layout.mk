@@ -58,6 +58,7 @@ LAYOUT_PART_DIR     := $(LAYOUT_BUILD)/mklu_part
 LAYOUT_PART_NETLIST ?= build/synth/mklu_part/mklu_part.v
 LAYOUT_PART_SDC     := constraints/mklu_part_func.sdc
 LAYOUT_PART_SETTINGS = LAYOUT_DESIGN=mklu_part LAYOUT_TOP_LAYER=$(PART_TOP_LAYER) \
+                       LAYOUT_CLOCK_TOP_LAYER=$(PART_CLOCK_LAYER) \
                        LAYOUT_UTILIZATION=$(PART_UTILIZATION) \
                        LAYOUT_NETLIST=$(LAYOUT_PART_NETLIST) LAYOUT_SDC=$(LAYOUT_PART_SDC)
 
@@ -66,6 +67,7 @@ LAYOUT_TOP_NETLIST ?= build/synth/mklu/mklu.v
 LAYOUT_TOP_SDC     := constraints/mklu_func.sdc
 LAYOUT_PART_VIEWS   = $(LAYOUT_PART_DIR)/mklu_part.lef $(LAYOUT_PART_DIR)/mklu_part_slow.lib
 LAYOUT_TOP_SETTINGS = LAYOUT_DESIGN=mklu LAYOUT_TOP_LAYER=$(TOP_TOP_LAYER) \
+                      LAYOUT_CLOCK_TOP_LAYER=$(TOP_CLOCK_LAYER) \
                       LAYOUT_NETLIST=$(LAYOUT_TOP_NETLIST) LAYOUT_SDC=$(LAYOUT_TOP_SDC) \
                       LAYOUT_BLOCK_LEFS=$(LAYOUT_PART_DIR)/mklu_part.lef \
                       LAYOUT_BLOCK_LIBS=$(LAYOUT_PART_DIR)/mklu_part_slow.lib
@@ -126,7 +128,9 @@ $(eval $(call layout_stage,$(LAYOUT_PART_DIR),6_route_global,flow/route_global.t
   flow/route_global.tcl $(LAYOUT_LATE_SCRIPTS) $(LAYOUT_PART_SDC),$(LAYOUT_PART_LATE)))
 $(eval $(call layout_stage,$(LAYOUT_PART_DIR),7_route,flow/route_detail.tcl,6_route_global, \
   flow/route_detail.tcl $(LAYOUT_LATE_SCRIPTS) $(LAYOUT_PART_SDC),$(LAYOUT_PART_LATE)))
-$(eval $(call layout_stage,$(LAYOUT_PART_DIR),8_final,flow/final.tcl,7_route, \
+$(eval $(call layout_stage,$(LAYOUT_PART_DIR),7_eco,flow/eco.tcl,7_route, \
+  flow/eco.tcl $(LAYOUT_LATE_SCRIPTS) $(LAYOUT_PART_SDC),$(LAYOUT_PART_LATE)))
+$(eval $(call layout_stage,$(LAYOUT_PART_DIR),8_final,flow/final.tcl,7_eco, \
   flow/final.tcl $(LAYOUT_LATE_SCRIPTS) $(LAYOUT_PART_SDC),$(LAYOUT_PART_LATE)))
 
 # Views for the top, from the stage named by PART_VIEW_STAGE. Each timing
