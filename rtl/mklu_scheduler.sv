@@ -89,23 +89,19 @@ module mklu_scheduler
   endfunction
 
   entry_t                   mirror_q      [LANES][DEPTH];
-  logic [BANK_SEQ_W-1:0]    outstanding_q [BANKS];
-  logic [RANK_W-1:0]        beat_count_q  [BANKS];
-  logic [WINDOW_SLOT_W-1:0] next_slot_q   [BANKS];
+  logic [BANK_SEQ_W-1:0]    pending_q     [BANKS];
+  logic [WINDOW_SLOT_W-1:0] slot_base_q   [BANKS];
   logic [BANKS-1:0]         load_block_q;
   logic [COUNT_W-1:0]       used_q        [LANES];
 
   entry_t                   aged          [LANES][DEPTH+1];
-  entry_t                   moved         [LANES][DEPTH];
-  entry_t                   stay          [LANES][DEPTH];
+  entry_t                   remaining     [LANES][DEPTH];
+  logic [DEPTH-1:0]         push_at       [LANES];
   entry_t                   mirror_d      [LANES][DEPTH];
   entry_t                   incoming      [LANES];
   logic [BANK_W-1:0]        incoming_bank [LANES];
-  logic [RANK_W-1:0]        rank          [LANES];
   logic [RANK_W-1:0]        beat_count_d  [BANKS];
-  logic [BANK_SEQ_W-1:0]    pending       [BANKS];
   logic [BANK_SEQ_W-1:0]    available     [BANKS];
-  logic [WINDOW_SLOT_W-1:0] slot_base     [BANKS];
 
   entry_t                   offer         [OFFERS];
   logic [OFFERS-1:0]        eligible;
@@ -148,66 +144,83 @@ module mklu_scheduler
   // Sequence assignment
   // ==========================================================================
 
+  // The distance of a new entry is the pending count of its bank plus the
+  // earlier lanes of the beat with the same bank, written as one sum so that
+  // the lane matches fold into it. The sum less one is formed beside it, and
+  // a bank_pop of this cycle, which arrives late from the partition, only
+  // selects between the two.
+  logic [BANKS-1:0]         incoming_hot   [LANES];
+  logic [LANES-1:0]         same_bank      [LANES];
+  logic [BANK_SEQ_W-1:0]    pending_sel    [LANES];
+  logic [WINDOW_SLOT_W-1:0] window_slot    [LANES];
+  logic [BANK_SEQ_W-1:0]    distance_kept  [LANES];
+  logic [BANK_SEQ_W-1:0]    distance_moved [LANES];
+  logic [LANES-1:0]         incoming_pop;
+
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       incoming_bank[i] = bank_in[i*BANK_W +: BANK_W];
+      incoming_hot[i]  = bank_decode(incoming_bank[i]) & {BANKS{bank_valid_in[i]}};
     end
 
     for (int i = 0; i < LANES; i++) begin
-      rank[i] = '0;
+      same_bank[i] = '0;
       for (int j = 0; j < i; j++) begin
-        if (bank_valid_in[j] && incoming_bank[j] == incoming_bank[i]) begin
-          rank[i] = rank[i] + RANK_W'(1);
-        end
+        same_bank[i][j] = bank_valid_in[j] && incoming_bank[j] == incoming_bank[i];
       end
     end
 
     for (int b = 0; b < BANKS; b++) begin
       beat_count_d[b] = '0;
       for (int i = 0; i < LANES; i++) begin
-        if (bank_valid_in[i] && incoming_bank[i] == BANK_W'(b)) begin
-          beat_count_d[b] = beat_count_d[b] + RANK_W'(1);
-        end
+        beat_count_d[b] = beat_count_d[b] + RANK_W'(incoming_hot[i][b]);
       end
     end
 
     for (int i = 0; i < LANES; i++) begin
-      incoming[i]       = '0;
-      incoming[i].valid = bank_valid_in[i];
-      incoming[i].bank  = incoming_bank[i];
+      pending_sel[i] = '0;
+      window_slot[i] = '0;
       for (int b = 0; b < BANKS; b++) begin
-        if (incoming_bank[i] == BANK_W'(b)) begin
-          incoming[i].distance = available[b] + BANK_SEQ_W'(rank[i]);
-          incoming[i].slot     = slot_base[b] + WINDOW_SLOT_W'(rank[i]);
-        end
+        pending_sel[i] = pending_sel[i] | (pending_q[b] & {BANK_SEQ_W{incoming_hot[i][b]}});
+        window_slot[i] = window_slot[i] | (slot_base_q[b] & {WINDOW_SLOT_W{incoming_hot[i][b]}});
       end
+      distance_kept[i]  = pending_sel[i];
+      distance_moved[i] = pending_sel[i] - BANK_SEQ_W'(1);
+      for (int j = 0; j < i; j++) begin
+        distance_kept[i]  = distance_kept[i] + BANK_SEQ_W'(same_bank[i][j]);
+        distance_moved[i] = distance_moved[i] + BANK_SEQ_W'(same_bank[i][j]);
+        window_slot[i]    = window_slot[i] + WINDOW_SLOT_W'(same_bank[i][j]);
+      end
+      incoming_pop[i] = |(bank_pop & incoming_hot[i]);
+    end
+
+    for (int i = 0; i < LANES; i++) begin
+      incoming[i]          = '0;
+      incoming[i].valid    = bank_valid_in[i];
+      incoming[i].bank     = incoming_bank[i];
+      incoming[i].distance = incoming_pop[i] ? distance_moved[i] : distance_kept[i];
+      incoming[i].slot     = window_slot[i];
     end
   end
 
-  // The counts of a beat are added to the bank totals one cycle late, which
-  // keeps the adder off the path from the bank numbers.
+  // Pending requests and the next window slot of each bank, with the counts
+  // of the beat in this cycle added at its end.
   always_comb begin
-    logic [BANK_SEQ_W-1:0] pending_less;
     for (int b = 0; b < BANKS; b++) begin
-      pending[b]   = outstanding_q[b] + BANK_SEQ_W'(beat_count_q[b]);
-      pending_less = pending[b] - BANK_SEQ_W'(1);
-      available[b] = bank_pop[b] ? pending_less : pending[b];
-      slot_base[b] = next_slot_q[b] + WINDOW_SLOT_W'(beat_count_q[b]);
+      available[b] = bank_pop[b] ? pending_q[b] - BANK_SEQ_W'(1) : pending_q[b];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int b = 0; b < BANKS; b++) begin
-        outstanding_q[b] <= '0;
-        beat_count_q[b]  <= '0;
-        next_slot_q[b]   <= '0;
+        pending_q[b]   <= '0;
+        slot_base_q[b] <= '0;
       end
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        outstanding_q[b] <= available[b];
-        beat_count_q[b]  <= beat_count_d[b];
-        next_slot_q[b]   <= slot_base[b];
+        pending_q[b]   <= available[b] + BANK_SEQ_W'(beat_count_d[b]);
+        slot_base_q[b] <= slot_base_q[b] + WINDOW_SLOT_W'(beat_count_d[b]);
       end
     end
   end
@@ -216,11 +229,26 @@ module mklu_scheduler
   // Grant
   // ==========================================================================
 
-  // offers and window check
+  // An entry granted at the last edge is still in its mirror, and is
+  // removed at the next edge like in the lane queue. The offers are the two
+  // oldest entries that remain. The grant is kept in copies for the offers
+  // and for each mirror entry, apart from the grant outputs.
+  logic [LANES-1:0]         taken_first;
+  logic [LANES-1:0]         taken_any;
+  logic [DEPTH-1:0]         remove_at     [LANES];
+
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      offer[2*l]   = mirror_q[l][0];
-      offer[2*l+1] = mirror_q[l][1];
+      if (taken_first[l]) begin
+        offer[2*l]   = mirror_q[l][1];
+        offer[2*l+1] = mirror_q[l][2];
+      end else if (taken_any[l]) begin
+        offer[2*l]   = mirror_q[l][0];
+        offer[2*l+1] = mirror_q[l][2];
+      end else begin
+        offer[2*l]   = mirror_q[l][0];
+        offer[2*l+1] = mirror_q[l][1];
+      end
     end
     for (int o = 0; o < OFFERS; o++) begin
       eligible[o] = offer[o].valid
@@ -231,16 +259,23 @@ module mklu_scheduler
 
   // Offsets in the window are unique per bank, so an offer is taken when at
   // most one eligible offer of its bank (none in load mode) has a lower one.
+  // Each pair of offers is compared once. Two eligible offers of one bank
+  // never have the same offset, so the reverse order is the complement.
   always_comb begin
+    logic same;
+    logic below;
     for (int o = 0; o < OFFERS; o++) begin
       lower[o] = '0;
-      for (int k = 0; k < OFFERS; k++) begin
-        if (k != o) begin
-          lower[o][k] = eligible[k]
-                      && offer[k].bank == offer[o].bank
-                      && offer[k].distance[OFFSET_W-1:0] < offer[o].distance[OFFSET_W-1:0];
-        end
+    end
+    for (int o = 0; o < OFFERS; o++) begin
+      for (int k = o + 1; k < OFFERS; k++) begin
+        same        = offer[k].bank == offer[o].bank;
+        below       = offer[k].distance[OFFSET_W-1:0] < offer[o].distance[OFFSET_W-1:0];
+        lower[o][k] = eligible[k] & same & below;
+        lower[k][o] = eligible[o] & same & ~below;
       end
+    end
+    for (int o = 0; o < OFFERS; o++) begin
       lowest[o]  = !(|lower[o]);
       granted[o] = eligible[o] && (lowest[o] || (!load_mode && at_most_one(lower[o])));
     end
@@ -281,10 +316,20 @@ module mklu_scheduler
     if (!rst_n) begin
       lane_grant_valid <= '0;
       lane_grant_sel   <= '0;
+      taken_first      <= '0;
+      taken_any        <= '0;
+      for (int l = 0; l < LANES; l++) begin
+        remove_at[l] <= '0;
+      end
       load_block_q     <= '0;
     end else begin
       lane_grant_valid <= grant_valid_d;
       lane_grant_sel   <= grant_sel_d;
+      taken_first      <= grant_valid_d & ~grant_sel_d;
+      taken_any        <= grant_valid_d;
+      for (int l = 0; l < LANES; l++) begin
+        remove_at[l] <= {{(DEPTH-1){grant_valid_d[l]}}, grant_valid_d[l] & ~grant_sel_d[l]};
+      end
       load_block_q     <= load_mode ? load_grant_d : '0;
     end
   end
@@ -301,30 +346,18 @@ module mklu_scheduler
   // Mirrors
   // ==========================================================================
 
-  // Removal first, then the push behind what remains, as in the lane queue.
-  // Both outcomes of each entry are formed before the grant is known, so the
-  // grant only drives the last multiplexer.
+  // Removal of the entry granted at the last edge first, then the push
+  // behind what remains, as in the lane queue. Where the new entry goes
+  // follows from registers alone, so it meets only the last multiplexer.
   always_comb begin
-    logic prior_valid;
+    logic below_valid;
     for (int l = 0; l < LANES; l++) begin
-      prior_valid = 1'b1;
+      below_valid = 1'b1;
       for (int j = 0; j < DEPTH; j++) begin
-        if (aged[l][j].valid && !aged[l][j+1].valid) begin
-          moved[l][j] = incoming[l];
-        end else begin
-          moved[l][j] = aged[l][j+1];
-        end
-        if (!aged[l][j].valid && prior_valid) begin
-          stay[l][j] = incoming[l];
-        end else begin
-          stay[l][j] = aged[l][j];
-        end
-        prior_valid = aged[l][j].valid;
-        if (grant_valid_d[l] && (j > 0 || !grant_sel_d[l])) begin
-          mirror_d[l][j] = moved[l][j];
-        end else begin
-          mirror_d[l][j] = stay[l][j];
-        end
+        remaining[l][j] = remove_at[l][j] ? aged[l][j+1] : aged[l][j];
+        push_at[l][j]   = below_valid & ~remaining[l][j].valid;
+        below_valid     = remaining[l][j].valid;
+        mirror_d[l][j]  = push_at[l][j] ? incoming[l] : remaining[l][j];
       end
     end
   end
@@ -406,9 +439,8 @@ module mklu_scheduler
       for (int j = 0; j < DEPTH; j++) begin
         mirror_count[l] = mirror_count[l] + COUNT_W'(mirror_q[l][j].valid);
       end
-      lane_overflow[l]        = bank_valid_in[l] && !grant_valid_d[l] && mirror_q[l][DEPTH-1].valid;
-      lane_push_unexpected[l] = bank_valid_in[l]
-                              && used_q[l] <= mirror_count[l] + COUNT_W'(lane_grant_valid[l]);
+      lane_overflow[l]        = bank_valid_in[l] && !lane_grant_valid[l] && mirror_q[l][DEPTH-1].valid;
+      lane_push_unexpected[l] = bank_valid_in[l] && used_q[l] <= mirror_count[l];
       lane_above_depth[l]     = used_q[l] > COUNT_W'(DEPTH);
       lane_kept_twice[l]      = kept[2*l] & kept[2*l+1];
     end
