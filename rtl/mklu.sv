@@ -201,6 +201,7 @@ module mklu
   logic [BEAT_W-1:0]                 apply_beat;
   logic [SLOT_W-1:0]                 apply_slot;
   logic                              res_tvalid;
+  logic                              res_tlast;
   logic [3:0]                        pairs_emitted;
   logic [3:0]                        rows_emitted;
   logic                              resolver_idle;
@@ -234,6 +235,7 @@ module mklu
   assign s_val_tready = val_tready & core_rst_n_sync & rst_n;
   assign s_off_tready = off_tready & core_rst_n_sync & rst_n;
   assign m_res_tvalid = res_tvalid & core_rst_n_sync & rst_n;
+  assign m_res_tlast  = res_tlast & core_rst_n_sync & rst_n;
 
   // ----------------------------------------------------------------------------
   // Registers and control
@@ -277,6 +279,7 @@ module mklu
   mklu_control u_control (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .cfg_rst_n              (cfg_rst_n_sync),
     .ctrl_mode              (ctrl_mode),
     .ctrl_seed              (ctrl_seed),
     .clear_toggle           (clear_toggle),
@@ -588,7 +591,7 @@ module mklu
     .val_rd_data       (val_rd_data),
     .val_rd_slot       (val_rd_slot),
     .m_res_tdata       (m_res_tdata),
-    .m_res_tlast       (m_res_tlast),
+    .m_res_tlast       (res_tlast),
     .m_res_tvalid      (res_tvalid),
     .m_res_tready      (m_res_tready),
     .pairs_emitted     (pairs_emitted),

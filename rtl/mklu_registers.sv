@@ -57,6 +57,8 @@ module mklu_registers (
   localparam logic [1:0]  RESP_OKAY           = 2'b00;
   localparam logic [1:0]  RESP_SLVERR         = 2'b10;
 
+  logic        bvalid_q;
+  logic        rvalid_q;
   logic        aw_held_q;
   logic [11:0] aw_addr_q;
   logic        w_held_q;
@@ -69,12 +71,19 @@ module mklu_registers (
   logic        read_known;
   logic [31:0] read_value;
 
+  logic [31:0] seen_load_inserted;
+  logic [31:0] seen_load_duplicate;
+  logic [31:0] seen_load_rejected;
+  logic [31:0] seen_probe_entries;
+  logic [31:0] seen_probe_pairs;
+  logic [31:0] seen_probe_rows;
+
   // write channels
   // Ready is gated by the synchronized reset, which asserts at once, so no
   // transfer is taken while the registers are in reset.
   assign s_axil_awready = ~aw_held_q & rst_n;
   assign s_axil_wready  = ~w_held_q & rst_n;
-  assign write_now      = aw_held_q & w_held_q & ~s_axil_bvalid;
+  assign write_now      = aw_held_q & w_held_q & ~bvalid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -150,20 +159,41 @@ module mklu_registers (
   end
 
   // write response
+  // While both resets are held the divider stops cfg_clk, so these flops
+  // cannot take their reset until the first edge after release. The valid
+  // outputs are gated by the reset, as the ready outputs are, so the master
+  // never sees them unknown.
+  assign s_axil_bvalid = bvalid_q & rst_n;
+  assign s_axil_rvalid = rvalid_q & rst_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s_axil_bvalid <= 1'b0;
-      s_axil_bresp  <= RESP_OKAY;
+      bvalid_q     <= 1'b0;
+      s_axil_bresp <= RESP_OKAY;
     end else if (write_now) begin
-      s_axil_bvalid <= 1'b1;
-      s_axil_bresp  <= write_known ? RESP_OKAY : RESP_SLVERR;
+      bvalid_q     <= 1'b1;
+      s_axil_bresp <= write_known ? RESP_OKAY : RESP_SLVERR;
     end else if (s_axil_bready) begin
-      s_axil_bvalid <= 1'b0;
+      bvalid_q     <= 1'b0;
     end
   end
 
+  // counter copies
+  // The counters change on every core_clk edge. They are copied here with
+  // no logic in between, so the read multiplexer runs from this clock and
+  // has the whole cfg_clk period. A read returns the counts of the cfg_clk
+  // edge before the one that accepts its address.
+  always_ff @(posedge clk) begin
+    seen_load_inserted  <= count_load_inserted;
+    seen_load_duplicate <= count_load_duplicate;
+    seen_load_rejected  <= count_load_rejected;
+    seen_probe_entries  <= count_probe_entries;
+    seen_probe_pairs    <= count_probe_pairs;
+    seen_probe_rows     <= count_probe_rows;
+  end
+
   // read channel
-  assign s_axil_arready = ~s_axil_rvalid & rst_n;
+  assign s_axil_arready = ~rvalid_q & rst_n;
   assign read_now       = s_axil_arvalid & s_axil_arready;
 
   always_comb begin
@@ -174,12 +204,12 @@ module mklu_registers (
       ADDR_STATUS:         read_value = {27'd0, status};
       ADDR_SEED_LO:        read_value = ctrl_seed[31:0];
       ADDR_SEED_HI:        read_value = ctrl_seed[63:32];
-      ADDR_LOAD_INSERTED:  read_value = count_load_inserted;
-      ADDR_LOAD_DUPLICATE: read_value = count_load_duplicate;
-      ADDR_LOAD_REJECTED:  read_value = count_load_rejected;
-      ADDR_PROBE_ENTRIES:  read_value = count_probe_entries;
-      ADDR_PROBE_PAIRS:    read_value = count_probe_pairs;
-      ADDR_PROBE_ROWS:     read_value = count_probe_rows;
+      ADDR_LOAD_INSERTED:  read_value = seen_load_inserted;
+      ADDR_LOAD_DUPLICATE: read_value = seen_load_duplicate;
+      ADDR_LOAD_REJECTED:  read_value = seen_load_rejected;
+      ADDR_PROBE_ENTRIES:  read_value = seen_probe_entries;
+      ADDR_PROBE_PAIRS:    read_value = seen_probe_pairs;
+      ADDR_PROBE_ROWS:     read_value = seen_probe_rows;
       default: begin
         read_value = 32'd0;
         read_known = 1'b0;
@@ -189,15 +219,15 @@ module mklu_registers (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s_axil_rvalid <= 1'b0;
-      s_axil_rdata  <= '0;
-      s_axil_rresp  <= RESP_OKAY;
+      rvalid_q     <= 1'b0;
+      s_axil_rdata <= '0;
+      s_axil_rresp <= RESP_OKAY;
     end else if (read_now) begin
-      s_axil_rvalid <= 1'b1;
-      s_axil_rdata  <= read_value;
-      s_axil_rresp  <= read_known ? RESP_OKAY : RESP_SLVERR;
+      rvalid_q     <= 1'b1;
+      s_axil_rdata <= read_value;
+      s_axil_rresp <= read_known ? RESP_OKAY : RESP_SLVERR;
     end else if (s_axil_rready) begin
-      s_axil_rvalid <= 1'b0;
+      rvalid_q     <= 1'b0;
     end
   end
 

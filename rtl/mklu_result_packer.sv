@@ -278,7 +278,8 @@ module mklu_result_packer
   assign output_take = !m_res_tvalid || m_res_tready;
   assign output_full = skid_valid;
 
-  // tlast is a control output, so it is reset with tvalid and never unknown
+  // tlast is a control output, so it is reset with tvalid and loaded only
+  // with a beat, never unknown
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_res_tvalid <= 1'b0;
@@ -286,7 +287,7 @@ module mklu_result_packer
       skid_valid   <= 1'b0;
     end else if (output_take) begin
       m_res_tvalid <= skid_valid || push;
-      m_res_tlast  <= skid_valid ? skid_last : push_last;
+      m_res_tlast  <= skid_valid ? skid_last : push && push_last;
       skid_valid   <= 1'b0;
     end else if (push) begin
       skid_valid   <= 1'b1;
