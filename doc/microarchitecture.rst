@@ -253,30 +253,36 @@ not cancelled) and row end count, registered.
 3.1 Unpack
 ----------
 
-The key and value streams share one skid register and the unpack register.
-``s_key_tready`` comes from a register that is high while the skid register
-is free. It is gated by the reset, by a waiting change at a probe boundary
-and, in probe mode, by ``s_val_tvalid``. A beat at the port that can move on
-loads the unpack register at the edge that accepts it (E0). A beat that
-cannot move on is held in the unpack register, and the beat accepted behind
-it goes to the skid register. The data of the unpack register loads whenever
-no beat is held, from the skid register or the port, and ``beat_valid``
-qualifies it.
+The key and value streams share the unpack register, without a skid
+register. ``s_key_tready`` is high only while no beat is held, and it is
+formed from registers alone. It is gated by the reset, by a waiting change at
+a probe boundary and, in probe mode, by ``s_val_tvalid``. The readies use a
+copy of the mode one cycle old, which is safe because ``hold`` stays asserted
+in the cycle after a mode change. A beat at the port that can move on loads
+the unpack register at the edge that accepts it (E0). A beat that cannot
+move on is held in the unpack register, and the port stays not ready until
+it moves on. The data of the unpack register loads whenever no beat is held,
+and ``beat_valid`` qualifies it.
 
 A beat moves on when each lane queue has room, the reorder buffer has a
 free beat, offset decode has its row ends (3.2), and no mode, seed or clear
 change waits at a probe boundary. The beat index counts released beats
 modulo 128 from the core reset. An empty key beat without tlast is dropped
-at the port. An empty tlast beat that arrives while a beat of its probe is
-held sets the tlast of the held beat and is not stored.
+at the port, and one that arrives while a beat is held is accepted one cycle
+later. An empty tlast beat behind a held beat of its probe is seen before it
+is accepted: the held beat takes its tlast, and the empty beat is dropped
+when it is accepted.
 
 3.2 Offset decode
 -----------------
 
 Offsets wait in a queue of two offset beats with a one-beat offset skid in
-front of it. A skid beat joins the queue in the cycle in which a queue beat
-is dropped, so a key beat finds the offsets of a third offset beat, or of the
-next probe, without a stall. A released key beat is applied to the queue one
+front of it. A skid beat joins the queue in the cycle after a queue beat is
+dropped, so a key beat finds the offsets of a third offset beat, or of the
+next probe, with one cycle of delay at most. The queue is idle for one cycle
+after a probe's last beat, and ``s_off_tready`` comes from registers. The
+selects with high fanout (skid join, free slot, step, one-hot counts and the
+low bits of the next base) are formed one edge early and kept in copies. A released key beat is applied to the queue one
 cycle after its release, which is why its offsets must arrive at least one
 cycle ahead of it for the contention-free latency.
 
@@ -304,8 +310,10 @@ order. Each mirror entry holds the bank (4 bits), its distance from the
 window base of that bank (7 bits) and its window slot (3 bits). The bank
 numbers of a beat are registered at the top's input (E4). At E5 each new
 entry is pushed with a distance equal to the requests of its bank that have
-not been popped, plus the earlier lanes of the beat with the same bank. Its
-window slot advances in the same way. A ``bank_pop`` pulse is applied at the
+not been popped, plus the earlier lanes of the beat with the same bank. The
+count of unpopped requests of each bank is a register of its own, and the
+distance is formed as one sum, so the late ``bank_pop`` only selects between
+that sum and the sum less one. The window slot advances in the same way. A ``bank_pop`` pulse is applied at the
 edge that ends the cycle in which it is seen. The distance of each mirror
 entry of that bank then drops by one, so the grant of the next cycle can
 already use the freed window slot.
@@ -317,7 +325,9 @@ the next one on port 1. A lane whose two offers are both granted keeps the
 oldest, and the other grant lapses. In load mode a bank grants one offer and
 is blocked for the cycle after any grant it makes, even when the lane keeps
 its other offer instead. The grant (``lane_grant``), the crossbar select and
-the window slot are registered at E6, and the mirror entry is removed at E6.
+the window slot are registered at E6, and the mirror entry is removed at E7,
+the edge at which the lane removes it. Offers skip a granted entry until
+then.
 The request crossbar registers the payload of ``lane_req`` from E7 on its 24
 bank ports at E8.
 
@@ -411,10 +421,16 @@ effect, STATUS and the counters are in the ``core_clk`` domain. Because
 ``cfg_clk`` is derived from ``core_clk``, the core reads CTRL.MODE and the
 seed directly, and it takes them only at an idle point. A write of CLEAR and
 a write that clears OFF_ERROR each flip a toggle register in ``cfg_clk``,
-which the core compares with a copy one ``core_clk`` cycle old.
+which the core compares with a copy one ``core_clk`` cycle old. While the
+register reset is asserted, the toggles return to 0 and the core ignores
+their changes, so a reset of the ``cfg_clk`` domain alone starts no clear and
+clears no status. The six counters are copied into ``cfg_clk`` registers
+with no logic between, and a read returns the counts of the ``cfg_clk`` edge
+before the one that accepts its address.
 
 The core asserts ``hold`` while a clear is requested or running, or while
-the registered mode or seed differs from the one in effect. With ``hold``
+the registered mode or seed differs from the one in effect. The comparison
+is registered, so ``hold`` rises one cycle after the register write. With ``hold``
 asserted the unpack takes no key beat after a tlast. The idle point is
 reached when the last accepted key beat had tlast, the unpack, scheduler,
 reorder buffer, resolver and result port are empty, and no clear runs. A
@@ -428,5 +444,8 @@ The core reset is synchronized into ``core_clk``, and the register reset into
 both ``cfg_clk`` and ``core_clk``. The divider is reset while both
 synchronized resets in ``core_clk`` are asserted. The synchronized core reset
 passes one register stage (``rst_n``) to the units and the partitions. The
-stream readies and ``m_res_tvalid`` are gated by both the synchronizer output
-and that register.
+stream readies, ``m_res_tvalid`` and ``m_res_tlast`` are gated by both the
+synchronizer output and that register. The AXI4-Lite valids and readies are
+gated by the synchronized register reset, because the divider stops
+``cfg_clk`` while both resets are held and the ``cfg_clk`` flops cannot take
+their reset before its first edge.
