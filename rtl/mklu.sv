@@ -71,6 +71,7 @@ module mklu
   logic                              clk;
   logic                              cfg_clk;
   logic                              core_rst_n_sync;
+  logic                              result_rst_n;
   logic                              cfg_rst_n_sync;
   logic                              rst_n;
 
@@ -173,6 +174,7 @@ module mklu
   logic                              rob_full;
   logic                              free_head;
   logic [ROB_INDEX_W-1:0]            take_position;
+  logic [PARTS*ROB_INDEX_W-1:0]      read_position;
   logic [ROB_BEATS-1:0]              take_hot;
   logic [BEAT_W-1:0]                 select_beat;
   logic [LANES-1:0]                  select_present;
@@ -234,8 +236,18 @@ module mklu
   assign s_key_tready = key_tready & core_rst_n_sync & rst_n;
   assign s_val_tready = val_tready & core_rst_n_sync & rst_n;
   assign s_off_tready = off_tready & core_rst_n_sync & rst_n;
-  assign m_res_tvalid = res_tvalid & core_rst_n_sync & rst_n;
-  assign m_res_tlast  = res_tlast & core_rst_n_sync & rst_n;
+
+  // The result port stands at the east edge, a die's width from the clock
+  // and reset corner, so it has a synchronizer of its own beside it. The
+  // packer's valid is low until well after this releases.
+  mklu_reset_sync u_result_reset_sync (
+    .clk         (clk),
+    .rst_n_async (core_rst_n),
+    .rst_n_sync  (result_rst_n)
+  );
+
+  assign m_res_tvalid = res_tvalid & result_rst_n;
+  assign m_res_tlast  = res_tlast & result_rst_n;
 
   // ----------------------------------------------------------------------------
   // Registers and control
@@ -474,7 +486,7 @@ module mklu
       .apply_lane           (apply_lane),
       .apply_beat           (apply_beat),
       .apply_slot           (apply_slot),
-      .rob_read_position    (take_position),
+      .rob_read_position    (read_position[p*ROB_INDEX_W +: ROB_INDEX_W]),
       .lane_read_winner     (part_read_winner[p]),
       .lane_read_count      (part_read_count[p])
     );
@@ -577,6 +589,7 @@ module mklu
     .rob_full          (rob_full),
     .free_head         (free_head),
     .take_position     (take_position),
+    .read_position     (read_position),
     .take_hot          (take_hot),
     .select_beat       (select_beat),
     .select_present    (select_present),

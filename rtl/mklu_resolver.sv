@@ -19,6 +19,7 @@ module mklu_resolver
 
   // select read
   output logic [ROB_INDEX_W-1:0]            take_position,
+  output logic [PARTS*ROB_INDEX_W-1:0]      read_position,
   output logic [ROB_BEATS-1:0]              take_hot,
   input  logic [BEAT_W-1:0]                 select_beat,
   input  logic [LANES-1:0]                  select_present,
@@ -92,6 +93,20 @@ module mklu_resolver
     select_go     = (take_ready || take_partial) && !kill && packer_room && read_fresh;
     for (int b = 0; b < ROB_BEATS; b++) begin
       kill_hot[b] = plan3_position == ROB_INDEX_W'(b);
+    end
+  end
+
+  // Each partition reads its reorder columns at a copy of the take position
+  // of its own, so each copy can stand near its partition's pins.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PARTS; p++) begin
+      if (!rst_n) begin
+        read_position[p*ROB_INDEX_W +: ROB_INDEX_W] <= '0;
+      end else if (kill) begin
+        read_position[p*ROB_INDEX_W +: ROB_INDEX_W] <= plan3_position;
+      end else if (select_go) begin
+        read_position[p*ROB_INDEX_W +: ROB_INDEX_W] <= next_position;
+      end
     end
   end
 
