@@ -29,6 +29,11 @@ foreach lib $block_libs {
 # replace them. Scan flops and clock gates come from the layout and the RTL.
 set_dont_use {DFFHQx4_* DFFLQx4_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 
+# Flavours that the logic must not map to; cells that the RTL names stay.
+if {[info exists ::env(SYNTH_AVOID)] && $::env(SYNTH_AVOID) ne ""} {
+  set_dont_use $::env(SYNTH_AVOID)
+}
+
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------

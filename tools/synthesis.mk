@@ -7,10 +7,15 @@ SYNTH         ?= gatesyn
 SYNTH_THREADS ?= 8
 SYNTH_DIR     := $(BUILD)/synth
 
-# Slow corner, LVT ahead of RVT. SLVT stays out while timing closes without
-# it, which keeps its share of cells under the 25% ceiling.
+# Slow corner. Logic maps to LVT alone: with RVT offered as well, synthesis
+# took RVT for five cells in six, and the top's spine missed setup by up to
+# 163 ps at placement; LVT has no limit in the specification. The RVT views
+# are still read for the kit cells that the RTL's wrappers name. SLVT stays
+# out while timing closes without it, which keeps its share under the 25%
+# ceiling.
 KIT_LIB_DIR  ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_VTS    ?= LVT RVT
+SYNTH_AVOID  ?= *_ASAP7_75t_R
 KIT_LIBS     := $(foreach vt,$(SYNTH_VTS),\
                   $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
                   $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -46,20 +51,20 @@ synth-top: $(TOP_NETLIST)
 
 # One synthesis at a time on the shared machine: the lock serialises runs,
 # also those of separate make calls.
-$(PART_NETLIST): $(PART_DESIGN) $(PART_FILES) constraints/mklu_part_func.sdc tools/synth.tcl
+$(PART_NETLIST): $(PART_DESIGN) $(PART_FILES) constraints/mklu_part_func.sdc tools/synth.tcl tools/synthesis.mk
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp constraints/mklu_part_func.sdc $(@D)/
 	SYNTH_TOP=mklu_part SYNTH_OUT=$(@D) SYNTH_SDC=constraints/mklu_part_func.sdc \
-	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_FILES="$(PART_FILES)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_AVOID="$(SYNTH_AVOID)" SYNTH_FILES="$(PART_FILES)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	flock $(SYNTH_DIR)/.lock $(SYNTH) tools/synth.tcl 2>&1 | tee $(@D)/synth.log
 
-$(TOP_NETLIST): $(TOP_DESIGN) $(TOP_FILES) constraints/mklu_func.sdc tools/synth.tcl
+$(TOP_NETLIST): $(TOP_DESIGN) $(TOP_FILES) constraints/mklu_func.sdc tools/synth.tcl tools/synthesis.mk
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp constraints/mklu_func.sdc $(@D)/
 	SYNTH_TOP=mklu SYNTH_OUT=$(@D) SYNTH_SDC=constraints/mklu_func.sdc \
-	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_FILES="$(TOP_FILES)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_AVOID="$(SYNTH_AVOID)" SYNTH_FILES="$(TOP_FILES)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_BLACKBOX=mklu_part SYNTH_BLOCK_LIBS="$(wildcard $(PART_VIEW))" \
 	flock $(SYNTH_DIR)/.lock $(SYNTH) tools/synth.tcl 2>&1 | tee $(@D)/synth.log
 
