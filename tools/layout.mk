@@ -39,6 +39,12 @@ LAYOUT_FF_LIBS := $(foreach vt,$(ASAP7_VTS), \
                     $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_FF_nldm_211120.lib.gz \
                     $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_FF_nldm_220123.lib \
                     $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_FF_nldm_211120.lib.gz)
+LAYOUT_TT_LIBS := $(foreach vt,$(ASAP7_VTS), \
+                    $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_TT_nldm_211120.lib.gz \
+                    $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_TT_nldm_220122.lib.gz \
+                    $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_TT_nldm_211120.lib.gz \
+                    $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_TT_nldm_220123.lib \
+                    $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_TT_nldm_211120.lib.gz)
 LAYOUT_MACRO_LIBS ?= $(ASAP7_LIB_DIR)/fakeram_256x128.lib \
                      $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
 LAYOUT_LIBS := $(LAYOUT_SS_LIBS) $(LAYOUT_MACRO_LIBS)
@@ -142,6 +148,10 @@ $(eval $(call layout_stage,$(LAYOUT_PART_DIR),9_views_slow,flow/part/abstract.tc
 $(eval $(call layout_stage,$(LAYOUT_PART_DIR),9_views_fast,flow/part/abstract.tcl,$(PART_VIEW_STAGE), \
   flow/part/abstract.tcl $(LAYOUT_PART_SDC),$(LAYOUT_PART_SETTINGS) LAYOUT_VIEW_CORNER=fast LAYOUT_LIBS="$(LAYOUT_FAST_LIBS)"))
 
+$(eval $(call layout_stage,$(LAYOUT_PART_DIR),9_views_typical,flow/part/abstract.tcl,$(PART_VIEW_STAGE), \
+  flow/part/abstract.tcl $(LAYOUT_PART_SDC),$(LAYOUT_PART_SETTINGS) LAYOUT_VIEW_CORNER=typical \
+  LAYOUT_LIBS="$(LAYOUT_TT_LIBS) $(LAYOUT_MACRO_LIBS)"))
+
 $(LAYOUT_PART_DIR)/final.gds: $(LAYOUT_PART_DIR)/8_final.done scripts/gds_merge.py
 	@echo "layout: $(LAYOUT_PART_DIR) gds"
 	@$(LAYOUT_PYTHON) scripts/gds_merge.py --tech $(LAYOUT_TECH) --lef $(LAYOUT_LEFS) --gds $(LAYOUT_GDS) \
@@ -153,7 +163,8 @@ place-part: $(LAYOUT_PART_DIR)/4_place.done $(LAYOUT_PART_DIR)/4_groute.done
 cts-part: $(LAYOUT_PART_DIR)/5_cts.done
 route-part: $(LAYOUT_PART_DIR)/7_route.done
 final-part: $(LAYOUT_PART_DIR)/8_final.done $(LAYOUT_PART_DIR)/final.gds
-abstract-part: $(LAYOUT_PART_DIR)/9_views_slow.done $(LAYOUT_PART_DIR)/9_views_fast.done
+abstract-part: $(LAYOUT_PART_DIR)/9_views_slow.done $(LAYOUT_PART_DIR)/9_views_fast.done \
+               $(LAYOUT_PART_DIR)/9_views_typical.done
 
 .PHONY: floorplan-part place-part cts-part route-part final-part abstract-part
 
@@ -175,7 +186,22 @@ $(eval $(call layout_stage,$(LAYOUT_TOP_DIR),4_place,flow/top/place.tcl,3_pins, 
 $(eval $(call layout_stage,$(LAYOUT_TOP_DIR),4_groute,flow/groute.tcl,4_place, \
   flow/groute.tcl flow/congestion.tcl $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_SETTINGS)))
 
-$(LAYOUT_PART_VIEWS): $(LAYOUT_PART_DIR)/9_views_slow.done $(LAYOUT_PART_DIR)/9_views_fast.done
+# From the clock tree on, the partitions' fast views join the fast corner.
+LAYOUT_TOP_LATE = $(LAYOUT_TOP_SETTINGS) LAYOUT_FAST_LIBS="$(LAYOUT_FAST_LIBS)" \
+                  LAYOUT_BLOCK_FAST_LIBS=$(LAYOUT_PART_DIR)/mklu_part_fast.lib
+
+$(eval $(call layout_stage,$(LAYOUT_TOP_DIR),5_cts,flow/cts.tcl,4_place, \
+  flow/cts.tcl $(LAYOUT_LATE_SCRIPTS) $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_LATE)))
+$(eval $(call layout_stage,$(LAYOUT_TOP_DIR),6_route_global,flow/route_global.tcl,5_cts, \
+  flow/route_global.tcl $(LAYOUT_LATE_SCRIPTS) $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_LATE)))
+
+cts-top: $(LAYOUT_TOP_DIR)/5_cts.done
+route-global-top: $(LAYOUT_TOP_DIR)/6_route_global.done
+
+.PHONY: cts-top route-global-top
+
+$(LAYOUT_PART_VIEWS): $(LAYOUT_PART_DIR)/9_views_slow.done $(LAYOUT_PART_DIR)/9_views_fast.done \
+                      $(LAYOUT_PART_DIR)/9_views_typical.done
 
 floorplan-top: $(LAYOUT_TOP_DIR)/3_pins.done
 place-top: $(LAYOUT_TOP_DIR)/4_place.done $(LAYOUT_TOP_DIR)/4_groute.done
