@@ -15,6 +15,10 @@ help:
 	@echo "make test      RTL checks and the testbench under the sign-off command"
 	@echo "make early     constraint and tap checks of every level before routing"
 	@echo "make ci        what CI runs: test, early, flow at full size, equivalence, floorplan check"
+	@echo "make check-route-part  router violations and extracted slack of the routed partition"
+	@echo "make conformance       manufacturability rules on the routed levels"
+	@echo "make scan-part         scan shift through every chain of the routed partition"
+	@echo "make four-state        no control output unknown after reset"
 	@echo "make model     Murphi protocol models (not in CI)"
 	@echo "make signoff   full rebuild of every level and the whole sign-off"
 
@@ -22,6 +26,8 @@ help:
 -include tools/synthesis.mk
 -include tools/layout.mk
 -include tools/equivalence.mk
+-include tools/simulation.mk
+-include scripts/conformance.mk
 
 # ----------------------------------------------------------------------------
 # function checks
@@ -49,6 +55,16 @@ early-part: $(BUILD)/layout/mklu_part/4_place.done
 
 early-top: $(BUILD)/synth/mklu/mklu.v
 	$(SIGNOFF) run signoff/mklu.toml --early $(BUILD)/synth/mklu/mklu.v --out $(BUILD)/signoff/mklu.early
+
+# ----------------------------------------------------------------------------
+# routed levels
+# ----------------------------------------------------------------------------
+
+check-route-part: $(BUILD)/layout/mklu_part/8_final.done
+	python3 scripts/check_route.py mklu_part --drc $(BUILD)/layout/mklu_part/reports/eco_drc.rpt \
+	  --log $(BUILD)/layout/mklu_part/logs/8_final.log
+
+.PHONY: check-route-part
 
 # ----------------------------------------------------------------------------
 # continuous integration

@@ -42,17 +42,24 @@ mkdir -p build/ci
 step test            make test
 step mutants         make mutants
 
-# partition: synthesis to placement
+# partition: synthesis to GDS
 step synth-part      make synth-part
 step place-part      make place-part
 step early-part      make early-part
-step check-part      make check-floorplan
-step equiv-part      make equiv-part
+step route-part      make final-part
+step check-route     make check-route-part
+step conformance     make conformance
+step scan-part       make scan-part
+step equiv-part      make equiv-part-final
 step abstract-part   make abstract-part
 
-# top: synthesis and floorplan
+# reset behaviour of the RTL in four states
+step four-state      make four-state
+
+# top: synthesis to global route
 step synth-top       make synth-top
 step early-top       make early-top
-step floorplan-top   make floorplan-top
+step place-top       make place-top
+step check-floorplan make check-floorplan
 
 summary

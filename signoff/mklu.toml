@@ -34,10 +34,8 @@ sdc  = ["constraints/mklu_shift.sdc"]
 name = "mklu_part"
 lef  = "$part/mklu_part.lef"
 gds  = "$part/final.gds"
-# Only the slow-corner view is written until the partition is routed, so it
-# stands for every corner, as a view with one corner only; the typical and
-# fast views join it then.
-lib  = "$part/mklu_part_slow.lib"
+# One timing view a corner, each written in a session of that corner alone
+lib  = { slow = "$part/mklu_part_slow.lib", typical = "$part/mklu_part_typical.lib", fast = "$part/mklu_part_fast.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"
