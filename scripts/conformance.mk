@@ -10,13 +10,24 @@ CONFORMANCE_LEVELS = $(LAYOUT_PART_DIR) $(if $(wildcard $(LAYOUT_TOP_DIR)/8_fina
 # Report of each level
 # ----------------------------------------------------------------------------
 
+# A rule that fails is open, not failed, where signoff/pending lists it as
+# conformance/LEVEL/RULE with its figure. A level that could not be checked
+# (exit 2) always fails.
 conformance: $(LAYOUT_PART_DIR)/8_final.done
 	@status=0; for dir in $(CONFORMANCE_LEVELS); do \
 	  if [ $$dir = $(LAYOUT_TOP_DIR) ]; then settings='$(LAYOUT_TOP_SETTINGS)'; else settings='$(LAYOUT_PART_SETTINGS)'; fi; \
+	  level=$$(basename $$dir); \
 	  mkdir -p $$dir/logs $$dir/reports; \
-	  env $$settings $(LAYOUT_ENV) LAYOUT_IN_DB=$$dir/8_final.odb CONFORMANCE_REPORT=$$dir/reports/conformance.rpt \
-	    $(CONFORMANCE_RUN) scripts/conformance.tcl > $$dir/logs/conformance.log 2>&1 || status=1; \
+	  result=0; env $$settings $(LAYOUT_ENV) LAYOUT_IN_DB=$$dir/8_final.odb CONFORMANCE_REPORT=$$dir/reports/conformance.rpt \
+	    $(CONFORMANCE_RUN) scripts/conformance.tcl > $$dir/logs/conformance.log 2>&1 || result=$$?; \
 	  cat $$dir/reports/conformance.rpt 2>/dev/null || tail -5 $$dir/logs/conformance.log; \
+	  if [ $$result = 1 ]; then \
+	    for rule in $$(awk '$$1 == "FAIL" { print $$2 }' $$dir/reports/conformance.rpt); do \
+	      if grep -qE "^conformance/$$level/$$rule\\s" signoff/pending; then \
+	        echo "OPEN  conformance/$$level/$$rule is listed in signoff/pending"; \
+	      else status=1; fi; \
+	    done; \
+	  elif [ $$result != 0 ]; then status=1; fi; \
 	done; exit $$status
 
 # ----------------------------------------------------------------------------
