@@ -515,7 +515,18 @@ module mklu_reorder_buffer
   free_of_allocated: assert property (@(posedge clk) disable iff (!rst_n)
     !free_head || allocated[head_position]);
 
-  one_sender: assert property (@(posedge clk) disable iff (!rst_n)
+  // The partitions' cancel registers hold their power-up values until the
+  // first reset reaches them, so this check waits for one. The register only
+  // feeds the check, and synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_sender: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (part_cancel_valid & (part_cancel_valid - 1'b1)) == '0);
 
 endmodule
