@@ -47,6 +47,13 @@ if missing:
     print(f"gds_merge: {len(missing)} cells have no GDS: {' '.join(missing[:20])}", file=sys.stderr)
     sys.exit(1)
 
+# Macros that ship without GDS stay empty, as their foundry view would
+# replace them; the pins and supply bars of their LEF are no drawn layout,
+# and their 24 nm gaps would read as spacing faults.
+for cell in list(layout.each_cell()):
+    if cell.name not in from_gds and any(fnmatch.fnmatch(cell.name, pattern) for pattern in args.allow_empty):
+        cell.clear()
+
 # Cells that the stream files brought in but the design does not use go.
 for cell in list(layout.each_cell()):
     if cell.cell_index() != top.cell_index() and cell.name not in used:
