@@ -8,3 +8,12 @@ r06,f3f3d5c,mklu_part,global route,+12.8,0,,0,,15108,outline 158.976 x 95.04 um 
 r07,f3f3d5c,mklu,global route,-281.0,-410035,,8966,,182155,die 522.72 x 348.48 um; spine 41.9% placed; worst paths scheduler mirror push and offset decode
 r08,189d387,mklu,mutants,,,,,,,28 of 30 main draw and 17 of 20 control caught; 12 bench runs pass
 r09,f3f3d5c,mklu,synthesis,-238,,,,,,179918 cells and 34667 registers; synthesis estimate misses the clock by 238 ps
+r10,d86f603,mklu_part,detailed route,,,,,296,,first route; 296 router violations at west-facing register-file pins; 0 after moving the files off M5 straps and tracks
+r11,c782c2c,mklu_part,detailed route,,,,0,0,,reorder columns in; middle channel widened (537 nets over 381 tracks); clock trunks moved to M5-M6
+r12,a4a7f87,mklu_part,final,-2.0,,+15.9,0,0,11455,first figures read from extraction through SPEF; worst path the seed input
+r13,a4a7f87,mklu_part,final,-14.8,-1264,+12.4,0,0,11455,seed registered; RVT-heavy netlist; routed netlist proved equal to the RTL
+r14,87786bb,mklu,global route (placement judge),-163.1,-136925,,908,,112277,107325 cells after the reorder split; reset gating and read position to the far partitions worst
+r15,b15367b,mklu_part,final,-7.1,-7,+12.0,0,0,11379,LVT logic; 28324 cells; one failing output; conformance open on 41 trunk shapes; scan shift 10 of 10; equivalent
+r15,b15367b,mklu,global route (placement judge),-76.0,-18280,,1079,,,LVT logic; 109708 cells; 114 endpoints under -37 ps (unpack 69, scheduler 25)
+r16,b15367b,mklu,clock tree,-228.1,-1815679,-234.9,,,,first top clock tree from the stock builder: latency 459 to 745 ps, skew 286 ps; global route stopped on congestion in the west channel
+r17,b15367b,mklu_part,sign-off,,,,,,,first whole sign-off: 24 checks pass (slack and hold at both corners among them); gatesim, ir (2.7% of 1%) and drc (M4.S.2 at macro pins) fail

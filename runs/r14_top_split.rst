@@ -1,0 +1,63 @@
+===================================================
+r14 to r17: the top after the split, and sign-off
+===================================================
+
+r14: the top after the reorder split (87786bb)
+==============================================
+
+With the reorder columns in the partitions and the shorter offset decode,
+unpack and scheduler paths, the top synthesized to 107,325 cells and 19,936
+flops (179,918 and 34,667 before). It now fits a sign-off level of this
+machine (about 110,000 cells), and stays above the specification's 76,000.
+Judged at global route after placement:
+
+==========================  ==============  ==============  ==============
+Figure                      r07             r14             r15 (LVT)
+==========================  ==============  ==============  ==============
+top cells                   179,918         107,325         109,708
+overflow, tracks            8,966           908             1,079
+WNS                         -281.0 ps       -163.1 ps       -76.0 ps
+TNS                         -410,035 ps     -136,925 ps     -18,280 ps
+==========================  ==============  ==============  ==============
+
+The worst r14 paths were the result valid, gated by the reset synchronizer
+in the southwest corner (-163 ps), and the resolver's take position into
+partition 5 (-142 ps). The result port now has a synchronizer of its own and
+each partition its own copy of the read position (b15367b). Synthesis then
+mapped the logic to LVT alone (r15). Of the endpoints of r15, 114 are under
+-37 ps: 69 in the unpack (the key register into partition 5, -76 ps, and the
+offset decode's base selects, -66 ps), 25 in the scheduler, 10 at partition
+5's inputs and 8 in control.
+
+r16: the top's first clock tree (b15367b)
+=========================================
+
+The stock tree builder, run on the placed top with the partitions as
+macros, gave a latency of 459 to 745 ps and a skew of 286 ps, against the
+specification's 640 ps and 120 ps, and global route then stopped on
+congestion near (14.8, 92.3) um, in the west channel of the registers and
+clock root::
+
+  [WARNING GRT-9012] 2% of the die asks for more than detailed routing can
+  fill, up to 174% near (14.8, 92.3) um.
+
+The trunk from the southwest corner along the spine has to be built by
+script, as the plan says, with the partitions' own insertion (150 to 230 ps)
+balanced into it. That is the next work for the top.
+
+r17: the partition's first whole sign-off (b15367b)
+===================================================
+
+``signoff run signoff/mklu_part.toml`` took 19 minutes with 4 cores. Of 27
+checks, 24 passed, setup and hold at the slow and fast corners among them,
+and three failed:
+
+* gatesim: the top's check that one partition at most sends a cancel fired
+  in the first cycle, before any reset had reached the partitions' power-up
+  state. The check now waits for a reset.
+* drc: 164 markers of M4.S.2 at a register file's pins, between the pin
+  and the supply bar that the LEF puts 24 nm from it. Macros that have no
+  GDS are now left empty in the stream, as their own layout replaces them.
+* ir: 2.70% on VDD and 2.74% on VSS, at a carry file in the north-east,
+  against the partition's share of 1%. The grid needs more metal from M6
+  down to the register files; this is open.
