@@ -406,16 +406,27 @@ module mklu_bank
   // Checks
   // ----------------------------------------------------------------------------
 
-  no_pop_without_credit: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks wait for a first reset, since a gate-level partition or a
+  // random start state gives unrelated power-up values before it. Only the
+  // checks read this register, and synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_pop_without_credit: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !pop_now || credit != '0);
 
-  credit_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+  credit_in_range: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     credit <= CREDIT_W'(RESP_QUEUE_DEPTH));
 
-  bucket_port_single: assert property (@(posedge clk) disable iff (!rst_n)
+  bucket_port_single: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(pop_now && bucket_write));
 
-  no_request_in_clear: assert property (@(posedge clk) disable iff (!rst_n)
+  no_request_in_clear: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !clearing || (port_valid == '0 && !compare_valid));
 
 endmodule

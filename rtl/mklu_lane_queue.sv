@@ -134,10 +134,21 @@ module mklu_lane_queue
   // Checks
   // ----------------------------------------------------------------------------
 
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks wait for a first reset, since a gate-level partition or a
+  // random start state gives unrelated power-up values before it. Only the
+  // checks read this register, and synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(push && occupied[DEPTH-1] && !grant_valid));
 
-  grant_of_entry: assert property (@(posedge clk) disable iff (!rst_n)
+  grant_of_entry: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !grant_valid || (grant_sel ? occupied[1] : occupied[0]));
 
 endmodule

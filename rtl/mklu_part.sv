@@ -432,7 +432,18 @@ module mklu_part
   // Every bank starts and ends its clear on the same edges.
   assign table_busy = bank_busy[0];
 
-  busy_banks_agree: assert property (@(posedge core_clk) disable iff (!rst_n)
+  // The checks wait for a first reset, since a gate-level partition or a
+  // random start state gives unrelated power-up values before it. Only the
+  // checks read this register, and synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  busy_banks_agree: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen)
     bank_busy == '0 || bank_busy == '1);
 
 endmodule

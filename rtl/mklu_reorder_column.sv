@@ -298,13 +298,24 @@ module mklu_reorder_column
     end
   end
 
-  response_to_waiting_entry: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks wait for a first reset, since a gate-level partition or a
+  // random start state gives unrelated power-up values before it. Only the
+  // checks read this register, and synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  response_to_waiting_entry: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (resp_valid & ~port_waiting) == '0);
 
-  distinct_port_entries: assert property (@(posedge clk) disable iff (!rst_n)
+  distinct_port_entries: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     resp_valid != 2'b11 || port_position[0] != port_position[1]);
 
-  drain_of_pending: assert property (@(posedge clk) disable iff (!rst_n)
+  drain_of_pending: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (drain_clear & ~pending) == '0);
 
 endmodule

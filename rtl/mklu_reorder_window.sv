@@ -95,13 +95,24 @@ module mklu_reorder_window
   // Checks
   // ----------------------------------------------------------------------------
 
-  no_write_to_occupied: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks wait for a first reset, since a gate-level partition or a
+  // random start state gives unrelated power-up values before it. Only the
+  // checks read this register, and synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_write_to_occupied: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (slot_load & occupied) == '0);
 
-  distinct_port_slots: assert property (@(posedge clk) disable iff (!rst_n)
+  distinct_port_slots: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (write0 & write1) == '0);
 
-  pop_of_occupied: assert property (@(posedge clk) disable iff (!rst_n)
+  pop_of_occupied: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !pop || head_valid);
 
 endmodule

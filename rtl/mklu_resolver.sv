@@ -536,10 +536,21 @@ module mklu_resolver
   // Assertions
   // ==========================================================================
 
-  probe_starts_closed: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks wait for a first reset, since a gate-level partition or a
+  // random start state gives unrelated power-up values before it. Only the
+  // checks read this register, and synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  probe_starts_closed: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(select_valid && select_is_first && !select_is_load) || !(hold_state || open_state || owed_state));
 
-  no_partial_at_last: assert property (@(posedge clk) disable iff (!rst_n)
+  no_partial_at_last: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(select_valid && select_partial && select_last));
 
 endmodule

@@ -327,10 +327,21 @@ module mklu_result_packer
   // Assertions
   // ==========================================================================
 
-  taken_when_ready: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks wait for a first reset, since a gate-level partition or a
+  // random start state gives unrelated power-up values before it. Only the
+  // checks read this register, and synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  taken_when_ready: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !beat_valid || ready);
 
-  no_push_when_full: assert property (@(posedge clk) disable iff (!rst_n)
+  no_push_when_full: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(push && skid_valid));
 
 endmodule

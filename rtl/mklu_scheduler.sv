@@ -474,34 +474,45 @@ module mklu_scheduler
     end
   end
 
+  // The checks wait for a first reset, since a gate-level partition or a
+  // random start state gives unrelated power-up values before it. Only the
+  // checks read this register, and synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // no grant outside the window
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     outside_window == '0);
 
   // at most two grants per bank, one in load mode
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     bank_over_granted == '0);
 
   // one grant per lane, one lane per bank port
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     lane_kept_twice == '0 && port_taken_twice == '0);
 
   // load grants to one bank at least two cycles apart
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !load_mode || ($past(bank_granted) & bank_granted) == '0);
 
   // mirror and lane queue never overflow
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     lane_overflow == '0);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     lane_push_unexpected == '0);
 
   // no lane counts more entries than its queue holds
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     lane_above_depth == '0);
 
   // the bank cannot pop past a waiting entry
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     pop_below_base == '0);
 
 endmodule
