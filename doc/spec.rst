@@ -249,36 +249,26 @@ the beat's acceptance. The testbench measures 24 cycles.
 4 Size
 ======
 
-The table below gives the sizes measured at first synthesis against the
-plan.
+The table below gives the sizes measured at synthesis against the plan.
+The first synthesis is shown beside the current one, after the reorder
+buffer's lane columns moved into the partitions (Design Review, R16).
 
-==========================  ==============  ============  ===================
-Level                       Cells           Flops         Plan (cells)
-==========================  ==============  ============  ===================
-partition ``mklu_part``     about 17,500    about 6,100   42,000
-top ``mklu``, own logic     about 176,000   about 35,500  38,000 to 65,000
-whole unit                  about 280,000                 290,000
-==========================  ==============  ============  ===================
+==========================  ===============  ===============  ===================
+Level                       First synthesis  Current          Plan (cells)
+==========================  ===============  ===============  ===================
+partition ``mklu_part``     17,907           28,324           42,000
+top ``mklu``, own logic     179,918          109,708          38,000 to 65,000
+whole unit                  287,000          279,700          290,000
+==========================  ===============  ===============  ===================
 
-The partition came out at less than half its plan, and ``LANES_PER_PART``
-stays at 2, the top of its range. The design is not padded to reach the
-planned size. The total is close to the plan, but the top holds far more than
-planned. Its largest units, in flops at first synthesis, are listed below.
-
-==========================  ============
-Unit                        Flops
-==========================  ============
-reorder buffer              13,600
-unpack                      5,600
-response crossbar           4,500
-resolver                    4,300
-request crossbar            2,900
-scheduler                   1,800
-==========================  ============
-
-The unpack was then cut by about 2,500 flops, to one skid beat and the unpack
-register. The top's logic stands in the spine between the partition rows, so
-the spine is the binding constraint of the floorplan (section 5.3).
+``LANES_PER_PART`` stays at 2, the top of its range, and the design is not
+padded to reach the planned size. The top still holds far more than
+planned: the unpack and offset decode (about 23,000 cells), both crossbars
+(about 21,000 each), the resolver (17,000) and the scheduler (16,000). It
+now fits a sign-off level of about 110,000 cells, and stays above the
+specification's ceiling of 76,000. The top's logic stands in the spine
+between the partition rows, so the spine is the binding constraint of the
+floorplan (section 5.3).
 
 5 Floorplan and clocking
 ========================

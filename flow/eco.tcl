@@ -60,13 +60,7 @@ foreach net [dict values $touched] {
 puts "eco: [dict size $touched] nets rerouted"
 
 global_route -end_incremental
-set fillers {}
-foreach vt {R L SL} {
-  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${name}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
+filler_placement $fill_cells
 global_connect
 check_placement
 

@@ -21,12 +21,7 @@ set_propagated_clock [all_clocks]
 save_stage 8_final
 write_def     $out/final.def
 # Fill, decap and tap cells have no logic and stay out of the netlist.
-set physical_cells {}
-foreach vt {R L SL} {
-  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10 TAPCELL} {
-    lappend physical_cells ${name}_ASAP7_75t_$vt
-  }
-}
+set physical_cells [concat $fill_cells [lmap vt {R L SL} { format TAPCELL_ASAP7_75t_%s $vt }]]
 write_verilog -remove_cells $physical_cells $out/final.v
 write_sdc     $out/final.sdc
 

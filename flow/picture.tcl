@@ -8,9 +8,9 @@ foreach lef $::env(LAYOUT_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # The display is set through save_image, since the GUI's own controls are
-# not there without a window. Wires and the power grid are left out: at this
-# size they would cover the cells, macros and partitions.
-set hidden {Nets/Signal Nets/Clock Nets/Power Nets/Ground Misc/Instances/Names}
+# not there without a window. The power grid is left out, as it would cover
+# the signal and clock wires and the macros.
+set hidden {Nets/Power Nets/Ground Misc/Instances/Names}
 set options {}
 foreach control $hidden {
   lappend options -display_option [list $control false]

@@ -17,15 +17,8 @@ set_global_routing_layer_adjustment M2-$rule_top_layer 0.25
 global_route -congestion_iterations 50
 
 # Fill goes in ahead of the router, since decap cells placed after it can
-# break the spacing to its wires. Each threshold flavour has its own
-# implant, so each gets its own fillers.
-set fillers {}
-foreach vt {R L SL} {
-  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${name}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
+# break the spacing to its wires.
+filler_placement $fill_cells
 global_connect
 check_placement
 
@@ -53,7 +46,7 @@ if {[check_antennas -report_file $reports/route_antennas.rpt] > 0} {
   repair_antennas
   remove_fillers
   detailed_placement
-  filler_placement $fillers
+  filler_placement $fill_cells
   global_connect
   detailed_route -output_drc $reports/route_drc.rpt -verbose 1 \
     -bottom_routing_layer M1 -top_routing_layer $rule_route_top_layer

@@ -83,6 +83,18 @@ if {![dict exists $vt_count SL]} {
 }
 
 # ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Each threshold flavour has its own implant, so each gets its own fillers.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Units and saving
 # ----------------------------------------------------------------------------
 

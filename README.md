@@ -3,53 +3,72 @@
 MKLU is the map-key lookup unit of a columnar scan accelerator: 12 lanes and
 12 hash banks in six hardened partitions (`mklu_part`) about a horizontal
 spine, with the top (`mklu`) holding unpack, offset decode, scheduler,
-crossbars, reorder buffer, resolver and AXI4-Lite registers. It targets
-ASAP7 at a 1.35 GHz core clock. The specification is `doc/spec.rst`, the
-ports and registers `doc/interface.rst`, the units `doc/microarchitecture.rst`
+crossbars, the reorder buffer's beat state, resolver and AXI4-Lite
+registers. Each partition holds two lanes, their banks and their reorder
+columns. It targets ASAP7 at a 1.35 GHz core clock. The specification is
+`doc/spec.rst`, the ports and registers `doc/interface.rst`, the units
+`doc/microarchitecture.rst`, the integration notes `doc/integration.rst`
 and the review table `doc/design_review.rst`.
 
-![placed partition](doc/images/mklu_part_placed.png)
+![routed partition](doc/images/mklu_part_routed.png)
 
-The picture is the partition after placement (run r02; its cells are not drawn yet, only the outline and macros): bucket RAMs at the
-east and west edges, register files along the north edge, logic between.
+The picture is the routed partition of run r15 (signal and clock wires,
+supply left out; drawn by `make picture-part`): bucket RAMs at the east and
+west edges, register files along the north edge, the logic between them,
+pins along the spine edge to the south.
 
 ## Targets and results
 
-Each figure names its run; `runs/runs.csv` gives the commit of each run.
+Each figure names its run; `runs/runs.csv` gives the commit of each run, and
+the figures below come from commits b15367b and later.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained probe rate | 8,000 entries per 1,000 cycles | 8,928 | r04 |
-| First result of a contention-free beat | 24 cycles after acceptance | 24 | r04 |
-| Bench runs | all pass | 12 of 12 | r08 |
-| Mutants, main draw / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | r08 |
-| Partition placed WNS at SS, OCV | -37 ps or better | +22.9 ps | r02 |
-| Partition global-route overflow | 0 | 0 tracks, +12.8 ps (158.976 um wide for the spine) | r06 |
-| Top cells | 76,000 planned (114,000 ceiling) | 179,918 (open) | r09 |
-| Top placement | placed within 5% of the period, no overflow | placed; global route -281 ps, overflow 8,966 tracks (open) | r07 |
-| Sign-off of either level | SIGNOFF PASS | not run whole (open) | none |
+| Sustained probe rate | 8,000 entries per 1,000 cycles | 8,941 | bench at b15367b |
+| First result of a contention-free beat | 24 cycles after acceptance | 24 | bench at b15367b |
+| Bench runs | all pass | 12 of 12 | bench at b15367b |
+| Mutants, main draw / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 (before the reorder split) | r08 |
+| Partition cells | 84,000 | 28,324 | r15 |
+| Partition routed, extracted setup / hold at SS and FF | 0 ps | -7.06 ps (open) / +12.01 ps | r15 |
+| Partition router violations | 0 | 0 | r15 |
+| Partition sign-off slack, both corners | SIGNOFF PASS | slack check passes; gatesim, drc, ir failed | r17 |
+| Partition static IR drop | 1% | 2.70% VDD, 2.74% VSS (open) | r17 |
+| Conformance of the routed partition | no violation | reserve and padding pass; 41 clock trunk shapes below M5 (open) | r15 |
+| Scan shift through every partition chain | all chains | 10 of 10 | r15 |
+| Routed partition equal to RTL | proved | proved | r15 |
+| Four-state reset, top control outputs | none unknown | 11 of 11 known | b15367b |
+| Top cells | 76,000 | 109,708 (open) | r15 |
+| Top placement judged at global route | within 5% of the period | -76.0 ps, overflow 1,079 tracks (open) | r15 |
+| Top clock tree | 640 ps insertion, 120 ps skew | 459 to 745 ps, 286 ps skew (open) | r16 |
+| Sign-off of the top | SIGNOFF PASS | not run whole (open) | none |
 
 ## Closed and open
 
 Closed: the RTL of both levels at full size, the reference model and the
 self-checking bench, constraints by mode, synthesis of both levels, the
-partition's floorplan, grid, rules and placement, the early constraint runs
-of both levels, and the partition's equivalence proof.
+partition's floorplan, grid, rules, placement, clock tree, routing, ECO
+stage, GDS and timing views at three corners, the partition's routed
+equivalence proof and scan shift, and the four-state reset run.
 
-Open: the top's own logic is far larger than planned; with the spine widened
-to 158.4 um the top places but still overflows by 8,966 tracks and misses
-setup by 281 ps in two deep logic paths (r07);
-the partition's typical and fast timing views, clock trees, routing and the
-whole sign-off are not done. `signoff/pending` lists each open sign-off item.
+Open: the partition's IR drop, one output path 7 ps short on extracted
+wires (sign-off's own slack check passes), and clock trunk shapes below M5;
+the top's size (the plan's split puts most logic at the top), its timing at
+placement (114 endpoints under -37 ps, in the unpack and scheduler), its
+clock trunk, which must be built by script from the southwest corner, and
+its routing and whole sign-off. `signoff/pending` lists each open item with
+its figure. The design is not signed off.
 
 ## Use
 
 The test command is `make ci` (what `.ci/run` runs): the function checks and
-mutants under the sign-off command, partition synthesis, placement, early run,
-floorplan check and equivalence, then top synthesis, early run and floorplan.
-`make model` runs the Murphi protocol models (not in CI).
+mutants under the sign-off command, the partition from synthesis to GDS with
+its early run, route check, conformance report, scan shift, routed
+equivalence and views, the four-state reset run, then the top's synthesis,
+early run and placement, and the floorplan check of both levels. `make model`
+runs the Murphi protocol models (not in CI).
 
 Tools needed: the `signoff` command (the project's sign-off), Yosys,
-OpenROAD, Verilator, Python 3, GNU make, rumur for `make model`, and the
-synthesis, place-and-route, simulation and equivalence tools named in
-`tools/README.rst`, which also says which tool runs each step.
+OpenROAD, KLayout with its Python module, Verilator, Python 3, GNU make,
+rumur for `make model`, and the synthesis, place-and-route, simulation and
+equivalence tools named in `tools/README.rst`, which also says which tool
+runs each step.
