@@ -212,7 +212,7 @@ place-top: $(LAYOUT_TOP_DIR)/4_place.done $(LAYOUT_TOP_DIR)/4_groute.done
 # Pictures and checks
 # ----------------------------------------------------------------------------
 
-LAYOUT_PICTURE_WIDTH := 480
+LAYOUT_PICTURE_WIDTH := 640
 
 # $(call layout_picture,DIR,DESIGN,STAGE,LEFS)
 define layout_picture
@@ -223,7 +223,7 @@ $(1)/$(2).png: $(1)/$(3).done flow/picture.tcl
 	  > $(1)/logs/picture.log 2>&1 || { tail -20 $(1)/logs/picture.log; exit 1; }
 endef
 
-$(eval $(call layout_picture,$(LAYOUT_PART_DIR),mklu_part,4_place,))
+$(eval $(call layout_picture,$(LAYOUT_PART_DIR),mklu_part,8_final,))
 # At the top's scale the cells are too small to draw, so its picture shows
 # the floorplan: partitions, spine, channels and pins.
 $(eval $(call layout_picture,$(LAYOUT_TOP_DIR),mklu,3_pins,$(LAYOUT_PART_DIR)/mklu_part.lef))
