@@ -503,21 +503,9 @@ module mklu_reorder_buffer
                          && !beat_decoded[row_position]
                          && beat_upper[row_position] == row_taken_beat[BEAT_W-1:ROB_INDEX_W];
 
-  allocation_in_order: assert property (@(posedge clk) disable iff (!rst_n)
-    !alloc_taken || (alloc_position == tail_position && !allocated[alloc_position]));
-
-  row_ends_once: assert property (@(posedge clk) disable iff (!rst_n)
-    !row_taken || row_target_ready);
-
-  row_after_allocation: assert property (@(posedge clk) disable iff (!rst_n)
-    !row_valid || allocated[row_beat[ROB_INDEX_W-1:0]]);
-
-  free_of_allocated: assert property (@(posedge clk) disable iff (!rst_n)
-    !free_head || allocated[head_position]);
-
-  // The partitions' cancel registers hold their power-up values until the
-  // first reset reaches them, so this check waits for one. The register only
-  // feeds the check, and synthesis removes it.
+  // The checks wait for a first reset, since a gate-level partition or a
+  // random start state gives unrelated power-up values before it. Only the
+  // checks read this register, and synthesis removes it.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -525,6 +513,18 @@ module mklu_reorder_buffer
       reset_seen <= 1'b1;
     end
   end
+
+  allocation_in_order: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !alloc_taken || (alloc_position == tail_position && !allocated[alloc_position]));
+
+  row_ends_once: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !row_taken || row_target_ready);
+
+  row_after_allocation: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !row_valid || allocated[row_beat[ROB_INDEX_W-1:0]]);
+
+  free_of_allocated: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !free_head || allocated[head_position]);
 
   one_sender: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (part_cancel_valid & (part_cancel_valid - 1'b1)) == '0);
