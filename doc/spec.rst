@@ -263,7 +263,7 @@ whole unit                  287,000          279,700          290,000
 
 ``LANES_PER_PART`` stays at 2, the top of its range, and the design is not
 padded to reach the planned size. The top still holds far more than
-planned: the unpack and offset decode (about 23,000 cells), both crossbars
+planned: the unpack and offset decode (about 27,000 cells), both crossbars
 (about 21,000 each), the resolver (17,000) and the scheduler (16,000). It
 now fits a sign-off level of about 110,000 cells, and stays above the
 specification's ceiling of 76,000. The top's logic stands in the spine

@@ -61,3 +61,22 @@ and three failed:
 * ir: 2.70% on VDD and 2.74% on VSS, at a carry file in the north-east,
   against the partition's share of 1%. The grid needs more metal from M6
   down to the register files; this is open.
+
+r18: the unpack and offset decode withdrawn (d76f145)
+=====================================================
+
+The mutant check simulates the RTL as synthesis reads it before it draws
+any mutant. With the shorter unpack and offset decode of f4e4683 that base
+run failed the contention and offsets runs, while the same RTL passed in
+the simulator::
+
+  error run: with no mutant on, run test=contention of mklu_tb does not pass
+  on the RTL as Yosys reads it: BENCH ERROR [queued probes] cycle 2000:
+  row 1: extra pair slot 1890
+
+Putting back the earlier unpack and offset decode alone cured contention
+and offsets; the scheduler was not the cause. The cause inside the two
+units was not found. Both units, and the control unit whose hold timing
+the new unpack relied on, went back to their earlier form, with the cfg
+reset fix kept in control. The top's figures of r15 come from the withdrawn
+units; the top's timing at placement must be judged again.
