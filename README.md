@@ -38,7 +38,7 @@ the figures below come from commits b15367b and later.
 | Routed partition equal to RTL | proved | proved | r15 |
 | Four-state reset, top control outputs | none unknown | 11 of 11 known | b15367b |
 | Top cells | 76,000 | 109,708 (open) | r15 |
-| Top placement judged at global route | within 5% of the period | -76.0 ps, overflow 1,079 tracks (open) | r15 |
+| Top placement judged at global route | within 5% of the period | -76.0 ps, overflow 1,079 tracks, with unpack and offset decode since withdrawn (open) | r15, r18 |
 | Top clock tree | 640 ps insertion, 120 ps skew | 459 to 745 ps, 286 ps skew (open) | r16 |
 | Sign-off of the top | SIGNOFF PASS | not run whole (open) | none |
 
@@ -55,7 +55,10 @@ wires (sign-off's own slack check passes), and clock trunk shapes below M5;
 the top's size (the plan's split puts most logic at the top), its timing at
 placement (114 endpoints under -37 ps, in the unpack and scheduler), its
 clock trunk, which must be built by script from the southwest corner, and
-its routing and whole sign-off. `signoff/pending` lists each open item with
+its routing and whole sign-off. A shorter unpack and offset decode were
+withdrawn because the RTL as synthesis reads it failed two bench runs that
+the simulator passed (r18); that difference is not found yet, and the top's
+timing must be judged again with the earlier units. `signoff/pending` lists each open item with
 its figure. The design is not signed off.
 
 ## Use
