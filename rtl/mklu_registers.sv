@@ -71,13 +71,6 @@ module mklu_registers (
   logic        read_known;
   logic [31:0] read_value;
 
-  logic [31:0] seen_load_inserted;
-  logic [31:0] seen_load_duplicate;
-  logic [31:0] seen_load_rejected;
-  logic [31:0] seen_probe_entries;
-  logic [31:0] seen_probe_pairs;
-  logic [31:0] seen_probe_rows;
-
   // write channels
   // Ready is gated by the synchronized reset, which asserts at once, so no
   // transfer is taken while the registers are in reset.
@@ -178,20 +171,6 @@ module mklu_registers (
     end
   end
 
-  // counter copies
-  // The counters change on every core_clk edge. They are copied here with
-  // no logic in between, so the read multiplexer runs from this clock and
-  // has the whole cfg_clk period. A read returns the counts of the cfg_clk
-  // edge before the one that accepts its address.
-  always_ff @(posedge clk) begin
-    seen_load_inserted  <= count_load_inserted;
-    seen_load_duplicate <= count_load_duplicate;
-    seen_load_rejected  <= count_load_rejected;
-    seen_probe_entries  <= count_probe_entries;
-    seen_probe_pairs    <= count_probe_pairs;
-    seen_probe_rows     <= count_probe_rows;
-  end
-
   // read channel
   assign s_axil_arready = ~rvalid_q & rst_n;
   assign read_now       = s_axil_arvalid & s_axil_arready;
@@ -204,12 +183,12 @@ module mklu_registers (
       ADDR_STATUS:         read_value = {27'd0, status};
       ADDR_SEED_LO:        read_value = ctrl_seed[31:0];
       ADDR_SEED_HI:        read_value = ctrl_seed[63:32];
-      ADDR_LOAD_INSERTED:  read_value = seen_load_inserted;
-      ADDR_LOAD_DUPLICATE: read_value = seen_load_duplicate;
-      ADDR_LOAD_REJECTED:  read_value = seen_load_rejected;
-      ADDR_PROBE_ENTRIES:  read_value = seen_probe_entries;
-      ADDR_PROBE_PAIRS:    read_value = seen_probe_pairs;
-      ADDR_PROBE_ROWS:     read_value = seen_probe_rows;
+      ADDR_LOAD_INSERTED:  read_value = count_load_inserted;
+      ADDR_LOAD_DUPLICATE: read_value = count_load_duplicate;
+      ADDR_LOAD_REJECTED:  read_value = count_load_rejected;
+      ADDR_PROBE_ENTRIES:  read_value = count_probe_entries;
+      ADDR_PROBE_PAIRS:    read_value = count_probe_pairs;
+      ADDR_PROBE_ROWS:     read_value = count_probe_rows;
       default: begin
         read_value = 32'd0;
         read_known = 1'b0;
