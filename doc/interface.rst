@@ -160,9 +160,7 @@ Bit    Name        Access  Meaning
 A write of 1 to bit 4 of STATUS (with ``s_axil_wstrb[0]``) clears OFF_ERROR.
 An offset error in the same core cycle as the clear keeps the flag set. The
 counters count in the ``core_clk`` domain, wrap at 2^32 and are zeroed by a
-core reset. The load counters are also zeroed by a table clear. A read
-returns a counter as it stood at the ``cfg_clk`` edge before the one that
-accepts the read address.
+core reset. The load counters are also zeroed by a table clear.
 
 2.1 Transfers
 -------------

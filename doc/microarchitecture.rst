@@ -418,9 +418,7 @@ a write that clears OFF_ERROR each flip a toggle register in ``cfg_clk``,
 which the core compares with a copy one ``core_clk`` cycle old. While the
 register reset is asserted, the toggles return to 0 and the core ignores
 their changes, so a reset of the ``cfg_clk`` domain alone starts no clear and
-clears no status. The six counters are copied into ``cfg_clk`` registers
-with no logic between, and a read returns the counts of the ``cfg_clk`` edge
-before the one that accepts its address.
+clears no status.
 
 The core asserts ``hold`` while a clear is requested or running, or while
 the registered mode or seed differs from the one in effect. With ``hold``
