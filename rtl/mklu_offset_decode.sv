@@ -815,8 +815,19 @@ module mklu_offset_decode
   // Checks
   // ==========================================================================
 
+  // The checks wait for a first reset, since a gate-level partition or a
+  // random start state gives unrelated power-up values before it. Only the
+  // checks read this register, and synthesis removes it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(off_accept && !off_room));
       assert (!(preconsume && beat_release));
       assert (!(beat_release && head_stored && !stored_complete));
