@@ -80,3 +80,9 @@ units was not found. Both units, and the control unit whose hold timing
 the new unpack relied on, went back to their earlier form, with the cfg
 reset fix kept in control. The top's figures of r15 come from the withdrawn
 units; the top's timing at placement must be judged again.
+
+The same base run then failed the resets_random run (LOAD_INSERTED read as
+0x12f against 0x12b), first with the counters' cfg_clk copies and, once
+those were taken out, with the seed register of the partition; with both
+taken out it passes. The partition figures of r15 come from the netlist
+with the seed register.
