@@ -212,7 +212,9 @@ that distributes the core reset and the divider.
   SEED at its next idle point.
 * The clock divider is reset only while both resets are asserted, so
   ``cfg_clk`` keeps running through either reset alone and ``cfg_clk_out``
-  keeps its phase.
+  keeps its phase. From the second ``core_clk`` rising edge at which both
+  resets are asserted, and for as long as both stay asserted,
+  ``cfg_clk_out`` is held low.
 
 The release of each reset and the first transfers after it are given in the
 Interfaces document, section 3.
