@@ -220,6 +220,8 @@ module mklu_tb;
   logic        cfg_before_edge;
   logic        cfg_last_edge;
   int          divider_settle;
+  int          both_reset_edges;
+  longint      held_low_edges;
   longint      cfg_cycle;
   logic        snap_awready;
   logic        snap_wready;
@@ -247,6 +249,7 @@ module mklu_tb;
     $display("results: %0d rows, %0d pairs, %0d of them continued", total_rows, total_pairs,
              total_continued);
     $display("FIGURE cycles %0d", cycle);
+    $display("cfg_clk_out checked low on %0d edges in reset", held_low_edges);
     if (errors == 0) begin
       $display("test %s: all checks passed", test_name);
       $display("BENCH PASS");
@@ -487,6 +490,19 @@ module mklu_tb;
       divider_settle--;
     else if (checks_on && !scan_clocked && cfg_before_edge == cfg_last_edge)
       fail("cfg_clk_out lost its phase");
+
+    // cfg_clk_out held low through a reset of both domains
+    if (!scan_clocked && !core_rst_n && !cfg_rst_n) begin
+      if (both_reset_edges >= 2) begin
+        held_low_edges++;
+        if (cfg_before_edge !== 1'b0)
+          fail("cfg_clk_out high while both resets are held");
+      end else begin
+        both_reset_edges++;
+      end
+    end else begin
+      both_reset_edges = 0;
+    end
     if (!scan_clocked)
       take_snapshot();
 
@@ -1311,6 +1327,8 @@ module mklu_tb;
     cfg_before_edge = 1'b0;
     cfg_last_edge = 1'b0;
     divider_settle = 4;
+    both_reset_edges = 0;
+    held_low_edges = 0;
     cfg_cycle = 0;
     axi_background = 1'b0;
     reset_background = 1'b0;
@@ -1336,6 +1354,9 @@ module mklu_tb;
     $display("test %s, core_clk period %0.4f ns", test_name, period_ns);
 
     // first reset at its minimum length, then the table clear
+    #0.01;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
     repeat (2) @(posedge core_clk);
     checks_on = 1'b1;
     repeat (6) @(posedge core_clk);
