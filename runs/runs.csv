@@ -19,3 +19,4 @@ r16,b15367b,mklu,clock tree,-228.1,-1815679,-234.9,,,,first top clock tree from 
 r17,b15367b,mklu_part,sign-off,,,,,,,first whole sign-off: 24 checks pass (slack and hold at both corners among them); gatesim, ir (2.7% of 1%) and drc (M4.S.2 at macro pins) fail
 r18,d76f145,mklu,mutants (base run),,,,,,,base run failed contention and offsets on the RTL as synthesis reads it with the units of f4e4683; unpack and offset decode withdrawn
 r19,66f77f2,mklu,mutants (base run),,,,,,,resets_random failed on the RTL as synthesis reads it with counter copies and with the partition's seed register; both taken out
+r20,5cdc597,mklu,mutants and bench,,,,,,,26 of 30 main and 19 of 20 control caught; 12 of 12 bench runs; 8928 entries per 1000 cycles; latency 24

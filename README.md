@@ -20,14 +20,15 @@ pins along the spine edge to the south.
 ## Targets and results
 
 Each figure names its run; `runs/runs.csv` gives the commit of each run, and
-the figures below come from commits b15367b and later.
+the figures below come from commits b15367b and later; layout figures of r15
+and r17 predate the withdrawal of r18 and r19.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained probe rate | 8,000 entries per 1,000 cycles | 8,941 | bench at b15367b |
-| First result of a contention-free beat | 24 cycles after acceptance | 24 | bench at b15367b |
-| Bench runs | all pass | 12 of 12 | bench at b15367b |
-| Mutants, main draw / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 (before the reorder split) | r08 |
+| Sustained probe rate | 8,000 entries per 1,000 cycles | 8,928 | r20 (5cdc597) |
+| First result of a contention-free beat | 24 cycles after acceptance | 24 | r20 (5cdc597) |
+| Bench runs | all pass | 12 of 12 | r20 (5cdc597) |
+| Mutants, main draw / control | 26 of 30 / 14 of 20 | 26 of 30 / 19 of 20 | r20 (5cdc597) |
 | Partition cells | 84,000 | 28,324 | r15 |
 | Partition routed, extracted setup / hold at SS and FF | 0 ps | -7.06 ps (open) / +12.01 ps | r15 |
 | Partition router violations | 0 | 0 | r15 |
