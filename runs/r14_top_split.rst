@@ -86,3 +86,20 @@ The same base run then failed the resets_random run (LOAD_INSERTED read as
 those were taken out, with the seed register of the partition; with both
 taken out it passes. The partition figures of r15 come from the netlist
 with the seed register.
+
+r20: mutants of the current RTL (5cdc597)
+=========================================
+
+The main draw caught 26 of 30 (bar 26) once the bench checked that
+``cfg_clk_out`` is held low under both resets, which caught the divider's
+reset mutant; the control draw caught 19 of 20. The survivors are listed as
+weaknesses of the bench, not yet given a better test:
+
+* 8: the load-insert count takes lane 6's second response port as valid
+  whenever its load outcome reads inserted.
+* 12: a bank's response sequence bit 4 loads without its compare valid.
+* 13: a bank's compare clock gate is always enabled (power only).
+* 28: bit 3 of a cancel target written into partition 2's reorder column
+  held at 1.
+* 102 (control): the allocation of buffer position 30 inverted in the beat
+  load condition.
