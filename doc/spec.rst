@@ -258,17 +258,17 @@ buffer's lane columns moved into the partitions (Design Review, R16).
 ==========================  ===============  ===============  ===================
 Level                       First synthesis  Current          Plan (cells)
 ==========================  ===============  ===============  ===================
-partition ``mklu_part``     17,907           28,324           42,000
-top ``mklu``, own logic     179,918          109,708          38,000 to 65,000
-whole unit                  287,000          279,700          290,000
+partition ``mklu_part``     17,907           28,155           42,000
+top ``mklu``, own logic     179,918          114,798          38,000 to 65,000
+whole unit                  287,000          283,700          290,000
 ==========================  ===============  ===============  ===================
 
 ``LANES_PER_PART`` stays at 2, the top of its range, and the design is not
 padded to reach the planned size. The top still holds far more than
 planned: the unpack and offset decode (about 27,000 cells), both crossbars
 (about 21,000 each), the resolver (17,000) and the scheduler (16,000). It
-now fits a sign-off level of about 110,000 cells, and stays above the
-specification's ceiling of 76,000. The top's logic stands in the spine
+is near the 110,000 cells or so that one sign-off level fits on the build
+machine, and above the specification's ceiling of 76,000. The top's logic stands in the spine
 between the partition rows, so the spine is the binding constraint of the
 floorplan (section 5.3).
 

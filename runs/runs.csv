@@ -20,3 +20,5 @@ r17,b15367b,mklu_part,sign-off,,,,,,,first whole sign-off: 24 checks pass (slack
 r18,d76f145,mklu,mutants (base run),,,,,,,base run failed contention and offsets on the RTL as synthesis reads it with the units of f4e4683; unpack and offset decode withdrawn
 r19,66f77f2,mklu,mutants (base run),,,,,,,resets_random failed on the RTL as synthesis reads it with counter copies and with the partition's seed register; both taken out
 r20,5cdc597,mklu,mutants and bench,,,,,,,26 of 30 main and 19 of 20 control caught; 12 of 12 bench runs; 8928 entries per 1000 cycles; latency 24
+r21,5cdc597,mklu_part,final (CI from a clean clone),+3.64,0,+10.60,0,0,,28155 cells; conformance open on 48 trunk shapes of 7 nets; scan shift 10 of 10; routed netlist equivalent; CI 16 of 16 steps in 23 minutes
+r21,5cdc597,mklu,global route (placement judge),-127.6,-31877,,4920,,,114798 cells with the earlier unpack and offset decode

@@ -29,17 +29,17 @@ and r17 predate the withdrawal of r18 and r19.
 | First result of a contention-free beat | 24 cycles after acceptance | 24 | r20 (5cdc597) |
 | Bench runs | all pass | 12 of 12 | r20 (5cdc597) |
 | Mutants, main draw / control | 26 of 30 / 14 of 20 | 26 of 30 / 19 of 20 | r20 (5cdc597) |
-| Partition cells | 84,000 | 28,324 | r15 |
-| Partition routed, extracted setup / hold at SS and FF | 0 ps | -7.06 ps (open) / +12.01 ps | r15 |
-| Partition router violations | 0 | 0 | r15 |
+| Partition cells | 84,000 | 28,155 | r21 |
+| Partition routed, extracted setup / hold at SS and FF | 0 ps | +3.64 ps / +10.60 ps | r21 |
+| Partition router violations | 0 | 0 | r21 |
 | Partition sign-off slack, both corners | SIGNOFF PASS | slack check passes; gatesim, drc, ir failed | r17 |
 | Partition static IR drop | 1% | 2.70% VDD, 2.74% VSS (open) | r17 |
-| Conformance of the routed partition | no violation | reserve and padding pass; 41 clock trunk shapes below M5 (open) | r15 |
-| Scan shift through every partition chain | all chains | 10 of 10 | r15 |
-| Routed partition equal to RTL | proved | proved | r15 |
+| Conformance of the routed partition | no violation | reserve and padding pass; 48 clock trunk shapes below M5 (open) | r21 |
+| Scan shift through every partition chain | all chains | 10 of 10 | r21 |
+| Routed partition equal to RTL | proved | proved | r21 |
 | Four-state reset, top control outputs | none unknown | 11 of 11 known | b15367b |
-| Top cells | 76,000 | 109,708 (open) | r15 |
-| Top placement judged at global route | within 5% of the period | -76.0 ps, overflow 1,079 tracks, with unpack and offset decode since withdrawn (open) | r15, r18 |
+| Top cells | 76,000 | 114,798 (open) | r21 |
+| Top placement judged at global route | within 5% of the period | -127.6 ps, overflow 4,920 tracks (open; -76.0 ps in r15 with the withdrawn units) | r21 |
 | Top clock tree | 640 ps insertion, 120 ps skew | 459 to 745 ps, 286 ps skew (open) | r16 |
 | Sign-off of the top | SIGNOFF PASS | not run whole (open) | none |
 
@@ -51,10 +51,9 @@ partition's floorplan, grid, rules, placement, clock tree, routing, ECO
 stage, GDS and timing views at three corners, the partition's routed
 equivalence proof and scan shift, and the four-state reset run.
 
-Open: the partition's IR drop, one output path 7 ps short on extracted
-wires (sign-off's own slack check passes), and clock trunk shapes below M5;
+Open: the partition's IR drop and clock trunk shapes below M5;
 the top's size (the plan's split puts most logic at the top), its timing at
-placement (114 endpoints under -37 ps, in the unpack and scheduler), its
+placement (-127.6 ps at global route in r21), its
 clock trunk, which must be built by script from the southwest corner, and
 its routing and whole sign-off. A shorter unpack and offset decode were
 withdrawn because the RTL as synthesis reads it failed two bench runs that
