@@ -19,9 +19,15 @@ set_propagated_clock [all_clocks]
 # Extraction reads setup a few picoseconds worse than the global route's
 # estimate on the input paths into the hash, so the last misses are
 # repaired here on the routed wires, with a small margin for the new cells.
+# Location and master of every cell, so that moved and resized cells are
+# found after the repair.
+proc cell_state {inst} {
+  return [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
 set placed [dict create]
 foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [$inst getLocation]
+  dict set placed [$inst getName] [cell_state $inst]
 }
 
 # The incremental global route drops the parasitics, so extraction comes
@@ -37,12 +43,12 @@ repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 detailed_placement
 
-# Wires of every net whose cells are new or moved are taken out, and the
-# router puts them back.
+# Wires of every net whose cells are new, moved or resized are taken out,
+# and the router puts them back.
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [$inst getLocation]} {
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [cell_state $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
