@@ -1015,6 +1015,20 @@ def build_contention():
     case.wait()
     case.style()
     case.check_registers()
+
+    # A lane cancels a lower lane of each hot beat. Its response waits behind
+    # the hot bank while the same lane of the cold beats after it responds
+    # from other banks, so the cancel often reaches its column on the second
+    # port. Every second hot beat has the canceller in lane 4.
+    case.scenario("second port")
+    beats = []
+    for number in range(48):
+        canceller = 4 if number % 2 == 0 else 1 + (number // 2) % 11
+        beats.append(hot_beat([((number * 7) % canceller, canceller)]))
+        beats += [[case.rng.choice(others) for _ in range(LANES)] for _ in range(3)]
+    entries = [key_id for beat in beats for key_id in beat]
+    case.probe(Case.pack(entries), offsets_of([12] * len(beats)))
+    case.check_registers()
     return case
 
 
@@ -1212,6 +1226,17 @@ def build_offsets():
             probe = (Case.pack(entries(12 * beats, 0.2)), offsets, [6, gap])
             chain += [short, probe, short, short, probe, short, probe]
     case.probe_chain(chain)
+    case.check_registers()
+
+    # More equal offsets than two queue beats hold, so that a stored beat
+    # sums its row ends over three passes or more before it moves on.
+    case.scenario("many passes")
+    case.probe(Case.pack(entries(12)), [3] * 40 + [12])
+    case.read(ADDR_STATUS, STATUS_OFF_ERROR, STATUS_OFF_ERROR)
+    case.write(ADDR_STATUS, STATUS_OFF_ERROR)
+    case.probe(Case.pack(entries(18)), [0] * 36 + [7] * 20 + [18])
+    case.read(ADDR_STATUS, STATUS_OFF_ERROR, STATUS_OFF_ERROR)
+    case.write(ADDR_STATUS, STATUS_OFF_ERROR)
     case.check_registers()
     return case
 
@@ -1572,6 +1597,8 @@ def build_registers():
     case.wait()
     case.check_registers()
 
+    # The load beats wait at the port until the mode changes. The last beat
+    # is empty, so the unpack drops it and it still ends the load.
     case.scenario("mode in flight")
     case.style(ready=READY_LOW)
     beat_ids, offsets = random_probe(case, hits, 5)
@@ -1581,7 +1608,7 @@ def build_registers():
     case.read(ADDR_STATUS, STATUS_BUSY, STATUS_MODE | STATUS_BUSY | STATUS_CLEARING)
     case.idle_point()
     fresh = case.fresh_ids(20)
-    case.load(Case.pack(fresh), wait=False, mode_open=True)
+    case.load([fresh[:12], fresh[12:] + [None] * 4, [None] * LANES], wait=False, mode_open=True)
     case.op(OP_HELD, 60)
     case.style()
     case.wait()
