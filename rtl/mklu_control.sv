@@ -55,38 +55,53 @@ module mklu_control (
   logic       clearing_q;
   logic [1:0] clear_lag_q;
   logic       change_pending;
+  logic       change_pending_q;
   logic       pipe_empty;
   logic       idle_point;
   logic       start_clear;
   logic       rejected_q;
   logic       off_error_q;
 
+  logic       clear_command;
+  logic       off_error_clear_command;
+
   // register toggles seen in this domain
-  // A reset of the cfg domain alone returns the toggles to 0. Their change
-  // is then no request, so it is ignored while that reset is asserted.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      clear_toggle_q           <= clear_toggle;
-      off_error_clear_toggle_q <= off_error_clear_toggle;
-    end else begin
-      clear_toggle_q           <= clear_toggle;
-      off_error_clear_toggle_q <= off_error_clear_toggle;
-    end
+    clear_toggle_q           <= clear_toggle;
+    off_error_clear_toggle_q <= off_error_clear_toggle;
   end
+
+  // A register reset returns both toggles to 0, which must not count as a
+  // command. A change is ignored while that reset is asserted, and the reset
+  // is held for several cycles after the edge at which the toggles fall.
+  assign clear_command           = cfg_rst_n & (clear_toggle != clear_toggle_q);
+  assign off_error_clear_command = cfg_rst_n & (off_error_clear_toggle != off_error_clear_toggle_q);
 
   // idle point
   assign pipe_empty     = unpack_empty & sched_empty & rob_empty;
   assign change_pending = (ctrl_mode != load_mode) | (ctrl_seed != seed);
   assign idle_point     = at_boundary & pipe_empty & ~clearing_q;
   assign start_clear    = idle_point & clear_request_q;
-  assign hold           = clear_request_q | clearing_q | change_pending;
+  assign hold           = clear_request_q | clearing_q | change_pending_q;
+
+  // The comparison is registered to keep it off the path to the stream
+  // readies. hold then rises one cycle after a register write, as if the
+  // write had come a cycle later, and falls one cycle after the change is
+  // taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      change_pending_q <= 1'b1;
+    end else begin
+      change_pending_q <= change_pending;
+    end
+  end
 
   // A core reset leaves the carry records unknown, so a clear is requested
   // from reset on.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear_request_q <= 1'b1;
-    end else if (cfg_rst_n && clear_toggle != clear_toggle_q) begin
+    end else if (clear_command) begin
       clear_request_q <= 1'b1;
     end else if (start_clear) begin
       clear_request_q <= 1'b0;
@@ -138,7 +153,7 @@ module mklu_control (
       off_error_q <= 1'b0;
     end else if (off_error) begin
       off_error_q <= 1'b1;
-    end else if (cfg_rst_n && off_error_clear_toggle != off_error_clear_toggle_q) begin
+    end else if (off_error_clear_command) begin
       off_error_q <= 1'b0;
     end
   end

@@ -52,6 +52,7 @@ module mklu_offset_decode
   localparam int CODE_W   = LEVELS + LANES;
   localparam int NEAR_W   = 7;
   localparam int SUM_W    = 5;
+  localparam int GROUP    = OFFSETS / 2;
 
   // ==========================================================================
   // Level codes
@@ -130,10 +131,15 @@ module mklu_offset_decode
 
   // A released beat is applied to the queue one cycle later, from these
   // registers. Its entry count then never meets the wide queue update in
-  // the cycle where it comes from the key port.
+  // the cycle where it comes from the key port. The one-hot count and the
+  // step flag select the codes of every offset, so they are kept in copies
+  // for groups of offsets.
   logic                lag_valid;
   logic [3:0]          lag_count;
-  logic [LANES:0]      lag_hot;
+  logic [LANES:0]      lag_hot      [SLOTS][2];
+  logic [LANES:0]      lag_hot_skid [2];
+  logic [1:0]          lag_shift    [SLOTS];
+  logic [1:0]          lag_shift_skid;
   logic                lag_last;
   logic                lag_step;
   logic                lag_end;
@@ -146,32 +152,36 @@ module mklu_offset_decode
   // ==========================================================================
 
   logic [SLOTS-1:0]    old_slots;
-  logic [LEVELS-1:0]   spent_terms;
-  logic                head_spent;
-  logic [SLOTS-1:0]    kept_used;
   logic                view_head;
   logic                skid_slot;
   logic                skid_join;
 
-  // The slots of a probe whose last beat was released are dropped here, and
-  // so is a head slot that the released beat has used up. The latter is
-  // known from a term per entry count, registered with the release.
-  assign head_spent = lag_step & |(spent_terms & lag_hot);
-
+  // The slots of a probe whose last beat was released at the last edge are
+  // dropped at the end of this cycle, and the queue is not used in it. This
+  // keeps the drop off the view below, at the cost of one cycle between
+  // probes. A head slot that a released beat has used up also stays for one
+  // more cycle. Its offsets then have code zero and take no part, and it is
+  // popped at the end of that cycle.
   always_comb begin
     old_slots = '0;
     if (lag_end && !offsets_done) begin
       old_slots[head_slot]  = slot_used[head_slot];
       old_slots[~head_slot] = slot_used[~head_slot] & ~slot_last[head_slot];
-    end else if (head_spent) begin
-      old_slots[head_slot] = 1'b1;
     end
   end
 
-  assign kept_used = slot_used & ~old_slots;
-  assign view_head = (old_slots[head_slot] & ~old_slots[~head_slot]) ? ~head_slot : head_slot;
-  assign skid_slot = kept_used[view_head] ? ~view_head : view_head;
-  assign skid_join = skid_valid & ~&kept_used;
+  assign view_head = head_slot;
+  assign skid_slot = slot_used[head_slot] ? ~head_slot : head_slot;
+  assign skid_join = skid_valid & ~&slot_used;
+
+  // The skid join and the free slots select wide multiplexers. They are
+  // formed at the edge before from the next state, in copies for groups of
+  // offsets.
+  logic [SLOTS-1:0]    join_slot;
+  logic [1:0]          join_view  [SLOTS];
+  logic [OFFSETS-1:0]  join_load  [SLOTS];
+  logic [OFFSETS-1:0]  free_load  [SLOTS];
+  logic [OFFSETS-1:0]  skid_load;
 
   logic [SLOTS-1:0]    view_used;
   logic [SLOTS-1:0]    view_fresh;
@@ -184,30 +194,27 @@ module mklu_offset_decode
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (skid_join && skid_slot == 1'(s)) begin
+      if (join_slot[s]) begin
         view_used[s]  = 1'b1;
         view_fresh[s] = skid_fresh;
         view_last[s]  = skid_last;
-        view_live[s]  = skid_keep;
-        for (int o = 0; o < OFFSETS; o++) begin
-          if (lag_end) begin
-            view_level[s][o] = LEVELS'(offset_code(skid_offset[o]));
-          end else if (lag_step) begin
-            view_level[s][o] = shift_code(skid_code[o], lag_hot);
+      end else begin
+        view_used[s]  = slot_used[s];
+        view_fresh[s] = slot_fresh[s];
+        view_last[s]  = slot_last[s];
+      end
+      for (int o = 0; o < OFFSETS; o++) begin
+        if (join_view[s][o / GROUP]) begin
+          view_live[s][o] = skid_keep[o];
+          if (lag_shift_skid[o / GROUP]) begin
+            view_level[s][o] = shift_code(skid_code[o], lag_hot_skid[o / GROUP]);
           end else begin
             view_level[s][o] = skid_code[o][LEVELS-1:0];
           end
-        end
-      end else begin
-        view_used[s]  = kept_used[s];
-        view_fresh[s] = slot_fresh[s];
-        view_last[s]  = slot_last[s];
-        view_live[s]  = old_slots[s] ? '0 : slot_live[s];
-        for (int o = 0; o < OFFSETS; o++) begin
-          if (lag_end) begin
-            view_level[s][o] = LEVELS'(offset_code(slot_offset[s][o]));
-          end else if (lag_step) begin
-            view_level[s][o] = shift_code(slot_code[s][o], lag_hot);
+        end else begin
+          view_live[s][o] = slot_live[s][o];
+          if (lag_shift[s][o / GROUP]) begin
+            view_level[s][o] = shift_code(slot_code[s][o], lag_hot[s][o / GROUP]);
           end else begin
             view_level[s][o] = slot_code[s][o][LEVELS-1:0];
           end
@@ -222,7 +229,10 @@ module mklu_offset_decode
   logic [SLOTS-1:0]    port_write;
   logic                skid_write;
 
-  assign off_room     = ~skid_valid | skid_join;
+  // Room is taken from the registered slots alone, to keep tready short. A
+  // skid that joins only because the last beat of a probe was released
+  // takes no new beat in that cycle.
+  assign off_room     = ~skid_valid | ~&slot_used;
   assign s_off_tready = off_ready & off_room & ~off_stop;
   assign off_accept   = s_off_tvalid & s_off_tready;
 
@@ -253,7 +263,7 @@ module mklu_offset_decode
 
   // A slot written at the last edge holds codes against base 0, which only
   // the first beat of a probe may use.
-  assign current_0 = view_used[view_head] & (head_first | ~view_fresh[view_head]) & ~view_done & ~load_mode;
+  assign current_0 = view_used[view_head] & (head_first | ~view_fresh[view_head]) & ~view_done & ~load_mode & ~lag_end;
   assign current_1 = current_0 & view_used[~view_head] & (head_first | ~view_fresh[~view_head]) & ~view_last[view_head];
   assign closed    = view_done | (current_0 & view_last[view_head]) | (current_1 & view_last[~view_head]);
 
@@ -402,7 +412,7 @@ module mklu_offset_decode
   // offsets goes only after a pass over it, which then marks the probe's
   // offsets done.
   assign passed = lag_step | preconsume;
-  assign done_0 = view_used[view_head] & ~head_left
+  assign done_0 = ~lag_end & view_used[view_head] & ~head_left
                 & (~view_last[view_head] | (current_0 & passed));
   assign done_1 = done_0 & view_used[~view_head] & ~second_left
                 & (~view_last[~view_head] | (current_1 & passed));
@@ -428,6 +438,44 @@ module mklu_offset_decode
     end
   end
 
+  logic [SLOTS-1:0]    used_next;
+  logic                head_next;
+  logic [SLOTS-1:0]    join_next;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      used_next[s] = ((view_used[s] & ~popped[s]) | port_write[s]) & ~old_slots[s];
+    end
+    head_next = view_head ^ (done_0 & ~done_1) ^ (old_slots[view_head] & ~old_slots[~view_head]);
+    for (int s = 0; s < SLOTS; s++) begin
+      join_next[s] = skid_next & ~used_next[s] & (used_next[1 - s] | (head_next == 1'(s)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      join_slot      <= '0;
+      skid_load      <= '1;
+      lag_shift_skid <= '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        lag_shift[s] <= '0;
+        join_view[s] <= '0;
+        join_load[s] <= '0;
+        free_load[s] <= '1;
+      end
+    end else begin
+      join_slot      <= join_next;
+      lag_shift_skid <= {2{beat_release & ~load_mode & ~head_last}};
+      skid_load      <= {OFFSETS{~skid_next | ~&used_next}};
+      for (int s = 0; s < SLOTS; s++) begin
+        lag_shift[s] <= {2{beat_release & ~load_mode & ~head_last}};
+        join_view[s] <= {2{join_next[s]}};
+        join_load[s] <= {OFFSETS{join_next[s]}};
+        free_load[s] <= {OFFSETS{~join_next[s] & ~used_next[s]}};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_used    <= '0;
@@ -441,17 +489,16 @@ module mklu_offset_decode
       base_zero    <= 1'b1;
       floor_code   <= '0;
       lag_valid    <= 1'b0;
-      spent_terms  <= '0;
       for (int s = 0; s < SLOTS; s++) begin
         slot_live[s] <= '0;
       end
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        slot_used[s]  <= (view_used[s] & ~popped[s]) | port_write[s];
+        slot_used[s]  <= used_next[s];
         slot_fresh[s] <= port_write[s] & ~view_base_zero;
         slot_live[s]  <= port_write[s] ? off_keep : live_left[s];
       end
-      head_slot    <= view_head ^ (done_0 & ~done_1);
+      head_slot    <= head_next;
       skid_valid   <= skid_next;
       off_ready    <= 1'b1;
       offsets_done <= view_done | (done_0 & current_0 & view_last[view_head])
@@ -461,35 +508,63 @@ module mklu_offset_decode
       base_zero    <= view_base_zero;
       floor_code   <= preconsume ? (running[QUEUE-1][LANES-1:0] & stored_below) : view_floor;
       lag_valid    <= beat_release & ~load_mode;
-      spent_terms  <= {LEVELS{current_0 & ~view_last[view_head] & ~done_0}} & ~running[OFFSETS-1];
     end
   end
 
   always_ff @(posedge clk) begin
     lag_count <= head_count;
-    lag_hot   <= head_hot;
     lag_last  <= head_last;
+    for (int h = 0; h < 2; h++) begin
+      lag_hot_skid[h] <= head_hot;
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int h = 0; h < 2; h++) begin
+        lag_hot[s][h] <= head_hot;
+      end
+    end
   end
 
   // Codes are kept against the base of the next cycle, which is the base
   // plus the count of a beat released at the last edge. The wide compares
   // only tell below base or beyond 127 entries. The low seven bits of the
-  // distance come from a short subtract, less the released count; a
-  // distance below that count puts the offset below the next base.
-  function automatic logic [CODE_W-1:0] next_code(input logic [OFFSET_W-1:0] offset);
+  // distance come from a short subtract of the low bits of the next base.
+  // Those bits and the released count are registered at the release, in a
+  // copy for each slot and one for the skid. A distance below the released
+  // count puts the offset below the next base.
+  logic [NEAR_W-1:0]   near_step [SLOTS+1];
+  logic [NEAR_W-1:0]   near_base [SLOTS+1];
+  logic                release_step;
+  logic [NEAR_W-1:0]   base_low_next;
+
+  assign release_step  = beat_release & ~load_mode & ~head_last;
+  assign base_low_next = base_next[NEAR_W-1:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int c = 0; c <= SLOTS; c++) begin
+        near_step[c] <= '0;
+        near_base[c] <= '0;
+      end
+    end else begin
+      for (int c = 0; c <= SLOTS; c++) begin
+        near_step[c] <= release_step ? NEAR_W'(head_count) : '0;
+        near_base[c] <= release_step ? base_low_next + NEAR_W'(head_count) : base_low_next;
+      end
+    end
+  end
+
+  function automatic logic [CODE_W-1:0] next_code(input logic [OFFSET_W-1:0] offset, input logic [1:0] copy);
     logic              below;
     logic              far;
     logic [NEAR_W-1:0] near;
-    logic [NEAR_W-1:0] step;
     logic [NEAR_W-1:0] ahead;
     logic              under;
     logic [CODE_W-1:0] code;
     below = offset < base;
     far   = {1'b0, offset} >= base_far;
     near  = offset[NEAR_W-1:0] - base[NEAR_W-1:0];
-    step  = lag_step ? NEAR_W'(lag_count) : '0;
-    ahead = offset[NEAR_W-1:0] - base[NEAR_W-1:0] - step;
-    under = ~far & (near < step);
+    ahead = offset[NEAR_W-1:0] - near_base[copy];
+    under = ~far & (near < near_step[copy]);
     for (int k = 0; k < CODE_W; k++) begin
       code[k] = ~below & ~under & (far | (ahead > NEAR_W'(k)));
     end
@@ -497,41 +572,42 @@ module mklu_offset_decode
   endfunction
 
   // The skid keeps its codes current like a slot, so it is usable in the
-  // cycle it joins the queue.
+  // cycle it joins the queue. It loads whenever it is free or joins, which
+  // keeps its wide enable off tready.
   always_ff @(posedge clk) begin
-    if (off_room) begin
-      skid_keep  <= off_keep;
+    if (skid_load[0]) begin
       skid_last  <= s_off_tlast;
       skid_fresh <= ~view_base_zero;
-      for (int o = 0; o < OFFSETS; o++) begin
-        skid_offset[o] <= s_off_tdata[OFFSET_W*o +: OFFSET_W];
-        skid_code[o]   <= offset_code(s_off_tdata[OFFSET_W*o +: OFFSET_W]);
-      end
     end else begin
       skid_fresh <= 1'b0;
-      for (int o = 0; o < OFFSETS; o++) begin
-        skid_code[o] <= next_code(skid_offset[o]);
+    end
+    for (int o = 0; o < OFFSETS; o++) begin
+      if (skid_load[o]) begin
+        skid_keep[o]   <= off_keep[o];
+        skid_offset[o] <= s_off_tdata[OFFSET_W*o +: OFFSET_W];
+        skid_code[o]   <= offset_code(s_off_tdata[OFFSET_W*o +: OFFSET_W]);
+      end else begin
+        skid_code[o] <= next_code(skid_offset[o], 2'(SLOTS));
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (skid_join && skid_slot == 1'(s)) begin
+      if (join_slot[s]) begin
         slot_last[s] <= skid_last;
-        for (int o = 0; o < OFFSETS; o++) begin
-          slot_offset[s][o] <= skid_offset[o];
-          slot_code[s][o]   <= next_code(skid_offset[o]);
-        end
       end else if (!view_used[s]) begin
         slot_last[s] <= s_off_tlast;
-        for (int o = 0; o < OFFSETS; o++) begin
+      end
+      for (int o = 0; o < OFFSETS; o++) begin
+        if (join_load[s][o]) begin
+          slot_offset[s][o] <= skid_offset[o];
+          slot_code[s][o]   <= next_code(skid_offset[o], 2'(s));
+        end else if (free_load[s][o]) begin
           slot_offset[s][o] <= s_off_tdata[OFFSET_W*o +: OFFSET_W];
           slot_code[s][o]   <= offset_code(s_off_tdata[OFFSET_W*o +: OFFSET_W]);
-        end
-      end else begin
-        for (int o = 0; o < OFFSETS; o++) begin
-          slot_code[s][o] <= next_code(slot_offset[s][o]);
+        end else begin
+          slot_code[s][o] <= next_code(slot_offset[s][o], 2'(s));
         end
       end
     end
@@ -606,7 +682,6 @@ module mklu_offset_decode
   logic [LANES-1:0]    extra_row;
   logic [LANES-1:0]    row_closed;
   logic [3:0]          rows_before   [LANES];
-  logic [LANES-1:0]    lane_position [LANES];
   logic                wrong_order;
 
   always_comb begin
@@ -629,15 +704,17 @@ module mklu_offset_decode
   logic [LANES-1:0]    partial_row_at;
 
   // The row after the last offset closes at the last entry of the probe.
+  logic [LANES-1:0]    probe_end;
+
   always_comb begin
     row_at_all = row_at | partial_row_at;
     for (int k = 0; k < LANES; k++) begin
-      extra_row[k] = pass_release & pass_last & (pass_count == 4'(k + 1)) & ~row_at_all[k];
+      probe_end[k] = pass_release & pass_last & (pass_count == 4'(k + 1));
     end
-    row_closed = row_at_all | extra_row;
+    extra_row  = probe_end & ~row_at_all;
+    row_closed = row_at_all | probe_end;
     for (int k = 0; k < LANES; k++) begin
-      rows_before[k]   = count_ones(row_closed & ((LANES'(1) << k) - LANES'(1)));
-      lane_position[k] = LANES'(1) << count_ones(pass_present & ((LANES'(1) << k) - LANES'(1)));
+      rows_before[k] = count_ones(row_closed & ((LANES'(1) << k) - LANES'(1)));
     end
   end
 
@@ -653,7 +730,6 @@ module mklu_offset_decode
   logic [LANES-1:0]    stage1_extra;
   logic [3:0]          stage1_before [LANES];
   logic [LANES-1:0]    stage1_closed;
-  logic [LANES-1:0]    stage1_lane_position [LANES];
   logic                stage1_error;
 
   always_ff @(posedge clk) begin
@@ -686,7 +762,6 @@ module mklu_offset_decode
     for (int k = 0; k < LANES; k++) begin
       stage1_rows[k]          <= position_rows[k];
       stage1_before[k]        <= rows_before[k];
-      stage1_lane_position[k] <= lane_position[k];
     end
   end
 
@@ -747,7 +822,9 @@ module mklu_offset_decode
     end else begin
       final_lead = sum_lead[ROW_COUNT_W-1:0];
     end
-    tail_close = ~stage1_first & (tail_rows == '0) & (final_lead != '0);
+    // With no rows at the tail the room is 15, so the lead count is not 0
+    // exactly when one of its parts is not 0.
+    tail_close = ~stage1_first & (tail_rows == '0) & ((partial_lead != '0) | (stage1_lead != '0));
   end
 
   always_ff @(posedge clk) begin
@@ -784,16 +861,20 @@ module mklu_offset_decode
   end
 
   // lane selects of the position values
-  logic [ROW_COUNT_W-1:0] lane_rows   [LANES];
-  logic [3:0]             lane_before [LANES];
+  logic [LANES-1:0]       lane_position [LANES];
+  logic [ROW_COUNT_W-1:0] lane_rows     [LANES];
+  logic [3:0]             lane_before   [LANES];
 
   always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      lane_position[i] = LANES'(1) << count_ones(stage1_present & ((LANES'(1) << i) - LANES'(1)));
+    end
     for (int i = 0; i < LANES; i++) begin
       lane_rows[i]   = '0;
       lane_before[i] = '0;
       for (int k = 0; k < LANES; k++) begin
-        lane_rows[i]   = lane_rows[i] | (final_rows[k] & {ROW_COUNT_W{stage1_lane_position[i][k]}});
-        lane_before[i] = lane_before[i] | (stage1_before[k] & {4{stage1_lane_position[i][k]}});
+        lane_rows[i]   = lane_rows[i] | (final_rows[k] & {ROW_COUNT_W{lane_position[i][k]}});
+        lane_before[i] = lane_before[i] | (stage1_before[k] & {4{lane_position[i][k]}});
       end
     end
   end
@@ -836,6 +917,12 @@ module mklu_offset_decode
       assert (head_left == |live_left[view_head]);
       assert (!(current_1 && second_left != |live_left[~view_head]));
       assert (!(head_stored && head_hot != stored_hot));
+      assert (join_slot[0] == (skid_join && !skid_slot) && join_slot[1] == (skid_join && skid_slot));
+      assert (free_load[0][0] == !view_used[0] && free_load[1][0] == !view_used[1]);
+      assert (skid_load[0] == (!skid_valid || skid_join));
+      assert (lag_shift[0][0] == lag_step);
+      assert (near_step[0] == (lag_step ? NEAR_W'(lag_count) : '0));
+      assert (near_base[0] == base[NEAR_W-1:0] + (lag_step ? NEAR_W'(lag_count) : '0));
       assert (!(stage1_release && !stage1_first && stage1_count != '0 && sum_lead != '0));
     end
   end

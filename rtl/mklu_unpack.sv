@@ -1,5 +1,5 @@
 // ============================================================================
-// mklu_unpack.sv : stream slaves, skid buffer and beat release
+// mklu_unpack.sv : stream slaves, unpack register and beat release
 // ============================================================================
 
 module mklu_unpack
@@ -112,20 +112,39 @@ module mklu_unpack
   logic [LANES:0]           port_hot;
   logic                     port_empty;
   logic                     port_kept;
+  logic                     ready_load;
 
   // A new probe or load waits at a boundary while a mode, seed or clear
   // change is pending.
   assign stop         = hold & at_boundary;
-  assign s_key_tready = key_ready & ~stop & (load_mode | s_val_tvalid);
-  assign s_val_tready = key_ready & ~stop & ~load_mode & s_key_tvalid;
+  assign s_key_tready = key_ready & ~stop & (ready_load | s_val_tvalid);
+  assign s_val_tready = key_ready & ~stop & ~ready_load & s_key_tvalid;
   assign key_accept   = s_key_tvalid & s_key_tready;
 
+  // The readies, the offset ready included, take the mode from a copy one
+  // cycle old, away from the wide fan-out of load_mode. The mode changes
+  // only at an idle point, and hold stays asserted for the cycle after, so
+  // no beat is offered under a stale mode.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_load <= 1'b0;
+    end else begin
+      ready_load <= load_mode;
+    end
+  end
+
+  // entry count in groups of four lanes
+  logic [2:0]               group_count [3];
+
   always_comb begin
-    port_count = '0;
     for (int i = 0; i < LANES; i++) begin
       port_present[i] = s_key_tkeep[8*i];
-      port_count      = port_count + 4'(s_key_tkeep[8*i]);
     end
+    for (int g = 0; g < 3; g++) begin
+      group_count[g] = 3'(port_present[4*g]) + 3'(port_present[4*g+1])
+                     + 3'(port_present[4*g+2]) + 3'(port_present[4*g+3]);
+    end
+    port_count = 4'(group_count[0]) + 4'(group_count[1]) + 4'(group_count[2]);
   end
 
   assign port_hot = port_hot_of(port_present);
@@ -138,39 +157,31 @@ module mklu_unpack
   // Beat storage
   // ==========================================================================
 
-  // The unpack register holds the head beat while it waits (held). The skid
-  // register takes the beat accepted behind it. tready is the registered
-  // state of the skid, so a beat that cannot move on is always caught.
+  // The unpack register holds the head beat while it waits (held). tready
+  // comes from a register that is high while no beat is held, so a beat
+  // with entries is accepted only into a free unpack register and needs no
+  // skid register.
   logic                     held;
   logic [3:0]               held_count;
-  logic                     skid_valid;
-  logic                     skid_last;
-  logic [3:0]               skid_count;
-  logic [LANES-1:0]         skid_present;
-  logic [LANES*KEY_W-1:0]   skid_key;
-  logic [LANES*VALUE_W-1:0] skid_value;
-
+  logic                     swallow;
+  logic                     port_next;
+  logic                     port_drop;
   logic                     merge;
-  logic                     skid_push;
   logic                     port_push;
-  logic                     skid_full;
 
   // An empty tlast beat behind a held beat of its probe ends the probe
-  // there, and takes no beat index.
-  assign merge     = key_accept & port_empty & s_key_tlast & ~load_mode & held & ~alloc_tlast;
-  assign skid_push = key_accept & port_kept & held & ~merge;
-  assign port_push = key_accept & port_kept & ~held;
-  assign skid_full = held & (skid_valid | skid_push);
+  // there and takes no beat index. It is seen at the port before it can be
+  // accepted, the held beat takes its tlast, and the beat is dropped when
+  // it is accepted later.
+  assign port_next = held & s_key_tvalid & ~port_empty;
+  assign merge     = held & s_key_tvalid & port_empty & s_key_tlast & ~load_mode & ~alloc_tlast & ~swallow;
+  assign port_push = key_accept & port_kept & ~swallow;
 
-  always_ff @(posedge clk) begin
-    if (!skid_valid) begin
-      skid_key     <= s_key_tdata;
-      skid_value   <= s_val_tdata;
-      skid_present <= port_present;
-      skid_count   <= port_count;
-      skid_last    <= s_key_tlast;
-    end
-  end
+  // An empty beat without tlast at the port is dropped even while a beat is
+  // held. tready is raised for it in the next cycle, in which the same beat
+  // is still offered. Else a held beat that waits for the next beat with
+  // entries would wait for ever.
+  assign port_drop = s_key_tvalid & ~port_kept & ~key_accept;
 
   // ==========================================================================
   // Release
@@ -187,24 +198,19 @@ module mklu_unpack
   logic                     port_ok;
   logic                     stored_complete;
   logic                     stored_open;
-  logic                     next_seen;
   logic                     release_ok;
   logic                     beat_release;
   logic                     probe_start;
   logic                     first_next;
 
-  // The head is the held beat, else the skid beat, else the beat accepted
-  // at this edge. The selects are registers, so a port beat meets only a
-  // short mux on its way to the release decision.
+  // The head is the held beat, else the beat accepted at this edge. The
+  // select is a register, so a port beat meets only a short mux on its way
+  // to the release decision.
   always_comb begin
     if (held) begin
       head_count   = held_count;
       head_present = alloc_present;
       head_last    = alloc_tlast;
-    end else if (skid_valid) begin
-      head_count   = skid_count;
-      head_present = skid_present;
-      head_last    = skid_last;
     end else begin
       head_count   = port_count;
       head_present = port_present;
@@ -212,16 +218,15 @@ module mklu_unpack
     end
   end
 
-  assign head_stored = held | skid_valid;
-  assign head_valid  = head_stored | port_push;
-  assign stored_hot  = count_hot_of(held ? held_count : skid_count);
-  assign stored_last = held ? alloc_tlast : skid_last;
-  assign head_hot    = head_stored ? stored_hot : port_hot;
+  assign head_stored = held;
+  assign head_valid  = held | port_push;
+  assign stored_hot  = count_hot_of(held_count);
+  assign stored_last = alloc_tlast;
+  assign head_hot    = held ? stored_hot : port_hot;
 
-  // A held beat whose last row runs to the end of the probe waits for the
-  // next beat with entries, which is in the skid or at the port.
-  assign next_seen    = held & (skid_valid | (key_accept & ~port_empty));
-  assign release_ok   = head_stored ? (stored_complete & (~stored_open | next_seen) & ~merge) : (port_push & port_ok);
+  // A held beat whose last row runs to the end of the probe waits until the
+  // next beat with entries shows at the port.
+  assign release_ok   = held ? (stored_complete & (~stored_open | port_next) & ~merge) : (port_push & port_ok);
   assign beat_release = release_ok & lane_room & rob_room;
 
   // The beat index and the first-beat flag follow beat_valid, one edge
@@ -231,16 +236,20 @@ module mklu_unpack
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held          <= 1'b0;
-      skid_valid    <= 1'b0;
+      swallow       <= 1'b0;
       key_ready     <= 1'b0;
       at_boundary   <= 1'b1;
       first_next    <= 1'b1;
       alloc_beat    <= '0;
       probe_entries <= '0;
     end else begin
-      held       <= head_valid & ~beat_release;
-      skid_valid <= skid_full;
-      key_ready  <= ~skid_full;
+      held      <= head_valid & ~beat_release;
+      key_ready <= ~(head_valid & ~beat_release) | port_drop;
+      if (merge) begin
+        swallow <= 1'b1;
+      end else if (key_accept) begin
+        swallow <= 1'b0;
+      end
       if (key_accept) begin
         at_boundary <= s_key_tlast;
       end
@@ -254,15 +263,15 @@ module mklu_unpack
   // Unpack register (E0)
   // ==========================================================================
 
-  // Data loads whenever no beat is held, from the skid or the port, and is
-  // qualified by beat_valid. The enable is a register, not the release.
+  // Data loads from the port whenever no beat is held, and is qualified by
+  // beat_valid. The enable is a register, not the release.
   always_ff @(posedge clk) begin
     if (!held) begin
-      lane_in_key   <= skid_valid ? skid_key : s_key_tdata;
-      lane_in_value <= skid_valid ? skid_value : s_val_tdata;
-      alloc_present <= skid_valid ? skid_present : port_present;
-      held_count    <= skid_valid ? skid_count : port_count;
-      alloc_tlast   <= skid_valid ? skid_last : s_key_tlast;
+      lane_in_key   <= s_key_tdata;
+      lane_in_value <= s_val_tdata;
+      alloc_present <= port_present;
+      held_count    <= port_count;
+      alloc_tlast   <= s_key_tlast;
     end else if (merge) begin
       alloc_tlast   <= 1'b1;
     end
@@ -297,7 +306,7 @@ module mklu_unpack
 
   // Offsets stop with the keys once every accepted probe has moved on, so a
   // pending change cannot starve a probe of its offsets.
-  assign off_stop = load_mode | (stop & ~held & ~skid_valid);
+  assign off_stop = ready_load | (stop & ~held);
 
   mklu_offset_decode u_offset_decode (
     .clk             (clk),
@@ -333,7 +342,7 @@ module mklu_unpack
     .decode_busy     (decode_busy)
   );
 
-  assign unpack_empty = ~held & ~skid_valid & ~beat_valid & ~decode_busy;
+  assign unpack_empty = ~held & ~swallow & ~beat_valid & ~decode_busy;
 
   // ==========================================================================
   // Checks
@@ -354,8 +363,7 @@ module mklu_unpack
     if (rst_n && reset_seen) begin
       assert (!(key_accept && hold && at_boundary));
       assert (!(beat_release && !(lane_room && rob_room)));
-      assert (!(key_accept && skid_valid));
-      assert (!(held && skid_valid && !alloc_tlast && skid_present == '0));
+      assert (!(key_accept && held && port_kept));
     end
   end
 
