@@ -253,32 +253,39 @@ not cancelled) and row end count, registered.
 3.1 Unpack
 ----------
 
-The key and value streams share one skid register and the unpack register.
-``s_key_tready`` comes from a register that is high while the skid register
-is free. It is gated by the reset, by a waiting change at a probe boundary
-and, in probe mode, by ``s_val_tvalid``. A beat at the port that can move on
-loads the unpack register at the edge that accepts it (E0). A beat that
-cannot move on is held in the unpack register, and the beat accepted behind
-it goes to the skid register. The data of the unpack register loads whenever
-no beat is held, from the skid register or the port, and ``beat_valid``
-qualifies it.
+The key and value streams share the unpack register, without a skid
+register. ``s_key_tready`` is high only while no beat is held, and it is
+formed from registers alone. It is gated by the reset, by a waiting change at
+a probe boundary and, in probe mode, by ``s_val_tvalid``. The readies use a
+copy of the mode one cycle old, which is safe because ``hold`` stays asserted
+in the cycle after a mode change. A beat at the port that can move on loads
+the unpack register at the edge that accepts it (E0). A beat that cannot
+move on is held in the unpack register, and the port stays not ready until
+it moves on. The data of the unpack register loads whenever no beat is held,
+and ``beat_valid`` qualifies it.
 
 A beat moves on when each lane queue has room, the reorder buffer has a
 free beat, offset decode has its row ends (3.2), and no mode, seed or clear
 change waits at a probe boundary. The beat index counts released beats
 modulo 128 from the core reset. An empty key beat without tlast is dropped
-at the port. An empty tlast beat that arrives while a beat of its probe is
-held sets the tlast of the held beat and is not stored.
+at the port, and one that arrives while a beat is held is accepted one cycle
+later. An empty tlast beat behind a held beat of its probe is seen before it
+is accepted: the held beat takes its tlast, and the empty beat is dropped
+when it is accepted.
 
 3.2 Offset decode
 -----------------
 
 Offsets wait in a queue of two offset beats with a one-beat offset skid in
-front of it. A skid beat joins the queue in the cycle in which a queue beat
-is dropped, so a key beat finds the offsets of a third offset beat, or of the
-next probe, without a stall. A released key beat is applied to the queue one
-cycle after its release, which is why its offsets must arrive at least one
-cycle ahead of it for the contention-free latency.
+front of it. A skid beat joins the queue in the cycle after a queue beat is
+dropped, so a key beat finds the offsets of a third offset beat, or of the
+next probe, with one cycle of delay at most. The queue is idle for one cycle
+after a probe's last beat, and ``s_off_tready`` comes from registers. The
+selects with high fanout (skid join, free slot, step, one-hot counts and the
+low bits of the next base) are formed one edge early and kept in copies.
+A released key beat is applied to the queue one cycle after its release,
+which is why its offsets must arrive at least one cycle ahead of it for the
+contention-free latency.
 
 A beat at the port may move on at its acceptance when an offset lies past its
 last entry, or when the probe's offset beat with ``s_off_tlast`` is in the
@@ -421,9 +428,10 @@ their changes, so a reset of the ``cfg_clk`` domain alone starts no clear and
 clears no status.
 
 The core asserts ``hold`` while a clear is requested or running, or while
-the registered mode or seed differs from the one in effect. With ``hold``
-asserted the unpack takes no key beat after a tlast. The idle point is
-reached when the last accepted key beat had tlast, the unpack, scheduler,
+the registered mode or seed differs from the one in effect. The comparison
+is registered, so ``hold`` rises one cycle after the register write. With
+``hold`` asserted the unpack takes no key beat after a tlast. The idle point
+is reached when the last accepted key beat had tlast, the unpack, scheduler,
 reorder buffer, resolver and result port are empty, and no clear runs. A
 waiting clear starts there, and a mode or seed change is taken at the first
 idle point without a waiting clear.

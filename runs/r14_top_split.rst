@@ -87,6 +87,27 @@ those were taken out, with the seed register of the partition; with both
 taken out it passes. The partition figures of r15 come from the netlist
 with the seed register.
 
+r22: the cause of the r18 failures
+==================================
+
+The offset decode of f4e4683 chose the other of its two slots with
+``used_next[~s]``, where ``s`` is an ``int`` loop index. ``~s`` is -1 or -2,
+outside the two-bit vector. The simulator reads such a select as 0, and
+synthesis turned it into a defined 1 for slot 0. At cycle 1938 of the
+contention run both slots were freed at a probe's last beat while the skid
+held a beat, and the synthesis reading copied the skid beat into both
+slots (``join_slot`` 11 against 10). ``s_off_tready`` then differed, the
+lane queues received row tags one apart from cycle 1943, and a duplicate
+was not cancelled, which is the extra pair of r18. The simulator's lint
+gives no warning for the select, even with all warnings on.
+
+With ``used_next[1 - s]`` the shorter unpack and offset decode and the
+control unit of f4e4683 return. All 12 bench runs pass, the mutant check's
+base run passes, and the runs also pass from a random and an all-ones start.
+The counter copies and the seed register, put back on top of the fixed RTL
+in a scratch copy, passed the base run twice; their off-by-four failure of
+r18 was not reproduced, so its cause is not shown.
+
 r20: mutants of the current RTL (5cdc597)
 =========================================
 
