@@ -62,7 +62,8 @@ early-top: $(BUILD)/synth/mklu/mklu.v
 
 check-route-part: $(BUILD)/layout/mklu_part/8_final.done
 	python3 scripts/check_route.py mklu_part --drc $(BUILD)/layout/mklu_part/reports/eco_drc.rpt \
-	  --log $(BUILD)/layout/mklu_part/logs/8_final.log
+	  --log $(BUILD)/layout/mklu_part/logs/8_final.log \
+	  --electrical $(BUILD)/layout/mklu_part/reports/final_electrical.rpt
 
 .PHONY: check-route-part
 

@@ -39,6 +39,11 @@ write_spef $::env(LAYOUT_OUT_DIR)/eco.spef
 read_spef $::env(LAYOUT_OUT_DIR)/eco.spef
 report_worst_slack -max
 report_worst_slack -min
+
+# The hold buffers of the global route stage were sized on estimated wires,
+# and a few of them drive a register file's tied write-mask pins past the
+# slew limit once extracted, so slew and load are repaired first.
+repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 detailed_placement

@@ -12,6 +12,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("level", help="level name, as in signoff/pending keys")
 parser.add_argument("--drc", required=True, help="router violation report of the last route")
 parser.add_argument("--log", required=True, help="log of the final stage")
+parser.add_argument("--electrical", required=True, help="slew, load and fanout violators of the final stage")
 parser.add_argument("--pending", default="signoff/pending")
 args = parser.parse_args()
 
@@ -41,7 +42,8 @@ def judge(item, ok, text):
 
 drc = Path(args.drc)
 log = Path(args.log)
-for path in (drc, log):
+electrical = Path(args.electrical)
+for path in (drc, log, electrical):
     if not path.exists():
         print(f"FAIL  route/{args.level}  missing {path}")
         sys.exit(1)
@@ -64,5 +66,27 @@ for side, item in (("max", "setup"), ("min", "hold")):
         failed = True
         continue
     judge(item, value >= 0.0, f"worst slack {value:+.2f} ps on extracted wires")
+
+# The violator report holds section titles, table heads and one row a pin.
+over = {}
+section = None
+for line in electrical.read_text().splitlines():
+    text = line.strip()
+    if not text or set(text) == {"-"}:
+        continue
+    if text in ("max slew", "max capacitance", "max fanout"):
+        section = text.split()[1]
+        over.setdefault(section, 0)
+        continue
+    if text.startswith("Pin") and "Limit" in text:
+        continue
+    if section and re.match(r"^\S+\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+ \(VIOLATED\)$", text):
+        over[section] += 1
+        continue
+    print(f"FAIL  route/{args.level}/electrical  unparsed line in {electrical}: {text}")
+    failed = True
+count = sum(over.values())
+detail = ", ".join(f"{number} {name}" for name, number in over.items()) or "none listed"
+judge("electrical", count == 0, f"{count} pins over their slew, load or fanout limit ({detail})")
 
 sys.exit(1 if failed else 0)
