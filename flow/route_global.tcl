@@ -29,9 +29,15 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
 # Extraction after the detailed route read hold up to 22 ps worse than the
-# global route's estimate, at the SRAM inputs and the input pins, so hold
-# is repaired here with a margin above that.
-repair_timing -hold -hold_margin 40
+# global route's estimate, at the SRAM inputs and the input pins of the
+# partition, so hold is repaired there with a margin above that. The top
+# has no SRAM, and at 40 ps it padded nearly every scan input of its 21,000
+# registers, so its level gives a margin of its own.
+set hold_margin 40
+if {[info exists ::env(LAYOUT_HOLD_MARGIN)]} {
+  set hold_margin $::env(LAYOUT_HOLD_MARGIN)
+}
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_global_incremental.rpt
 check_placement

@@ -1,0 +1,382 @@
+# ============================================================================
+# cts.tcl : top clock trunk along the spine, leaf trees, repair
+# ============================================================================
+
+source $::env(LAYOUT_FLOW)/flow_sdc.tcl
+source $::env(LAYOUT_FLOW)/setup.tcl
+source $::env(LAYOUT_FLOW)/rules.tcl
+
+set reports $::env(LAYOUT_OUT_DIR)/reports
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+set trunk_cell   BUFx16f_ASAP7_75t_L
+set pin_cell     BUFx8_ASAP7_75t_L
+set delay_cell   BUFx2_ASAP7_75t_L
+set leaf_cells   [lmap size {4 8 12f} { format BUFx%s_ASAP7_75t_L $size }]
+
+# Longest wire between two trunk buffers, in microns. With double width
+# and spacing a BUFx16f drives this far on M5 to M7 at an edge under 50 ps.
+set repeater_gap 180.0
+
+# The spine is tapped in eight columns and two rows.
+set tap_columns 8
+set tap_rows    2
+
+# Trunk buffers that hold back the tree of the top's registers, and delay
+# buffers that hold back the partition columns nearer the root, so that
+# the partitions' registers meet the top's.
+set tree_delay      1
+set partition_delay {west 3 middle 1 east 0}
+
+# In shift mode the scan clock reaches the cfg registers through their own
+# mux, past the divider, so it is held back there by as much as the core
+# registers' trunk takes.
+set scan_delay 21
+
+# ----------------------------------------------------------------------------
+# Floorplan figures
+# ----------------------------------------------------------------------------
+
+set die [$block getDieArea]
+set die_width [to_um [$die xMax]]
+set spine_low  [to_um [$die yMin]]
+set spine_high [to_um [$die yMax]]
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "mklu_part"} continue
+  lappend partitions $inst
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set spine_low [expr {max($spine_low, [to_um [$box yMax]])}]
+  } else {
+    set spine_high [expr {min($spine_high, [to_um [$box yMin]])}]
+  }
+}
+set spine_middle [expr {($spine_low + $spine_high) / 2}]
+
+# ----------------------------------------------------------------------------
+# Clock sources
+# ----------------------------------------------------------------------------
+
+set core_mux [$block findInst u_clock_reset.u_core_clock_mux.u_clock_select]
+set cfg_mux  [$block findInst u_clock_reset.u_cfg_clock_mux.u_clock_select]
+set divider  [$block findInst {u_clock_reset.u_divider.phase_q$_DFF_P_}]
+foreach {name object} [list core_mux $core_mux cfg_mux $cfg_mux divider $divider] {
+  if {$object eq "NULL"} {
+    error "cts: no $name in the netlist"
+  }
+}
+set core_source [[$core_mux findITerm Y] getNet]
+set cfg_source  [[$cfg_mux findITerm Y] getNet]
+
+# Buffers that placement put between a clock port and the clock muxes are
+# taken out, since they count into every register's clock in that mode.
+set port_buffers {}
+foreach port {core_clk scan_clk} {
+  set queue [list [[$block findBTerm $port] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend port_buffers [$inst getName]
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+}
+if {[llength $port_buffers] > 0} {
+  remove_buffers {*}$port_buffers
+}
+
+# ----------------------------------------------------------------------------
+# Trunk cells
+# ----------------------------------------------------------------------------
+
+proc instance_center {inst} {
+  set box [$inst getBBox]
+  return [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# A buffer stands in the row that holds the point, near its x; the
+# legalizer later settles it on a free site.
+proc place_cell {inst x y} {
+  set point_y [um $y]
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {$point_y < [$box yMin] || $point_y >= [$box yMax]} continue
+    if {[um $x] < [$box xMin] || [um $x] >= [$box xMax]} continue
+    set site [[$row getSite] getWidth]
+    set x_site [expr {[$box xMin] + $site * (([um $x] - [$box xMin]) / $site)}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x_site [$box yMin]
+    $inst setPlacementStatus PLACED
+    return
+  }
+  error "cts: no row at ($x, $y) for [$inst getName]"
+}
+
+set trunk_nets {}
+set trunk_cells {}
+
+proc new_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  lappend ::trunk_nets $net
+  return $net
+}
+
+# One buffer at a point, driven by a net; returns the net it drives.
+proc add_buffer {name cell input x y} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] $name]
+  place_cell $inst $x $y
+  [$inst findITerm A] connect $input
+  set output [new_net ${name}_net]
+  [$inst findITerm Y] connect $output
+  lappend ::trunk_cells $inst
+  return $output
+}
+
+# A wire from one point to the next, with repeaters where it runs longer
+# than the gap; returns the net at the far end.
+set run_nodes [dict create]
+proc add_run {name input from to cell} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set stages [expr {max(1, int(ceil($length / $::repeater_gap)))}]
+  set net $input
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set share [expr {double($stage) / $stages}]
+    set x [expr {$x0 + ($x1 - $x0) * $share}]
+    set y [expr {$y0 + ($y1 - $y0) * $share}]
+    set net [add_buffer ${name}_$stage $cell $net $x $y]
+    dict lappend ::run_nodes $name [list $x $y $net]
+  }
+  return $net
+}
+
+# A chain of buffers at one point; returns the net at its end.
+proc add_delay {name input count x y {cell ""}} {
+  if {$cell eq ""} {
+    set cell $::delay_cell
+  }
+  set net $input
+  for {set stage 1} {$stage <= $count} {incr stage} {
+    set net [add_buffer ${name}_$stage $cell $net $x $y]
+  }
+  return $net
+}
+
+# ----------------------------------------------------------------------------
+# Root and spine
+# ----------------------------------------------------------------------------
+
+# The root buffer is asked for beside the clock mux, but the west channel
+# has no free site, so the legalizer settles it at the foot of the spine.
+# The trunk climbs to the middle of the spine and runs east to its centre,
+# where it splits into the tree of the top's registers and the branch of
+# the partitions.
+lassign [instance_center $core_mux] mux_x mux_y
+set root [add_buffer clock_trunk_root $trunk_cell $core_source $mux_x [expr {$mux_y + 1.5}]]
+set centre [list [expr {$die_width / 2}] $spine_middle]
+set corner [list $mux_x $spine_middle]
+set net [add_run clock_trunk_climb $root [list $mux_x $mux_y] $corner $trunk_cell]
+set spine_net [add_run clock_trunk_spine $net $corner $centre $trunk_cell]
+
+# ----------------------------------------------------------------------------
+# Tree of the top's registers
+# ----------------------------------------------------------------------------
+
+# A binary tree of equal arms: halves, quarters and eighths of the spine,
+# then up and down to the two rows of taps.
+set column_width [expr {$die_width / $tap_columns}]
+set tree_net [add_delay clock_tree_delay $spine_net $tree_delay {*}$centre $trunk_cell]
+set nodes [list [list $centre $tree_net]]
+set level 0
+for {set span [expr {$die_width / 4}]} {$span >= $column_width / 2 - 0.01} {set span [expr {$span / 2}]} {
+  incr level
+  set next {}
+  foreach node $nodes {
+    lassign $node point input
+    lassign $point x y
+    foreach side {-1 1} {
+      set child [list [expr {$x + $side * $span}] $y]
+      set name clock_trunk_l${level}_[llength $next]
+      lappend next [list $child [add_run $name $input $point $child $trunk_cell]]
+    }
+  }
+  set nodes $next
+}
+
+set row_height [expr {($spine_high - $spine_low) / $tap_rows}]
+set taps {}
+foreach node $nodes {
+  lassign $node point input
+  lassign $point x y
+  for {set row 0} {$row < $tap_rows} {incr row} {
+    set tap_y [expr {$spine_low + ($row + 0.5) * $row_height}]
+    set name clock_tap_[llength $taps]
+    lappend taps [list $x $tap_y [add_run $name $input $point [list $x $tap_y] $trunk_cell]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Branch of the partitions
+# ----------------------------------------------------------------------------
+
+# Each column of partitions takes its clock from the node of the spine run
+# nearest to it, the east column over an arm from the centre. Delay buffers
+# hold back the nearer columns to the east column's arrival. A buffer
+# beside each partition pin keeps the wire from the column node on the
+# trunk layers. The partitions' own trees, 150 to 230 ps, make up for the
+# earlier arrival at their pins.
+set columns [dict create]
+foreach inst $partitions {
+  set pin [$inst findITerm core_clk]
+  set box [$pin getBBox]
+  set x [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  dict lappend columns [format %.1f $x] $pin
+}
+set x_centre [lindex $centre 0]
+set spine_nodes [dict get $run_nodes clock_trunk_spine]
+set pin_index 0
+foreach x [lsort -real [dict keys $columns]] side {west middle east} {
+  set pads [dict get $partition_delay $side]
+  if {$x > $x_centre + 1.0} {
+    set net [add_delay clock_part_${side}_delay $spine_net $pads {*}$centre]
+    set column_net [add_run clock_part_arm $net $centre [list $x $spine_middle] $trunk_cell]
+  } else {
+    set nearest [lindex [lsort -real -index 0 [lmap node $spine_nodes {
+      list [expr {abs([lindex $node 0] - $x)}] [lindex $node 2] }]] 0 1]
+    set net [add_delay clock_part_${side}_delay $nearest $pads $x $spine_middle]
+    set column_net [add_buffer clock_part_${side} $trunk_cell $net $x $spine_middle]
+  }
+  foreach pin [dict get $columns $x] {
+    set box [$pin getBBox]
+    set pin_y [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set inside [expr {$pin_y < $spine_middle ? 1.5 : -1.5}]
+    set pin_net [add_buffer clock_part_pin_$pin_index $pin_cell $column_net $x [expr {$pin_y + $inside}]]
+    $pin disconnect
+    $pin connect $pin_net
+    incr pin_index
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Divider branch
+# ----------------------------------------------------------------------------
+
+lassign [instance_center $divider] divider_x divider_y
+set divider_net [add_buffer clock_divider $trunk_cell $root $divider_x $divider_y]
+set divider_pin [$divider findITerm CLK]
+$divider_pin disconnect
+$divider_pin connect $divider_net
+
+# The scan delay chain stands at the west end of the spine for the same
+# reason as the root buffer.
+if {$scan_delay > 0} {
+  set scan_pin [$cfg_mux findITerm B1]
+  set scan_net [$scan_pin getNet]
+  $scan_pin disconnect
+  set delayed [add_delay clock_scan_delay $scan_net $scan_delay 20.0 [expr {$spine_low + 20.0}]]
+  $scan_pin connect $delayed
+
+  # In the functional constraints the scan clock is no clock, so repair
+  # would buffer its long net and the chain as data.
+  set_dont_touch [get_nets [$scan_net getName]]
+  foreach inst $trunk_cells {
+    if {[string match clock_scan_delay_* [$inst getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+      set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Registers to taps
+# ----------------------------------------------------------------------------
+
+# Each register of the core clock moves to the nearest tap.
+set moved 0
+foreach iterm [$core_source getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set inst [$iterm getInst]
+  if {[lsearch -exact $trunk_cells $inst] >= 0} continue
+  lassign [instance_center $inst] x y
+  set best ""
+  set best_distance 1e9
+  foreach tap $taps {
+    lassign $tap tap_x tap_y tap_net
+    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $tap_net
+    }
+  }
+  $iterm disconnect
+  $iterm connect $best
+  incr moved
+}
+$core_source setSigType CLOCK
+$cfg_source setSigType CLOCK
+puts "cts: [llength $trunk_cells] trunk cells, $moved registers on [llength $taps] taps"
+
+# The trunk cells are settled on free sites and fixed before the leaf
+# trees grow.
+detailed_placement
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Leaf trees
+# ----------------------------------------------------------------------------
+
+set_wire_rc -clock -layer M5
+set leaf_nets [concat [lmap tap $taps { [lindex $tap 2] getName }] [list [$cfg_source getName]]]
+clock_tree_synthesis -clk_nets $leaf_nets -root_buf [lindex $leaf_cells end] -buf_list $leaf_cells \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 40
+
+# Trunk nets route at double width and spacing.
+create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+foreach net [concat [list $core_source] $trunk_nets] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# The port budgets count from the mean arrival at the registers once the
+# tree stands, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_design_area
+report_clock_skew
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/cts_hold.rpt
+
+save_stage 5_cts
