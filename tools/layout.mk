@@ -187,18 +187,55 @@ $(eval $(call layout_stage,$(LAYOUT_TOP_DIR),4_groute,flow/groute.tcl,4_place, \
   flow/groute.tcl flow/congestion.tcl $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_SETTINGS)))
 
 # From the clock tree on, the partitions' fast views join the fast corner.
+# Hold at global route is repaired with the margin of the clock tree stage.
 LAYOUT_TOP_LATE = $(LAYOUT_TOP_SETTINGS) LAYOUT_FAST_LIBS="$(LAYOUT_FAST_LIBS)" \
-                  LAYOUT_BLOCK_FAST_LIBS=$(LAYOUT_PART_DIR)/mklu_part_fast.lib
+                  LAYOUT_BLOCK_FAST_LIBS=$(LAYOUT_PART_DIR)/mklu_part_fast.lib LAYOUT_HOLD_MARGIN=15
 
-$(eval $(call layout_stage,$(LAYOUT_TOP_DIR),5_cts,flow/cts.tcl,4_place, \
-  flow/cts.tcl $(LAYOUT_LATE_SCRIPTS) $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_LATE)))
+# The top builds its clock trunk by script and grows only the leaf trees.
+$(eval $(call layout_stage,$(LAYOUT_TOP_DIR),5_cts,flow/top/cts.tcl,4_place, \
+  flow/top/cts.tcl $(LAYOUT_LATE_SCRIPTS) $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_LATE)))
 $(eval $(call layout_stage,$(LAYOUT_TOP_DIR),6_route_global,flow/route_global.tcl,5_cts, \
   flow/route_global.tcl $(LAYOUT_LATE_SCRIPTS) $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_LATE)))
+$(eval $(call layout_stage,$(LAYOUT_TOP_DIR),7_route,flow/route_detail.tcl,6_route_global, \
+  flow/route_detail.tcl $(LAYOUT_LATE_SCRIPTS) $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_LATE)))
+$(eval $(call layout_stage,$(LAYOUT_TOP_DIR),7_eco,flow/eco.tcl,7_route, \
+  flow/eco.tcl $(LAYOUT_LATE_SCRIPTS) $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_LATE)))
+$(eval $(call layout_stage,$(LAYOUT_TOP_DIR),8_final,flow/final.tcl,7_eco, \
+  flow/final.tcl $(LAYOUT_LATE_SCRIPTS) $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_LATE)))
+
+# The partitions come in as their own routed GDS. KLayout looks for a LEF
+# given by a relative path in the DEF's folder, so the abstract's is made
+# absolute.
+$(LAYOUT_TOP_DIR)/final.gds: $(LAYOUT_TOP_DIR)/8_final.done $(LAYOUT_PART_DIR)/final.gds scripts/gds_merge.py
+	@echo "layout: $(LAYOUT_TOP_DIR) gds"
+	@$(LAYOUT_PYTHON) scripts/gds_merge.py --tech $(LAYOUT_TECH) \
+	  --lef $(LAYOUT_LEFS) $(abspath $(LAYOUT_PART_DIR)/mklu_part.lef) \
+	  --gds $(LAYOUT_GDS) $(LAYOUT_PART_DIR)/final.gds \
+	  --def $(LAYOUT_TOP_DIR)/final.def --allow-empty 'fake*' --out $@ \
+	  > $(LAYOUT_TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(LAYOUT_TOP_DIR)/logs/gds.log; exit 1; }
+
+# Clock arrival at every sink of the top, the partitions' own trees added,
+# in both modes at both corners, from the stage named by LATENCY_STAGE. The
+# global route stage is timed on a new global route, the routed stages on
+# extracted wires.
+LATENCY_STAGE ?= 5_cts
+LATENCY_PARASITICS = $(if $(filter 6_route_global,$(LATENCY_STAGE)),global,placement)
+latency-top: $(LAYOUT_TOP_DIR)/$(LATENCY_STAGE).done
+	@for mode in func shift; do \
+	  env $(LAYOUT_ENV) $(LAYOUT_TOP_LATE) LAYOUT_OUT_DIR=$(LAYOUT_TOP_DIR) \
+	    LAYOUT_IN_DB=$(LAYOUT_TOP_DIR)/$(LATENCY_STAGE).odb LATENCY_MODE=$$mode \
+	    LATENCY_PARASITICS=$(LATENCY_PARASITICS) \
+	    $(LAYOUT_PNR) -no_splash -threads $(LAYOUT_THREADS) -exit flow/top/clock_latency.tcl \
+	    > $(LAYOUT_TOP_DIR)/logs/latency_$$mode.log 2>&1 || { tail -20 $(LAYOUT_TOP_DIR)/logs/latency_$$mode.log; exit 1; }; \
+	  cat $(LAYOUT_TOP_DIR)/reports/clock_latency_$$mode.rpt; \
+	done
 
 cts-top: $(LAYOUT_TOP_DIR)/5_cts.done
 route-global-top: $(LAYOUT_TOP_DIR)/6_route_global.done
+route-top: $(LAYOUT_TOP_DIR)/7_route.done
+final-top: $(LAYOUT_TOP_DIR)/8_final.done $(LAYOUT_TOP_DIR)/final.gds
 
-.PHONY: cts-top route-global-top
+.PHONY: cts-top route-global-top route-top final-top latency-top
 
 $(LAYOUT_PART_VIEWS): $(LAYOUT_PART_DIR)/9_views_slow.done $(LAYOUT_PART_DIR)/9_views_fast.done \
                       $(LAYOUT_PART_DIR)/9_views_typical.done
