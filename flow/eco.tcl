@@ -76,6 +76,6 @@ global_connect
 check_placement
 
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 \
-  -bottom_routing_layer M1 -top_routing_layer $rule_route_top_layer
+  -bottom_routing_layer M2 -top_routing_layer $rule_route_top_layer
 
 save_stage 7_eco

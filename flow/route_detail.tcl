@@ -29,15 +29,17 @@ proc route_violations {report} {
   return $count
 }
 
+# Routing starts at M2. With M1 open the router patched cell pins on M1,
+# and one such patch beside a V0 broke the deck's V0.M1.AUX.3 rule.
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1 \
-  -bottom_routing_layer M1 -top_routing_layer $rule_route_top_layer
+  -bottom_routing_layer M2 -top_routing_layer $rule_route_top_layer
 
 # The router stops once its rounds no longer gain. A new call starts from
 # the wires that stand and often clears the last few markers.
 for {set pass 1} {$pass <= 2 && [route_violations $reports/route_drc.rpt] > 0} {incr pass} {
   puts "route: [route_violations $reports/route_drc.rpt] violations left, pass [expr {$pass + 1}]"
   detailed_route -output_drc $reports/route_drc.rpt -verbose 1 \
-    -bottom_routing_layer M1 -top_routing_layer $rule_route_top_layer
+    -bottom_routing_layer M2 -top_routing_layer $rule_route_top_layer
 }
 puts "route: [route_violations $reports/route_drc.rpt] violations left"
 
@@ -49,7 +51,7 @@ if {[check_antennas -report_file $reports/route_antennas.rpt] > 0} {
   filler_placement $fill_cells
   global_connect
   detailed_route -output_drc $reports/route_drc.rpt -verbose 1 \
-    -bottom_routing_layer M1 -top_routing_layer $rule_route_top_layer
+    -bottom_routing_layer M2 -top_routing_layer $rule_route_top_layer
   check_antennas -report_file $reports/route_antennas.rpt
 }
 
