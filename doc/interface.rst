@@ -160,7 +160,13 @@ Bit    Name        Access  Meaning
 A write of 1 to bit 4 of STATUS (with ``s_axil_wstrb[0]``) clears OFF_ERROR.
 An offset error in the same core cycle as the clear keeps the flag set. The
 counters count in the ``core_clk`` domain, wrap at 2^32 and are zeroed by a
-core reset. The load counters are also zeroed by a table clear.
+core reset. The load counters are also zeroed by a table clear. A read
+returns a counter as it stood three ``core_clk`` edges before the
+``cfg_clk`` edge that accepts the read address. BUSY clears only after the
+pipeline has been empty for four ``core_clk`` cycles, so a read that shows
+BUSY clear returns final counts. After both resets overlap, STATUS and the
+counters hold their values for two ``core_clk`` cycles after the register
+reset ends.
 
 2.1 Transfers
 -------------
@@ -175,7 +181,8 @@ order. The write takes effect at the edge after both are held and no
 response is pending, and ``s_axil_bvalid`` rises with it. Both channels can
 then take the next write at once, which is held until the response of the
 last one has been taken. One read is outstanding at a time, and the read data
-is the value at the edge that accepts the read address. A read whose address
+of a register in the ``cfg_clk`` domain is the value at the edge that accepts
+the read address (STATUS and the counters are described in section 2). A read whose address
 is accepted at the edge where a write to the same register takes effect
 returns the old value.
 

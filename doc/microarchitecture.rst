@@ -150,8 +150,10 @@ about 400 um of repeated wire and the crossbar selects on either side.
 2.2 Lane
 --------
 
-The lane runs the first hash stage straight from its inputs at E1 (the key
-XOR seed and a sum split at bit 32), writes the value into value staging (RAM
+The partition registers the seed at its input, which is in time because
+the seed changes only at an idle point, two edges before the first key that
+uses it is hashed. The lane runs the first hash stage straight from its
+inputs at E1 (the key XOR seed and a sum split at bit 32), writes the value into value staging (RAM
 write at E2, address ``lane_in_beat``, probe mode only), finishes the hash at
 E3 and pushes the queue entry ``{key, bucket, row tag, beat}`` at E3.
 ``lane_in_row_tag`` is driven by the top from E2 and sampled at E3.
@@ -426,6 +428,13 @@ which the core compares with a copy one ``core_clk`` cycle old. While the
 register reset is asserted, the toggles return to 0 and the core ignores
 their changes, so a reset of the ``cfg_clk`` domain alone starts no clear and
 clears no status.
+
+STATUS and the counters change only at ``core_clk`` edges that fall between
+two ``cfg_clk`` edges. The core finds those edges from a toggle register
+that the register block flips at every ``cfg_clk`` edge, so the register
+block samples them at a stable point in simulation and in silicon alike.
+Counter increments and zeroing are registered first and collect in a 7-bit
+pending count, which is added at those edges.
 
 The core asserts ``hold`` while a clear is requested or running, or while
 the registered mode or seed differs from the one in effect. The comparison

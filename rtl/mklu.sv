@@ -80,6 +80,7 @@ module mklu
   logic [KEY_W-1:0]                  ctrl_seed;
   logic                              clear_toggle;
   logic                              off_error_clear_toggle;
+  logic                              cfg_phase;
   logic [4:0]                        status;
   logic [31:0]                       count_load_inserted;
   logic [31:0]                       count_load_duplicate;
@@ -100,6 +101,7 @@ module mklu
   logic                              off_tready;
   logic                              at_boundary;
   logic                              unpack_empty;
+  logic                              unpack_empty_next;
   logic                              beat_valid;
   logic                              lane_room;
   logic                              rob_room;
@@ -277,6 +279,7 @@ module mklu
     .ctrl_seed              (ctrl_seed),
     .clear_toggle           (clear_toggle),
     .off_error_clear_toggle (off_error_clear_toggle),
+    .cfg_phase              (cfg_phase),
     .status                 (status),
     .count_load_inserted    (count_load_inserted),
     .count_load_duplicate   (count_load_duplicate),
@@ -296,8 +299,10 @@ module mklu
     .ctrl_seed              (ctrl_seed),
     .clear_toggle           (clear_toggle),
     .off_error_clear_toggle (off_error_clear_toggle),
+    .cfg_phase              (cfg_phase),
     .at_boundary            (at_boundary),
     .unpack_empty           (unpack_empty),
+    .unpack_empty_next      (unpack_empty_next),
     .sched_empty            (sched_empty),
     .rob_empty              (rob_empty & resolver_idle & ~res_tvalid),
     .table_busy             (table_busy),
@@ -326,45 +331,46 @@ module mklu
   // ----------------------------------------------------------------------------
 
   mklu_unpack u_unpack (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .load_mode       (load_mode),
-    .hold            (hold),
-    .lane_room       (lane_room),
-    .rob_room        (rob_room),
-    .at_boundary     (at_boundary),
-    .unpack_empty    (unpack_empty),
-    .s_key_tdata     (s_key_tdata),
-    .s_key_tkeep     (s_key_tkeep),
-    .s_key_tlast     (s_key_tlast),
-    .s_key_tvalid    (s_key_tvalid),
-    .s_key_tready    (key_tready),
-    .s_val_tdata     (s_val_tdata),
-    .s_val_tvalid    (s_val_tvalid),
-    .s_val_tready    (val_tready),
-    .s_off_tdata     (s_off_tdata),
-    .s_off_tkeep     (s_off_tkeep),
-    .s_off_tlast     (s_off_tlast),
-    .s_off_tvalid    (s_off_tvalid),
-    .s_off_tready    (off_tready),
-    .beat_valid      (beat_valid),
-    .lane_in_valid   (lane_in_valid),
-    .lane_in_key     (lane_in_key),
-    .lane_in_value   (lane_in_value),
-    .lane_in_beat    (lane_in_beat),
-    .lane_in_row_tag (lane_in_row_tag),
-    .alloc_valid     (alloc_valid),
-    .alloc_beat      (alloc_beat),
-    .alloc_present   (alloc_present),
-    .alloc_tlast     (alloc_tlast),
-    .alloc_first     (alloc_first),
-    .alloc_load      (alloc_load),
-    .row_valid       (row_valid),
-    .row_beat        (row_beat),
-    .row_end_count   (row_end_count),
-    .row_lead_count  (row_lead_count),
-    .probe_entries   (probe_entries),
-    .off_error       (off_error)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .load_mode         (load_mode),
+    .hold              (hold),
+    .lane_room         (lane_room),
+    .rob_room          (rob_room),
+    .at_boundary       (at_boundary),
+    .unpack_empty      (unpack_empty),
+    .unpack_empty_next (unpack_empty_next),
+    .s_key_tdata       (s_key_tdata),
+    .s_key_tkeep       (s_key_tkeep),
+    .s_key_tlast       (s_key_tlast),
+    .s_key_tvalid      (s_key_tvalid),
+    .s_key_tready      (key_tready),
+    .s_val_tdata       (s_val_tdata),
+    .s_val_tvalid      (s_val_tvalid),
+    .s_val_tready      (val_tready),
+    .s_off_tdata       (s_off_tdata),
+    .s_off_tkeep       (s_off_tkeep),
+    .s_off_tlast       (s_off_tlast),
+    .s_off_tvalid      (s_off_tvalid),
+    .s_off_tready      (off_tready),
+    .beat_valid        (beat_valid),
+    .lane_in_valid     (lane_in_valid),
+    .lane_in_key       (lane_in_key),
+    .lane_in_value     (lane_in_value),
+    .lane_in_beat      (lane_in_beat),
+    .lane_in_row_tag   (lane_in_row_tag),
+    .alloc_valid       (alloc_valid),
+    .alloc_beat        (alloc_beat),
+    .alloc_present     (alloc_present),
+    .alloc_tlast       (alloc_tlast),
+    .alloc_first       (alloc_first),
+    .alloc_load        (alloc_load),
+    .row_valid         (row_valid),
+    .row_beat          (row_beat),
+    .row_end_count     (row_end_count),
+    .row_lead_count    (row_lead_count),
+    .probe_entries     (probe_entries),
+    .off_error         (off_error)
   );
 
   // ----------------------------------------------------------------------------

@@ -52,7 +52,8 @@ module mklu_offset_decode
   localparam int CODE_W   = LEVELS + LANES;
   localparam int NEAR_W   = 7;
   localparam int SUM_W    = 5;
-  localparam int GROUP    = OFFSETS / 2;
+  localparam int COPIES   = 4;
+  localparam int GROUP    = OFFSETS / COPIES;
 
   // ==========================================================================
   // Level codes
@@ -136,10 +137,10 @@ module mklu_offset_decode
   // for groups of offsets.
   logic                lag_valid;
   logic [3:0]          lag_count;
-  logic [LANES:0]      lag_hot      [SLOTS][2];
-  logic [LANES:0]      lag_hot_skid [2];
-  logic [1:0]          lag_shift    [SLOTS];
-  logic [1:0]          lag_shift_skid;
+  logic [LANES:0]      lag_hot      [SLOTS][COPIES];
+  logic [LANES:0]      lag_hot_skid [COPIES];
+  logic [COPIES-1:0]   lag_shift    [SLOTS];
+  logic [COPIES-1:0]   lag_shift_skid;
   logic                lag_last;
   logic                lag_step;
   logic                lag_end;
@@ -178,7 +179,7 @@ module mklu_offset_decode
   // formed at the edge before from the next state, in copies for groups of
   // offsets.
   logic [SLOTS-1:0]    join_slot;
-  logic [1:0]          join_view  [SLOTS];
+  logic [COPIES-1:0]   join_view  [SLOTS];
   logic [OFFSETS-1:0]  join_load  [SLOTS];
   logic [OFFSETS-1:0]  free_load  [SLOTS];
   logic [OFFSETS-1:0]  skid_load;
@@ -465,11 +466,11 @@ module mklu_offset_decode
       end
     end else begin
       join_slot      <= join_next;
-      lag_shift_skid <= {2{beat_release & ~load_mode & ~head_last}};
+      lag_shift_skid <= {COPIES{beat_release & ~load_mode & ~head_last}};
       skid_load      <= {OFFSETS{~skid_next | ~&used_next}};
       for (int s = 0; s < SLOTS; s++) begin
-        lag_shift[s] <= {2{beat_release & ~load_mode & ~head_last}};
-        join_view[s] <= {2{join_next[s]}};
+        lag_shift[s] <= {COPIES{beat_release & ~load_mode & ~head_last}};
+        join_view[s] <= {COPIES{join_next[s]}};
         join_load[s] <= {OFFSETS{join_next[s]}};
         free_load[s] <= {OFFSETS{~join_next[s] & ~used_next[s]}};
       end
@@ -514,11 +515,11 @@ module mklu_offset_decode
   always_ff @(posedge clk) begin
     lag_count <= head_count;
     lag_last  <= head_last;
-    for (int h = 0; h < 2; h++) begin
+    for (int h = 0; h < COPIES; h++) begin
       lag_hot_skid[h] <= head_hot;
     end
     for (int s = 0; s < SLOTS; s++) begin
-      for (int h = 0; h < 2; h++) begin
+      for (int h = 0; h < COPIES; h++) begin
         lag_hot[s][h] <= head_hot;
       end
     end

@@ -108,6 +108,7 @@ module mklu_part
   logic [ROB_READS*ROW_COUNT_W-1:0]  column_read_count  [L];
 
   logic              load_mode_q;
+  logic [KEY_W-1:0]  seed_q;
   logic              value_read;
   logic [BEAT_W-1:0] value_read_address;
   logic [B-1:0]      bank_busy;
@@ -130,6 +131,13 @@ module mklu_part
     end
   end
 
+  // The seed changes only at an idle point, and the first key accepted after
+  // it is hashed two edges later, so one register here is in time and keeps
+  // the port's wire out of the hash's first stage.
+  always_ff @(posedge core_clk) begin
+    seed_q <= seed;
+  end
+
   always_ff @(posedge core_clk) begin
     if (val_rd_valid) begin
       value_read_address <= val_rd_addr;
@@ -145,7 +153,7 @@ module mklu_part
       .clk                (core_clk),
       .rst_n              (rst_n),
       .scan_en            (scan_en),
-      .seed               (seed),
+      .seed               (seed_q),
       .load_mode          (load_mode),
       .in_valid           (lane_in_valid[l]),
       .in_key             (lane_in_key[l*KEY_W +: KEY_W]),

@@ -30,8 +30,9 @@ module mklu_registers (
   output logic [63:0] ctrl_seed,
   output logic        clear_toggle,
   output logic        off_error_clear_toggle,
+  output logic        cfg_phase,
 
-  // status and counters from the core
+  // status and counters from the core, held across every edge of clk
   input  logic [4:0]  status,
   input  logic [31:0] count_load_inserted,
   input  logic [31:0] count_load_duplicate,
@@ -168,6 +169,17 @@ module mklu_registers (
       s_axil_bresp <= write_known ? RESP_OKAY : RESP_SLVERR;
     end else if (s_axil_bready) begin
       bvalid_q     <= 1'b0;
+    end
+  end
+
+  // edge toggle for the core
+  // The core loads STATUS and the counters for this block only at core_clk
+  // edges between two edges of this clock, and finds them from this toggle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_phase <= 1'b0;
+    end else begin
+      cfg_phase <= ~cfg_phase;
     end
   end
 

@@ -15,6 +15,7 @@ module mklu_unpack
   input  logic                          rob_room,
   output logic                          at_boundary,
   output logic                          unpack_empty,
+  output logic                          unpack_empty_next,
 
   // key and value streams
   input  logic [LANES*KEY_W-1:0]        s_key_tdata,
@@ -343,6 +344,11 @@ module mklu_unpack
   );
 
   assign unpack_empty = ~held & ~swallow & ~beat_valid & ~decode_busy;
+
+  // The same after this edge, for STATUS. A beat that is accepted at the
+  // edge makes the unit busy exactly then. The decode stages are taken as
+  // they stand, which can keep the unit busy one cycle longer at the end.
+  assign unpack_empty_next = ~held & ~port_push & ~(swallow & ~key_accept) & ~decode_busy;
 
   // ==========================================================================
   // Checks
