@@ -376,11 +376,15 @@ analysis takes 3.0 mW for each ``fakeram_256x128`` and 2.0 mW for each
 
 Between reserved tracks of M6 and M7 only minimum-width wires fit, so the
 straps on those layers are groups of four minimum-width wires (VDD, VSS,
-VDD, VSS). The partition's grid has rails on M1 and M2, straps on M5 that
-also take the supply down to the SRAM bars on M4, and narrow M6 straps after
-one reserved track in every 80, which are also its supply pins. The top adds
-narrow straps on M6 in the spine and on M7, and wide straps of 0.48 um on M8
-and M9 at a pitch of 10.24 um. Its supply pins are on M9.
+VDD, VSS). The partition's grid has rails on M1 and M2 and 0.12 um straps on
+M5 at a pitch of 5.4 um. Its supply pins are narrow M6 groups every 40
+tracks (2.56 um), which the M5 straps reach with two cuts. Each register
+file draws about 13.4 mA, so every SRAM gets narrow M5 straps of alternate
+nets every 0.48 um, which cross its M4 supply bars with a via at each
+crossing and stay 2.16 um clear of its pin edge, and one more M6 group in
+every 80 tracks. The top adds narrow straps on M6 in the spine and on M7,
+and wide straps of 0.48 um on M8 and M9 at a pitch of 10.24 um. Its supply
+pins are on M9.
 
 5.6 Clocks
 ----------
@@ -416,11 +420,36 @@ figures that rest on them are estimates.
 The clocks enter at the southwest corner, where the chip's clock spine ends.
 The insertion delay is at most 640 ps from the ``core_clk`` port, or 765 ps
 for registers behind the divider, and the skew at most 120 ps. These budgets
-balance the unit with the other scan pipelines. The trunk runs from the
-southwest corner along the spine on M5 to M7 and taps the clock pin of each
-partition and the clusters of the top's registers. The first layout stops
-after global route, so the tree and its insertion delay have not been
-measured yet.
+balance the unit with the other scan pipelines.
+
+The top's trunk is placed by script. It runs from a root buffer at the clock
+mux to the middle of the spine on M5 to M7 and splits there into a balanced
+tree of 16 taps (eight columns and two rows of BUFx16f buffers). The tree
+builder grows only the leaf trees below the taps. Each column of partition
+clock pins has its own branch, padded so that the six pins are clocked
+together, about 200 ps ahead of the top's registers, which is the insertion
+of the partition's own tree. The divider register is clocked from the root.
+In shift mode ``scan_clk`` reaches the ``cfg_clk`` registers through their
+own mux, and a delay chain there holds it back by the length of the trunk.
+Inside a partition every clock gate has a buffer of its own in front of it,
+so that the nets above the leaf buffers reach buffers only and route on M5
+and M6.
+
+The table below gives the insertion and skew at the top's global route,
+with the partitions' own trees added from their timing views (run r24).
+
+===========================  ================  ================
+Clock, corner                Insertion         Skew
+===========================  ================  ================
+``core_clk``, slow           639.0 ps          93.5 ps
+``core_clk``, fast           391.3 ps          71.6 ps
+``scan_clk``, slow           681.1 ps          95.1 ps
+``scan_clk``, fast           413.0 ps          70.2 ps
+``cfg_clk``, slow            504.6 ps          15.0 ps
+===========================  ================  ================
+
+In shift mode the insertion at the slow corner is 41 ps over its limit, and
+``core_clk`` has 1 ps to spare. Both are open.
 
 5.7 Resets
 ----------

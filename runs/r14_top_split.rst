@@ -124,3 +124,72 @@ weaknesses of the bench, not yet given a better test:
   held at 1.
 * 102 (control): the allocation of buffer position 30 inverted in the beat
   load condition.
+
+r23: the partition's second whole sign-off (331fd99)
+====================================================
+
+With every unit's checks waiting for a first reset and macros without GDS
+left empty, gatesim and the earlier M4.S.2 markers pass. Two new failures
+came up, and IR drop was still open::
+
+  fail slew/func/SS: 4 pins over; worst hold15406/Y 0.4226 ns (at most 0.32)
+  fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 ...'
+       at (151.07, 5.80) in mklu_part; stock blocks have none
+
+The four BUFx2 hold buffers of the global route stage drive a register
+file's tied write-mask pins, which their estimated wires hid. The ECO stage
+now repairs slew and load on extracted wires before timing (3099589), and
+the route check reads the final violator report. The V0 marker sat under a
+7 nm M1 patch that the router had added beside an OAI21x1 pin; with routing
+started at M2 the partition has no M1 patch, and the deck passes on two
+draws of its windows (d4b444e).
+
+r24: the top's scripted clock trunk (7466960)
+=============================================
+
+The trunk runs from a root buffer at the clock mux to the spine centre and
+splits into 16 placed taps; partition pins are clocked about 200 ps early,
+which is their own tree. At the top's global route, partitions' trees
+included:
+
+=====================  ==================  ==================
+Clock, corner          r16, stock tree     r24, scripted
+=====================  ==================  ==================
+core_clk, slow         459 to 745 ps       639.0 ps, skew 93.5
+core_clk, fast         not read            391.3 ps, skew 71.6
+scan_clk, slow         not read            681.1 ps, skew 95.1
+cfg_clk, slow          not read            504.6 ps, skew 15.0
+=====================  ==================  ==================
+
+Global route completes, with no hard overflow. Detailed route stopped at
+about 13,600 violations after seven iterations, 11,428 of them spacing at
+partition pins: the abstract blocked M1 to M5 with one rectangle a layer
+over every pin, 23 nm past the outline. With the pins cut free in a scratch
+abstract, 4,316 violations were left after three passes, 4,309 at the
+partition edges. The abstract is the next fix. Shift-mode insertion is
+41 ps over its limit.
+
+r25: top timing with the restored units (1253a2b)
+=================================================
+
+With the seed registered in the partition, the shorter unpack and offset
+decode, and STATUS and the counters moving only between cfg_clk edges, the
+worst setup at global route went from -127.6 ps (r21) to -84.9 ps. Six
+placements of nearly the same netlist gave -85 to -165 ps and 521 to 9,187
+overflowing tracks, always in the spine column near x = 324 um. The worst
+paths left are wires: lane keys into partitions 2 and 5 (-63.9 ps), the
+seed into partition 2 (-57 ps), the row tag select (-42.8 ps), the result
+packer (-59.4 ps) and the scan outputs (-84.9 ps).
+
+r26: the partition's grid and clock gate buffers (758ff6c)
+==========================================================
+
+Each register file draws 13.4 mA, and the north-east carry files hung on
+one VDD strap with twelve single-cut vias. With M6 pin groups every 40
+tracks, narrow M5 straps over every SRAM and two cuts from the core straps
+to M6, the static drop fell from 2.70% and 2.74% to 0.656% and 0.619%
+against the 1% share. A buffer in front of each clock gate took the last
+48 clock trunk shapes below M5 away. The whole sign-off passed 26 checks.
+It failed the stale pending row of ir and the missing record row. Four
+runs with small grid and tree changes gave setup from -5.5 to +4.9 ps, so
+the partition's timing closure is narrow.

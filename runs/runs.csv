@@ -22,3 +22,8 @@ r19,66f77f2,mklu,mutants (base run),,,,,,,resets_random failed on the RTL as syn
 r20,5cdc597,mklu,mutants and bench,,,,,,,26 of 30 main and 19 of 20 control caught; 12 of 12 bench runs; 8928 entries per 1000 cycles; latency 24
 r21,5cdc597,mklu_part,final (CI from a clean clone),+3.64,0,+10.60,0,0,,28155 cells; conformance open on 48 trunk shapes of 7 nets; scan shift 10 of 10; routed netlist equivalent; CI 16 of 16 steps in 23 minutes
 r21,5cdc597,mklu,global route (placement judge),-127.6,-31877,,4920,,,114798 cells with the earlier unpack and offset decode
+r22,7a872f1,mklu,mutants (base run) and bench,,,,,,,cause of r18 found: out-of-range select used_next[~s] in the offset decode; shorter unpack and offset decode restored; 12 of 12 runs; coverage 99.86% lines 99.64% branches
+r23,331fd99,mklu_part,whole sign-off,+2.71,,+12.31,,1,15109,24 passed; failed drc (V0.M1.AUX.3 at an M1 router patch) and electrical (4 hold buffers over the slew limit); ir 2.70% open; record missing
+r24,7466960,mklu,detailed route (stopped),-336,,+0.35,9739,13784,,scripted trunk: core_clk 639.0/93.5 ps slow; scan_clk 681.1 ps slow; 11428 violations at partition pins from the abstract's whole-layer obstructions
+r25,1253a2b,mklu,global route (placement judge),-84.9,-15890,,9187,,,109606 cells; seed register in the partition; counters move only between cfg_clk edges; placement varies -85 to -165 ps
+r26,758ff6c,mklu_part,whole sign-off,+9.6,,+10.5,0,0,15109,26 passed; ir 0.656% VDD 0.619% VSS; no clock trunk shape below M5; record missing; built before the seed register and the M2 route start
