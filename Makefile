@@ -19,8 +19,10 @@ help:
 	@echo "make conformance       manufacturability rules on the routed levels"
 	@echo "make scan-part         scan shift through every chain of the routed partition"
 	@echo "make four-state        no control output unknown after reset"
+	@echo "make flat-timing       flat timing and clock tree of all levels, both corners and modes"
 	@echo "make model     Murphi protocol models (not in CI)"
 	@echo "make signoff   full rebuild of every level and the whole sign-off"
+	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC of each level in $(BUILD)/handoff"
 
 # tool-specific rules: synthesis, layout, equivalence
 -include tools/synthesis.mk
@@ -28,6 +30,7 @@ help:
 -include tools/equivalence.mk
 -include tools/simulation.mk
 -include scripts/conformance.mk
+-include scripts/flat.mk
 
 # ----------------------------------------------------------------------------
 # function checks
@@ -65,7 +68,44 @@ check-route-part: $(BUILD)/layout/mklu_part/8_final.done
 	  --log $(BUILD)/layout/mklu_part/logs/8_final.log \
 	  --electrical $(BUILD)/layout/mklu_part/reports/final_electrical.rpt
 
-.PHONY: check-route-part
+check-route-top: $(BUILD)/layout/mklu/8_final.done
+	python3 scripts/check_route.py mklu --drc $(BUILD)/layout/mklu/reports/eco_drc.rpt \
+	  --log $(BUILD)/layout/mklu/logs/8_final.log \
+	  --electrical $(BUILD)/layout/mklu/reports/final_electrical.rpt
+
+.PHONY: check-route-part check-route-top
+
+# ----------------------------------------------------------------------------
+# hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, abstract, timing view of each corner, netlist, parasitics and the
+# constraints of each mode, one folder a level.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_PART = $(addprefix $(BUILD)/layout/mklu_part/,final.gds mklu_part.lef mklu_part_slow.lib \
+                 mklu_part_typical.lib mklu_part_fast.lib final.v final.spef) \
+               constraints/mklu_part_func.sdc constraints/mklu_part_shift.sdc
+HANDOFF_TOP  = $(addprefix $(BUILD)/layout/mklu/,final.gds mklu.lef mklu_slow.lib \
+                 mklu_typical.lib mklu_fast.lib final.v final.spef) \
+               constraints/mklu_func.sdc constraints/mklu_shift.sdc
+
+handoff: $(HANDOFF_PART) $(HANDOFF_TOP)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/mklu_part $(HANDOFF)/mklu
+	cp $(HANDOFF_PART) $(HANDOFF)/mklu_part/
+	cp $(HANDOFF_TOP) $(HANDOFF)/mklu/
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST
+
+# ----------------------------------------------------------------------------
+# sign-off
+# ----------------------------------------------------------------------------
+
+# Rebuilds every level to GDS, runs the sign-off command on each and the
+# project's own checks, and fails unless all of them pass.
+signoff:
+	BUILD=$(BUILD) bash scripts/signoff.sh
+
+.PHONY: handoff
 
 # ----------------------------------------------------------------------------
 # continuous integration
