@@ -325,28 +325,40 @@ partitions and the spine. The spine carries both crossbars and is the
 tightest place for wires, so it is made as tall as the rules allow, which
 gives the widest die whose channels stay within 12 um.
 
-The first layout gave the figures in the table below.
+5.3.1 Outline
+~~~~~~~~~~~~~
 
-=================================  =============================================
-Item                               First layout
-=================================  =============================================
-partition outline                  126.144 x 95.040 um, utilization 63%
-die                                423.36 x 282.24 um
-spine height                       92.16 um
-channels                           11.52 um, west channel 10.368 um
-top cells in the spine             about 25,600 um2, 66% of the spine area
-top placement                      density 87%, global route overflows
-=================================  =============================================
+The outline of each level follows from the 63% starting utilization, the
+3:2 die and the wires of the spine. The partition's cells take 4,633 um2 at
+synthesis and its macros 4,494 um2. At 63% they need 14,487 um2, which at
+the RAM-set height of 95.04 um gives a width of 153.792 um.
 
-The top's logic does not fit that spine. After placement the spine is 87%
-dense, and the global route overflows across the spine. The outline is
-therefore being revised.
+The spine carries the column buses and both crossbars along its length on
+M2, M4 and M6, which give it 62 horizontal tracks a micron after the
+reserved tracks and the router's margin of a quarter. In the top's global
+route the busiest column of a 92.16 um spine asked for 7,900 tracks (138%
+of its capacity), and that of a 158.4 um spine for 10,200 to 10,500 (103
+to 106%, as the placement varies). The spine is therefore 158.4 um. A
+partition W wide and H high gives a spine of 2/3 (3 W + 4 C) - 2 H, with C
+the channel width of at most 12 um, so that spine needs partitions
+158.976 um wide, wider than their logic needs. The partition's starting
+utilization is then 60.4%, and the die's, with partitions counted whole,
+is 58.4%. The table below gives the outline.
 
-.. rubric:: Revised outline
+=================================  ===========================================
+Item                               Outline
+=================================  ===========================================
+partition                          158.976 x 95.040 um (15,109 um2), 60.4%
+die and core                       522.72 x 348.48 um (182,157 um2), 58.4%
+spine height                       158.4 um, 62 tracks a micron
+channels                           11.52 um, west channel 11.232 um
+top cells in the spine             15,758 um2 at synthesis, 19% of the spine
+=================================  ===========================================
 
-The figures of the revised outline (partition outline, die, spine height,
-spine density and global route) are entered here once its first placement
-has run.
+The spine's height is set by its wires, not by its cells, which fill a
+fifth of it at synthesis and about two fifths once placed with scan flops,
+padding and repair. An earlier outline with partitions at 63% (126.144 um
+wide, a 92.16 um spine and a 423.36 x 282.24 um die) did not route.
 
 5.4 Layers and manufacturability rules
 --------------------------------------
