@@ -27,3 +27,4 @@ r23,331fd99,mklu_part,whole sign-off,+2.71,,+12.31,,1,15109,24 passed; failed dr
 r24,7466960,mklu,detailed route (stopped),-336,,+0.35,9739,13784,,scripted trunk: core_clk 639.0/93.5 ps slow; scan_clk 681.1 ps slow; 11428 violations at partition pins from the abstract's whole-layer obstructions
 r25,1253a2b,mklu,global route (placement judge),-84.9,-15890,,9187,,,109606 cells; seed register in the partition; counters move only between cfg_clk edges; placement varies -85 to -165 ps
 r26,758ff6c,mklu_part,whole sign-off,+9.6,,+10.5,0,0,15109,26 passed; ir 0.656% VDD 0.619% VSS; no clock trunk shape below M5; record missing; built before the seed register and the M2 route start
+r27,98fb359,mklu_part,whole sign-off,+9.14,,+11.45,0,0,15109,SIGNOFF PASS: 27 passed; 28316 cells; power 92.0 mW; figures recorded in runs/signoff.csv
