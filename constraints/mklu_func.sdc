@@ -119,3 +119,18 @@ set_output_delay {*}$core_outside -min 0            [get_ports scan_out*]
 # 300 ps ahead of an input pin and 520 ps after an output pin, against the
 # mean clock arrival, which leaves the top's registers room for 400 um of
 # repeated wire and the crossbar selects on either side.
+
+# ----------------------------------------------------------------------------
+# Seed (control unit to the partitions)
+# ----------------------------------------------------------------------------
+
+set seed_registers [get_cells u_control.seed*]
+set seed_pins      [get_pins g_part*/seed*]
+
+# The seed changes only at an idle point, and no key enters a lane's first
+# hash stage at the edge of a change or at the two edges after it, as the
+# top's assertion seed_settled_before_hash checks. The partitions' seed
+# registers are therefore given two cycles for the wire across the die,
+# with hold kept at the launch edge.
+set_multicycle_path -setup 2 -from $seed_registers -to $seed_pins
+set_multicycle_path -hold  1 -from $seed_registers -to $seed_pins

@@ -150,10 +150,13 @@ about 400 um of repeated wire and the crossbar selects on either side.
 2.2 Lane
 --------
 
-The partition registers the seed at its input, which is in time because
-the seed changes only at an idle point, two edges before the first key that
-uses it is hashed. The lane runs the first hash stage straight from its
-inputs at E1 (the key XOR seed and a sum split at bit 32), writes the value into value staging (RAM
+The partition registers the seed at its input. The path from the control
+unit's seed register to the partitions' seed pins is a two-cycle multicycle
+path. The seed changes only at an idle point, and no key enters a lane's
+first hash stage at the edge of a change or at the two edges after it,
+which the assertion ``seed_settled_before_hash`` in the top checks. The
+lane runs the first hash stage straight from its inputs at E1 (the key XOR
+seed and a sum split at bit 32), writes the value into value staging (RAM
 write at E2, address ``lane_in_beat``, probe mode only), finishes the hash at
 E3 and pushes the queue entry ``{key, bucket, row tag, beat}`` at E3.
 ``lane_in_row_tag`` is driven by the top from E2 and sampled at E3.
@@ -332,7 +335,9 @@ the window slot are registered at E6, and the mirror entry is removed at E7,
 the edge at which the lane removes it. Offers skip a granted entry until
 then.
 The request crossbar registers the payload of ``lane_req`` from E7 on its 24
-bank ports at E8.
+bank ports at E8. The row tag of each port is registered once for each
+column of partitions, from that column's four lanes, and the three
+registers are ORed on the way to the bank.
 
 The scheduler also counts each lane's entries from release until the lane
 removes them, one edge after the grant. The unpack releases a beat only while
@@ -403,7 +408,8 @@ is kept in the packer and emitted as the first entry of a later beat's plan.
 A beat emitted in part holds nothing back.
 
 The packer holds the beat being packed and one waiting beat, and it takes a
-beat together with its values at R+6. It emits up to 8 positions per result
+beat together with its values at R+6, with a one-hot mark of its held lane.
+The held pair is copied out of the stored beat when that beat is done. It emits up to 8 positions per result
 beat, and a beat can need more than one result beat. The result stream is
 driven from an output register with a skid register behind it, so
 ``m_res_tready`` reaches only load enables. The beat's buffer entry is freed

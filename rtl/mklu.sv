@@ -618,4 +618,26 @@ module mklu
     .resolver_idle     (resolver_idle)
   );
 
+  // ----------------------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------------------
+
+  // The checks wait for a first reset, since a gate-level partition or a
+  // random start state gives unrelated power-up values before it. Only the
+  // checks read this register, and synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // The path from the seed to the partitions' seed registers is a two-cycle
+  // multicycle path, so those registers hold the new seed only from the
+  // second edge after a change. No key may enter a lane's first hash stage
+  // at the edge of the change or at the two edges after it.
+  seed_settled_before_hash: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    $past(seed) == $past(seed, 2) || (lane_in_valid | $past(lane_in_valid) | $past(lane_in_valid, 2)) == '0);
+
 endmodule

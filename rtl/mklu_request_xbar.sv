@@ -30,7 +30,8 @@ module mklu_request_xbar
   output logic [2*BANKS*WINDOW_SLOT_W-1:0] bank_port_slot
 );
 
-  localparam int PORTS = 2 * BANKS;
+  localparam int PORTS   = 2 * BANKS;
+  localparam int COLUMNS = PARTS / 2;
 
   logic [LANES-1:0]         route_d    [PORTS];
   logic [WINDOW_SLOT_W-1:0] slot_d     [PORTS];
@@ -39,9 +40,16 @@ module mklu_request_xbar
   logic [PORTS-1:0]         port_valid;
   logic [KEY_W-1:0]         port_key     [PORTS];
   logic [BUCKET_W-1:0]      port_bucket  [PORTS];
-  logic [ROW_TAG_W-1:0]     port_row_tag [PORTS];
+  logic [ROW_TAG_W-1:0]     port_row_tag [PORTS][COLUMNS];
+  logic [ROW_TAG_W-1:0]     row_tag_q    [PORTS][COLUMNS];
   logic [BEAT_W-1:0]        port_beat    [PORTS];
   logic [LANE_W-1:0]        port_lane    [PORTS];
+
+  // The partitions stand in two rows, so partitions p and p + COLUMNS
+  // share a column of the die.
+  function automatic int column_of(input int lane);
+    return (lane / LANES_PER_PART) % COLUMNS;
+  endfunction
 
   // ==========================================================================
   // Route register
@@ -89,19 +97,22 @@ module mklu_request_xbar
 
   always_comb begin
     for (int s = 0; s < PORTS; s++) begin
-      port_valid[s]   = |(route_q[s] & lane_req_valid);
-      port_key[s]     = '0;
-      port_bucket[s]  = '0;
-      port_row_tag[s] = '0;
-      port_beat[s]    = '0;
-      port_lane[s]    = '0;
+      port_valid[s]  = |(route_q[s] & lane_req_valid);
+      port_key[s]    = '0;
+      port_bucket[s] = '0;
+      port_beat[s]   = '0;
+      port_lane[s]   = '0;
+      for (int c = 0; c < COLUMNS; c++) begin
+        port_row_tag[s][c] = '0;
+      end
       for (int l = 0; l < LANES; l++) begin
         if (route_q[s][l]) begin
-          port_key[s]     = port_key[s]     | lane_req_key[l*KEY_W +: KEY_W];
-          port_bucket[s]  = port_bucket[s]  | lane_req_bucket[l*BUCKET_W +: BUCKET_W];
-          port_row_tag[s] = port_row_tag[s] | lane_req_row_tag[l*ROW_TAG_W +: ROW_TAG_W];
-          port_beat[s]    = port_beat[s]    | lane_req_beat[l*BEAT_W +: BEAT_W];
-          port_lane[s]    = port_lane[s]    | LANE_W'(l);
+          port_key[s]    = port_key[s]    | lane_req_key[l*KEY_W +: KEY_W];
+          port_bucket[s] = port_bucket[s] | lane_req_bucket[l*BUCKET_W +: BUCKET_W];
+          port_beat[s]   = port_beat[s]   | lane_req_beat[l*BEAT_W +: BEAT_W];
+          port_lane[s]   = port_lane[s]   | LANE_W'(l);
+          port_row_tag[s][column_of(l)] = port_row_tag[s][column_of(l)]
+                                        | lane_req_row_tag[l*ROW_TAG_W +: ROW_TAG_W];
         end
       end
     end
@@ -126,9 +137,24 @@ module mklu_request_xbar
     for (int s = 0; s < PORTS; s++) begin
       bank_port_key[s*KEY_W +: KEY_W]                  <= port_key[s];
       bank_port_bucket[s*BUCKET_W +: BUCKET_W]         <= port_bucket[s];
-      bank_port_row_tag[s*ROW_TAG_W +: ROW_TAG_W]      <= port_row_tag[s];
       bank_port_seq[s*SEQ_W +: SEQ_W]                  <= {port_beat[s], port_lane[s]};
       bank_port_slot[s*WINDOW_SLOT_W +: WINDOW_SLOT_W] <= slot_q[s];
+      for (int c = 0; c < COLUMNS; c++) begin
+        row_tag_q[s][c] <= port_row_tag[s][c];
+      end
+    end
+  end
+
+  // The row tag of a port is selected and registered once per column, and
+  // the column registers are ORed after the edge. A lane's row tag then
+  // stays in its own column up to the register, and the wire across the
+  // die moves to the cycle into the bank, which has the room for it.
+  always_comb begin
+    for (int s = 0; s < PORTS; s++) begin
+      bank_port_row_tag[s*ROW_TAG_W +: ROW_TAG_W] = '0;
+      for (int c = 0; c < COLUMNS; c++) begin
+        bank_port_row_tag[s*ROW_TAG_W +: ROW_TAG_W] = bank_port_row_tag[s*ROW_TAG_W +: ROW_TAG_W] | row_tag_q[s][c];
+      end
     end
   end
 

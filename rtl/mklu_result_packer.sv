@@ -62,7 +62,7 @@ module mklu_result_packer
     logic [ENTRIES-1:0]          row_end;
     logic [ENTRIES-1:0]          continued;
     logic                        holds;
-    logic [SLOT_W+VALUE_W-1:0]   held_pair;
+    logic [LANES-1:0]            held_lane;
     logic [ENTRIES*BLOCK_W-1:0]  block_of;
     logic [ENTRIES*POSITIONS-1:0] place_of;
     logic [BLOCK_W-1:0]          last_block;
@@ -94,12 +94,7 @@ module mklu_result_packer
     incoming.row_end   = beat_row_end;
     incoming.continued = beat_continued;
     incoming.holds     = beat_held[ENTRIES-1:1] != '0;
-    incoming.held_pair = '0;
-    for (int l = 0; l < LANES; l++) begin
-      if (beat_held[l+1]) begin
-        incoming.held_pair = incoming.held_pair | {beat_slot[l*SLOT_W +: SLOT_W], beat_value[l*VALUE_W +: VALUE_W]};
-      end
-    end
+    incoming.held_lane = beat_held[ENTRIES-1:1];
     for (int i = 0; i < ENTRIES; i++) begin
       incoming.block_of[i*BLOCK_W +: BLOCK_W] = beat_offset[i*OFFSET_W+3 +: BLOCK_W];
       for (int q = 0; q < POSITIONS; q++) begin
@@ -142,8 +137,12 @@ module mklu_result_packer
   end
 
   always_ff @(posedge clk) begin
-    if (take_waiting || take_incoming) begin
-      current <= wait_valid ? waiting : incoming;
+    // The values and slots of a new beat arrive late from the partitions,
+    // so the input is the outer choice here.
+    if (take_incoming) begin
+      current <= incoming;
+    end else if (take_waiting) begin
+      current <= waiting;
     end
     if (park_incoming) begin
       waiting <= incoming;
@@ -215,16 +214,27 @@ module mklu_result_packer
     end
   end
 
-  // Entry 0 is the pair held back for its row end. The held lane of a beat
-  // is picked out on arrival and taken over when the beat is done.
-  logic [VALUE_W-1:0]       held_value;
-  logic [SLOT_W-1:0]        held_slot;
-  logic [VALUE_W-1:0]       value [ENTRIES];
-  logic [SLOT_W-1:0]        slot  [ENTRIES];
+  // Entry 0 is the pair held back for its row end. The values arrive from
+  // the partitions late in the cycle in which the beat is taken, so the
+  // held lane is picked out of the packed beat, when the beat is done.
+  logic [VALUE_W-1:0]        held_value;
+  logic [SLOT_W-1:0]         held_slot;
+  logic [SLOT_W+VALUE_W-1:0] held_pair;
+  logic [VALUE_W-1:0]        value [ENTRIES];
+  logic [SLOT_W-1:0]         slot  [ENTRIES];
+
+  always_comb begin
+    held_pair = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (current.held_lane[l]) begin
+        held_pair = held_pair | {current.slot[l*SLOT_W +: SLOT_W], current.value[l*VALUE_W +: VALUE_W]};
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (done && current.holds) begin
-      {held_slot, held_value} <= current.held_pair;
+      {held_slot, held_value} <= held_pair;
     end
   end
 
