@@ -56,10 +56,12 @@ step abstract-part   make abstract-part
 # reset behaviour of the RTL in four states
 step four-state      make four-state
 
-# top: synthesis to global route
+# top: synthesis, placement, clock trunk and global route
 step synth-top       make synth-top
 step early-top       make early-top
 step place-top       make place-top
+step cts-top         make cts-top
+step route-global-top make route-global-top
 step check-floorplan make check-floorplan
 
 summary
