@@ -37,10 +37,10 @@ help:
 # ----------------------------------------------------------------------------
 
 # The partition is tested where it stands, by the top's bench, so its own
-# run checks the lock and its design file only.
+# run checks the lock, its design file and its coverage by that bench.
 test:
-	$(SIGNOFF) run signoff/mklu.toml --only lock,design,bench --out $(BUILD)/signoff/mklu.test
-	$(SIGNOFF) run signoff/mklu_part.toml --only lock,design --out $(BUILD)/signoff/mklu_part.test
+	$(SIGNOFF) run signoff/mklu.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/mklu.test
+	$(SIGNOFF) run signoff/mklu_part.toml --only lock,design,coverage --out $(BUILD)/signoff/mklu_part.test
 
 mutants:
 	$(SIGNOFF) run signoff/mklu.toml --only mutants --out $(BUILD)/signoff/mklu.mutants

@@ -193,3 +193,18 @@ against the 1% share. A buffer in front of each clock gate took the last
 It failed the stale pending row of ir and the missing record row. Four
 runs with small grid and tree changes gave setup from -5.5 to +4.9 ps, so
 the partition's timing closure is narrow.
+
+r28: RTL freeze (d06e2c4)
+=========================
+
+The RTL is frozen at d06e2c4, after the row tag, packer and seed changes
+that the top's global route called for (r25). All 12 bench runs pass with
+8,982 entries per 1,000 cycles. Coverage of all runs together is 99.86% of
+lines and 99.65% of branches at the top and 100% of both in the partition.
+The lines not reached are the scheduler's check-only arm of
+``pop_below_base``, which only a fault reaches, and the offset decode's arm
+for a released beat without entries and without tlast, which the unpack
+never releases. CI runs coverage from here on. The top's timing is not
+closed at freeze: lane keys into the east partitions and the scan outputs
+still miss at global route, and they will need layout fixes or an RTL
+change with a reason from a report.

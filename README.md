@@ -28,7 +28,7 @@ the top's from 1253a2b and later (runs r24 and r25).
 | Sustained probe rate | 8,000 entries per 1,000 cycles | 8,982 | r27 |
 | First result of a contention-free beat | 24 cycles after acceptance | 24 | r27 |
 | Bench runs | all pass | 12 of 12 | r27 |
-| Line and branch coverage, top / partition | 90% | 99.86% and 99.65% / 100% and 100% | r25 / r27 |
+| Line and branch coverage, top / partition | 90% | 99.86% and 99.65% / 100% and 100% | r28 |
 | Mutants, main draw / control, top | 26 of 30 / 14 of 20 | 26 of 30 / 19 of 20 | r25 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r27 |
 | Partition cells | 84,000 | 28,316 | r27 |
@@ -45,6 +45,14 @@ the top's from 1253a2b and later (runs r24 and r25).
 | Top routing | 0 router violations | stopped at about 13,600, mostly at partition pins (open) | r24 |
 | Flat timing and clock tree across levels | no miss | scripts in place, not yet run on a routed top (open) | none |
 | Sign-off of the top | SIGNOFF PASS | not run whole (open) | none |
+
+## RTL freeze
+
+The RTL is frozen at commit d06e2c4 (run r28). From there on an RTL change
+needs a reason from a report, a review or a failing test, and CI measures
+coverage: 99.86% of lines and 99.65% of branches at the top, 100% of both
+in the partition. The outline of both levels, derived in section 5.3.1 of
+the specification, is fixed with it.
 
 ## Closed and open
 
