@@ -749,8 +749,38 @@ def build_cancel():
         ((1, 5), [0, 1, 1, 3, 4, 5, 6], (8, 11), True),
         ((7,), [2, 2, 5], (0, 8), True),
         ((2,), [], (11, 8), False),
+        # lane 9 at position 6, behind three absent lanes
+        ((1, 3, 5), [0, 1, 2], (9, 11), True),
+        ((0, 4, 8), [0, 2], (6, 9), True),
+        ((6, 7, 8), [], (0, 9), True),
     ]
     case.probe(*sparse_tag_probe(case, pool, patterns), sparse_keys=True)
+    case.check_registers()
+
+    # Repeats of a key more than three cycles apart take their record from
+    # the carry memory, not from the update history. A key in way 1 has a
+    # record of its own, apart from that of way 0. Bank 4 is the first bank
+    # of its partition, where the rest of this test uses the second.
+    case.scenario("way 1 records")
+    first = case.ids_where(1, bank=4)[0]
+    bucket_first = model.bank_bucket(model.key_of(first), seed)[1]
+    second = case.ids_where(1, bank=4, bucket=bucket_first)[0]
+    spacers = case.ids_where(4, bank=4)
+    case.set_mode(True)
+    case.load([[first, second] + [None] * 10])
+    case.check_registers()
+    case.set_mode(False)
+    assert case.unit.lookup(model.key_of(second)) & 1 == 1
+
+    probe_rows([[second] + spacers + [second],
+                [first, second] + spacers + [second],
+                [second, first] + spacers + [first, second],
+                [second] + spacers,
+                [second, first] + spacers[:3] + [second]])
+
+    # a row across a late key beat
+    entries = f[:10] + [second, first, second, first, first, second]
+    case.probe(Case.pack(entries), offsets_of([10, 4, 2]), late_last=True)
     case.check_registers()
     return case
 

@@ -29,3 +29,4 @@ r25,1253a2b,mklu,global route (placement judge),-84.9,-15890,,9187,,,109606 cell
 r26,758ff6c,mklu_part,whole sign-off,+9.6,,+10.5,0,0,15109,26 passed; ir 0.656% VDD 0.619% VSS; no clock trunk shape below M5; record missing; built before the seed register and the M2 route start
 r27,98fb359,mklu_part,whole sign-off,+9.14,,+11.45,0,0,15109,SIGNOFF PASS: 27 passed; 28316 cells; power 92.0 mW; figures recorded in runs/signoff.csv
 r28,d06e2c4,mklu,RTL freeze (bench and coverage),,,,,,,RTL frozen; 12 of 12 runs; 8982 entries per 1000 cycles; coverage top 99.86% lines 99.65% branches; partition 100% and 100%; CI runs coverage from here
+r29,31c8940,mklu,global route (after trunk),-229.3,-1879385,+4.35,6139,,,at RTL freeze: 114159 cells; placement judged at global route -86.3 ps TNS -41609 ps; flow constraints time scan_en at the core period
