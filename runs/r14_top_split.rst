@@ -208,3 +208,32 @@ never releases. CI runs coverage from here on. The top's timing is not
 closed at freeze: lane keys into the east partitions and the scan outputs
 still miss at global route, and they will need layout fixes or an RTL
 change with a reason from a report.
+
+r30: the top's function checks after freeze
+===========================================
+
+``signoff run signoff/mklu.toml`` with the checks that need no layout:
+
+==================  =============================================================
+Check               Result
+==================  =============================================================
+size                113,680 cells, buffers and ties aside, at most 114,000: pass
+gatesim, synthesis  12 of 12 runs pass on the netlist, from three random starts
+                    and from all ones
+mutants             27 of 30 (bar 26) and 19 of 20 in control (bar 14)
+rtl, structure,     not run: they read the routed top, which does not exist yet
+crossings, equiv
+==================  =============================================================
+
+The size check passing with 320 cells to spare, the pending row mklu:size
+was taken out. The surviving mutants are 8 (the reorder buffer's
+arrive_valid of lane 13 stuck at 1 in the inserted count), 12 (a bank's
+resp_seq bit 4 held at 1 while its compare is not valid), 13 (a bank's
+compare clock gate always enabled) and 102 (the beat load condition of
+buffer position 30 inverted). No legal input reaches them: 8 differs only
+at the first edge of a core reset, 12 only while the response is not
+valid, which the response crossbar never writes, 13 only in power, and 102
+only in the cycle after an allocation that follows a mode change, two edges
+before the first reader. In the partition's own draw (r27 and later),
+mutant 91 (the reorder column's alloc_taken without reset) needs a reset
+pulse of one edge at the partition, which the top never gives.
