@@ -209,8 +209,8 @@ closed at freeze: lane keys into the east partitions and the scan outputs
 still miss at global route, and they will need layout fixes or an RTL
 change with a reason from a report.
 
-r30: the top's function checks after freeze
-===========================================
+r30: the top's function checks after freeze (2c4d772)
+=====================================================
 
 ``signoff run signoff/mklu.toml`` with the checks that need no layout:
 

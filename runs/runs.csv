@@ -30,4 +30,4 @@ r26,758ff6c,mklu_part,whole sign-off,+9.6,,+10.5,0,0,15109,26 passed; ir 0.656% 
 r27,98fb359,mklu_part,whole sign-off,+9.14,,+11.45,0,0,15109,SIGNOFF PASS: 27 passed; 28316 cells; power 92.0 mW; figures recorded in runs/signoff.csv
 r28,d06e2c4,mklu,RTL freeze (bench and coverage),,,,,,,RTL frozen; 12 of 12 runs; 8982 entries per 1000 cycles; coverage top 99.86% lines 99.65% branches; partition 100% and 100%; CI runs coverage from here
 r29,31c8940,mklu,global route (after trunk),-229.3,-1879385,+4.35,6139,,,at RTL freeze: 114159 cells; placement judged at global route -86.3 ps TNS -41609 ps; flow constraints time scan_en at the core period
-r30,7c0c0b4,mklu,sign-off (function checks on the synthesized top),,,,,,,size passes: 113680 cells against 114000; gatesim 12 of 12 runs on the synthesized netlist from four starts; mutants 27 of 30 and 19 of 20; rtl equiv structure crossings need the routed top
+r30,2c4d772,mklu,sign-off (function checks on the synthesized top),,,,,,,size passes: 113680 cells against 114000; gatesim 12 of 12 runs on the synthesized netlist from four starts; mutants 27 of 30 and 19 of 20; rtl equiv structure crossings need the routed top
