@@ -12,6 +12,13 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 
+# Trunk layers, where the router has a command of its own for them
+if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+} else {
+  puts "eco: no router hooks, so the trunk keeps to the global route's clock layers alone"
+}
+
 # ----------------------------------------------------------------------------
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------------
@@ -75,7 +82,20 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+source $::env(LAYOUT_FLOW)/route_repair.tcl
+
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 \
   -bottom_routing_layer M2 -top_routing_layer $rule_route_top_layer
+
+# Extraction refuses a layout with shorts, so markers left here are
+# cleared as after the first detailed route: the nets in violation are
+# routed anew.
+for {set pass 1} {$pass <= 2 && [route_violations $reports/eco_drc.rpt] > 0} {incr pass} {
+  puts "eco: [route_violations $reports/eco_drc.rpt] violations left, pass [expr {$pass + 1}],\
+ [clear_violations $reports/eco_drc.rpt] nets routed anew"
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 \
+    -bottom_routing_layer M1 -top_routing_layer $rule_route_top_layer
+}
+puts "eco: [route_violations $reports/eco_drc.rpt] violations left"
 
 save_stage 7_eco

@@ -17,6 +17,17 @@ foreach line [split [read $source_sdc] "\n"] {
   }
   puts $filtered $line
 }
+
+# Sign-off holds scan_en at 0 in the functional mode and at 1 in shift, so
+# it never times scan_en itself. A setup check at the core period would
+# only spend repair on its buffer tree across the die. Setup from scan_en
+# is therefore checked at 13 core periods (9.63 ns), inside the 10 ns scan
+# period, and hold stays at the launch edge, where it is repaired as before.
+# Both counts are in periods of the launching core clock (-start). Counted
+# at the capture end, the hold check into the cfg registers moved 8.9 ns.
+puts $filtered "\n# flow only: scan_en at the scan period"
+puts $filtered "set_multicycle_path -setup -start 13 -from \[get_ports scan_en\]"
+puts $filtered "set_multicycle_path -hold -start 12 -from \[get_ports scan_en\]"
 close $source_sdc
 close $filtered
 if {$dropped != 1} {

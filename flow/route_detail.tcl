@@ -12,6 +12,13 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 
+# Trunk layers, where the router has a command of its own for them
+if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+} else {
+  puts "route_detail: no router hooks, so the trunk keeps to the global route's clock layers alone"
+}
+
 # The guides of the saved global route are rebuilt from the same settings.
 set_global_routing_layer_adjustment M2-$rule_top_layer 0.25
 global_route -congestion_iterations 50
@@ -22,12 +29,7 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-proc route_violations {report} {
-  set file [open $report]
-  set count [regexp -all -line {^violation type:} [read $file]]
-  close $file
-  return $count
-}
+source $::env(LAYOUT_FLOW)/route_repair.tcl
 
 # Routing starts at M2. With M1 open the router patched cell pins on M1,
 # and one such patch beside a V0 broke the deck's V0.M1.AUX.3 rule.
@@ -35,9 +37,13 @@ detailed_route -output_drc $reports/route_drc.rpt -verbose 1 \
   -bottom_routing_layer M2 -top_routing_layer $rule_route_top_layer
 
 # The router stops once its rounds no longer gain. A new call starts from
-# the wires that stand and often clears the last few markers.
+# the wires that stand, less those around the markers. At the top, calls on
+# the standing wires kept two shorted scan nets over a partition through 50
+# rounds, and routed anew the two closed in one call. A net taken out alone
+# under a crowded cell was left open, hence the nets of the cells nearby.
 for {set pass 1} {$pass <= 2 && [route_violations $reports/route_drc.rpt] > 0} {incr pass} {
-  puts "route: [route_violations $reports/route_drc.rpt] violations left, pass [expr {$pass + 1}]"
+  puts "route: [route_violations $reports/route_drc.rpt] violations left, pass [expr {$pass + 1}],\
+ [clear_violations $reports/route_drc.rpt] nets routed anew"
   detailed_route -output_drc $reports/route_drc.rpt -verbose 1 \
     -bottom_routing_layer M2 -top_routing_layer $rule_route_top_layer
 }

@@ -16,6 +16,13 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 
+# Trunk layers, where the router has a command of its own for them
+if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+} else {
+  puts "clock_latency: no router hooks, so the trunk keeps to the global route's clock layers alone"
+}
+
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
@@ -39,7 +46,10 @@ if {$routed} {
 set_wire_rc -clock -layer M5
 switch $parasitics {
   extracted {
+    # Timing reads the extracted figures only from their file.
     extract_parasitics -ext_model_file $::env(LAYOUT_PLATFORM)/rcx_patterns.rules
+    write_spef $::env(LAYOUT_OUT_DIR)/latency_$mode.spef
+    read_spef $::env(LAYOUT_OUT_DIR)/latency_$mode.spef
   }
   global {
     set_global_routing_layer_adjustment M2-$rule_top_layer 0.25

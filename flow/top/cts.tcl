@@ -12,8 +12,10 @@ set reports $::env(LAYOUT_OUT_DIR)/reports
 # Settings
 # ----------------------------------------------------------------------------
 
-set trunk_cell   BUFx16f_ASAP7_75t_L
-set pin_cell     BUFx8_ASAP7_75t_L
+# The trunk is built of SLVT buffers, which took 45 ps off the insertion
+# delay against LVT. They are some forty cells, so their leakage is of
+# no account.
+set trunk_cell   BUFx16f_ASAP7_75t_SL
 set delay_cell   BUFx2_ASAP7_75t_L
 set leaf_cells   [lmap size {4 8 12f} { format BUFx%s_ASAP7_75t_L $size }]
 
@@ -25,16 +27,17 @@ set repeater_gap 180.0
 set tap_columns 8
 set tap_rows    2
 
-# Trunk buffers that hold back the tree of the top's registers, and delay
-# buffers that hold back the partition columns nearer the root, so that
-# the partitions' registers meet the top's.
-set tree_delay      1
+# Delay buffers that hold back the partition columns nearer the root, so
+# that the three columns meet, and trunk buffers that would hold back the
+# tree of the top's registers. Behind their own trees the partitions'
+# registers come last, so the top's tree is not held back.
+set tree_delay      0
 set partition_delay {west 3 middle 1 east 0}
 
 # In shift mode the scan clock reaches the cfg registers through their own
 # mux, past the divider, so it is held back there by as much as the core
 # registers' trunk takes.
-set scan_delay 21
+set scan_delay 16
 
 # ----------------------------------------------------------------------------
 # Floorplan figures
@@ -120,6 +123,36 @@ proc place_cell {inst x y} {
   error "cts: no row at ($x, $y) for [$inst getName]"
 }
 
+# The west channel has no free site, so a cell that must stand beside a
+# port or the clock mux is held there, and the legalizer moves the channel's
+# registers instead. It steps east past any fixed cell in its way.
+proc hold_cell {inst x y} {
+  set fixed {}
+  foreach other [$::block getInsts] {
+    if {$other ne $inst && [$other getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+      lappend fixed [$other getBBox]
+    }
+  }
+  place_cell $inst $x $y
+  for {set step 0} {$step < 20} {incr step} {
+    set box [$inst getBBox]
+    set blocker ""
+    foreach other $fixed {
+      if {[$other xMin] < [$box xMax] && [$other xMax] > [$box xMin] &&
+          [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
+        set blocker $other
+        break
+      }
+    }
+    if {$blocker eq ""} {
+      $inst setPlacementStatus FIRM
+      return
+    }
+    place_cell $inst [to_um [$blocker xMax]] $y
+  }
+  error "cts: no room for [$inst getName] at ($x, $y)"
+}
+
 set trunk_nets {}
 set trunk_cells {}
 
@@ -173,16 +206,41 @@ proc add_delay {name input count x y {cell ""}} {
 }
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# A trunk buffer at each clock port drives the wire to the clock muxes. The
+# port's own driver reached them at a slew of 70 ps from core_clk and 150 ps
+# from scan_clk, which the mux turned into 40 ps of extra delay in shift.
+foreach port {core_clk scan_clk} {
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set sinks [$port_net getITerms]
+  set box [$bterm getBBox]
+  set x [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [expr {max([to_um [$box yMin]], [to_um [$die yMin]]) + 0.1}]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] clock_port_$port]
+  hold_cell $inst $x $y
+  [$inst findITerm A] connect $port_net
+  set output [new_net clock_port_${port}_net]
+  [$inst findITerm Y] connect $output
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  lappend trunk_cells $inst
+}
+
+# ----------------------------------------------------------------------------
 # Root and spine
 # ----------------------------------------------------------------------------
 
-# The root buffer is asked for beside the clock mux, but the west channel
-# has no free site, so the legalizer settles it at the foot of the spine.
-# The trunk climbs to the middle of the spine and runs east to its centre,
-# where it splits into the tree of the top's registers and the branch of
-# the partitions.
+# The root buffer stands beside the clock mux. The trunk climbs to the
+# middle of the spine and runs east to its centre, where it splits into the
+# tree of the top's registers and the branch of the partitions.
 lassign [instance_center $core_mux] mux_x mux_y
 set root [add_buffer clock_trunk_root $trunk_cell $core_source $mux_x [expr {$mux_y + 1.5}]]
+hold_cell [$block findInst clock_trunk_root] $mux_x [expr {$mux_y + 1.5}]
 set centre [list [expr {$die_width / 2}] $spine_middle]
 set corner [list $mux_x $spine_middle]
 set net [add_run clock_trunk_climb $root [list $mux_x $mux_y] $corner $trunk_cell]
@@ -231,10 +289,11 @@ foreach node $nodes {
 
 # Each column of partitions takes its clock from the node of the spine run
 # nearest to it, the east column over an arm from the centre. Delay buffers
-# hold back the nearer columns to the east column's arrival. A buffer
-# beside each partition pin keeps the wire from the column node on the
-# trunk layers. The partitions' own trees, 150 to 230 ps, make up for the
-# earlier arrival at their pins.
+# hold back the nearer columns to the east column's arrival. The column
+# node drives both partition pins, 78 um away, with no buffer beside each
+# pin, which cost 16 ps, and the hooks keep that wire on the trunk layers.
+# The partitions' own trees, 150 to 230 ps, make up for the earlier
+# arrival at their pins.
 set columns [dict create]
 foreach inst $partitions {
   set pin [$inst findITerm core_clk]
@@ -244,7 +303,6 @@ foreach inst $partitions {
 }
 set x_centre [lindex $centre 0]
 set spine_nodes [dict get $run_nodes clock_trunk_spine]
-set pin_index 0
 foreach x [lsort -real [dict keys $columns]] side {west middle east} {
   set pads [dict get $partition_delay $side]
   if {$x > $x_centre + 1.0} {
@@ -257,13 +315,8 @@ foreach x [lsort -real [dict keys $columns]] side {west middle east} {
     set column_net [add_buffer clock_part_${side} $trunk_cell $net $x $spine_middle]
   }
   foreach pin [dict get $columns $x] {
-    set box [$pin getBBox]
-    set pin_y [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set inside [expr {$pin_y < $spine_middle ? 1.5 : -1.5}]
-    set pin_net [add_buffer clock_part_pin_$pin_index $pin_cell $column_net $x [expr {$pin_y + $inside}]]
     $pin disconnect
-    $pin connect $pin_net
-    incr pin_index
+    $pin connect $column_net
   }
 }
 
@@ -285,15 +338,15 @@ if {$scan_delay > 0} {
   $scan_pin disconnect
   set delayed [add_delay clock_scan_delay $scan_net $scan_delay 20.0 [expr {$spine_low + 20.0}]]
   $scan_pin connect $delayed
+}
 
-  # In the functional constraints the scan clock is no clock, so repair
-  # would buffer its long net and the chain as data.
-  set_dont_touch [get_nets [$scan_net getName]]
-  foreach inst $trunk_cells {
-    if {[string match clock_scan_delay_* [$inst getName]]} {
-      set_dont_touch [get_cells [$inst getName]]
-      set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
-    }
+# In the functional constraints the scan clock is no clock, so repair
+# would buffer its nets, its port buffer and the chain as data.
+set_dont_touch [get_nets scan_clk]
+foreach inst $trunk_cells {
+  if {[string match clock_scan_delay_* [$inst getName]] || [$inst getName] eq "clock_port_scan_clk"} {
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
   }
 }
 
