@@ -124,9 +124,12 @@ $(eval $(call layout_stage,$(LAYOUT_PART_DIR),4_place,flow/part/place.tcl,3_pins
 $(eval $(call layout_stage,$(LAYOUT_PART_DIR),4_groute,flow/groute.tcl,4_place, \
   flow/groute.tcl flow/congestion.tcl $(LAYOUT_PART_SDC),$(LAYOUT_PART_SETTINGS)))
 
-# From the clock tree on, both corners are loaded for hold repair.
-LAYOUT_PART_LATE = $(LAYOUT_PART_SETTINGS) LAYOUT_FAST_LIBS="$(LAYOUT_FAST_LIBS)"
-LAYOUT_LATE_SCRIPTS = flow/flow_sdc.tcl
+# From the clock tree on, both corners are loaded for hold repair, and the
+# routing stages source the hooks, which hold the clock trunk to its layers
+# with a command of laypnr's own.
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+LAYOUT_PART_LATE = $(LAYOUT_PART_SETTINGS) LAYOUT_FAST_LIBS="$(LAYOUT_FAST_LIBS)" LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+LAYOUT_LATE_SCRIPTS = flow/flow_sdc.tcl flow/route_repair.tcl $(LAYOUT_HOOKS)
 
 $(eval $(call layout_stage,$(LAYOUT_PART_DIR),5_cts,flow/cts.tcl,4_place, \
   flow/cts.tcl $(LAYOUT_LATE_SCRIPTS) $(LAYOUT_PART_SDC),$(LAYOUT_PART_LATE)))
@@ -189,7 +192,8 @@ $(eval $(call layout_stage,$(LAYOUT_TOP_DIR),4_groute,flow/groute.tcl,4_place, \
 # From the clock tree on, the partitions' fast views join the fast corner.
 # Hold at global route is repaired with the margin of the clock tree stage.
 LAYOUT_TOP_LATE = $(LAYOUT_TOP_SETTINGS) LAYOUT_FAST_LIBS="$(LAYOUT_FAST_LIBS)" \
-                  LAYOUT_BLOCK_FAST_LIBS=$(LAYOUT_PART_DIR)/mklu_part_fast.lib LAYOUT_HOLD_MARGIN=15
+                  LAYOUT_BLOCK_FAST_LIBS=$(LAYOUT_PART_DIR)/mklu_part_fast.lib LAYOUT_HOLD_MARGIN=15 \
+                  LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 # The top builds its clock trunk by script and grows only the leaf trees.
 $(eval $(call layout_stage,$(LAYOUT_TOP_DIR),5_cts,flow/top/cts.tcl,4_place, \
