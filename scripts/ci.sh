@@ -56,12 +56,15 @@ step abstract-part   make abstract-part
 # reset behaviour of the RTL in four states
 step four-state      make four-state
 
-# top: synthesis, placement, clock trunk and global route
+# top: synthesis to GDS
 step synth-top       make synth-top
 step early-top       make early-top
 step place-top       make place-top
 step cts-top         make cts-top
 step route-global-top make route-global-top
+step route-top       make final-top
+step check-route-top make check-route-top
+step conformance-top make conformance
 step check-floorplan make check-floorplan
 
 summary

@@ -5,6 +5,10 @@
 include = "signoff/mklu.limits.toml"
 design  = "design.json"
 
+# The top is near the largest level that one sign-off run fits on this
+# machine, so each tool gets four times its usual time.
+patience = 4
+
 # Views of the hardened partition, from its own layout run
 [vars]
 part = "build/layout/mklu_part"
