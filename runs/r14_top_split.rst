@@ -237,3 +237,47 @@ only in the cycle after an allocation that follows a mode change, two edges
 before the first reader. In the partition's own draw (r27 and later),
 mutant 91 (the reorder column's alloc_taken without reset) needs a reset
 pulse of one edge at the partition, which the top never gives.
+
+r31: the top routed to GDS (84d2761)
+====================================
+
+With the partition's abstract notched at its pins, the reserved M6 track
+along its pin edge blocked, the trunk nets held to M5-M7 and rerouting
+around the last markers, the top at the frozen RTL routes with no router
+violation. Its final stage reads, on extracted wires:
+
+==========================  ==========================  ===================
+Item                        Result                      Limit
+==========================  ==========================  ===================
+router violations           0                           0
+setup, slow                 -73.50 ps (open)            0
+hold, both corners          +1.98 ps                    0
+design area                 117,497 um2, 65%
+conformance                 reserve and padding pass,   none
+                            3 trunk shapes on one net
+                            below M5, each 0.297 um
+scan shift                  88 of 88 chains             all
+==========================  ==========================  ===================
+
+Flat timing across both levels (``make flat-timing``, each partition read
+with its own SPEF) gave:
+
+============  ============  ===========  =================  ================
+Corner, mode  Setup         Hold         Insertion, core /  Skew, core /
+                                         divided            divided
+============  ============  ===========  =================  ================
+slow, func    -554.2 ps     +25.3 ps     564.1 / 520.3 ps   435.5 / 11.8 ps
+slow, shift   +416.6 ps     -107.3 ps    573.1 / 564.4 ps   435.5 / 11.8 ps
+fast, func    +46.1 ps      +5.3 ps      377.8 / 281.8 ps   296.4 / 7.5 ps
+fast, shift   +574.7 ps     -114.2 ps    384.5 / 312.0 ps   296.4 / 7.5 ps
+============  ============  ===========  =================  ================
+
+Insertion meets its limits in every mode and corner. Three findings are
+open. The seed's two-cycle exception names the partitions' seed pins,
+which flat timing reads as hierarchical pins and rejects (768 warnings),
+so the seed paths are timed in one cycle there, and they make most of the
+setup miss. The core skew counts the divider register, which the trunk
+clocks from its root at about 110 ps, so that cfg_clk starts early; its
+output is a clock, and the skew among the other sinks is not yet read
+apart from it (87 ps in the flow's own estimate). One shift-mode hold path
+misses by about 110 ps at both corners and is not yet diagnosed.

@@ -31,3 +31,5 @@ r27,98fb359,mklu_part,whole sign-off,+9.14,,+11.45,0,0,15109,SIGNOFF PASS: 27 pa
 r28,d06e2c4,mklu,RTL freeze (bench and coverage),,,,,,,RTL frozen; 12 of 12 runs; 8982 entries per 1000 cycles; coverage top 99.86% lines 99.65% branches; partition 100% and 100%; CI runs coverage from here
 r29,31c8940,mklu,global route (after trunk),-229.3,-1879385,+4.35,6139,,,at RTL freeze: 114159 cells; placement judged at global route -86.3 ps TNS -41609 ps; flow constraints time scan_en at the core period
 r30,2c4d772,mklu,sign-off (function checks on the synthesized top),,,,,,,size passes: 113680 cells against 114000; gatesim 12 of 12 runs on the synthesized netlist from four starts; mutants 27 of 30 and 19 of 20; rtl equiv structure crossings need the routed top
+r31,84d2761,mklu,final (routed to GDS),-73.50,,+1.98,0,0,117497,0 router violations; conformance reserve and padding pass, 3 trunk shapes of 0.297 um; scan 88 of 88 chains; flat slow func setup -554.2 ps with the seed exception not applied flat; flat skew 435.5 ps counting the divider register; insertion 564.1 ps core 520.3 ps cfg
+r31,84d2761,mklu_part,final,+2.49,,+11.36,0,0,15109,rerouted with the pin-notched abstract flow and rerouting around markers; conformance passes
