@@ -20,31 +20,33 @@ pins along the spine edge to the south.
 ## Targets and results
 
 Each figure names its run; `runs/runs.csv` gives the commit of each run.
-The partition's figures come from commit 98fb359 (run r27), the bench's and
-the top's from 1253a2b and later (runs r24 and r25).
+The partition's sign-off figures come from commit 98fb359 (run r27), the
+top's layout figures from 84d2761 (run r31), and the bench's from d06e2c4
+and later (runs r28 and r30).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained probe rate | 8,000 entries per 1,000 cycles | 8,982 | r27 |
-| First result of a contention-free beat | 24 cycles after acceptance | 24 | r27 |
-| Bench runs | all pass | 12 of 12 | r27 |
+| Sustained probe rate | 8,000 entries per 1,000 cycles | 8,982 | r28 |
+| First result of a contention-free beat | 24 cycles after acceptance | 24 | r28 |
+| Bench runs | all pass | 12 of 12 | r28 |
 | Line and branch coverage, top / partition | 90% | 99.86% and 99.65% / 100% and 100% | r28 |
-| Mutants, main draw / control, top | 26 of 30 / 14 of 20 | 26 of 30 / 19 of 20 | r25 |
+| Mutants, main draw / control, top | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | r30 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r27 |
 | Partition cells | 84,000 | 28,316 | r27 |
 | Partition setup / hold at sign-off, SS and FF | 0 ps | +9.1 ps / +11.4 ps | r27 |
 | Partition static IR drop | 1% | 0.61% VDD, 0.40% VSS | r27 |
-| Conformance of the routed partition | no violation | reserve, padding and clock layers pass | r27 |
-| Scan shift through every partition chain | all chains | 10 of 10 | r27 |
+| Conformance of the routed partition | no violation | all three rules pass | r31 |
+| Scan shift, partition / whole unit | every chain | 10 of 10 / 88 of 88 | r27 / r31 |
 | Routed partition equal to RTL | proved | proved | r27 |
 | Four-state reset, top control outputs | none unknown | 11 of 11 known | r27 |
-| Top cells | 76,000 | 109,606 (open) | r25 |
-| Top placement judged at global route | within 5% of the period (-37 ps) | -84.9 ps, overflow 9,187 tracks (open) | r25 |
-| Clock insertion, core_clk / scan_clk, slow corner | 640 ps | 639.0 ps / 681.1 ps (open), flow estimate at global route | r24 |
-| Clock skew | 120 ps | 93.5 ps core_clk, 95.1 ps scan_clk, flow estimate | r24 |
-| Top routing | 0 router violations | stopped at about 13,600, mostly at partition pins (open) | r24 |
-| Flat timing and clock tree across levels | no miss | scripts in place, not yet run on a routed top (open) | none |
-| Sign-off of the top | SIGNOFF PASS | not run whole (open) | none |
+| Top cells, buffers and ties aside | 114,000 (1.5 times the planned 76,000) | 113,680 | r30 |
+| Top router violations | 0 | 0 | r31 |
+| Top setup / hold on extracted wires, flow's final stage | 0 ps | -73.50 ps (open) / +1.98 ps | r31 |
+| Flat setup / hold, slow corner, func | 0 ps | -554.2 ps (open, seed exception not applied flat) / +25.3 ps | r31 |
+| Clock insertion, flat, core_clk / behind the divider | 640 ps / 765 ps | 573.1 ps / 564.4 ps, worst of both modes and corners | r31 |
+| Clock skew, flat | 120 ps | 435.5 ps counting the divider register (open) | r31 |
+| Conformance of the routed top | no violation | reserve and padding pass; 3 trunk shapes of 0.297 um on one net (open) | r31 |
+| Sign-off of the top | SIGNOFF PASS | not yet run whole (open) | none |
 
 ## RTL freeze
 
@@ -56,19 +58,19 @@ the specification, is fixed with it.
 
 ## Closed and open
 
-Closed: the RTL of both levels at full size, the reference model and the
-self-checking bench, constraints by mode, synthesis of both levels, and the
-partition from floorplan to GDS and views, signed off whole (r27) with its
-own checks passing: route check, conformance, scan shift, routed
-equivalence and four-state reset.
+Closed: the RTL of both levels at full size, frozen, with the reference
+model and the self-checking bench, constraints by mode, synthesis of both
+levels, the partition from floorplan to GDS and views, signed off whole
+(r27) with its own checks passing, and the top from floorplan to GDS with
+no router violation (r31), its scan chains shifting through every
+partition.
 
-Open: the top's size (the plan's split puts most logic at the top; the
-limit follows the plan's estimate), its timing at placement (-84.9 ps at
-global route in r25, from long wires into the east partitions, the seed
-and the result packer), its routing (the partition's abstract blocked the
-pins; being mended), shift-mode clock insertion, flat timing on the routed
-top, and the top's whole sign-off. `signoff/pending` lists each open item
-with its figure. The top is not signed off.
+Open: the top's setup (-73.50 ps on extracted wires, from wires across the
+spine into the east partitions and the packer), the seed exception in flat
+timing, the skew that the divider register adds to the flat figure, one
+shift-mode hold path into ``cfg_clk_out``, three trunk pieces below M5,
+and the top's whole sign-off. `signoff/pending` lists each open item with
+its figure. The top is not signed off.
 
 ## Use
 
