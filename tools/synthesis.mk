@@ -59,7 +59,9 @@ $(PART_NETLIST): $(PART_DESIGN) $(PART_FILES) constraints/mklu_part_func.sdc too
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_AVOID="$(SYNTH_AVOID)" SYNTH_FILES="$(PART_FILES)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	flock $(SYNTH_DIR)/.lock $(SYNTH) tools/synth.tcl 2>&1 | tee $(@D)/synth.log
 
-$(TOP_NETLIST): $(TOP_DESIGN) $(TOP_FILES) constraints/mklu_func.sdc tools/synth.tcl tools/synthesis.mk
+# The partition's timing view guides the top's synthesis, so a new view
+# synthesizes the top again.
+$(TOP_NETLIST): $(TOP_DESIGN) $(TOP_FILES) constraints/mklu_func.sdc tools/synth.tcl tools/synthesis.mk $(wildcard $(PART_VIEW))
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp constraints/mklu_func.sdc $(@D)/
