@@ -281,3 +281,17 @@ clocks from its root at about 110 ps, so that cfg_clk starts early; its
 output is a clock, and the skew among the other sinks is not yet read
 apart from it (87 ps in the flow's own estimate). One shift-mode hold path
 misses by about 110 ps at both corners and is not yet diagnosed.
+
+r32: CI from a clean clone (84d2761)
+====================================
+
+``.ci/run`` on a clean clone with an empty HOME passed 21 of 21 steps in 29
+minutes, with both levels taken to GDS. The partition's final DEF is
+identical to the working tree's. The top differs: its netlist came out at
+110,468 cells against 114,159 in r31, because the top's synthesis reads
+the partition's timing view and the working tree had kept a netlist made
+against the view of r27 (the make rule now depends on the view). On the
+clean clone's top the final stage reads setup -110.75 ps and hold
++10.39 ps on extracted wires, with 0 router violations and the same three
+trunk shapes below M5. The flat timing and the partial sign-off of r31 ran
+on the working tree's top, not on this one.

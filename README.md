@@ -40,8 +40,8 @@ and later (runs r28 and r30).
 | Routed partition equal to RTL | proved | proved | r27 |
 | Four-state reset, top control outputs | none unknown | 11 of 11 known | r27 |
 | Top cells, buffers and ties aside | 114,000 (1.5 times the planned 76,000) | 113,680 | r30 |
-| Top router violations | 0 | 0 | r31 |
-| Top setup / hold on extracted wires, flow's final stage | 0 ps | -73.50 ps (open) / +1.98 ps | r31 |
+| Top router violations | 0 | 0 | r32 |
+| Top setup / hold on extracted wires, flow's final stage | 0 ps | -110.75 ps (open) / +10.39 ps | r32 |
 | Flat setup / hold, slow corner, func | 0 ps | -554.2 ps (open, seed exception not applied flat) / +25.3 ps | r31 |
 | Clock insertion, flat, core_clk / behind the divider | 640 ps / 765 ps | 573.1 ps / 564.4 ps, worst of both modes and corners | r31 |
 | Clock skew, flat | 120 ps | 435.5 ps counting the divider register (open) | r31 |
@@ -65,7 +65,7 @@ levels, the partition from floorplan to GDS and views, signed off whole
 no router violation (r31), its scan chains shifting through every
 partition.
 
-Open: the top's setup (-73.50 ps on extracted wires, from wires across the
+Open: the top's setup (-110.75 ps on extracted wires, from wires across the
 spine into the east partitions and the packer), the seed exception in flat
 timing, the skew that the divider register adds to the flat figure, one
 shift-mode hold path into ``cfg_clk_out``, three trunk pieces below M5,
