@@ -447,21 +447,25 @@ Inside a partition every clock gate has a buffer of its own in front of it,
 so that the nets above the leaf buffers reach buffers only and route on M5
 and M6.
 
-The table below gives the insertion and skew at the top's global route,
-with the partitions' own trees added from their timing views (run r24).
+The table below gives the insertion delay and skew read flat across both
+levels on extracted wires, with each partition's own tree and parasitics
+(run r31). Skew counts every register and macro clock pin of the domain.
 
 ===========================  ================  ================
 Clock, corner                Insertion         Skew
 ===========================  ================  ================
-``core_clk``, slow           639.0 ps          93.5 ps
-``core_clk``, fast           391.3 ps          71.6 ps
-``scan_clk``, slow           681.1 ps          95.1 ps
-``scan_clk``, fast           413.0 ps          70.2 ps
-``cfg_clk``, slow            504.6 ps          15.0 ps
+``core_clk``, slow           564.1 ps          435.5 ps
+``core_clk``, fast           377.8 ps          296.4 ps
+``scan_clk``, slow           573.1 ps          435.5 ps
+``scan_clk``, fast           384.5 ps          296.4 ps
+behind the divider, slow     520.3 ps          11.8 ps
+behind the divider, fast     281.8 ps          7.5 ps
 ===========================  ================  ================
 
-In shift mode the insertion at the slow corner is 41 ps over its limit, and
-``core_clk`` has 1 ps to spare. Both are open.
+The insertion delay meets its limits in both modes at both corners. The
+core skew is open. Its earliest sink is the divider register, which the
+trunk clocks from its root so that ``cfg_clk`` starts early, and the skew
+among the other sinks has not yet been read apart from it.
 
 5.7 Resets
 ----------
