@@ -34,3 +34,4 @@ r30,2c4d772,mklu,sign-off (function checks on the synthesized top),,,,,,,size pa
 r31,84d2761,mklu,final (routed to GDS),-73.50,,+1.98,0,0,117497,0 router violations; conformance reserve and padding pass, 3 trunk shapes of 0.297 um; scan 88 of 88 chains; flat slow func setup -554.2 ps with the seed exception not applied flat; flat skew 435.5 ps counting the divider register; insertion 564.1 ps core 520.3 ps cfg
 r31,84d2761,mklu_part,final,+2.49,,+11.36,0,0,15109,rerouted with the pin-notched abstract flow and rerouting around markers; conformance passes
 r32,84d2761,mklu,final (CI from a clean clone),-110.75,,+10.39,0,0,117545,CI 21 of 21 steps in 29 minutes with an empty HOME; top netlist 110468 cells synthesized against the current partition view; conformance: 3 trunk shapes of 0.297 um on one net
+r33,47d13b9,mklu_part,whole sign-off,+9.10,,+10.05,0,0,15109,SIGNOFF PASS: 27 passed; 28316 cells; power 91.9 mW; record renewed after the pin-notched abstract and rerouting around markers

@@ -20,7 +20,7 @@ pins along the spine edge to the south.
 ## Targets and results
 
 Each figure names its run; `runs/runs.csv` gives the commit of each run.
-The partition's sign-off figures come from commit 98fb359 (run r27), the
+The partition's sign-off figures come from commit 47d13b9 (run r33), the
 top's layout figures from 84d2761 (run r31), and the bench's from d06e2c4
 and later (runs r28 and r30).
 
@@ -31,10 +31,10 @@ and later (runs r28 and r30).
 | Bench runs | all pass | 12 of 12 | r28 |
 | Line and branch coverage, top / partition | 90% | 99.86% and 99.65% / 100% and 100% | r28 |
 | Mutants, main draw / control, top | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | r30 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r27 |
-| Partition cells | 84,000 | 28,316 | r27 |
-| Partition setup / hold at sign-off, SS and FF | 0 ps | +9.1 ps / +11.4 ps | r27 |
-| Partition static IR drop | 1% | 0.61% VDD, 0.40% VSS | r27 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (also r27) | r33 |
+| Partition cells | 84,000 | 28,316 | r33 |
+| Partition setup / hold at sign-off, SS and FF | 0 ps | +9.1 ps / +10.0 ps | r33 |
+| Partition static IR drop | 1% | 0.61% VDD, 0.43% VSS | r33 |
 | Conformance of the routed partition | no violation | all three rules pass | r31 |
 | Scan shift, partition / whole unit | every chain | 10 of 10 / 88 of 88 | r27 / r31 |
 | Routed partition equal to RTL | proved | proved | r27 |
@@ -61,7 +61,7 @@ the specification, is fixed with it.
 Closed: the RTL of both levels at full size, frozen, with the reference
 model and the self-checking bench, constraints by mode, synthesis of both
 levels, the partition from floorplan to GDS and views, signed off whole
-(r27) with its own checks passing, and the top from floorplan to GDS with
+(r27 and r33) with its own checks passing, and the top from floorplan to GDS with
 no router violation (r31), its scan chains shifting through every
 partition.
 
