@@ -46,7 +46,7 @@ and later (runs r28 and r30).
 | Clock insertion, flat, core_clk / behind the divider | 640 ps / 765 ps | 573.1 ps / 564.4 ps, worst of both modes and corners | r31 |
 | Clock skew, flat | 120 ps | 435.5 ps counting the divider register (open) | r31 |
 | Conformance of the routed top | no violation | reserve and padding pass; 3 trunk shapes of 0.297 um on one net (open) | r31 |
-| Sign-off of the top | SIGNOFF PASS | not yet run whole (open) | none |
+| Sign-off of the top | SIGNOFF PASS | partial, without drc: 12 checks pass; slack fails (setup -43.6 ps, shift output hold -113 ps); routing, ir, clocks and constraint checks did not report (open) | r31 |
 
 ## RTL freeze
 
