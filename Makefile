@@ -89,12 +89,16 @@ HANDOFF_TOP  = $(addprefix $(BUILD)/layout/mklu/,final.gds mklu.lef mklu_slow.li
                  mklu_typical.lib mklu_fast.lib final.v final.spef) \
                constraints/mklu_func.sdc constraints/mklu_shift.sdc
 
+# The final stage of each level writes its netlist and parasitics.
+$(BUILD)/layout/mklu_part/final.v $(BUILD)/layout/mklu_part/final.spef: $(BUILD)/layout/mklu_part/8_final.done
+$(BUILD)/layout/mklu/final.v $(BUILD)/layout/mklu/final.spef: $(BUILD)/layout/mklu/8_final.done
+
 handoff: $(HANDOFF_PART) $(HANDOFF_TOP)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/mklu_part $(HANDOFF)/mklu
 	cp $(HANDOFF_PART) $(HANDOFF)/mklu_part/
 	cp $(HANDOFF_TOP) $(HANDOFF)/mklu/
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
 
 # ----------------------------------------------------------------------------
 # sign-off

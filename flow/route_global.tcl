@@ -13,12 +13,7 @@ read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
-# Trunk layers, where the router has a command of its own for them
-if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)]} {
-  source $::env(LAYOUT_HOOKS)
-} else {
-  puts "route_global: no router hooks, so the trunk keeps to the global route's clock layers alone"
-}
+source $::env(LAYOUT_FLOW)/hooks.tcl
 
 # ----------------------------------------------------------------------------
 # Global route

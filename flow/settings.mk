@@ -10,3 +10,11 @@ PART_UTILIZATION := 63
 # top
 TOP_TOP_LAYER    := M7
 TOP_CLOCK_LAYER  := M7
+
+# Noise repair buffered 49,037 of the top's nets over the partitions at
+# global route (61,010 buffers, run r32), though no limit asks for it, so
+# the top turns it off. Long late nets may get wider wires, and repair
+# runs more rounds.
+TOP_NOISE_REPAIR  := 0
+TOP_WIDE_NETS     := 4
+TOP_REPAIR_EFFORT := high

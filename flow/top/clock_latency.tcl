@@ -16,12 +16,7 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 
-# Trunk layers, where the router has a command of its own for them
-if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)]} {
-  source $::env(LAYOUT_HOOKS)
-} else {
-  puts "clock_latency: no router hooks, so the trunk keeps to the global route's clock layers alone"
-}
+source $::env(LAYOUT_FLOW)/hooks.tcl
 
 # ----------------------------------------------------------------------------
 # Parasitics
