@@ -129,7 +129,7 @@ $(eval $(call layout_stage,$(LAYOUT_PART_DIR),4_groute,flow/groute.tcl,4_place, 
 # with a command of laypnr's own.
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 LAYOUT_PART_LATE = $(LAYOUT_PART_SETTINGS) LAYOUT_FAST_LIBS="$(LAYOUT_FAST_LIBS)" LAYOUT_HOOKS=$(LAYOUT_HOOKS)
-LAYOUT_LATE_SCRIPTS = flow/flow_sdc.tcl flow/route_repair.tcl $(LAYOUT_HOOKS)
+LAYOUT_LATE_SCRIPTS = flow/flow_sdc.tcl flow/route_repair.tcl flow/hooks.tcl $(LAYOUT_HOOKS)
 
 $(eval $(call layout_stage,$(LAYOUT_PART_DIR),5_cts,flow/cts.tcl,4_place, \
   flow/cts.tcl $(LAYOUT_LATE_SCRIPTS) $(LAYOUT_PART_SDC),$(LAYOUT_PART_LATE)))
@@ -193,7 +193,8 @@ $(eval $(call layout_stage,$(LAYOUT_TOP_DIR),4_groute,flow/groute.tcl,4_place, \
 # Hold at global route is repaired with the margin of the clock tree stage.
 LAYOUT_TOP_LATE = $(LAYOUT_TOP_SETTINGS) LAYOUT_FAST_LIBS="$(LAYOUT_FAST_LIBS)" \
                   LAYOUT_BLOCK_FAST_LIBS=$(LAYOUT_PART_DIR)/mklu_part_fast.lib LAYOUT_HOLD_MARGIN=15 \
-                  LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+                  LAYOUT_HOOKS=$(LAYOUT_HOOKS) LAYOUT_NOISE_REPAIR=$(TOP_NOISE_REPAIR) \
+                  LAYOUT_WIDE_NETS=$(TOP_WIDE_NETS) LAYOUT_REPAIR_EFFORT=$(TOP_REPAIR_EFFORT)
 
 # The top builds its clock trunk by script and grows only the leaf trees.
 $(eval $(call layout_stage,$(LAYOUT_TOP_DIR),5_cts,flow/top/cts.tcl,4_place, \
@@ -248,6 +249,37 @@ floorplan-top: $(LAYOUT_TOP_DIR)/3_pins.done
 place-top: $(LAYOUT_TOP_DIR)/4_place.done $(LAYOUT_TOP_DIR)/4_groute.done
 
 .PHONY: floorplan-top place-top
+
+# ----------------------------------------------------------------------------
+# Top views
+# ----------------------------------------------------------------------------
+
+# Abstract and timing views of the routed top for the chip, timed on the
+# parasitics of the final stage. As for the partition, each corner's view is
+# written in a session of its own, here with the partitions' views of the
+# same corner in place of the slow ones.
+TOP_VIEW_SETTINGS     = $(filter-out LAYOUT_BLOCK_LIBS=%,$(LAYOUT_TOP_SETTINGS))
+TOP_VIEW_LIBS_slow    = $(LAYOUT_LIBS)
+TOP_VIEW_LIBS_typical = $(LAYOUT_TT_LIBS) $(LAYOUT_MACRO_LIBS)
+TOP_VIEW_LIBS_fast    = $(LAYOUT_FAST_LIBS)
+
+$(LAYOUT_PART_DIR)/mklu_part_typical.lib: $(LAYOUT_PART_DIR)/9_views_typical.done
+$(LAYOUT_PART_DIR)/mklu_part_fast.lib: $(LAYOUT_PART_DIR)/9_views_fast.done
+
+$(foreach corner,slow typical fast,$(eval $(call layout_stage,$(LAYOUT_TOP_DIR),9_views_$(corner), \
+  flow/top/abstract.tcl,8_final, \
+  flow/top/abstract.tcl $(LAYOUT_TOP_SDC) $(LAYOUT_PART_DIR)/mklu_part_$(corner).lib, \
+  $(TOP_VIEW_SETTINGS) LAYOUT_VIEW_CORNER=$(corner) LAYOUT_LIBS="$(TOP_VIEW_LIBS_$(corner))" \
+  LAYOUT_BLOCK_LIBS=$(LAYOUT_PART_DIR)/mklu_part_$(corner).lib)))
+
+$(LAYOUT_TOP_DIR)/mklu.lef $(LAYOUT_TOP_DIR)/mklu_slow.lib: $(LAYOUT_TOP_DIR)/9_views_slow.done
+$(LAYOUT_TOP_DIR)/mklu_typical.lib: $(LAYOUT_TOP_DIR)/9_views_typical.done
+$(LAYOUT_TOP_DIR)/mklu_fast.lib: $(LAYOUT_TOP_DIR)/9_views_fast.done
+
+abstract-top: $(LAYOUT_TOP_DIR)/9_views_slow.done $(LAYOUT_TOP_DIR)/9_views_typical.done \
+              $(LAYOUT_TOP_DIR)/9_views_fast.done
+
+.PHONY: abstract-top
 
 # ----------------------------------------------------------------------------
 # Pictures and checks

@@ -1,11 +1,28 @@
 # ============================================================================
-# layout_hooks.tcl : laypnr settings of the routing stages
+# layout_hooks.tcl : laypnr settings from the clock tree on
 # ============================================================================
 
-# Sourced after rules.tcl by the global route, detailed route and ECO
-# stages, and by the top's latency report. OpenROAD has no command for a
-# net's own layer range, so there the trunk keeps to the global router's
-# clock layers alone.
+# Sourced after rules.tcl by the top's clock tree stage, the global route,
+# detailed route and ECO stages, and by the top's latency report. OpenROAD
+# has no command for a net's own layer range, so there the trunk keeps to
+# the global router's clock layers alone, and the repair options are left
+# at their defaults.
+
+# ----------------------------------------------------------------------------
+# Repair options
+# ----------------------------------------------------------------------------
+
+# Stored in the database, so they hold for every later stage too.
+if {[info exists ::env(LAYOUT_NOISE_REPAIR)] && !$::env(LAYOUT_NOISE_REPAIR)} {
+  set_signoff_parts -noise_cures 0
+  puts "hooks: noise repair off"
+}
+if {[info exists ::env(LAYOUT_WIDE_NETS)]} {
+  set_opt_config -wide_late_nets $::env(LAYOUT_WIDE_NETS)
+}
+if {[info exists ::env(LAYOUT_REPAIR_EFFORT)]} {
+  set_opt_config -effort $::env(LAYOUT_REPAIR_EFFORT)
+}
 
 # ----------------------------------------------------------------------------
 # Clock trunk layers
