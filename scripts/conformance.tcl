@@ -363,60 +363,15 @@ rule padding [expr {[dict size $tight] == 0}] \
 # Clock trunk layers
 # ----------------------------------------------------------------------------
 
-# The clock tree is followed from every clock net through buffers,
-# inverters and clock gates. A tree net whose loads are all such cells lies
-# above the leaf buffers and is a trunk.
-proc tree_input {iterm} {
-  set master [[$iterm getInst] getMaster]
-  if {[string match ICG* [$master getName]]} {
-    return [expr {[[$iterm getMTerm] getSigType] eq "CLOCK"}]
-  }
-  return [regexp {^(BUF|HB|INV|CKINV)} [$master getName]]
-}
+source $::env(LAYOUT_FLOW)/clock_trunks.tcl
 
-set queue {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    lappend queue $net
-  }
-}
-set clock_nets [dict create]
-while {[llength $queue] > 0} {
-  set net [lindex $queue end]
-  set queue [lrange $queue 0 end-1]
-  if {[dict exists $clock_nets $net]} continue
-  dict set clock_nets $net 1
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![tree_input $iterm]} continue
-    set inst [$iterm getInst]
-    foreach out [$inst getITerms] {
-      if {[[$out getMTerm] getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
-        lappend queue [$out getNet]
-      }
-    }
-  }
-}
-if {[dict size $clock_nets] == 0} {
+set clock_nets [clock_network $block]
+if {[llength $clock_nets] == 0} {
   unchecked "no clock nets"
 }
-
-set trunks {}
-foreach net [dict keys $clock_nets] {
-  set loads 0
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-    incr loads
-    if {![tree_input $iterm]} {
-      set leaf 1
-    }
-  }
-  if {$loads > 0 && !$leaf} {
-    lappend trunks $net
-  }
-}
+set trunks [clock_trunks $clock_nets]
 if {[llength $trunks] == 0} {
-  unchecked "no clock net above the leaf buffers among [dict size $clock_nets] clock nets"
+  unchecked "no clock net above the leaf buffers among [llength $clock_nets] clock nets"
 }
 
 # Pin access below M5 is allowed for a piece of metal at most 2 um long
@@ -491,7 +446,7 @@ if {$trunk_shapes == 0} {
 
 set high_shapes 0
 set high_text ""
-foreach net [dict keys $clock_nets] {
+foreach net $clock_nets {
   foreach box [metal_boxes $net] {
     lassign $box name x0 y0 x1 y1
     if {[level_of $name] > $clock_ceiling} {
@@ -512,7 +467,7 @@ if {$low_shapes > 0} {
   append longest_detail "; longest beyond pin access [to_um $worst_low] um, $worst_low_text"
 }
 rule clock_trunk_layers [expr {$low_shapes == 0 && $high_shapes == 0}] \
-  "[llength $trunks] trunk nets of [dict size $clock_nets] clock nets; $low_shapes shapes on\
+  "[llength $trunks] trunk nets of [llength $clock_nets] clock nets; $low_shapes shapes on\
  [dict size $low_nets] trunk nets below M5 beyond pin access (2 um within 1 um of a pin),\
  $high_shapes clock shapes above $ceiling_name; $longest_detail$high_text"
 
