@@ -129,7 +129,7 @@ $(eval $(call layout_stage,$(LAYOUT_PART_DIR),4_groute,flow/groute.tcl,4_place, 
 # with a command of laypnr's own.
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 LAYOUT_PART_LATE = $(LAYOUT_PART_SETTINGS) LAYOUT_FAST_LIBS="$(LAYOUT_FAST_LIBS)" LAYOUT_HOOKS=$(LAYOUT_HOOKS)
-LAYOUT_LATE_SCRIPTS = flow/flow_sdc.tcl flow/route_repair.tcl flow/hooks.tcl $(LAYOUT_HOOKS)
+LAYOUT_LATE_SCRIPTS = flow/flow_sdc.tcl flow/cts_repair.tcl flow/route_repair.tcl flow/hooks.tcl flow/clock_trunks.tcl $(LAYOUT_HOOKS)
 
 $(eval $(call layout_stage,$(LAYOUT_PART_DIR),5_cts,flow/cts.tcl,4_place, \
   flow/cts.tcl $(LAYOUT_LATE_SCRIPTS) $(LAYOUT_PART_SDC),$(LAYOUT_PART_LATE)))
