@@ -259,15 +259,17 @@ not cancelled) and row end count, registered.
 ----------
 
 The key and value streams share the unpack register, without a skid
-register. ``s_key_tready`` is high only while no beat is held, and it is
-formed from registers alone. It is gated by the reset, by a waiting change at
-a probe boundary and, in probe mode, by ``s_val_tvalid``. The readies use a
-copy of the mode one cycle old, which is safe because ``hold`` stays asserted
-in the cycle after a mode change. A beat at the port that can move on loads
-the unpack register at the edge that accepts it (E0). A beat that cannot
-move on is held in the unpack register, and the port stays not ready until
-it moves on. The data of the unpack register loads whenever no beat is held,
-and ``beat_valid`` qualifies it.
+register. ``s_key_tready`` is high only while no beat is held, and apart
+from the other stream's valid it is formed from registers alone. It is gated
+by the reset, by a waiting change at a probe boundary and, in probe mode, by
+``s_val_tvalid``, and ``s_val_tready`` in the same way by ``s_key_tvalid``.
+These two gates are the only paths from an input port to an output port of
+the unit. The readies use a copy of the mode one cycle old, which is safe
+because ``hold`` stays asserted in the cycle after a mode change. A beat at
+the port that can move on loads the unpack register at the edge that accepts
+it (E0). A beat that cannot move on is held in the unpack register, and the
+port stays not ready until it moves on. The data of the unpack register
+loads whenever no beat is held, and ``beat_valid`` qualifies it.
 
 A beat moves on when each lane queue has room, the reorder buffer has a
 free beat, offset decode has its row ends (3.2), and no mode, seed or clear
@@ -409,12 +411,20 @@ A beat emitted in part holds nothing back.
 
 The packer holds the beat being packed and one waiting beat, and it takes a
 beat together with its values at R+6, with a one-hot mark of its held lane.
-The held pair is copied out of the stored beat when that beat is done. It emits up to 8 positions per result
-beat, and a beat can need more than one result beat. The result stream is
-driven from an output register with a skid register behind it, so
-``m_res_tready`` reaches only load enables. The beat's buffer entry is freed
-when the packer has finished it, and the pairs and row ends of each result
-beat are counted when it is taken.
+The held pair is copied out of the stored beat when that beat is done. It
+emits up to 8 positions per result beat, and a beat can need more than one
+result beat. The beat's buffer entry is freed when the packer has finished
+it, and the pairs and row ends of each result beat are counted when it is
+taken.
+
+Result beats leave through an output buffer of two entries, and the port
+shows the entry under a read pointer. The packer writes an entry only when
+the buffer was not full at the edge before, so ``m_res_tready`` reaches only
+the read pointer, the valid flags, ``m_res_tvalid``, ``m_res_tlast`` and the
+counts, and never the packer's own state. The pointer is kept in 32 copies,
+and each copy selects 20 bits of ``m_res_tdata`` near their pins. With
+``m_res_tready`` held high a result beat of 8 positions transfers in every
+cycle.
 
 The values of a beat arrive four edges after its selection and cannot wait.
 When the packer cannot take a beat at plan stage 3, that beat and all

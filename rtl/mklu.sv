@@ -304,7 +304,7 @@ module mklu
     .unpack_empty           (unpack_empty),
     .unpack_empty_next      (unpack_empty_next),
     .sched_empty            (sched_empty),
-    .rob_empty              (rob_empty & resolver_idle & ~res_tvalid),
+    .rob_empty              (rob_empty & resolver_idle),
     .table_busy             (table_busy),
     .off_error              (off_error),
     .inc_probe_entries      (probe_entries),

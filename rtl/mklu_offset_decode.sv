@@ -24,7 +24,8 @@ module mklu_offset_decode
   input  logic                          head_last,
   input  logic                          head_first,
   input  logic                          head_stored,
-  input  logic [LANES:0]                port_hot,
+  input  logic [8:0]                    port_low_hot,
+  input  logic [4:0]                    port_high_hot,
   input  logic                          port_last,
   input  logic [LANES:0]                stored_hot,
   input  logic                          stored_last,
@@ -54,6 +55,7 @@ module mklu_offset_decode
   localparam int SUM_W    = 5;
   localparam int COPIES   = 4;
   localparam int GROUP    = OFFSETS / COPIES;
+  localparam int LOW_W    = 5;
 
   // ==========================================================================
   // Level codes
@@ -66,6 +68,18 @@ module mklu_offset_decode
     logic [CODE_W-1:0] code;
     for (int k = 0; k < CODE_W; k++) begin
       code[k] = offset > OFFSET_W'(k);
+    end
+    return code;
+  endfunction
+
+  // An offset from the port is stored as the code of its low bits and a
+  // flag for 32 entries or more, which fills the code where it is read.
+  // This keeps the wide OR of the high bits off the slot multiplexers. Every
+  // later update writes the whole code and clears the flag.
+  function automatic logic [CODE_W-1:0] low_code(input logic [LOW_W-1:0] low);
+    logic [CODE_W-1:0] code;
+    for (int k = 0; k < CODE_W; k++) begin
+      code[k] = low > LOW_W'(k);
     end
     return code;
   endfunction
@@ -105,6 +119,7 @@ module mklu_offset_decode
   logic [OFFSETS-1:0]  skid_keep;
   logic                skid_last;
   logic [CODE_W-1:0]   skid_code [OFFSETS];
+  logic [OFFSETS-1:0]  skid_high;
   logic                skid_fresh;
 
   always_comb begin
@@ -119,6 +134,7 @@ module mklu_offset_decode
 
   logic [OFFSET_W-1:0] slot_offset [SLOTS][OFFSETS];
   logic [CODE_W-1:0]   slot_code   [SLOTS][OFFSETS];
+  logic [OFFSETS-1:0]  slot_high   [SLOTS];
   logic [OFFSETS-1:0]  slot_live   [SLOTS];
   logic [SLOTS-1:0]    slot_used;
   logic [SLOTS-1:0]    slot_fresh;
@@ -208,16 +224,16 @@ module mklu_offset_decode
         if (join_view[s][o / GROUP]) begin
           view_live[s][o] = skid_keep[o];
           if (lag_shift_skid[o / GROUP]) begin
-            view_level[s][o] = shift_code(skid_code[o], lag_hot_skid[o / GROUP]);
+            view_level[s][o] = shift_code(skid_code[o], lag_hot_skid[o / GROUP]) | {LEVELS{skid_high[o]}};
           end else begin
-            view_level[s][o] = skid_code[o][LEVELS-1:0];
+            view_level[s][o] = skid_code[o][LEVELS-1:0] | {LEVELS{skid_high[o]}};
           end
         end else begin
           view_live[s][o] = slot_live[s][o];
           if (lag_shift[s][o / GROUP]) begin
-            view_level[s][o] = shift_code(slot_code[s][o], lag_hot[s][o / GROUP]);
+            view_level[s][o] = shift_code(slot_code[s][o], lag_hot[s][o / GROUP]) | {LEVELS{slot_high[s][o]}};
           end else begin
-            view_level[s][o] = slot_code[s][o][LEVELS-1:0];
+            view_level[s][o] = slot_code[s][o][LEVELS-1:0] | {LEVELS{slot_high[s][o]}};
           end
         end
       end
@@ -307,11 +323,10 @@ module mklu_offset_decode
   // past its end, or with the probe's last offsets taken when one reaches
   // its end (tlast: when none lies past it). Each count has its own term of
   // the queue alone, and the port's one-hot count only selects one.
-  logic [LANES:0]      port_terms;
+  logic [LANES:1]      port_terms;
   logic [LANES:0]      last_terms;
 
   always_comb begin
-    port_terms[0] = reached[0];
     last_terms[0] = closed & ~reached[0];
     for (int k = 1; k <= LANES; k++) begin
       port_terms[k] = reached[k] | (closed & running[QUEUE-1][k-1]);
@@ -321,7 +336,39 @@ module mklu_offset_decode
 
   // A tlast beat with offsets beyond its end is stored first, because the
   // clamp of those offsets needs its count from a register.
-  assign port_ok = load_mode | |(port_hot & (port_last ? last_terms : port_terms));
+  //
+  // port_ok also tells whether the unpack keeps the beat, so the keep bits
+  // need not pass a separate test for an empty beat. An empty beat is kept
+  // only as the tlast beat of a probe, and in load mode every beat with
+  // entries moves on.
+  //
+  // The port's count comes in two one-hot parts, lanes 0 to 7 and lanes 8
+  // to 11. The terms are shifted by the second part first, so the count of
+  // the first part meets only one AND-OR on its way to port_ok. The terms
+  // with and without tlast are shifted apart, and the port's tlast picks
+  // one of them late.
+  logic [LANES:0]      mid_terms;
+  logic [LANES:0]      end_terms;
+  logic [8:0]          high_mid;
+  logic [8:0]          high_end;
+  logic [8:0]          high_terms;
+
+  always_comb begin
+    if (load_mode) begin
+      mid_terms = {{LANES{1'b1}}, 1'b0};
+      end_terms = {{LANES{1'b1}}, 1'b0};
+    end else begin
+      mid_terms = {port_terms[LANES:1], 1'b0};
+      end_terms = last_terms;
+    end
+    for (int p = 0; p < 9; p++) begin
+      high_mid[p] = |(port_high_hot & mid_terms[p +: 5]);
+      high_end[p] = |(port_high_hot & end_terms[p +: 5]);
+    end
+    high_terms = port_last ? high_end : high_mid;
+  end
+
+  assign port_ok = |(port_low_hot & high_terms);
 
   logic                stored_past;
   logic                stored_end;
@@ -586,9 +633,11 @@ module mklu_offset_decode
       if (skid_load[o]) begin
         skid_keep[o]   <= off_keep[o];
         skid_offset[o] <= s_off_tdata[OFFSET_W*o +: OFFSET_W];
-        skid_code[o]   <= offset_code(s_off_tdata[OFFSET_W*o +: OFFSET_W]);
+        skid_code[o]   <= low_code(s_off_tdata[OFFSET_W*o +: LOW_W]);
+        skid_high[o]   <= s_off_tdata[OFFSET_W*o+LOW_W +: OFFSET_W-LOW_W] != '0;
       end else begin
         skid_code[o] <= next_code(skid_offset[o], 2'(SLOTS));
+        skid_high[o] <= 1'b0;
       end
     end
   end
@@ -604,11 +653,14 @@ module mklu_offset_decode
         if (join_load[s][o]) begin
           slot_offset[s][o] <= skid_offset[o];
           slot_code[s][o]   <= next_code(skid_offset[o], 2'(s));
+          slot_high[s][o]   <= 1'b0;
         end else if (free_load[s][o]) begin
           slot_offset[s][o] <= s_off_tdata[OFFSET_W*o +: OFFSET_W];
-          slot_code[s][o]   <= offset_code(s_off_tdata[OFFSET_W*o +: OFFSET_W]);
+          slot_code[s][o]   <= low_code(s_off_tdata[OFFSET_W*o +: LOW_W]);
+          slot_high[s][o]   <= s_off_tdata[OFFSET_W*o+LOW_W +: OFFSET_W-LOW_W] != '0;
         end else begin
           slot_code[s][o] <= next_code(slot_offset[s][o], 2'(s));
+          slot_high[s][o] <= 1'b0;
         end
       end
     end
@@ -920,6 +972,7 @@ module mklu_offset_decode
       assert (!(head_stored && head_hot != stored_hot));
       assert (join_slot[0] == (skid_join && !skid_slot) && join_slot[1] == (skid_join && skid_slot));
       assert (free_load[0][0] == !view_used[0] && free_load[1][0] == !view_used[1]);
+      assert ((free_load[0] & join_load[0]) == '0 && (free_load[1] & join_load[1]) == '0);
       assert (skid_load[0] == (!skid_valid || skid_join));
       assert (lag_shift[0][0] == lag_step);
       assert (near_step[0] == (lag_step ? NEAR_W'(lag_count) : '0));

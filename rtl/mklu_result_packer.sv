@@ -44,6 +44,8 @@ module mklu_result_packer
   localparam int BLOCK_W   = 5;
   localparam int ROW_BIT   = VALUE_W + SLOT_W + 1;
   localparam int BEAT_DATA = POSITIONS * POSITION_W;
+  localparam int SELECTS   = 4 * POSITIONS;
+  localparam int SELECT_W  = BEAT_DATA / SELECTS;
 
   function automatic logic [3:0] count_ones(input logic [POSITIONS-1:0] bits);
     logic [1:0] pairs [POSITIONS/2];
@@ -270,68 +272,105 @@ module mklu_result_packer
   end
 
   // ==========================================================================
-  // Output register and skid
+  // Output buffer
   // ==========================================================================
 
-  // The result stream is driven from registers. A skid register takes the
-  // beat pushed while the output register is held, and the packer stops on
-  // the registered skid state, so m_res_tready reaches only load enables.
-  logic [BEAT_DATA-1:0]     skid_data;
-  logic                     skid_last;
-  logic                     skid_valid;
+  // Two result beats wait in a buffer, and the port shows the entry under
+  // the read pointer. The entries load on registered state alone, and the
+  // packer stops while both are full, so m_res_tready moves only the read
+  // pointer, its copies, the valid flags and the port's valid and last.
+  // Each copy selects 20 bits, a quarter of a position, to keep the
+  // select's fan-out near the pins.
+  logic [BEAT_DATA-1:0]     entry_data [2];
+  logic [1:0]               entry_last;
+  logic [1:0]               entry_valid;
+  logic [1:0]               valid_next;
+  logic [1:0]               last_next;
+  logic                     write_pointer;
+  logic                     read_pointer;
+  logic                     pointer_next;
+  logic [SELECTS-1:0]       read_select;
   logic                     push_last;
-  logic                     output_take;
+  logic                     result_taken;
   logic [POSITIONS-1:0]     head_pairs;
   logic [POSITIONS-1:0]     head_rows;
 
-  assign push_last   = current.last && final_block;
-  assign output_take = !m_res_tvalid || m_res_tready;
-  assign output_full = skid_valid;
+  assign push_last    = current.last && final_block;
+  assign result_taken = m_res_tvalid && m_res_tready;
+  assign pointer_next = read_pointer ^ result_taken;
 
-  // tlast is a control output, so it is reset with tvalid and loaded only
-  // with a beat, never unknown
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      valid_next[e] = (entry_valid[e] && !(result_taken && read_pointer == 1'(e)))
+                    || (push && write_pointer == 1'(e));
+      last_next[e]  = (push && write_pointer == 1'(e)) ? push_last : entry_last[e];
+    end
+  end
+
+  // tlast is a control output, so it is reset with tvalid and set only with
+  // a beat, never unknown
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m_res_tvalid <= 1'b0;
-      m_res_tlast  <= 1'b0;
-      skid_valid   <= 1'b0;
-    end else if (output_take) begin
-      m_res_tvalid <= skid_valid || push;
-      m_res_tlast  <= skid_valid ? skid_last : push && push_last;
-      skid_valid   <= 1'b0;
-    end else if (push) begin
-      skid_valid   <= 1'b1;
+      entry_valid   <= '0;
+      output_full   <= 1'b0;
+      entry_last    <= '0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+      read_select   <= '0;
+      m_res_tvalid  <= 1'b0;
+      m_res_tlast   <= 1'b0;
+    end else begin
+      entry_valid   <= valid_next;
+      output_full   <= &valid_next;
+      entry_last    <= last_next;
+      write_pointer <= write_pointer ^ push;
+      read_pointer  <= pointer_next;
+      read_select   <= {SELECTS{pointer_next}};
+      m_res_tvalid  <= |valid_next;
+      m_res_tlast   <= valid_next[pointer_next] && last_next[pointer_next];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (output_take) begin
-      m_res_tdata <= skid_valid ? skid_data : data;
-    end
-    if (push) begin
-      skid_data <= data;
-      skid_last <= push_last;
+    for (int e = 0; e < 2; e++) begin
+      if (push && write_pointer == 1'(e)) begin
+        entry_data[e] <= data;
+      end
     end
   end
 
   always_comb begin
+    for (int c = 0; c < SELECTS; c++) begin
+      m_res_tdata[c*SELECT_W +: SELECT_W] = read_select[c] ? entry_data[1][c*SELECT_W +: SELECT_W]
+                                                           : entry_data[0][c*SELECT_W +: SELECT_W];
+    end
     for (int q = 0; q < POSITIONS; q++) begin
       head_pairs[q] = m_res_tdata[q*POSITION_W + ROW_BIT - 1];
       head_rows[q]  = m_res_tdata[q*POSITION_W + ROW_BIT];
     end
   end
 
+  // The counts of the port's beat are registered every cycle and qualified
+  // by a registered take, so the port's ready meets a single flop here and
+  // not the adders of the counts.
+  logic                     taken;
+  logic [3:0]               head_pair_count;
+  logic [3:0]               head_row_count;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pairs_emitted <= '0;
-      rows_emitted  <= '0;
+      taken <= 1'b0;
     end else begin
-      pairs_emitted <= m_res_tvalid && m_res_tready ? count_ones(head_pairs) : '0;
-      rows_emitted  <= m_res_tvalid && m_res_tready ? count_ones(head_rows) : '0;
+      taken <= result_taken;
     end
+    head_pair_count <= count_ones(head_pairs);
+    head_row_count  <= count_ones(head_rows);
   end
 
-  assign busy = pack_valid || wait_valid || m_res_tvalid || skid_valid;
+  assign pairs_emitted = taken ? head_pair_count : '0;
+  assign rows_emitted  = taken ? head_row_count : '0;
+
+  assign busy = pack_valid || wait_valid || (entry_valid != '0);
 
   // ==========================================================================
   // Assertions
@@ -352,6 +391,13 @@ module mklu_result_packer
     !beat_valid || ready);
 
   no_push_when_full: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !(push && skid_valid));
+    !(push && output_full));
+
+  valid_from_entries: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    m_res_tvalid == (entry_valid != '0) && output_full == (entry_valid == '1)
+    && (!m_res_tvalid || entry_valid[read_pointer]));
+
+  select_copies_agree: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    read_select == {SELECTS{read_pointer}});
 
 endmodule

@@ -65,30 +65,14 @@ module mklu_unpack
   // Entry counts
   // ==========================================================================
 
-  // One-hot count of a beat at the port, built from groups of four lanes so
-  // that it is ready early for the release decision.
-  function automatic logic [LANES:0] port_hot_of(input logic [LANES-1:0] present);
-    logic [4:0]     group [3];
-    logic [8:0]     pair;
-    logic [LANES:0] hot;
-    for (int g = 0; g < 3; g++) begin
-      logic [2:0] total;
-      total = 3'(present[4*g]) + 3'(present[4*g+1]) + 3'(present[4*g+2]) + 3'(present[4*g+3]);
-      for (int n = 0; n < 5; n++) begin
-        group[g][n] = total == 3'(n);
-      end
-    end
-    pair = '0;
-    for (int a = 0; a < 5; a++) begin
-      for (int b = 0; b < 5; b++) begin
-        pair[a+b] = pair[a+b] | (group[0][a] & group[1][b]);
-      end
-    end
-    hot = '0;
-    for (int p = 0; p < 9; p++) begin
-      for (int c = 0; c < 5; c++) begin
-        hot[p+c] = hot[p+c] | (pair[p] & group[2][c]);
-      end
+  // One-hot counts of a beat at the port are built from groups of four
+  // lanes, so that they are ready early for the release decision.
+  function automatic logic [4:0] group_hot_of(input logic [3:0] present);
+    logic [2:0] total;
+    logic [4:0] hot;
+    total = 3'(present[0]) + 3'(present[1]) + 3'(present[2]) + 3'(present[3]);
+    for (int n = 0; n < 5; n++) begin
+      hot[n] = total == 3'(n);
     end
     return hot;
   endfunction
@@ -111,6 +95,8 @@ module mklu_unpack
   logic [LANES-1:0]         port_present;
   logic [3:0]               port_count;
   logic [LANES:0]           port_hot;
+  logic [4:0]               group_hot [3];
+  logic [8:0]               port_low_hot;
   logic                     port_empty;
   logic                     port_kept;
   logic                     ready_load;
@@ -148,7 +134,25 @@ module mklu_unpack
     port_count = 4'(group_count[0]) + 4'(group_count[1]) + 4'(group_count[2]);
   end
 
-  assign port_hot = port_hot_of(port_present);
+  // Offset decode takes the count of lanes 0 to 7 and that of lanes 8 to 11
+  // apart, and the whole count only goes to registers.
+  always_comb begin
+    for (int g = 0; g < 3; g++) begin
+      group_hot[g] = group_hot_of(port_present[4*g +: 4]);
+    end
+    port_low_hot = '0;
+    for (int a = 0; a < 5; a++) begin
+      for (int b = 0; b < 5; b++) begin
+        port_low_hot[a+b] = port_low_hot[a+b] | (group_hot[0][a] & group_hot[1][b]);
+      end
+    end
+    port_hot = '0;
+    for (int p = 0; p < 9; p++) begin
+      for (int c = 0; c < 5; c++) begin
+        port_hot[p+c] = port_hot[p+c] | (port_low_hot[p] & group_hot[2][c]);
+      end
+    end
+  end
 
   // Beats without entries are dropped, except a probe's tlast beat.
   assign port_empty = ~|port_present;
@@ -227,7 +231,7 @@ module mklu_unpack
 
   // A held beat whose last row runs to the end of the probe waits until the
   // next beat with entries shows at the port.
-  assign release_ok   = held ? (stored_complete & (~stored_open | port_next) & ~merge) : (port_push & port_ok);
+  assign release_ok   = held ? (stored_complete & (~stored_open | port_next) & ~merge) : (key_accept & ~swallow & port_ok);
   assign beat_release = release_ok & lane_room & rob_room;
 
   // The beat index and the first-beat flag follow beat_valid, one edge
@@ -325,7 +329,8 @@ module mklu_unpack
     .head_last       (head_last),
     .head_first      (probe_start),
     .head_stored     (head_stored),
-    .port_hot        (port_hot),
+    .port_low_hot    (port_low_hot),
+    .port_high_hot   (group_hot[2]),
     .port_last       (s_key_tlast),
     .stored_hot      (stored_hot),
     .stored_last     (stored_last),
@@ -370,6 +375,7 @@ module mklu_unpack
       assert (!(key_accept && hold && at_boundary));
       assert (!(beat_release && !(lane_room && rob_room)));
       assert (!(key_accept && held && port_kept));
+      assert (!(port_ok && !port_kept));
     end
   end
 
