@@ -36,3 +36,4 @@ r31,84d2761,mklu_part,final,+2.49,,+11.36,0,0,15109,rerouted with the pin-notche
 r32,84d2761,mklu,final (CI from a clean clone),-110.75,,+10.39,0,0,117545,CI 21 of 21 steps in 29 minutes with an empty HOME; top netlist 110468 cells synthesized against the current partition view; conformance: 3 trunk shapes of 0.297 um on one net
 r33,47d13b9,mklu_part,whole sign-off,+9.10,,+10.05,0,0,15109,SIGNOFF PASS: 27 passed; 28316 cells; power 91.9 mW; record renewed after the pin-notched abstract and rerouting around markers
 r34,3fc7ad6,mklu,final (noise repair off),-73.66,-1214.68,-6.81,0,0,113265,top repair with noise repair off at the top (402 buffers at global route against 61010 in r32) and wider late nets; 103 endpoints miss all on the stream and result ports but 15 into u_control; hold miss is the same port-to-port path s_key_tvalid to s_val_tready
+r35,e274536,mklu,final (port paths shortened),-60.80,-266.71,-3.63,0,0,112881,two-entry result buffer and shorter release logic; 30 endpoints miss: the two key/value ready feed-throughs (-60.8 and -50.0 ps; hold -3.6 ps) and s_key_tkeep into lane_in_valid (-20.3 ps) lead
