@@ -27,8 +27,11 @@ tree_line "delay runs from the clock's edge at the $root port to the edge on whi
 tree_line "sink acts, early (min) and late (max). Sinks behind $divided_pin"
 tree_line "form the divided group. Every sink is held to the insertion limit of its"
 tree_line "group. Skew is the spread of the late insertion delays of the register and"
-tree_line "macro pins of a group. Clock gate inputs stand ahead of the registers that"
-tree_line "they feed, so they are shown but left out of the skew."
+tree_line "macro pins of a group. Clock gates and the registers that drive a generated"
+tree_line "clock (the divider) make clocks, not data, and stand ahead of the sinks"
+tree_line "that they feed, so they are shown but left out of the skew. The branch of a"
+tree_line "sink is the top's tap or partition arm above it, or inside a partition the"
+tree_line "buffer that the partition's root buffer drives."
 tree_line ""
 
 # ----------------------------------------------------------------------------
@@ -41,41 +44,84 @@ set root_pin [sta::find_pin $root]
 if {$root_pin eq "NULL" || $root_pin eq ""} {
   stop clock_sinks "no port $root"
 }
-set queue [list [list $root_pin core]]
+set queue [list [list $root_pin core trunk ""]]
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     if {[get_full_name $source] ne $root} {
-      lappend queue [list $source core]
+      lappend queue [list $source core trunk ""]
     }
   }
 }
 
-set group_of [dict create]
+# Branches are named by the tree builders' cells: the top's taps and
+# partition arms, and in a partition each buffer that its root buffer drives.
+set group_of  [dict create]
+set branch_of [dict create]
 set network {}
 while {[llength $queue]} {
   set next {}
   foreach item $queue {
-    lassign $item pin group
-    if {[get_full_name $pin] eq $divided_pin} {
+    lassign $item pin group branch parent
+    set name [get_full_name $pin]
+    if {$name eq $divided_pin} {
       set group divided
     }
     if {[dict exists $group_of $pin]} {
       continue
     }
+    if {[regexp {^(clock_(?:tap|part)_[^/]*)/Y$} $name -> cell]} {
+      set branch $cell
+    } elseif {[regexp {^[^/]+/clkbuf_0_core_clk/Y$} $parent]} {
+      set branch [file dirname $name]
+    }
     dict set group_of $pin $group
+    dict set branch_of $pin $branch
     lappend network $pin
     foreach vertex [$pin vertices] {
       set edges [$vertex out_edge_iterator]
       while {[$edges has_next]} {
         set to [[$edges next] to_pin]
         if {[sta::is_clock $to] && ![dict exists $group_of $to]} {
-          lappend next [list $to $group]
+          lappend next [list $to $group $branch $name]
         }
       }
       $edges finish
     }
   }
   set queue $next
+}
+
+# The registers that make a generated clock are found back from its source.
+# The divider is one, clocked from the trunk's root on purpose so that
+# cfg_clk starts early. Its arrival is part of cfg_clk's insertion delay,
+# which the divided group's limit judges, and the reset paths into it are
+# timed as usual, so it stays out of the skew.
+set generators [dict create]
+foreach clock [all_clocks] {
+  if {![get_property $clock is_generated]} {
+    continue
+  }
+  set queue [get_property $clock sources]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue pin]
+    if {[dict exists $seen $pin]} {
+      continue
+    }
+    dict set seen $pin 1
+    foreach vertex [$pin vertices] {
+      set edges [$vertex in_edge_iterator]
+      while {[$edges has_next]} {
+        set edge [$edges next]
+        if {[$edge role] eq "Reg Clk to Q"} {
+          dict set generators [get_full_name [$edge from_pin]] 1
+        } elseif {[$edge role] in {wire combinational}} {
+          lappend queue [$edge from_pin]
+        }
+      }
+      $edges finish
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -132,7 +178,10 @@ foreach pin $network {
   }
   set level top
   regexp {^([^/]+)/.*/} $name -> level
-  set kind register
+  set kind [expr {[get_property [$pin instance] is_memory] ? "macro" : "register"}]
+  if {[dict exists $generators $name]} {
+    set kind generator
+  }
   set edges [$vertex out_edge_iterator]
   while {[$edges has_next]} {
     set edge [$edges next]
@@ -141,14 +190,14 @@ foreach pin $network {
     }
   }
   $edges finish
-  lappend sinks [list $name [dict get $group_of $pin] $level $early $late $kind]
+  lappend sinks [list $name [dict get $group_of $pin] $level $early $late $kind [dict get $branch_of $pin]]
 }
 
 verdict clock_sinks [expr {[llength $sinks] > 0 && [llength $untimed] == 0}] \
   "[llength $sinks] sinks timed from $root, [llength $untimed] without a propagated clock"
 
 # ----------------------------------------------------------------------------
-# Summary by group and level
+# Summary by group, level and branch
 # ----------------------------------------------------------------------------
 
 proc spread {rows} {
@@ -159,33 +208,61 @@ proc spread {rows} {
   list [llength $rows] [tcl::mathfunc::min {*}$early] $late_min $late_max [expr {$late_max - $late_min}]
 }
 
-tree_line [format "%-8s  %-18s  %-8s  %7s  %10s  %10s  %10s  %8s" \
-  group level kind sinks "early min" "late min" "late max" skew]
+proc of_kind {rows kinds} {
+  lmap row $rows { if {[lindex $row 5] ni $kinds} continue; set row }
+}
+
+proc summary_line {group place kind rows {with_skew 1}} {
+  lassign [spread $rows] count early_min late_min late_max skew
+  tree_line [format "%-8s  %-44s  %-9s  %7d  %10s  %10s  %10s  %8s" $group $place $kind $count \
+    [ps $early_min] [ps $late_min] [ps $late_max] [expr {$with_skew ? [ps $skew] : "-"}]]
+}
+
+set file [open $out/clock_sinks.tsv w]
+puts $file [join {pin group level branch kind early late} \t]
+foreach row $sinks {
+  lassign $row name group level early late kind branch
+  puts $file [join [list $name $group $level $branch $kind [ps $early] [ps $late]] \t]
+}
+close $file
+
+set summary_header [format "%-8s  %-44s  %-9s  %7s  %10s  %10s  %10s  %8s" \
+  group "level or branch" kind sinks "early min" "late min" "late max" skew]
+tree_line $summary_header
 foreach group {core divided} {
   set rows [lsearch -all -inline -exact -index 1 $sinks $group]
   if {![llength $rows]} {
     continue
   }
-  set registers [lsearch -all -inline -exact -index 5 $rows register]
-  set gates     [lsearch -all -inline -exact -index 5 $rows gate]
-  set levels [lsort -unique [lmap row $registers { lindex $row 2 }]]
-  foreach level [concat $levels all] {
-    set subset [expr {$level eq "all" ? $registers : [lsearch -all -inline -exact -index 2 $registers $level]}]
-    if {![llength $subset]} {
-      continue
-    }
-    lassign [spread $subset] count early_min late_min late_max skew
-    tree_line [format "%-8s  %-18s  %-8s  %7d  %10s  %10s  %10s  %8s" \
-      $group $level register $count [ps $early_min] [ps $late_min] [ps $late_max] [ps $skew]]
+  set data [of_kind $rows {register macro}]
+  foreach level [lsort -unique [lmap row $data { lindex $row 2 }]] {
+    summary_line $group $level data [lsearch -all -inline -exact -index 2 $data $level]
   }
-  if {[llength $gates]} {
-    lassign [spread $gates] count early_min late_min late_max
-    tree_line [format "%-8s  %-18s  %-8s  %7d  %10s  %10s  %10s  %8s" \
-      $group all gate $count [ps $early_min] [ps $late_min] [ps $late_max] -]
+  foreach kind {macro generator gate} {
+    if {[llength [of_kind $rows $kind]]} {
+      summary_line $group all $kind [of_kind $rows $kind] [expr {$kind eq "macro"}]
+    }
+  }
+  if {[llength $data]} {
+    summary_line $group all data $data
+    set skew_figures($group) [spread $data]
   }
   set insertion_figures($group) [spread $rows]
-  if {[llength $registers]} {
-    set skew_figures($group) [spread $registers]
+}
+tree_line ""
+
+tree_line "Register and macro pins by branch, latest first"
+tree_line $summary_header
+foreach group {core divided} {
+  set data [of_kind [lsearch -all -inline -exact -index 1 $sinks $group] {register macro}]
+  set branches {}
+  foreach branch [lsort -unique [lmap row $data { lindex $row 6 }]] {
+    set subset [lsearch -all -inline -exact -index 6 $data $branch]
+    lappend branches [list $branch [lindex [spread $subset] 3] $subset]
+  }
+  foreach item [lsort -real -decreasing -index 1 $branches] {
+    lassign $item branch late_max subset
+    summary_line $group $branch data $subset
   }
 }
 tree_line ""
@@ -205,18 +282,25 @@ foreach group {core divided} {
 
 # latest and earliest sinks of each group
 foreach group {core divided} {
-  set rows [lsort -real -index 4 [lsearch -all -inline -exact -index 1 $sinks $group]]
-  set rows [lsearch -all -inline -exact -index 5 $rows register]
+  set rows [of_kind [lsort -real -index 4 [lsearch -all -inline -exact -index 1 $sinks $group]] {register macro}]
   if {![llength $rows]} {
     continue
   }
   tree_line "Latest register and macro pins, $group"
   foreach row [lrange [lreverse $rows] 0 9] {
-    tree_line [format "  %10s  %s" [ps [lindex $row 4]] [lindex $row 0]]
+    tree_line [format "  %10s  %-32s  %s" [ps [lindex $row 4]] [lindex $row 6] [lindex $row 0]]
   }
   tree_line "Earliest register and macro pins, $group"
   foreach row [lrange $rows 0 9] {
-    tree_line [format "  %10s  %s" [ps [lindex $row 4]] [lindex $row 0]]
+    tree_line [format "  %10s  %-32s  %s" [ps [lindex $row 4]] [lindex $row 6] [lindex $row 0]]
+  }
+  tree_line ""
+}
+set left_out [of_kind $sinks generator]
+if {[llength $left_out]} {
+  tree_line "Registers that drive a generated clock, left out of the skew"
+  foreach row $left_out {
+    tree_line [format "  %10s  %-32s  %s" [ps [lindex $row 4]] [lindex $row 6] [lindex $row 0]]
   }
   tree_line ""
 }

@@ -82,16 +82,20 @@ flat_selftest_corner = $(call flat_corner,$(FLAT_SELFTEST_RUN))
 flat_selftest_mode   = $(call flat_mode,$(FLAT_SELFTEST_RUN))
 
 # broken constraints, edited from or appended to the baseline's
+#
+# The insertion case derates the clock's wires as well as its cells, since
+# cells alone left the fast corner under its limit (581 of 640 ps). Its
+# factor stays under 2.0, above which the timer warns on reading.
 flat_break_constraints = grep -v 'set_output_delay' | cat - <(echo 'set_clock_uncertainty -hold 2000 [all_clocks]') \
                            <(echo 'set_max_transition -clock_path 5 [all_clocks]')
 flat_break_period      = sed -E 's/^(set (core|scan)_period) .*/\1 200/'
-flat_break_insertion   = cat - <(echo 'set_timing_derate -late 1.9 -cell_delay -clock')
+flat_break_insertion   = cat - <(echo 'set_timing_derate -late 1.9 -clock')
 flat_break_skew        = cat - <(printf '%s\n' 'set first_tree {}' \
                            'foreach cell [get_cells -hierarchical clkbuf*] {' \
                            '  if {[string match {g_part\[0\].u_part/*} [get_full_name $$cell]]} { lappend first_tree $$cell }' \
                            '}' 'set_timing_derate -late 5.0 -cell_delay -clock $$first_tree')
 
-$(FLAT_SELFTEST)/%.sdc: $(FLAT_SDC_$(flat_selftest_mode))
+$(FLAT_SELFTEST)/%.sdc: $(FLAT_SDC_$(flat_selftest_mode)) scripts/flat.mk
 	@mkdir -p $(FLAT_SELFTEST)
 	{ $(flat_break_$*); } < $< > $@
 

@@ -8,8 +8,8 @@ set out    $::env(FLAT_OUT)
 
 file mkdir $out
 set report_file $out/timing.rpt
-file delete -force $report_file $out/clock_tree.rpt $out/setup_paths.rpt $out/hold_paths.rpt \
-  $out/unannotated.rpt $out/unconstrained.rpt
+file delete -force $report_file $out/clock_tree.rpt $out/clock_sinks.tsv $out/setup_paths.rpt \
+  $out/hold_paths.rpt $out/unannotated.rpt $out/unconstrained.rpt
 
 set report_lines {}
 set failures {}
