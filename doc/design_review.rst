@@ -207,3 +207,20 @@ pipeline model found no fault beyond those listed.
        lift the skewed case. Stated as a limit in the Specification.
      - open (Specification, 3)
      - scratch probes of the review only; no bench run
+   * - R18
+     - Key and value beats were accepted together, so each stream's ready
+       was gated by the other stream's valid in the same cycle. That path
+       from an input port to an output port gets 740.7 ps less 300 ps of
+       input delay, 300 ps of output delay and 25 ps of uncertainty, and
+       about 46 ps of on-chip variation on the 460 ps clock latency leave
+       48 ps for the buffers and the gate. The routed top missed it by
+       110.75 ps (run r32), and its hold check with zero minimum delays
+       asked for 70 ps of hold buffers on the same path.
+     - high
+     - The streams are accepted independently with registered readies.
+       A beat accepted ahead of its partner waits in the unpack, and its
+       ready stays low until the partner is in, so a stream runs at most
+       one beat ahead. Beats that arrive together are still accepted at
+       the same edge, so latency and throughput stay.
+     - fixed (Interfaces, 1.1, Specification, 1.3)
+     - all runs, with the driver skewing the two streams both ways

@@ -18,10 +18,12 @@ muxes without glitch protection, so it must change only while both clocks
 are stopped or low.
 
 The AXI4-Lite master must be clocked from ``cfg_clk_out``, which is
-``core_clk`` divided by two inside the unit. The AXI4-Lite budgets count from
-that pin, and a master on a divider of its own could run on the other phase.
-``cfg_clk_out`` keeps running, and keeps its phase, through either reset
-alone. It restarts in a known phase when both resets are asserted together.
+``core_clk`` divided by two inside the unit. The AXI4-Lite budgets count
+from that pin, and a master on a divider of its own could run on the other
+phase. In test mode ``cfg_clk_out`` carries ``scan_clk``, so the master then
+runs on the scan clock like the unit's registers. ``cfg_clk_out`` keeps
+running, and keeps its phase, through either reset alone. It restarts in a
+known phase when both resets are asserted together.
 
 2 Resets
 ========

@@ -17,7 +17,7 @@ Port                     Dir     Width  Clock        Function
 =======================  ======  =====  ===========  ==========================================
 core_clk                 in      1      -            core clock, 1.35 GHz
 scan_clk                 in      1      -            scan shift clock, 100 MHz
-cfg_clk_out              out     1      -            ``core_clk`` / 2 for the AXI4-Lite master
+cfg_clk_out              out     1      -            ``core_clk`` / 2 (``scan_clk`` in test mode) for the AXI4-Lite master
 core_rst_n               in      1      async        core reset, active low
 cfg_rst_n                in      1      async        register reset, active low
 test_mode                in      1      static       1 selects ``scan_clk`` for every register
@@ -62,13 +62,21 @@ section 3.
 1.1 Key and value streams
 -------------------------
 
-In probe mode a key beat and a value beat are transferred together.
-``s_key_tready`` is high only while ``s_val_tvalid`` is high and the unit can
-take a beat, and ``s_val_tready`` only while ``s_key_tvalid`` is high, so
-neither stream transfers alone. Each ready therefore depends on the valid of
-the other stream within the cycle. In load mode only the key stream is used,
-``s_key_tready`` does not depend on ``s_val_tvalid``, and ``s_val_tready``
-stays low.
+In probe mode each key beat pairs with one value beat in stream order, the
+n-th key beat of a probe with the n-th value beat of the value stream. Every
+key beat takes a value beat, a beat without present entries too. The two
+streams are accepted independently, and ``s_key_tready`` and
+``s_val_tready`` come from registers, so neither depends on a valid of the
+same cycle. A beat that is accepted ahead of its partner waits in the unit,
+and its stream's ready stays low until the partner has been accepted, so
+neither stream runs more than one beat ahead of the other. A source that
+raises both valids in the same cycle has both beats accepted at the same
+edge whenever the unit can take a beat. A beat pair counts as accepted at
+the edge that accepts the later of the two. The value stream runs on
+across probes, so a value beat accepted ahead of the first key beat of a
+probe waits for that beat through any mode change in between, and a core
+reset drops it. In load mode only the key stream is used, and
+``s_val_tready`` stays low.
 
 Only bit ``8i`` of ``s_key_tkeep`` is used, and the other bits are ignored.
 The value of an absent entry is ignored. A key beat with no present entry is

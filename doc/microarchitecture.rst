@@ -6,7 +6,7 @@ MKLU Map-Key Lookup Unit: Microarchitecture
 ==========
 
 Cycle numbers count rising edges of ``core_clk`` from the edge ``E0`` at
-which a key beat is accepted. ``Ek`` names the edge at which a register is
+which the later of a key beat and its value beat is accepted. ``Ek`` names the edge at which a register is
 loaded, and its output is valid in the cycle after it. The table gives the path
 of one probe entry with no contention.
 
@@ -259,17 +259,40 @@ not cancelled) and row end count, registered.
 ----------
 
 The key and value streams share the unpack register, without a skid
-register. ``s_key_tready`` is high only while no beat is held, and apart
-from the other stream's valid it is formed from registers alone. It is gated
-by the reset, by a waiting change at a probe boundary and, in probe mode, by
-``s_val_tvalid``, and ``s_val_tready`` in the same way by ``s_key_tvalid``.
-These two gates are the only paths from an input port to an output port of
-the unit. The readies use a copy of the mode one cycle old, which is safe
-because ``hold`` stays asserted in the cycle after a mode change. A beat at
-the port that can move on loads the unpack register at the edge that accepts
-it (E0). A beat that cannot move on is held in the unpack register, and the
-port stays not ready until it moves on. The data of the unpack register
-loads whenever no beat is held, and ``beat_valid`` qualifies it.
+register, and are accepted independently. ``s_key_tready`` and
+``s_val_tready`` are formed from registers alone and gated by the reset and
+by a waiting change at a probe boundary, so no path runs from an input port
+to an output port of the unit. In probe mode, while neither stream is ahead,
+both readies are high exactly when the unit can take a beat, so beats that
+arrive together are accepted at the same edge. A key beat is accepted into
+the unpack register only while no beat is held. A value beat loads the
+value half of the register whenever no value waits there. The state of the
+handshake is kept in the registers below.
+
+==============  ==============================================================
+Register        Set while
+==============  ==============================================================
+``held``        a key beat waits in the unpack register
+``val_in``      the value of the held beat, or of the next key beat, waits
+``val_owed``    a dropped key beat waits for its value
+``key_ready``   a key beat can be taken and no key beat waits for its value
+``val_ready``   in probe mode, as ``key_ready`` while no value waits ahead
+``val_need``    an accepted key beat waits for its value
+==============  ==============================================================
+
+A beat that can move on loads the unpack register at the edge that accepts
+the later of its key and value (E0), or its key in load mode. A key beat that
+comes alone is held, and ``s_key_tready`` stays low until its value is in.
+The held beat then moves on in the cycle in which the value is accepted. A
+value that comes alone waits in the register, and ``s_val_tready`` stays low
+until its key beat is in. ``val_need`` is not gated by a waiting change,
+because the change waits for the value of its tlast beat. A beat that cannot
+move on is held, and the key port stays not ready until it moves on.
+``beat_valid`` qualifies the register. The release and the offset ready use
+a copy of the mode one cycle old, which is safe because ``hold`` stays
+asserted in the cycle after a mode change. In load mode ``s_val_tready``
+stays low, and a value that arrived ahead of a change to load mode waits for
+the first key beat of the next probe.
 
 A beat moves on when each lane queue has room, the reorder buffer has a
 free beat, offset decode has its row ends (3.2), and no mode, seed or clear
@@ -279,6 +302,11 @@ at the port, and one that arrives while a beat is held is accepted one cycle
 later. An empty tlast beat behind a held beat of its probe is seen before it
 is accepted: the held beat takes its tlast, and the empty beat is dropped
 when it is accepted.
+
+Every probe key beat takes a value beat, a dropped beat too. When a dropped
+beat is accepted before its value, the value is owed and dropped when it
+arrives. An owed value keeps the unpack busy, so a change at the end of a
+probe waits for it.
 
 3.2 Offset decode
 -----------------

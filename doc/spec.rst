@@ -80,10 +80,11 @@ offset beat is accepted while it runs.
 1.3 Probe mode
 --------------
 
-Keys and values arrive in lockstep, and a beat is accepted only when both
-streams are valid. The entries of a probe are numbered from 0 in stream
-order, counting present entries only. A probe ends with the key beat that
-has ``s_key_tlast`` set.
+Each key beat pairs with the value beat of the same place in the value
+stream. The two streams are accepted independently, one beat apart at most,
+and a beat pair moves on once both of its beats are in. The entries of a
+probe are numbered from 0 in stream order, counting present entries only. A
+probe ends with the key beat that has ``s_key_tlast`` set.
 
 Row offsets arrive on the offset stream, eight 32-bit offsets per beat, each
 present where its ``tkeep`` bits are set. Offset ``o_r`` of a probe ends row
@@ -176,13 +177,14 @@ beat in which all positions are idle and ``m_res_tlast`` is set.
 CTRL.MODE and the SEED registers can be written at any time. The core takes
 them over only at an idle point. An idle point is reached when the last
 accepted key beat had ``s_key_tlast`` set (or no key beat was accepted since
-the core reset), and all entries and results in flight have drained, the
-result port included. A change written in the middle of a probe or load
-therefore waits for its tlast and for that drain. Key beats after that tlast
-are held off until the change is taken, and so are offset beats once all
+the core reset), its value beat is in, and all entries and results in flight
+have drained, the result port included. A change written in the middle of a
+probe or load therefore waits for its tlast and for that drain. Key beats
+after that tlast are held off until the change is taken, value beats too
+once the value of that tlast beat is in, and so are offset beats once all
 key beats of the probe have moved on. CTRL.CLEAR starts a table clear at the
-next idle point. When a clear and a mode or seed change are both waiting, the
-clear runs first and the change is taken at the idle point after it.
+next idle point. When a clear and a mode or seed change are both waiting,
+the clear runs first and the change is taken at the idle point after it.
 
 2 Clocks and resets
 ===================
@@ -191,7 +193,8 @@ clear runs first and the change is taken at the idle point after it.
 counters and STATUS. ``cfg_clk`` is ``core_clk`` divided by two inside the
 unit and clocks the AXI4-Lite registers. It is forwarded on ``cfg_clk_out``,
 and the AXI4-Lite master is clocked from that pin. ``scan_clk`` (100 MHz)
-clocks every register while ``test_mode`` is 1.
+clocks every register while ``test_mode`` is 1, and ``cfg_clk_out`` then
+carries ``scan_clk`` too.
 
 Both resets are active low. They are asserted asynchronously and released
 synchronously inside the unit. Each must be held for at least 8 cycles of
@@ -214,7 +217,8 @@ that distributes the core reset and the divider.
   ``cfg_clk`` keeps running through either reset alone and ``cfg_clk_out``
   keeps its phase. From the second ``core_clk`` rising edge at which both
   resets are asserted, and for as long as both stay asserted,
-  ``cfg_clk_out`` is held low.
+  ``cfg_clk_out`` is held low in functional mode. In test mode it carries
+  ``scan_clk`` through the resets.
 
 The release of each reset and the first transfers after it are given in the
 Interfaces document, section 3.
@@ -229,7 +233,7 @@ entries win is bound by the result port.
 The sustained workload loads 4,096 random keys, then probes with keys of
 which half are loaded keys and half are absent, in rows of 1 to 16 entries
 drawn uniformly. It must sustain two-thirds of the peak, which is 8,000
-entries per 1,000 cycles. The testbench measures 8,928 entries per 1,000
+entries per 1,000 cycles. The testbench measures 8,982 entries per 1,000
 cycles on this workload (``FIGURE entries_per_kcycle``).
 
 Cancels pass between the partitions on one channel, and each partition has
@@ -240,13 +244,14 @@ per 1,000 cycles are reached.
 
 The latency below holds for a probe beat in which no two keys share a bank,
 with the pipeline otherwise empty and ``m_res_tready`` high. All responses
-of the beat are in the reorder buffer 16 cycles after the beat's acceptance at
-the port. This needs the offsets that end its rows to have been accepted at
-least one cycle before the beat. A beat without tlast whose last row is still
-open after the last offset of the probe waits in the unpack for the next key
-beat, because its rows depend on where the probe ends. When the rows of the
-beat end within it, its first result beat transfers at most 24 cycles after
-the beat's acceptance. The testbench measures 24 cycles.
+of the beat are in the reorder buffer 16 cycles after the beat's acceptance
+at the port, which is the acceptance of the later of its key and value
+beats. This needs the offsets that end its rows to have been accepted at
+least one cycle before the beat. A beat without tlast whose last row is
+still open after the last offset of the probe waits in the unpack for the
+next key beat, because its rows depend on where the probe ends. When the
+rows of the beat end within it, its first result beat transfers at most 24
+cycles after the beat's acceptance. The testbench measures 24 cycles.
 
 4 Size
 ======
@@ -419,9 +424,11 @@ generated clock on the register's own output pin stops the clock tree
 builder. ``cfg_clk_out`` is a generated clock on the port, derived from
 ``cfg_clk``, and the AXI4-Lite budgets count from it. In shift mode
 ``test_mode`` is 1, and clock mux wrappers built from a kit AO22 cell and an
-inverter pass ``scan_clk`` to all registers in place of ``core_clk`` and
-the divider. The partitions have ``core_clk`` as their only clock pin, which
-carries ``scan_clk`` in shift mode.
+inverter pass ``scan_clk`` to all registers in place of ``core_clk`` and the
+divider, and a third such mux passes it to ``cfg_clk_out``, which is then a
+generated clock of ``scan_clk`` on the port. The partitions have
+``core_clk`` as their only clock pin, which carries ``scan_clk`` in shift
+mode.
 
 Timing is checked in the modes ``func`` and ``shift``, at the slow corner
 (SS, 0.63 V, 100 C) and the fast corner. Clock uncertainty is 25 ps for setup

@@ -709,7 +709,7 @@ def build_cancel():
     probe_rows(rows)
 
     case.scenario("key gaps")
-    case.style(key_gap=40, offset_gap=20, seed=31)
+    case.style(key_gap=40, offset_gap=20, val_skew=3, seed=31)
     probe_rows(rows)
 
     case.scenario("across beats")
@@ -727,7 +727,7 @@ def build_cancel():
     probe_rows([[k, l], [k]], tail=[j, k])
 
     case.scenario("results stall")
-    case.style(ready=READY_RANDOM, ready_low=50, seed=32)
+    case.style(ready=READY_RANDOM, ready_low=50, val_skew=2, seed=32)
     probe_rows(rows)
     case.style()
     case.check_registers()
@@ -961,7 +961,7 @@ def build_long_rows():
     case.check_registers()
 
     case.scenario("long stalled")
-    case.style(key_gap=20, ready=READY_RANDOM, ready_low=40, seed=51)
+    case.style(key_gap=20, ready=READY_RANDOM, ready_low=40, val_skew=2, seed=51)
     case.probe(beat_ids, offsets)
     case.style()
     case.check_registers()
@@ -1016,7 +1016,7 @@ def build_contention():
     case.probe(Case.pack(entries), offsets_of(paired_rows))
 
     case.scenario("random ready")
-    case.style(ready=READY_RANDOM, ready_low=50, seed=61)
+    case.style(ready=READY_RANDOM, ready_low=50, val_skew=3, seed=61)
     case.probe(Case.pack(entries), offsets_of(one_row_per_beat))
     case.probe(Case.pack(entries), offsets_of(random_lengths(case.rng, len(entries), 1, 30)))
 
@@ -1041,7 +1041,7 @@ def build_contention():
     beat_ids, offsets = random_probe(case, hot + others, 60, miss_ratio=0.2, low=1, high=8)
     case.probe(beat_ids, offsets, wait=False)
     case.cycles(300)
-    case.style(ready=READY_RANDOM, ready_low=70, seed=63)
+    case.style(ready=READY_RANDOM, ready_low=70, val_skew=2, seed=63)
     case.wait()
     case.style()
     case.check_registers()
@@ -1142,7 +1142,7 @@ def build_offsets():
     case.scenario("slow offsets")
     case.style(offset_gap=80, seed=71)
     case.probe(Case.pack(entries(96)), offsets_of([1] * 40 + [0] * 10 + [2] * 28), holes=0.3)
-    case.style(key_gap=60, seed=72)
+    case.style(key_gap=60, val_skew=4, seed=72)
     case.probe(Case.pack(entries(96)), offsets_of(random_lengths(case.rng, 96, 0, 6)))
     case.style()
     case.check_registers()
@@ -1297,7 +1297,7 @@ def build_resets(name, seed, short):
     case.check_registers()
 
     case.scenario("core mid probe")
-    case.style(ready=READY_RANDOM, ready_low=30, seed=81)
+    case.style(ready=READY_RANDOM, ready_low=30, val_skew=3, seed=81)
     beat_ids, offsets = random_probe(case, table, 100)
     case.probe(beat_ids, offsets, wait=False)
     case.cycles(40)
@@ -1331,7 +1331,7 @@ def build_resets(name, seed, short):
     table = case.fresh_ids(120)
     case.load(Case.pack(table))
     case.set_mode(False)
-    case.style(ready=READY_RANDOM, ready_low=40, seed=82)
+    case.style(ready=READY_RANDOM, ready_low=40, val_skew=2, seed=82)
     beat_ids, offsets = random_probe(case, table, 40)
     case.probe(beat_ids, offsets, wait=False)
     case.wait(drivers_only=True)
@@ -1344,7 +1344,7 @@ def build_resets(name, seed, short):
     case.check_registers()
 
     case.scenario("cfg mid keys")
-    case.style(key_gap=30, seed=83)
+    case.style(key_gap=30, val_skew=3, seed=83)
     beat_ids, offsets = random_probe(case, table, 60)
     case.probe(beat_ids, offsets, wait=False)
     case.cycles(30)
@@ -1486,7 +1486,7 @@ def build_resets(name, seed, short):
 
         case.scenario("cfg in probe")
         seed, table = sticky_state(case)
-        case.style(ready=READY_RANDOM, ready_low=40, seed=85)
+        case.style(ready=READY_RANDOM, ready_low=40, val_skew=2, seed=85)
         beat_ids, offsets = random_probe(case, table, 40)
         case.probe(beat_ids, offsets, wait=False)
         case.cycles(30)
@@ -1627,6 +1627,25 @@ def build_registers():
     case.wait()
     case.check_registers()
 
+    # Either stream may offer the first beat of the next probe early, and
+    # neither beat may be taken before the new seed.
+    case.scenario("seed skewed")
+    case.style(ready=READY_LOW, val_skew=4, seed=91)
+    beat_ids, offsets = random_probe(case, hits, 10)
+    case.probe(beat_ids, offsets, wait=False)
+    case.wait(drivers_only=True)
+    new_seed = case.rng.getrandbits(64)
+    case.write(ADDR_SEED_LO, new_seed & 0xFFFFFFFF)
+    case.write(ADDR_SEED_HI, new_seed >> 32)
+    case.op(OP_MODE_OPEN)
+    case.idle_point()
+    beat_ids, offsets = random_probe(case, hits, 3)
+    case.probe(beat_ids, offsets, wait=False, mode_open=True)
+    case.op(OP_HELD, 60)
+    case.style(val_skew=4, seed=92)
+    case.wait()
+    case.check_registers()
+
     # The load beats wait at the port until the mode changes. The last beat
     # is empty, so the unpack drops it and it still ends the load.
     case.scenario("mode in flight")
@@ -1710,6 +1729,17 @@ def build_latency():
         one_beat([hits[lane] if lane % 2 else misses[lane] for lane in range(12)], [3, 7, 12])
         one_beat(hits, [0, 0, 12])
         one_beat([hits[lane] if lane % 3 else None for lane in range(12)], [8], sparse=True)
+
+    case.style(key_delay=8, val_skew=4, seed=1012)
+    for round_number in range(3):
+        case.scenario("skewed %d" % round_number)
+        order = list(range(12))
+        case.rng.shuffle(order)
+        hits = [by_bank[bank][round_number] for bank in order]
+        misses = [absent[bank] for bank in order]
+        one_beat(hits, [12])
+        one_beat(misses, [12])
+        one_beat([hits[lane] if lane % 2 else misses[lane] for lane in range(12)], [3, 7, 12])
     case.check_registers()
     assert case.unit.seed == seed
     return case

@@ -57,7 +57,15 @@ module mklu_clock_reset (
     .clk_div (cfg_clk_div)
   );
 
-  assign cfg_clk_out = cfg_clk_div;
+  // The forwarded clock has a select of its own, so the AXI4-Lite master
+  // runs on scan_clk in test mode like the registers, and the cfg tree's
+  // root net keeps registers as its only loads.
+  mklu_clock_mux u_port_clock_mux (
+    .clk_func    (cfg_clk_div),
+    .clk_test    (scan_clk),
+    .select_test (test_mode),
+    .clk_out     (cfg_clk_out)
+  );
 
   // cfg domain reset
   mklu_reset_sync u_cfg_reset_sync (

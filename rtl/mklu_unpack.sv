@@ -90,8 +90,11 @@ module mklu_unpack
   // ==========================================================================
 
   logic                     key_ready;
+  logic                     val_ready;
+  logic                     val_need;
   logic                     stop;
   logic                     key_accept;
+  logic                     val_accept;
   logic [LANES-1:0]         port_present;
   logic [3:0]               port_count;
   logic [LANES:0]           port_hot;
@@ -102,16 +105,19 @@ module mklu_unpack
   logic                     ready_load;
 
   // A new probe or load waits at a boundary while a mode, seed or clear
-  // change is pending.
+  // change is pending. The value of a key beat already accepted is still
+  // taken (val_need), because the change waits for that pair.
   assign stop         = hold & at_boundary;
-  assign s_key_tready = key_ready & ~stop & (ready_load | s_val_tvalid);
-  assign s_val_tready = key_ready & ~stop & ~ready_load & s_key_tvalid;
+  assign s_key_tready = key_ready & ~stop;
+  assign s_val_tready = val_need | (val_ready & ~stop);
   assign key_accept   = s_key_tvalid & s_key_tready;
+  assign val_accept   = s_val_tvalid & s_val_tready;
 
-  // The readies, the offset ready included, take the mode from a copy one
-  // cycle old, away from the wide fan-out of load_mode. The mode changes
-  // only at an idle point, and hold stays asserted for the cycle after, so
-  // no beat is offered under a stale mode.
+  // The release and the offset ready take the mode from a copy one cycle
+  // old, away from the wide fan-out of load_mode. The ready registers are
+  // one cycle old by nature. The mode changes only at an idle point, and
+  // hold stays asserted for the cycle after, so no beat is accepted under a
+  // stale mode.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_load <= 1'b0;
@@ -173,6 +179,7 @@ module mklu_unpack
   logic                     port_drop;
   logic                     merge;
   logic                     port_push;
+  logic                     key_drop;
 
   // An empty tlast beat behind a held beat of its probe ends the probe
   // there and takes no beat index. It is seen at the port before it can be
@@ -181,12 +188,48 @@ module mklu_unpack
   assign port_next = held & s_key_tvalid & ~port_empty;
   assign merge     = held & s_key_tvalid & port_empty & s_key_tlast & ~load_mode & ~alloc_tlast & ~swallow;
   assign port_push = key_accept & port_kept & ~swallow;
+  assign key_drop  = key_accept & ~port_push;
 
   // An empty beat without tlast at the port is dropped even while a beat is
   // held. tready is raised for it in the next cycle, in which the same beat
   // is still offered. Else a held beat that waits for the next beat with
   // entries would wait for ever.
   assign port_drop = s_key_tvalid & ~port_kept & ~key_accept;
+
+  // ==========================================================================
+  // Value pairing
+  // ==========================================================================
+
+  // The value of the head beat waits in the unpack register (val_in). With
+  // no beat held it belongs to the next key beat, so the value stream is one
+  // beat ahead. A key beat that is dropped before its value is in leaves the
+  // value owed (val_owed), and that value is dropped when it arrives.
+  logic                     val_in;
+  logic                     val_owed;
+  logic                     value_ok;
+  logic                     held_next;
+  logic                     val_in_next;
+  logic                     val_owed_next;
+  logic                     key_lead_next;
+  logic                     val_lead_next;
+  logic                     key_ready_next;
+
+  // the head beat has its value
+  assign value_ok = ready_load | val_in | val_accept;
+
+  always_comb begin
+    val_in_next   = val_in;
+    val_owed_next = val_owed;
+    if (!ready_load) begin
+      val_in_next   = (val_in | (val_accept & ~val_owed)) & (held_next | (~held & ~key_accept));
+      val_owed_next = val_owed ? ~val_accept : (key_drop & ~val_accept & (held | ~val_in));
+    end
+  end
+
+  // one beat ahead at most
+  assign key_lead_next  = ~load_mode & ((held_next & ~val_in_next) | val_owed_next);
+  assign val_lead_next  = ~load_mode & ~held_next & val_in_next;
+  assign key_ready_next = (~held_next | port_drop) & ~key_lead_next;
 
   // ==========================================================================
   // Release
@@ -230,9 +273,11 @@ module mklu_unpack
   assign head_hot    = held ? stored_hot : port_hot;
 
   // A held beat whose last row runs to the end of the probe waits until the
-  // next beat with entries shows at the port.
+  // next beat with entries shows at the port. A key beat that came without
+  // its value is held too, and moves on in the cycle its value arrives.
   assign release_ok   = held ? (stored_complete & (~stored_open | port_next) & ~merge) : (key_accept & ~swallow & port_ok);
-  assign beat_release = release_ok & lane_room & rob_room;
+  assign beat_release = release_ok & value_ok & lane_room & rob_room;
+  assign held_next    = head_valid & ~beat_release;
 
   // The beat index and the first-beat flag follow beat_valid, one edge
   // after the release, to keep them off the port's path.
@@ -243,13 +288,21 @@ module mklu_unpack
       held          <= 1'b0;
       swallow       <= 1'b0;
       key_ready     <= 1'b0;
+      val_ready     <= 1'b0;
+      val_need      <= 1'b0;
+      val_in        <= 1'b0;
+      val_owed      <= 1'b0;
       at_boundary   <= 1'b1;
       first_next    <= 1'b1;
       alloc_beat    <= '0;
       probe_entries <= '0;
     end else begin
-      held      <= head_valid & ~beat_release;
-      key_ready <= ~(head_valid & ~beat_release) | port_drop;
+      held      <= held_next;
+      key_ready <= key_ready_next;
+      val_ready <= key_ready_next & ~val_lead_next & ~load_mode;
+      val_need  <= key_lead_next;
+      val_in    <= val_in_next;
+      val_owed  <= val_owed_next;
       if (merge) begin
         swallow <= 1'b1;
       end else if (key_accept) begin
@@ -268,12 +321,18 @@ module mklu_unpack
   // Unpack register (E0)
   // ==========================================================================
 
-  // Data loads from the port whenever no beat is held, and is qualified by
-  // beat_valid. The enable is a register, not the release.
+  // Keys load from the port whenever no beat is held, and values whenever
+  // no value waits. beat_valid qualifies both. The enables are registers,
+  // not the release.
+  always_ff @(posedge clk) begin
+    if (!val_in) begin
+      lane_in_value <= s_val_tdata;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!held) begin
       lane_in_key   <= s_key_tdata;
-      lane_in_value <= s_val_tdata;
       alloc_present <= port_present;
       held_count    <= port_count;
       alloc_tlast   <= s_key_tlast;
@@ -348,12 +407,14 @@ module mklu_unpack
     .decode_busy     (decode_busy)
   );
 
-  assign unpack_empty = ~held & ~swallow & ~beat_valid & ~decode_busy;
+  // An owed value keeps the unit busy, so that a change at the end of a
+  // probe waits for the value of its tlast beat.
+  assign unpack_empty = ~held & ~swallow & ~val_owed & ~beat_valid & ~decode_busy;
 
   // The same after this edge, for STATUS. A beat that is accepted at the
   // edge makes the unit busy exactly then. The decode stages are taken as
   // they stand, which can keep the unit busy one cycle longer at the end.
-  assign unpack_empty_next = ~held & ~port_push & ~(swallow & ~key_accept) & ~decode_busy;
+  assign unpack_empty_next = ~held & ~port_push & ~(swallow & ~key_accept) & ~val_owed_next & ~decode_busy;
 
   // ==========================================================================
   // Checks
@@ -376,6 +437,11 @@ module mklu_unpack
       assert (!(beat_release && !(lane_room && rob_room)));
       assert (!(key_accept && held && port_kept));
       assert (!(port_ok && !port_kept));
+      assert (!(s_val_tready && ready_load));
+      assert (!(key_accept && !ready_load && ((held && !val_in) || val_owed)));
+      assert (!(val_accept && !val_need && !held && val_in));
+      assert (!(val_accept && held && val_in && !val_owed && !key_drop));
+      assert (!(val_owed && held && !val_in));
     end
   end
 

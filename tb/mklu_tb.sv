@@ -155,6 +155,9 @@ module mklu_tb;
   // stream pointers, advanced by the monitor
   int          key_next;
   int          key_end;
+  int          val_next;
+  int          val_end;
+  int          traffic_first;
   int          offset_next;
   int          offset_end;
   int          expect_next;
@@ -167,6 +170,7 @@ module mklu_tb;
   int          offset_gap_pct;
   int          ready_low_pct;
   int          val_skew;
+  int          skew_override;
   logic [3:0]  ready_mode;
   bit          values_in_load;
   int          key_delay;
@@ -176,7 +180,10 @@ module mklu_tb;
   // driver state
   bit          key_presenting;
   int          key_wait;
+  bit          val_presenting;
   int          val_wait;
+  int          join_line;
+  bit          join_pair;
   bit          offset_presenting;
   int          offset_wait;
   int          ready_run;
@@ -192,6 +199,14 @@ module mklu_tb;
   longint      latency_start;
   bit          held_active;
   longint      held_until;
+  int          last_tlast_line;
+
+  // pairing of the key and value streams
+  longint      pairs_together;
+  longint      keys_ahead;
+  longint      values_ahead;
+  longint      keys_alone;
+  longint      values_alone;
 
   // observed since the last core reset
   longint      seen_pairs;
@@ -248,6 +263,10 @@ module mklu_tb;
   task automatic finish_run();
     $display("results: %0d rows, %0d pairs, %0d of them continued", total_rows, total_pairs,
              total_continued);
+    $display("streams: %0d beat pairs accepted together, %0d key beats and %0d value beats ahead",
+             pairs_together, keys_ahead, values_ahead);
+    $display("streams: key beat offered alone in %0d cycles, value beat in %0d", keys_alone,
+             values_alone);
     $display("FIGURE cycles %0d", cycle);
     $display("cfg_clk_out checked low on %0d edges in reset", held_low_edges);
     if (errors == 0) begin
@@ -263,6 +282,10 @@ module mklu_tb;
   function automatic int next_random(input int range);
     random_state = xorshift32(random_state);
     return (range <= 0) ? 0 : int'(random_state % 32'(range));
+  endfunction
+
+  function automatic int skew_gap();
+    return (next_random(2) == 1) ? 1 + next_random(val_skew) : 0;
   endfunction
 
   function automatic int present_count(input logic [11:0] present);
@@ -290,9 +313,12 @@ module mklu_tb;
 
   task automatic abort_traffic();
     key_end = key_next;
+    val_next = key_next;
+    val_end = key_next;
     offset_end = offset_next;
     expect_next = expect_end;
     key_presenting = 1'b0;
+    val_presenting = 1'b0;
     offset_presenting = 1'b0;
     row_count = 0;
     row_record = -1;
@@ -478,6 +504,9 @@ module mklu_tb;
     logic val_accept;
     logic offset_accept;
     logic res_accept;
+    int   lead;
+    int   pairs_before;
+    int   pairs_after;
 
     cycle++;
     cfg_last_edge = cfg_before_edge;
@@ -510,6 +539,8 @@ module mklu_tb;
     val_accept = s_val_tvalid && s_val_tready;
     offset_accept = s_off_tvalid && s_off_tready;
     res_accept = m_res_tvalid && m_res_tready;
+    lead = val_next - key_next;
+    pairs_before = (key_next < val_next) ? key_next : val_next;
 
     if (cycle > cycle_limit) begin
       fail($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
@@ -536,16 +567,19 @@ module mklu_tb;
           fail("s_val_tready in load mode");
         if (s_off_tready)
           fail("s_off_tready in load mode");
-      end else if (mode_known) begin
-        if (key_accept != val_accept)
-          fail("key and value beats not accepted together");
-        if (s_key_tready && !s_val_tvalid)
-          fail("s_key_tready without s_val_tvalid");
-        if (s_val_tready && !s_key_tvalid)
-          fail("s_val_tready without s_key_tvalid");
+      end else if (mode_known && core_rst_n) begin
+        if (lead > 0 && s_val_tready)
+          fail("s_val_tready while a value beat waits for its key beat");
+        if (lead < 0 && s_key_tready)
+          fail("s_key_tready while a key beat waits for its value beat");
+        if (lead == 0 && s_key_tvalid && s_val_tvalid && s_key_tready != s_val_tready)
+          fail($sformatf("beats offered together, s_key_tready %0d and s_val_tready %0d",
+                         s_key_tready, s_val_tready));
       end
       if (held_active && key_accept)
         fail("key beat accepted while a mode or seed change waits");
+      if (held_active && val_accept && val_next > last_tlast_line)
+        fail("value beat after the value of the tlast beat accepted while a change waits");
 
       // result stream holds while stalled
       if (last_res_stalled && core_rst_n) begin
@@ -561,6 +595,21 @@ module mklu_tb;
     if (held_active && cycle >= held_until)
       held_active = 1'b0;
 
+    // pairing figures
+    if (mode_known && !traffic_load && core_rst_n && cycle >= guard_until && !held_active &&
+        lead == 0) begin
+      if (key_accept && val_accept)
+        pairs_together++;
+      else if (key_accept)
+        keys_ahead++;
+      else if (val_accept)
+        values_ahead++;
+      if (s_key_tvalid && !s_val_tvalid)
+        keys_alone++;
+      if (s_val_tvalid && !s_key_tvalid)
+        values_alone++;
+    end
+
     // key beats
     if (key_accept && core_rst_n) begin
       if (key_next >= key_end) begin
@@ -569,20 +618,52 @@ module mklu_tb;
       end else begin
         if (!traffic_load)
           seen_entries += longint'(present_count(key_mem[key_next][KEY_PRESENT_LSB +: LANES]));
-        if (measuring) begin
-          if (measure_first < 0)
-            measure_first = cycle;
-          measure_last = cycle;
-          measure_entries += longint'(present_count(key_mem[key_next][KEY_PRESENT_LSB +: LANES]));
-        end
-        if (latency_armed && latency_start < 0)
-          latency_start = cycle;
+        if (key_mem[key_next][KEY_LAST_BIT])
+          last_tlast_line = key_next;
         key_next++;
         key_presenting = 1'b0;
         key_wait = (next_random(100) < key_gap_pct) ? 1 + next_random(3) : 0;
+        if (!traffic_load && val_skew > 0)
+          key_wait += skew_gap();
         if (key_next < key_end)
           key_wait += int'(key_mem[key_next][KEY_DELAY_LSB +: 8]);
       end
+    end
+
+    // value beats, the n-th of a probe paired with key line n
+    if (val_accept && core_rst_n && !traffic_load) begin
+      if (val_next >= val_end) begin
+        if (checks_on)
+          fail("value beat accepted that was not presented");
+      end else begin
+        val_next++;
+        val_presenting = 1'b0;
+        val_wait = 0;
+        if (val_skew > 0) begin
+          val_wait = (next_random(100) < key_gap_pct) ? 1 + next_random(3) : 0;
+          val_wait += skew_gap();
+        end
+        if (val_next < val_end)
+          val_wait += int'(key_mem[val_next][KEY_DELAY_LSB +: 8]);
+      end
+    end
+
+    if (checks_on && mode_known && !traffic_load && core_rst_n &&
+        (val_next - key_next > 1 || key_next - val_next > 1))
+      fail($sformatf("%0d value beats accepted against %0d key beats", val_next - traffic_first,
+                     key_next - traffic_first));
+
+    // A pair counts from the acceptance of its later beat.
+    pairs_after = (key_next < val_next) ? key_next : val_next;
+    if (pairs_after > pairs_before && core_rst_n) begin
+      if (measuring) begin
+        if (measure_first < 0)
+          measure_first = cycle;
+        measure_last = cycle;
+        measure_entries += longint'(present_count(key_mem[pairs_before][KEY_PRESENT_LSB +: LANES]));
+      end
+      if (latency_armed && latency_start < 0)
+        latency_start = cycle;
     end
 
     // offset beats
@@ -601,7 +682,7 @@ module mklu_tb;
 
     // result beats
     if (latency_armed && latency_start >= 0 && res_accept && core_rst_n) begin
-      $display("latency %0d cycles from key beat to first result beat", cycle - latency_start);
+      $display("latency %0d cycles from beat pair to first result beat", cycle - latency_start);
       if (cycle - latency_start > longint'(latency_max))
         fail($sformatf("first result beat %0d cycles after acceptance, limit %0d",
                        cycle - latency_start, latency_max));
@@ -612,13 +693,13 @@ module mklu_tb;
       take_result_beat();
   end
 
-  // In test mode every register of the unit takes scan_clk.
-  always @(posedge scan_clk) begin
+  // In test mode cfg_clk_out is scan_clk through a clock select, and its
+  // edge comes in the same time step as the register updates. The snapshot
+  // is taken here, ahead of the check, because a process on scan_clk can run
+  // after this one and leave the check a snapshot one edge old.
+  always @(posedge cfg_clk_out) begin
     if (scan_clocked)
       take_snapshot();
-  end
-
-  always @(posedge cfg_clk_out) begin
     cfg_cycle++;
     if (checks_on && !cfg_rst_n && (snap_awready || snap_wready || snap_arready))
       fail("AXI4-Lite ready during cfg reset");
@@ -635,13 +716,17 @@ module mklu_tb;
     present = word[KEY_PRESENT_LSB +: LANES];
     for (int lane = 0; lane < LANES; lane++) begin
       s_key_tdata[lane*KEY_W +: KEY_W] = key_of(word[lane*32 +: 32]);
-      s_val_tdata[lane*VALUE_W +: VALUE_W] = value_of(line, lane);
       if (word[KEY_SPARSE_BIT])
         s_key_tkeep[lane*8 +: 8] = present[lane] ? 8'h01 : 8'hFE;
       else
         s_key_tkeep[lane*8 +: 8] = present[lane] ? 8'hFF : 8'h00;
     end
     s_key_tlast = word[KEY_LAST_BIT];
+  endtask
+
+  task automatic drive_value_beat(input int line);
+    for (int lane = 0; lane < LANES; lane++)
+      s_val_tdata[lane*VALUE_W +: VALUE_W] = value_of(line, lane);
   endtask
 
   task automatic drive_offset_beat(input int line);
@@ -659,43 +744,98 @@ module mklu_tb;
     s_off_tlast = word[OFFSET_LAST_BIT];
   endtask
 
+  // The stream readies come from registers, so they hold still while the
+  // driver moves the valids at the falling edge. A reset asserts them low
+  // at once, so cycles with a reset edge are left out.
+  logic key_ready_sampled;
+  logic val_ready_sampled;
+  logic off_ready_sampled;
+  logic reset_sampled;
+
+  always @(posedge core_clk) begin
+    #(quarter_ns);
+    key_ready_sampled = s_key_tready;
+    val_ready_sampled = s_val_tready;
+    off_ready_sampled = s_off_tready;
+    reset_sampled = core_rst_n;
+  end
+
   always @(negedge core_clk) begin
+    #(quarter_ns);
+    if (checks_on && !scan_clocked && core_rst_n && reset_sampled &&
+        (s_key_tready !== key_ready_sampled || s_val_tready !== val_ready_sampled ||
+         s_off_tready !== off_ready_sampled))
+      fail("stream ready moved between clock edges");
+  end
+
+  // cfg_clk_out follows scan_clk in test mode, sampled between its edges
+  always @(scan_clk) begin
+    #(scan_quarter_ns);
+    if (checks_on && scan_clocked && cfg_clk_out !== scan_clk)
+      fail("cfg_clk_out does not carry scan_clk in test mode");
+  end
+
+  always @(negedge core_clk) begin
+    bit key_due;
+    bit val_due;
+    bit key_go;
+    bit val_go;
+
     // key and value beats
-    if (key_next < key_end) begin
-      if (!key_presenting) begin
-        if (key_wait > 0) begin
-          key_wait--;
-          s_key_tvalid = 1'b0;
-          if (!(traffic_load && values_in_load))
-            s_val_tvalid = 1'b0;
-        end else begin
-          drive_key_beat(key_next);
-          key_presenting = 1'b1;
-          if (traffic_load) begin
-            s_key_tvalid = 1'b1;
-            s_val_tvalid = values_in_load;
-          end else if (val_skew > 0 && next_random(2) == 1) begin
-            val_wait = next_random(val_skew + 1);
-            s_key_tvalid = (next_random(2) == 0) || (val_wait == 0);
-            s_val_tvalid = !s_key_tvalid || (val_wait == 0);
-          end else begin
-            val_wait = 0;
-            s_key_tvalid = 1'b1;
-            s_val_tvalid = 1'b1;
-          end
-        end
-      end else if (!traffic_load) begin
-        if (val_wait > 0)
-          val_wait--;
-        if (val_wait == 0) begin
-          s_key_tvalid = 1'b1;
-          s_val_tvalid = 1'b1;
-        end
+    key_due = 1'b0;
+    val_due = 1'b0;
+    if (key_next < key_end && !key_presenting) begin
+      if (key_wait > 0)
+        key_wait--;
+      else
+        key_due = 1'b1;
+    end
+    if (!traffic_load && val_next < val_end && !val_presenting) begin
+      if (val_wait > 0)
+        val_wait--;
+      else
+        val_due = 1'b1;
+    end
+
+    // Pairs drawn as joined are offered in the same cycle. Without skew
+    // every pair is joined, as from a source in lockstep. A stream does not
+    // wait for a partner that has already offered or passed its line.
+    key_go = key_due;
+    val_go = val_due;
+    if (!traffic_load) begin
+      if (val_skew > 0 && key_due && join_line < key_next) begin
+        join_line = key_next;
+        join_pair = next_random(3) == 0;
       end
-    end else begin
-      key_presenting = 1'b0;
+      if (val_skew > 0 && val_due && join_line < val_next) begin
+        join_line = val_next;
+        join_pair = next_random(3) == 0;
+      end
+      if (val_skew == 0 || (join_pair && join_line == key_next))
+        key_go = key_due && (val_next > key_next ||
+                             (val_next == key_next && (val_due || val_presenting)));
+      if (val_skew == 0 || (join_pair && join_line == val_next))
+        val_go = val_due && (key_next > val_next ||
+                             (key_next == val_next && (key_due || key_presenting)));
+    end
+
+    if (key_go) begin
+      drive_key_beat(key_next);
+      key_presenting = 1'b1;
+      s_key_tvalid = 1'b1;
+    end else if (!key_presenting) begin
       s_key_tvalid = 1'b0;
-      s_val_tvalid = traffic_load && values_in_load;
+    end
+    if (traffic_load) begin
+      if (key_go)
+        drive_value_beat(key_next);
+      s_val_tvalid = values_in_load;
+    end else if (val_go) begin
+      drive_value_beat(val_next);
+      val_presenting = 1'b1;
+      s_val_tvalid = 1'b1;
+    end else if (!val_presenting) begin
+      s_val_tvalid = 1'b0;
     end
 
     // offset beats
@@ -731,12 +871,12 @@ module mklu_tb;
   end
 
   // ===========================================================================
-  // AXI4-Lite master (driven a quarter period after core_clk rises)
+  // AXI4-Lite master (driven a quarter period after its clock rises)
   // ===========================================================================
 
   task automatic tick();
     if (scan_clocked) begin
-      @(posedge scan_clk);
+      @(posedge cfg_clk_out);
       #(scan_quarter_ns);
     end else begin
       @(posedge core_clk);
@@ -987,6 +1127,7 @@ module mklu_tb;
       cfg_rst_n = 1'b1;
     if (core) begin
       guard_until = cycle + 128;
+      last_tlast_line = -1;
       seen_pairs = 0;
       seen_rows = 0;
       seen_entries = 0;
@@ -1008,8 +1149,9 @@ module mklu_tb;
     mid = op[18];
     background = op[19];
 
-    // phase 1 and 2 start where cfg_clk_out is low or high after the edge
-    if (phase != 0)
+    // Phase 1 and 2 start where cfg_clk_out is low or high after the edge.
+    // In test mode it is always high there, so the phase is not used.
+    if (phase != 0 && !scan_clocked)
       while (cfg_clk_out != (phase == 2))
         tick();
     if (mid)
@@ -1041,8 +1183,8 @@ module mklu_tb;
   endtask
 
   // The clock select moves while both resets are held, so a short clock
-  // pulse from the select lands in reset. The AXI4-Lite master then follows
-  // scan_clk, which clocks the registers in test mode.
+  // pulse from the select lands in reset. The AXI4-Lite master follows
+  // cfg_clk_out, which carries scan_clk in test mode.
   task automatic set_test_mode(input logic [127:0] op);
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
@@ -1063,7 +1205,7 @@ module mklu_tb;
     int offset_start;
     int expect_start;
 
-    if (key_next < key_end || offset_next < offset_end)
+    if (key_next < key_end || val_next < val_end || offset_next < offset_end)
       fail("traffic started while earlier beats are still offered");
     key_start = int'(op[15:0]);
     offset_start = int'(op[47:32]);
@@ -1075,6 +1217,18 @@ module mklu_tb;
     key_wait = key_delay;
     if (key_next < key_end)
       key_wait += int'(key_mem[key_start][KEY_DELAY_LSB +: 8]);
+    traffic_first = key_start;
+    join_line = key_start - 1;
+    join_pair = 1'b0;
+
+    // In load mode the value stream stands still.
+    val_next = traffic_load ? key_end : key_start;
+    val_end = key_end;
+    val_wait = key_wait;
+    if (!traffic_load && val_skew > 0) begin
+      key_wait += skew_gap();
+      val_wait += skew_gap();
+    end
     offset_next = offset_start;
     offset_end = offset_start + int'(op[63:48]);
     offset_wait = (offset_next < offset_end) ? int'(offset_mem[offset_start][OFFSET_DELAY_LSB +: 8]) : 0;
@@ -1099,12 +1253,13 @@ module mklu_tb;
     bit drivers_only;
     start = cycle;
     drivers_only = op[32];
-    while (key_next < key_end || offset_next < offset_end ||
+    while (key_next < key_end || val_next < val_end || offset_next < offset_end ||
            (!drivers_only && (expect_next < expect_end || row_count != 0))) begin
       tick();
       if (cycle - start > longint'(op[31:0])) begin
-        fail($sformatf("traffic stalled: key beat %0d of %0d, offset beat %0d of %0d, expected word %0d of %0d",
-                       key_next, key_end, offset_next, offset_end, expect_next, expect_end));
+        fail($sformatf("traffic stalled: key beat %0d of %0d, value beat %0d, offset beat %0d of %0d, expected word %0d of %0d",
+                       key_next, key_end, val_next, offset_next, offset_end, expect_next,
+                       expect_end));
         abort_traffic();
         return;
       end
@@ -1147,7 +1302,7 @@ module mklu_tb;
     key_gap_pct = int'(op[7:0]);
     offset_gap_pct = int'(op[15:8]);
     ready_low_pct = int'(op[23:16]);
-    val_skew = int'(op[31:24]);
+    val_skew = (skew_override >= 0) ? skew_override : int'(op[31:24]);
     ready_mode = op[35:32];
     values_in_load = op[36];
     key_delay = int'(op[47:40]);
@@ -1281,6 +1436,9 @@ module mklu_tb;
     checks_on = 1'b0;
     key_next = 0;
     key_end = 0;
+    val_next = 0;
+    val_end = 0;
+    traffic_first = 0;
     offset_next = 0;
     offset_end = 0;
     expect_next = 0;
@@ -1298,7 +1456,10 @@ module mklu_tb;
     random_state = 32'h2545_F491;
     key_presenting = 1'b0;
     key_wait = 0;
+    val_presenting = 1'b0;
     val_wait = 0;
+    join_line = -1;
+    join_pair = 1'b0;
     offset_presenting = 1'b0;
     offset_wait = 0;
     ready_run = 0;
@@ -1312,6 +1473,12 @@ module mklu_tb;
     latency_start = -1;
     held_active = 1'b0;
     held_until = 0;
+    last_tlast_line = -1;
+    pairs_together = 0;
+    keys_ahead = 0;
+    values_ahead = 0;
+    keys_alone = 0;
+    values_alone = 0;
     seen_pairs = 0;
     seen_rows = 0;
     seen_entries = 0;
@@ -1347,6 +1514,8 @@ module mklu_tb;
     end
     if (!$value$plusargs("cases=%s", folder))
       folder = "tests/cases";
+    if (!$value$plusargs("val_skew=%d", skew_override))
+      skew_override = -1;
     $readmemh({folder, "/", test_name, "_script.hex"}, script_mem);
     $readmemh({folder, "/", test_name, "_keys.hex"}, key_mem);
     $readmemh({folder, "/", test_name, "_offsets.hex"}, offset_mem);
@@ -1369,6 +1538,14 @@ module mklu_tb;
     repeat (20) tick();
     if (expect_next < expect_end)
       fail("expected results remain at the end of the script");
+
+    // Streams accepted independently must take a lone beat now and then.
+    if (keys_alone >= 50 && keys_ahead == 0)
+      fail($sformatf("no key beat accepted ahead of its value beat, offered alone in %0d cycles",
+                     keys_alone));
+    if (values_alone >= 50 && values_ahead == 0)
+      fail($sformatf("no value beat accepted ahead of its key beat, offered alone in %0d cycles",
+                     values_alone));
     finish_run();
   end
 
