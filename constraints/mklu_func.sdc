@@ -125,7 +125,15 @@ set_output_delay {*}$core_outside -min 0            [get_ports scan_out*]
 # ----------------------------------------------------------------------------
 
 set seed_registers [get_cells u_control.seed*]
-set seed_pins      [get_pins g_part*/seed*]
+
+# The top's layout and sign-off hold each partition as a block, whose seed
+# pins end the paths. Read flat, a partition is a module, whose pins are no
+# endpoints, so the paths end at its seed registers instead.
+if {[get_property [lindex [get_cells g_part*] 0] is_hierarchical]} {
+  set seed_pins [get_pins g_part*/seed_q*/D]
+} else {
+  set seed_pins [get_pins g_part*/seed*]
+}
 
 # The seed changes only at an idle point, and no key enters a lane's first
 # hash stage at the edge of a change or at the two edges after it, as the

@@ -10,6 +10,12 @@ set scan_period 10000
 
 create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
 
+# The forwarded clock's own select passes scan_clk in this mode, so the
+# AXI4-Lite master runs on the scan clock, and the port is a clock generated
+# there, as in the functional mode, with no output budget.
+create_generated_clock -name cfg_clk_out -source [get_ports scan_clk] -divide_by 1 \
+  [get_ports cfg_clk_out]
+
 set_clock_uncertainty -setup 25 [get_clocks scan_clk]
 set_clock_uncertainty -hold  10 [get_clocks scan_clk]
 
@@ -52,7 +58,7 @@ set_max_delay -ignore_clock_latency 740.7 -from [get_ports {core_rst_n cfg_rst_n
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 
 # ----------------------------------------------------------------------------
-# Every other port (scan_clk), 30% of the shift period
+# Every other data port (scan_clk), 30% of the shift period
 # ----------------------------------------------------------------------------
 
 set scan_budget [expr {0.3 * $scan_period}]
@@ -62,5 +68,7 @@ set shift_inputs [delete_from_list [all_inputs -no_clocks] \
 
 set_input_delay  {*}$scan_outside -max $scan_budget $shift_inputs
 set_input_delay  {*}$scan_outside -min 0            $shift_inputs
-set_output_delay {*}$scan_outside -max $scan_budget [all_outputs]
-set_output_delay {*}$scan_outside -min 0            [all_outputs]
+set shift_outputs [delete_from_list [all_outputs] [get_ports cfg_clk_out]]
+
+set_output_delay {*}$scan_outside -max $scan_budget $shift_outputs
+set_output_delay {*}$scan_outside -min 0            $shift_outputs
