@@ -80,7 +80,8 @@ check-route-top: $(BUILD)/layout/mklu/8_final.done
 # ----------------------------------------------------------------------------
 
 # GDS, abstract, timing view of each corner, netlist, parasitics and the
-# constraints of each mode, one folder a level.
+# constraints of each mode, one folder a level, with the manufacturability
+# rule script and each level's conformance report.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_PART = $(addprefix $(BUILD)/layout/mklu_part/,final.gds mklu_part.lef mklu_part_slow.lib \
                  mklu_part_typical.lib mklu_part_fast.lib final.v final.spef) \
@@ -93,11 +94,12 @@ HANDOFF_TOP  = $(addprefix $(BUILD)/layout/mklu/,final.gds mklu.lef mklu_slow.li
 $(BUILD)/layout/mklu_part/final.v $(BUILD)/layout/mklu_part/final.spef: $(BUILD)/layout/mklu_part/8_final.done
 $(BUILD)/layout/mklu/final.v $(BUILD)/layout/mklu/final.spef: $(BUILD)/layout/mklu/8_final.done
 
-handoff: $(HANDOFF_PART) $(HANDOFF_TOP)
+handoff: $(HANDOFF_PART) $(HANDOFF_TOP) conformance
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/mklu_part $(HANDOFF)/mklu
-	cp $(HANDOFF_PART) $(HANDOFF)/mklu_part/
-	cp $(HANDOFF_TOP) $(HANDOFF)/mklu/
+	cp $(HANDOFF_PART) $(BUILD)/layout/mklu_part/reports/conformance.rpt $(HANDOFF)/mklu_part/
+	cp $(HANDOFF_TOP) $(BUILD)/layout/mklu/reports/conformance.rpt $(HANDOFF)/mklu/
+	cp flow/rules.tcl $(HANDOFF)/
 	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
 
 # ----------------------------------------------------------------------------

@@ -37,3 +37,4 @@ r32,84d2761,mklu,final (CI from a clean clone),-110.75,,+10.39,0,0,117545,CI 21 
 r33,47d13b9,mklu_part,whole sign-off,+9.10,,+10.05,0,0,15109,SIGNOFF PASS: 27 passed; 28316 cells; power 91.9 mW; record renewed after the pin-notched abstract and rerouting around markers
 r34,3fc7ad6,mklu,final (noise repair off),-73.66,-1214.68,-6.81,0,0,113265,top repair with noise repair off at the top (402 buffers at global route against 61010 in r32) and wider late nets; 103 endpoints miss all on the stream and result ports but 15 into u_control; hold miss is the same port-to-port path s_key_tvalid to s_val_tready
 r35,e274536,mklu,final (port paths shortened),-60.80,-266.71,-3.63,0,0,112881,two-entry result buffer and shorter release logic; 30 endpoints miss: the two key/value ready feed-throughs (-60.8 and -50.0 ps; hold -3.6 ps) and s_key_tkeep into lane_in_valid (-20.3 ps) lead
+r36,db042fa,mklu,final (streams accepted independently),+9.88,0,+10.50,0,0,113317,top meets setup and hold on extracted wires for the first time; 0 router violations; conformance passes all three rules at both levels (no trunk shape below M5 at the top); floorplan check 25 of 25; global route 3364 tracks over adjusted capacity with free tracks left
