@@ -20,57 +20,59 @@ pins along the spine edge to the south.
 ## Targets and results
 
 Each figure names its run; `runs/runs.csv` gives the commit of each run.
-The partition's sign-off figures come from commit 47d13b9 (run r33), the
-top's layout figures from 84d2761 (run r31), and the bench's from d06e2c4
-and later (runs r28 and r30).
+The partition's sign-off figures come from commit 47d13b9 (run r33, its
+RTL and layout scripts unchanged in effect since), the top's layout figures
+from db042fa (run r36), and the bench's from 9831e9f and later.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained probe rate | 8,000 entries per 1,000 cycles | 8,982 | r28 |
-| First result of a contention-free beat | 24 cycles after acceptance | 24 | r28 |
-| Bench runs | all pass | 12 of 12 | r28 |
-| Line and branch coverage, top / partition | 90% | 99.86% and 99.65% / 100% and 100% | r28 |
-| Mutants, main draw / control, top | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | r30 |
+| Sustained probe rate | 8,000 entries per 1,000 cycles | 8,982 | r36 |
+| First result of a contention-free beat | 24 cycles after acceptance | 24 | r36 |
+| Bench runs | all pass | 12 of 12 (16 of 16 sign-off items) | r36 |
+| Line and branch coverage, top / partition | 90% | 99.86% and 99.66% / 100% and 100% | r36 |
+| Mutants, main draw / control, top | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | r36 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (also r27) | r33 |
 | Partition cells | 84,000 | 28,316 | r33 |
 | Partition setup / hold at sign-off, SS and FF | 0 ps | +9.1 ps / +10.0 ps | r33 |
 | Partition static IR drop | 1% | 0.61% VDD, 0.43% VSS | r33 |
-| Conformance of the routed partition | no violation | all three rules pass | r31 |
+| Top cells, buffers and ties aside | 114,000 (1.5 times the planned 76,000) | 113,680 | r30 |
+| Top setup / hold on extracted wires, flow's final stage | 0 ps | +9.88 ps / +10.50 ps | r36 |
+| Top router violations | 0 | 0 | r36 |
+| Conformance of the routed levels | no violation | all three rules pass at both levels | r36 |
+| Floorplan and scan targets | all | 25 of 25 checks | r36 |
 | Scan shift, partition / whole unit | every chain | 10 of 10 / 88 of 88 | r27 / r31 |
 | Routed partition equal to RTL | proved | proved | r27 |
 | Four-state reset, top control outputs | none unknown | 11 of 11 known | r27 |
-| Top cells, buffers and ties aside | 114,000 (1.5 times the planned 76,000) | 113,680 | r30 |
-| Top router violations | 0 | 0 | r32 |
-| Top setup / hold on extracted wires, flow's final stage | 0 ps | -110.75 ps (open) / +10.39 ps | r32 |
-| Flat setup / hold, slow corner, func | 0 ps | -554.2 ps (open, seed exception not applied flat) / +25.3 ps | r31 |
-| Clock insertion, flat, core_clk / behind the divider | 640 ps / 765 ps | 573.1 ps / 564.4 ps, worst of both modes and corners | r31 |
-| Clock skew, flat | 120 ps | 435.5 ps counting the divider register (open) | r31 |
-| Conformance of the routed top | no violation | reserve and padding pass; 3 trunk shapes of 0.297 um on one net (open) | r31 |
-| Sign-off of the top | SIGNOFF PASS | partial, without drc: 12 checks pass; slack fails (setup -43.6 ps, shift output hold -113 ps); routing, ir, clocks and constraint checks did not report (open) | r31 |
+| Flat setup / hold, slow corner, func | 0 ps | see `signoff/pending` | r36 |
+| Clock insertion, flat, core_clk / behind the divider | 640 ps / 765 ps | see `signoff/pending` | r36 |
+| Clock skew, flat | 120 ps | see `signoff/pending` | r36 |
+| Sign-off of the top | SIGNOFF PASS | running on r36 | r36 |
 
 ## RTL freeze
 
-The RTL is frozen at commit d06e2c4 (run r28). From there on an RTL change
+The RTL was frozen at commit d06e2c4 (run r28). From there on an RTL change
 needs a reason from a report, a review or a failing test, and CI measures
-coverage: 99.86% of lines and 99.65% of branches at the top, 100% of both
-in the partition. The outline of both levels, derived in section 5.3.1 of
-the specification, is fixed with it.
+coverage. Since freeze, the result port got a two-entry output buffer and
+the release logic fewer levels (e274536, from the paths of run r32), the key
+and value streams are accepted independently with registered readies
+(9831e9f, Design Review R18, from run r35), and the forwarded clock has a
+select of its own (9831e9f, from the top's sign-off of r31). The outline of
+both levels, derived in section 5.3.1 of the specification, is fixed with
+the freeze.
 
 ## Closed and open
 
-Closed: the RTL of both levels at full size, frozen, with the reference
-model and the self-checking bench, constraints by mode, synthesis of both
-levels, the partition from floorplan to GDS and views, signed off whole
-(r27 and r33) with its own checks passing, and the top from floorplan to GDS with
-no router violation (r31), its scan chains shifting through every
-partition.
+Closed: the RTL of both levels at full size, with the reference model and
+the self-checking bench, constraints by mode, synthesis of both levels, the
+partition from floorplan to GDS and views, signed off whole (r27 and r33)
+with its own checks passing, and the top from floorplan to GDS (r36) with
+setup and hold met on extracted wires, no router violation, the three
+manufacturability rules met and its scan chains shifting through every
+partition. `make handoff` collects both levels' views.
 
-Open: the top's setup (-110.75 ps on extracted wires, from wires across the
-spine into the east partitions and the packer), the seed exception in flat
-timing, the skew that the divider register adds to the flat figure, one
-shift-mode hold path into ``cfg_clk_out``, three trunk pieces below M5,
-and the top's whole sign-off. `signoff/pending` lists each open item with
-its figure. The top is not signed off.
+Open: the top's whole sign-off (running on r36 at this commit; the partial
+run of r31 failed on slack), and the flat timing items in `signoff/pending`.
+The top is not signed off.
 
 ## Use
 
