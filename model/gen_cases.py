@@ -965,6 +965,18 @@ def build_long_rows():
     case.probe(beat_ids, offsets)
     case.style()
     case.check_registers()
+
+    # Rows of 4 to 24 beats behind a slow result port keep the buffer full
+    # of complete beats whose row closes a few beats later. The summary scan
+    # must stop at the head, or such a beat is emitted in part.
+    case.scenario("full of rows")
+    lengths = [case.rng.randint(4 * LANES, 24 * LANES) for _ in range(16)]
+    rows = [row_entries(length, []) for length in lengths]
+    entries = [key_id for row in rows for key_id in row]
+    case.style(ready=READY_RANDOM, ready_low=60, seed=52)
+    case.probe(Case.pack(entries), offsets_of(lengths))
+    case.style()
+    case.check_registers()
     return case
 
 

@@ -1,6 +1,6 @@
-=====================================================
-r34 and r35: the top's repair and its port paths
-=====================================================
+===========================================================
+r34 to r36: the top's repair, its port paths and closure
+===========================================================
 
 r34: noise repair off at the top (3fc7ad6)
 ==========================================
@@ -63,5 +63,50 @@ takes about 46 ps of the rest. With minimum delays of zero the same path
 also needs hold buffers. The interface is changed so that both streams are
 accepted with registered readies (Design Review, R18).
 
-Not run: the flow's figures are the router's own extraction. The top's
-sign-off on r35 was started after this record.
+r36: streams accepted independently (db042fa)
+==============================================
+
+The key and value readies now come from registers, a beat accepted ahead
+of its partner waits in the unpack, and the forwarded clock has a select of
+its own. The top meets setup and hold on extracted wires at the flow's
+final stage, with no router violation:
+
+==========================  ============  ============
+Figure                      r35           r36
+==========================  ============  ============
+final WNS                   -60.80 ps     +9.88 ps
+final TNS                   -266.71 ps    0
+final hold                  -3.63 ps      +10.50 ps
+endpoints that miss         30            0
+global route WNS            -68.27 ps     +2.31 ps
+top area with partitions    112,881 um2   113,317 um2
+==========================  ============  ============
+
+The conformance report passes all three rules at both levels (the top's
+trunk has no shape below M5 this time), and the floorplan check passes 25
+of 25.
+
+The mutant check on the RTL of r36 caught 27 of 30 and 18 of 20. Survivor
+106 (the reorder buffer's head mark stuck moving) is caught by a new
+long_rows scenario that keeps the buffer full of complete rows with the
+result port mostly stalled, after which the draws read 27 of 30 and 19 of
+20. The other survivors cannot be told apart from the design by a legal
+input, by reading of the RTL (none was simulated):
+
+* 8, the load-insert count ignoring the valid of lane 13's port: the
+  response crossbar drives the load outcome to none whenever a port has no
+  pick, except in the cycle after a core reset edge, and the counters stay
+  in reset for at least 8 cycles.
+* 11, a bank's response sequence bit 4 loading without its compare valid:
+  the compare sequence changes only at the edge where the compare valid
+  rises, and the response sequence is read only with its valid, set at the
+  same edge in both versions.
+* 12, a bank's compare clock gate always enabled: every reader of the
+  compare registers is qualified by the compare valid, so the change is
+  power only.
+* 102, the load flag of buffer position 30 inverted at allocation: the mode
+  changes only at an idle point with the buffer drained, and nothing reads
+  the flag in the cycle after allocation.
+
+Not run on r36 at this record: the top's whole sign-off (started), flat
+timing, and the partition's sign-off (its layout is unchanged since r33).
