@@ -25,6 +25,8 @@ foreach line [split [read $source_sdc] "\n"] {
 # period, and hold stays at the launch edge, where it is repaired as before.
 # Both counts are in periods of the launching core clock (-start). Counted
 # at the capture end, the hold check into the cfg registers moved 8.9 ns.
+# The scan shift testbench asserts that scan_en settles at least 13 core
+# periods before each rising clock edge.
 puts $filtered "\n# flow only: scan_en at the scan period"
 puts $filtered "set_multicycle_path -setup -start 13 -from \[get_ports scan_en\]"
 puts $filtered "set_multicycle_path -hold -start 12 -from \[get_ports scan_en\]"

@@ -32,6 +32,23 @@ module scan_shift_tb;
 
   always #(PERIOD / 2) clock = ~clock;
 
+  // The layout times paths from scan_en at 13 core periods, so scan_en may
+  // change only that long or longer before a rising clock edge.
+  localparam realtime ENABLE_SETTLE = 13 * 0.7407ns;
+
+  realtime enable_changed = -1.0s;
+
+  always @(scan_enable) begin
+    enable_changed = $realtime;
+  end
+
+  always @(posedge clock) begin
+    if ($realtime - enable_changed < ENABLE_SETTLE) begin
+      $error("scan_en changed %0.3f ns before a rising clock edge, less than %0.3f ns",
+             ($realtime - enable_changed) / 1ns, ENABLE_SETTLE / 1ns);
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Patterns
   // --------------------------------------------------------------------------
