@@ -18,3 +18,8 @@ TOP_CLOCK_LAYER  := M7
 TOP_NOISE_REPAIR  := 0
 TOP_WIDE_NETS     := 4
 TOP_REPAIR_EFFORT := high
+
+# At that effort the clock tree stage rebuilt logic through two input port
+# buffers (s_key_tkeep[16], s_off_tvalid in run r36), which sign-off's
+# electrical check fails, so the port buffers are kept.
+TOP_KEEP_PORT_BUFFERS := 1
