@@ -23,6 +23,9 @@ if {[info exists ::env(LAYOUT_WIDE_NETS)]} {
 if {[info exists ::env(LAYOUT_REPAIR_EFFORT)]} {
   set_opt_config -effort $::env(LAYOUT_REPAIR_EFFORT)
 }
+if {[info exists ::env(LAYOUT_KEEP_PORT_BUFFERS)]} {
+  set_opt_config -keep_port_buffers $::env(LAYOUT_KEEP_PORT_BUFFERS)
+}
 
 # ----------------------------------------------------------------------------
 # Clock trunk layers
