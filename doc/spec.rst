@@ -399,9 +399,11 @@ tracks (2.56 um), which the M5 straps reach with two cuts. Each register
 file draws about 13.4 mA, so every SRAM gets narrow M5 straps of alternate
 nets every 0.48 um, which cross its M4 supply bars with a via at each
 crossing and stay 2.16 um clear of its pin edge, and one more M6 group in
-every 80 tracks. The top adds narrow straps on M6 in the spine and on M7,
-and wide straps of 0.48 um on M8 and M9 at a pitch of 10.24 um. Its supply
-pins are on M9.
+every 80 tracks. The top adds narrow straps on M6 in the spine and in every
+channel beside the partitions, narrow straps on M7 over the whole die, and
+wide straps of 0.48 um on M8 and M9 at a pitch of 10.24 um. Its supply pins
+are on M9. Without M6 in the channels, the southwest channel's cells reached
+M7 only through M5 straps running to the spine, and their drop was 3.75%.
 
 5.6 Clocks
 ----------

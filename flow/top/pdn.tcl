@@ -80,8 +80,40 @@ foreach inst [$block getInsts] {
 }
 set spine [list [$die xMin] $spine_low [$die xMax] $spine_high]
 
+# The west channel and the channels between partitions have no spine M6,
+# so their M5 straps reached M7 only through the spine, and the southwest
+# corner dropped 3.75% (sign-off of r36). Each channel gets M6 straps of its
+# own, stopping 1 um short of the partitions and of the die's edges.
+set clearance [um 1]
+set channels {}
+foreach band [list [list MX [expr {[$die yMin] + $clearance}] $spine_low] \
+                  [list R0 $spine_high [expr {[$die yMax] - $clearance}]]] {
+  lassign $band orient y_low y_high
+  set edges {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mklu_part" || [$inst getOrient] ne $orient} continue
+    set box [$inst getBBox]
+    lappend edges [list [$box xMin] [$box xMax]]
+  }
+  set x_start [$die xMin]
+  foreach edge [lsort -integer -index 0 $edges] {
+    lassign $edge left right
+    if {$left - $clearance > $x_start} {
+      lappend channels [list $x_start $y_low [expr {$left - $clearance}] $y_high]
+    }
+    set x_start [expr {$right + $clearance}]
+  }
+  if {$x_start < [$die xMax]} {
+    lappend channels [list $x_start $y_low [$die xMax] $y_high]
+  }
+}
+puts "pdn: [llength $channels] channels get M6 straps"
+
 foreach {net track} {VDD 1 VSS 2 VDD 3 VSS 4} {
   narrow_straps $net M6 $track 80 0 $spine
+  foreach channel $channels {
+    narrow_straps $net M6 $track 80 0 $channel
+  }
   narrow_straps $net M7 $track 80
 }
 foreach net {VDD VSS} {
