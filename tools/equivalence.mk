@@ -10,7 +10,7 @@ EQUIV_WALL_S    ?= 3600
 # job runs in the real build folder with its inputs one level below.
 EQUIV_DIR = $(abspath $(realpath $(BUILD)))/equiv
 
-.PHONY: equiv-part equiv-top equiv-part-final
+.PHONY: equiv-part equiv-top equiv-part-final equiv-top-final
 
 comma := ,
 empty :=
@@ -91,3 +91,36 @@ equiv-part-final: $(PART_FINAL_DIR)/8_final.done
 	  "budget_wall_s: $(EQUIV_WALL_S)" > $(EQUIV_PART_FINAL)/job.yaml
 	cd $(EQUIV_PART_FINAL) && $(EQCHECK) --config job.yaml 2>&1 | tee equiv.log
 
+# The routed top in the same way, with the partitions as boxes defined by
+# their timing view, in the functional mode of equiv-top. Its scan_out is the
+# last port of the header, so the header is edited as a whole.
+TOP_FINAL_DIR := $(BUILD)/layout/mklu
+EQUIV_TOP_FINAL := $(EQUIV_DIR)/mklu_final
+
+equiv-top-final: $(TOP_FINAL_DIR)/8_final.done
+	rm -rf $(EQUIV_TOP_FINAL)
+	mkdir -p $(EQUIV_TOP_FINAL)/in
+	$(SYNTH) ref --top mklu $(addprefix --lib ,$(SYNTH_LIBS) $(abspath $(PART_VIEW))) --remove-port scan_out \
+	  -o $(EQUIV_TOP_FINAL)/in/ref.v --findings $(EQUIV_TOP_FINAL)/in/ref.findings $(TOP_FILES) \
+	  2>&1 | tee $(EQUIV_TOP_FINAL)/ref.log
+	perl -0777 -pe 's/^(module mklu \([^;]*?)\bscan_out,\s*/$$1/m; s/^(module mklu \([^;]*?),\s*scan_out(\s*\);)/$$1$$2/m;' \
+	  -e 's/^(\s*)output (\[[0-9]+:0\] )?scan_out;/$$1wire $$2scan_out;/m' \
+	  $(TOP_FINAL_DIR)/final.v > $(EQUIV_TOP_FINAL)/in/net.v
+	! grep -qE '^\s*scan_out\)?;?$$' <(sed -n '/^module mklu (/,/);/p' $(EQUIV_TOP_FINAL)/in/net.v)
+	! grep -qE '^\s*output .*scan_out' $(EQUIV_TOP_FINAL)/in/net.v
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'mklu'" \
+	  "verilog_design2_top: 'mklu'" \
+	  "liberty_files: $(call quoted_list,$(LAYOUT_SS_LIBS) $(LAYOUT_MACRO_LIBS) $(abspath $(PART_VIEW)))" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['core_clk']" \
+	  $(EQUIV_TOP_JOB) \
+	  "report_json: 'report.json'" \
+	  "threads: $(EQUIV_THREADS)" \
+	  "budget_wall_s: $(EQUIV_WALL_S)" > $(EQUIV_TOP_FINAL)/job.yaml
+	cd $(EQUIV_TOP_FINAL) && $(EQCHECK) --config job.yaml 2>&1 | tee equiv.log
