@@ -39,4 +39,4 @@ r34,3fc7ad6,mklu,final (noise repair off),-73.66,-1214.68,-6.81,0,0,113265,top r
 r35,e274536,mklu,final (port paths shortened),-60.80,-266.71,-3.63,0,0,112881,two-entry result buffer and shorter release logic; 30 endpoints miss: the two key/value ready feed-throughs (-60.8 and -50.0 ps; hold -3.6 ps) and s_key_tkeep into lane_in_valid (-20.3 ps) lead
 r36,db042fa,mklu,final (streams accepted independently),+9.88,0,+10.50,0,0,113317,top meets setup and hold on extracted wires for the first time; 0 router violations; conformance passes all three rules at both levels (no trunk shape below M5 at the top); floorplan check 25 of 25; global route 3364 tracks over adjusted capacity with free tracks left
 r37,4842a2d,mklu,final (port buffers kept),+5.90,0,+13.90,0,0,,the top's sign-off of r36 failed electrical port_buffers on s_key_tkeep[16] and s_off_tvalid (the clock tree stage rebuilt logic through their input buffers); with port buffers kept both inputs reach a buffer first
-r38,uncommitted pdn change on 4842a2d,mklu,final (M6 in the channels),+5.86,0,+14.10,0,0,,the top's sign-off of r36 read static IR drop 3.75% VDD and 3.78% VSS against 2% in the southwest channel (x 0 to 20 um, y 0 to 80 um), whose M5 straps reached M7 only through the spine; every channel now gets M6 straps
+r38,643765e,mklu,final (M6 in the channels),+5.86,0,+14.10,0,0,,the top's sign-off of r36 read static IR drop 3.75% VDD and 3.78% VSS against 2% in the southwest channel (x 0 to 20 um, y 0 to 80 um), whose M5 straps reached M7 only through the spine; every channel now gets M6 straps

@@ -22,7 +22,8 @@ pins along the spine edge to the south.
 Each figure names its run; `runs/runs.csv` gives the commit of each run.
 The partition's sign-off figures come from commit 47d13b9 (run r33, its
 RTL and layout scripts unchanged in effect since), the top's layout figures
-from db042fa (run r36), and the bench's from 9831e9f and later.
+from 643765e (run r38), the top's sign-off from db042fa (run r36), and the
+bench's from 4ab249e.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -36,13 +37,13 @@ from db042fa (run r36), and the bench's from 9831e9f and later.
 | Partition setup / hold at sign-off, SS and FF | 0 ps | +9.1 ps / +10.0 ps | r33 |
 | Partition static IR drop | 1% | 0.61% VDD, 0.43% VSS | r33 |
 | Top cells, buffers and ties aside | 114,000 (1.5 times the planned 76,000) | 113,680 | r30 |
-| Top setup / hold on extracted wires, flow's final stage | 0 ps | +9.88 ps / +10.50 ps | r36 |
-| Top router violations | 0 | 0 | r36 |
-| Conformance of the routed levels | no violation | all three rules pass at both levels | r36 |
-| Floorplan and scan targets | all | 25 of 25 checks | r36 |
-| Scan shift, partition / whole unit | every chain | 10 of 10 / 88 of 88 | r27 / r31 |
+| Top setup / hold on extracted wires, flow's final stage | 0 ps | +5.86 ps / +14.10 ps | r38 |
+| Top router violations | 0 | 0 | r38 |
+| Conformance of the routed levels | no violation | all three rules pass at both levels | r38 |
+| Floorplan and scan targets, partition / top | all | 27 of 27 / 25 of 25 checks | r38 |
+| Scan shift, partition / whole unit | every chain | 10 of 10 / 88 of 88 | r38 |
 | Routed partition equal to RTL | proved | proved | r27 |
-| Four-state reset, top control outputs | none unknown | 11 of 11 known | r27 |
+| Four-state reset, top control outputs | none unknown | 11 of 11 known | r36 |
 | Flat setup / hold, slow corner, func | 0 ps | see `signoff/pending` | r36 |
 | Clock insertion, flat, core_clk / behind the divider | 640 ps / 765 ps | see `signoff/pending` | r36 |
 | Clock skew, flat | 120 ps | see `signoff/pending` | r36 |
