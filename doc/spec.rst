@@ -458,23 +458,24 @@ and M6.
 
 The table below gives the insertion delay and skew read flat across both
 levels on extracted wires, with each partition's own tree and parasitics
-(run r31). Skew counts every register and macro clock pin of the domain.
+(run r38). Skew counts every register and macro clock pin of the domain,
+except clock gates and the divider register. The divider register is
+clocked from the trunk's root on purpose, so that ``cfg_clk`` starts early,
+and its arrival is part of the insertion delay behind the divider.
 
 ===========================  ================  ================
 Clock, corner                Insertion         Skew
 ===========================  ================  ================
-``core_clk``, slow           564.1 ps          435.5 ps
-``core_clk``, fast           377.8 ps          296.4 ps
-``scan_clk``, slow           573.1 ps          435.5 ps
-``scan_clk``, fast           384.5 ps          296.4 ps
-behind the divider, slow     520.3 ps          11.8 ps
-behind the divider, fast     281.8 ps          7.5 ps
+``core_clk``, slow           577.8 ps          97.3 ps
+``core_clk``, fast           389.0 ps          70.5 ps
+``scan_clk``, slow           589.6 ps          97.3 ps
+``scan_clk``, fast           397.8 ps          70.5 ps
+behind the divider, slow     544.0 ps          10.9 ps
+behind the divider, fast     303.8 ps          8.6 ps
 ===========================  ================  ================
 
-The insertion delay meets its limits in both modes at both corners. The
-core skew is open. Its earliest sink is the divider register, which the
-trunk clocks from its root so that ``cfg_clk`` starts early, and the skew
-among the other sinks has not yet been read apart from it.
+The insertion delay and the skew meet their limits in both modes at both
+corners. The insertion behind the divider is the later of the two modes.
 
 5.7 Resets
 ----------
