@@ -47,7 +47,7 @@ bench's from 4ab249e.
 | Flat setup / hold, slow corner, func | 0 ps | see `signoff/pending` | r36 |
 | Clock insertion, flat, core_clk / behind the divider | 640 ps / 765 ps | see `signoff/pending` | r36 |
 | Clock skew, flat | 120 ps | see `signoff/pending` | r36 |
-| Sign-off of the top | SIGNOFF PASS | running on r36 | r36 |
+| Sign-off of the top | SIGNOFF PASS | not signed off: the whole run on r36 passed 21 checks, slack in every mode and corner among them; it failed ir (3.75%, fixed in r38), electrical port buffers (fixed in r37) and drc (4 M5.S.2 markers at partition pins, open) | r36 |
 
 ## RTL freeze
 
@@ -66,14 +66,19 @@ the freeze.
 Closed: the RTL of both levels at full size, with the reference model and
 the self-checking bench, constraints by mode, synthesis of both levels, the
 partition from floorplan to GDS and views, signed off whole (r27 and r33)
-with its own checks passing, and the top from floorplan to GDS (r36) with
+with its own checks passing, and the top from floorplan to GDS (r38) with
 setup and hold met on extracted wires, no router violation, the three
-manufacturability rules met and its scan chains shifting through every
-partition. `make handoff` collects both levels' views.
+manufacturability rules met at both levels, its scan chains shifting
+through every partition, flat insertion delay and skew within their limits,
+and its views for the chip. `make handoff` collects both levels' views, the
+rule script and the conformance reports. CI passed from a clean clone in
+30 minutes (21 of 21 steps) at 508df57, giving the r38 figures again.
 
-Open: the top's whole sign-off (running on r36 at this commit; the partial
-run of r31 failed on slack), and the flat timing items in `signoff/pending`.
-The top is not signed off.
+Open, each in `signoff/pending` with its figure: the top's sign-off drc
+(four M5 tip-to-tip markers at the north row's pins on r36; r38 not yet run
+through drc), flat setup at the slow corner in func (-36.4 ps on input
+ports, r38), and the routed top's equivalence (inconclusive). The top is
+not signed off.
 
 ## Use
 
