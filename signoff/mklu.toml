@@ -108,3 +108,15 @@ scheme = "reset"
 from   = ["core_rst_n", "cfg_rst_n"]
 modes  = ["func"]
 reason = "both resets assert asynchronously and are released by a two-stage synchronizer in each clock domain"
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+# The divider register forms cfg_clk and, through its own select, the
+# forwarded clock cfg_clk_out. The trunk clocks it from its root, ahead of
+# every other register, so that the cfg_clk registers behind it meet the
+# 765 ps insertion limit; the AXI4-Lite budgets count from cfg_clk_out.
+[[timing.offset]]
+name   = ["u_clock_reset.u_divider.phase_q*"]
+reason = "the divider register forms cfg_clk and the forwarded clock cfg_clk_out, and is clocked from the trunk's root so that the cfg_clk registers meet the insertion limit behind the divider; the AXI4-Lite budgets count from cfg_clk_out"
