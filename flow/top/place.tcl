@@ -4,6 +4,7 @@
 
 source $::env(LAYOUT_FLOW)/setup.tcl
 source $::env(LAYOUT_FLOW)/rules.tcl
+source $::env(LAYOUT_FLOW)/hooks.tcl
 
 set reports $::env(LAYOUT_OUT_DIR)/reports
 
