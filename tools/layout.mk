@@ -184,8 +184,11 @@ $(eval $(call layout_stage,$(LAYOUT_TOP_DIR),2_pdn,flow/top/pdn.tcl,1_floorplan,
   flow/top/pdn.tcl flow/grid.tcl $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_SETTINGS)))
 $(eval $(call layout_stage,$(LAYOUT_TOP_DIR),3_pins,flow/top/pins.tcl,2_pdn, \
   flow/top/pins.tcl $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_SETTINGS)))
+# Placement keeps the top's port buffers too, which its repair took out of
+# four inputs in r38.
 $(eval $(call layout_stage,$(LAYOUT_TOP_DIR),4_place,flow/top/place.tcl,3_pins, \
-  flow/top/place.tcl flow/scan/stitch.tcl $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_SETTINGS)))
+  flow/top/place.tcl flow/scan/stitch.tcl flow/hooks.tcl flow/clock_trunks.tcl $(LAYOUT_HOOKS) $(LAYOUT_TOP_SDC), \
+  $(LAYOUT_TOP_SETTINGS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) LAYOUT_KEEP_PORT_BUFFERS=$(TOP_KEEP_PORT_BUFFERS)))
 $(eval $(call layout_stage,$(LAYOUT_TOP_DIR),4_groute,flow/groute.tcl,4_place, \
   flow/groute.tcl flow/congestion.tcl $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_SETTINGS)))
 
