@@ -22,8 +22,8 @@ pins along the spine edge to the south.
 Each figure names its run; `runs/runs.csv` gives the commit of each run.
 The partition's sign-off figures come from commit 47d13b9 (run r33, its
 RTL and layout scripts unchanged in effect since), the top's layout figures
-from 643765e (run r38), the top's sign-off from db042fa (run r36), and the
-bench's from 4ab249e.
+from run r39 (d6507e5), the top's sign-off from db042fa (run r36) and from
+r38 for the IR drop, and the bench's from 4ab249e.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -37,17 +37,18 @@ bench's from 4ab249e.
 | Partition setup / hold at sign-off, SS and FF | 0 ps | +9.1 ps / +10.0 ps | r33 |
 | Partition static IR drop | 1% | 0.61% VDD, 0.43% VSS | r33 |
 | Top cells, buffers and ties aside | 114,000 (1.5 times the planned 76,000) | 113,680 | r30 |
-| Top setup / hold on extracted wires, flow's final stage | 0 ps | +5.86 ps / +14.10 ps | r38 |
-| Top router violations | 0 | 0 | r38 |
-| Conformance of the routed levels | no violation | all three rules pass at both levels | r38 |
-| Floorplan and scan targets, partition / top | all | 27 of 27 / 25 of 25 checks | r38 |
-| Scan shift, partition / whole unit | every chain | 10 of 10 / 88 of 88 | r38 |
+| Top setup / hold on extracted wires, flow's final stage | 0 ps | +2.39 ps / +14.04 ps | r39 |
+| Top router violations | 0 | 0 | r39 |
+| Top static IR drop, sign-off | 2% | 1.21% VDD, 1.09% VSS | r38 |
+| Conformance of the routed levels | no violation | all three rules pass at both levels | r39 |
+| Floorplan and scan targets, partition / top | all | 27 of 27 / 25 of 25 checks | r39 |
+| Scan shift, partition / whole unit | every chain | 10 of 10 / 88 of 88 | r39 |
 | Routed partition equal to RTL | proved | proved | r27 |
 | Four-state reset, top control outputs | none unknown | 11 of 11 known | r36 |
 | Flat setup / hold, slow corner, func | 0 ps | see `signoff/pending` | r36 |
 | Clock insertion, flat, core_clk / behind the divider | 640 ps / 765 ps | see `signoff/pending` | r36 |
 | Clock skew, flat | 120 ps | see `signoff/pending` | r36 |
-| Sign-off of the top | SIGNOFF PASS | not signed off: the whole run on r36 passed 21 checks, slack in every mode and corner among them; it failed ir (3.75%, fixed in r38), electrical port buffers (fixed in r37) and drc (4 M5.S.2 markers at partition pins, open) | r36 |
+| Sign-off of the top | SIGNOFF PASS | not signed off: the whole run on r36 passed 22 checks, slack in every mode and corner among them; it failed ir (3.75%, passes on r38), electrical port buffers (kept from r39 on, not yet re-judged), clocks port skew of the divider register (now listed as clocked apart), drc (4 M5.S.2 markers at partition pins), levels and record | r36 |
 
 ## RTL freeze
 
@@ -66,17 +67,19 @@ the freeze.
 Closed: the RTL of both levels at full size, with the reference model and
 the self-checking bench, constraints by mode, synthesis of both levels, the
 partition from floorplan to GDS and views, signed off whole (r27 and r33)
-with its own checks passing, and the top from floorplan to GDS (r38) with
+with its own checks passing, and the top from floorplan to GDS (r39) with
 setup and hold met on extracted wires, no router violation, the three
 manufacturability rules met at both levels, its scan chains shifting
 through every partition, flat insertion delay and skew within their limits,
 and its views for the chip. `make handoff` collects both levels' views, the
 rule script and the conformance reports. CI passed from a clean clone in
 30 minutes (21 of 21 steps) at 508df57, giving the r38 figures again.
+The whole sign-off of the top on r36 is in `runs/r36_mklu_signoff.txt`.
 
 Open, each in `signoff/pending` with its figure: the top's sign-off drc
-(four M5 tip-to-tip markers at the north row's pins on r36; r38 not yet run
-through drc), flat setup at the slow corner in func (-36.4 ps on input
+(four M5 tip-to-tip markers at the north row's pins on r36; r39 not yet run
+through drc), the sign-off items fixed since r36 but not yet judged again
+(port buffers, the divider's port skew, levels, record), flat setup at the slow corner in func (-36.4 ps on input
 ports, r38), and the routed top's equivalence (inconclusive). The top is
 not signed off.
 
