@@ -41,3 +41,4 @@ r36,db042fa,mklu,final (streams accepted independently),+9.88,0,+10.50,0,0,11331
 r37,4842a2d,mklu,final (port buffers kept),+5.90,0,+13.90,0,0,,the top's sign-off of r36 failed electrical port_buffers on s_key_tkeep[16] and s_off_tvalid (the clock tree stage rebuilt logic through their input buffers); with port buffers kept both inputs reach a buffer first
 r38,643765e,mklu,final (M6 in the channels),+5.86,0,+14.10,0,0,,the top's sign-off of r36 read static IR drop 3.75% VDD and 3.78% VSS against 2% in the southwest channel (x 0 to 20 um, y 0 to 80 um), whose M5 straps reached M7 only through the spine; every channel now gets M6 straps
 r39,d6507e5,mklu,final (port buffers kept from placement),+2.39,0,+14.04,0,0,113444,the partial sign-off of r38 (ir and electrical) passed static IR drop at 1.21% VDD and 1.09% VSS against 2% and failed port_buffers on four key keep inputs whose buffers the placement repair took out; r39 keeps them from placement on; every switching input of its final DEF is behind a buffer; route check, conformance, floorplan check (27 and 25 of 25) and scan shift (88 of 88) pass
+r40,e8410c4,mklu_part,whole sign-off,+9.10,,+10.05,0,0,15109,SIGNOFF PASS: 27 passed on the partition's GDS as rebuilt this session; figures renewed in runs/signoff.csv (power 91.8 mW with the new bench's activity)

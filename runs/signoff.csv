@@ -8,7 +8,7 @@ mklu_part,excepted_endpoints,0
 mklu_part,exceptions,2
 mklu_part,hold_slack_ns,0.010049
 mklu_part,period_ns,0.7407
-mklu_part,power_mw,91.8534
+mklu_part,power_mw,91.8367
 mklu_part,setup_slack_ns,0.009097
 mklu_part,synth_cells,28316
 mklu_part,timed_endpoints,38128

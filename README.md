@@ -32,7 +32,7 @@ r38 for the IR drop, and the bench's from 4ab249e.
 | Bench runs | all pass | 12 of 12 (16 of 16 sign-off items) | r36 |
 | Line and branch coverage, top / partition | 90% | 99.86% and 99.66% / 100% and 100% | r36 |
 | Mutants, main draw / control, top | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | r36 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (also r27) | r33 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (also r27, r33) | r40 |
 | Partition cells | 84,000 | 28,316 | r33 |
 | Partition setup / hold at sign-off, SS and FF | 0 ps | +9.1 ps / +10.0 ps | r33 |
 | Partition static IR drop | 1% | 0.61% VDD, 0.43% VSS | r33 |
