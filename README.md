@@ -20,8 +20,8 @@ pins along the spine edge to the south.
 ## Targets and results
 
 Each figure names its run; `runs/runs.csv` gives the commit of each run.
-The partition's sign-off figures come from commit 47d13b9 (run r33, its
-RTL and layout scripts unchanged in effect since), the top's layout figures
+The partition's sign-off figures come from e8410c4 (run r40; r33 at 47d13b9
+gave the same slack and IR drop), the top's layout figures
 from run r39 (d6507e5), the top's sign-off from db042fa (run r36) and from
 r38 for the IR drop, and the bench's from 4ab249e.
 
@@ -33,9 +33,9 @@ r38 for the IR drop, and the bench's from 4ab249e.
 | Line and branch coverage, top / partition | 90% | 99.86% and 99.66% / 100% and 100% | r36 |
 | Mutants, main draw / control, top | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | r36 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (also r27, r33) | r40 |
-| Partition cells | 84,000 | 28,316 | r33 |
-| Partition setup / hold at sign-off, SS and FF | 0 ps | +9.1 ps / +10.0 ps | r33 |
-| Partition static IR drop | 1% | 0.61% VDD, 0.43% VSS | r33 |
+| Partition cells | 84,000 | 28,316 | r40 |
+| Partition setup / hold at sign-off, SS and FF | 0 ps | +9.1 ps / +10.0 ps | r40 |
+| Partition static IR drop | 1% | 0.61% VDD, 0.43% VSS | r40 |
 | Top cells, buffers and ties aside | 114,000 (1.5 times the planned 76,000) | 113,680 | r30 |
 | Top setup / hold on extracted wires, flow's final stage | 0 ps | +2.39 ps / +14.04 ps | r39 |
 | Top router violations | 0 | 0 | r39 |
