@@ -1728,13 +1728,16 @@ def build_latency():
         case.probe([lanes], offsets, sparse_keys=sparse)
         case.cycles(30)
 
-    case.style(key_delay=8)
-    for round_number in range(3):
-        case.scenario("round %d" % round_number)
+    # one hit and one absent key a bank, in a shuffled lane order
+    def draw_round(name, round_number):
+        case.scenario("%s %d" % (name, round_number))
         order = list(range(12))
         case.rng.shuffle(order)
-        hits = [by_bank[bank][round_number] for bank in order]
-        misses = [absent[bank] for bank in order]
+        return [by_bank[bank][round_number] for bank in order], [absent[bank] for bank in order]
+
+    case.style(key_delay=8)
+    for round_number in range(3):
+        hits, misses = draw_round("round", round_number)
         one_beat(hits, [12])
         one_beat(hits, list(range(1, 13)))
         one_beat(misses, [12])
@@ -1744,11 +1747,7 @@ def build_latency():
 
     case.style(key_delay=8, val_skew=4, seed=1012)
     for round_number in range(3):
-        case.scenario("skewed %d" % round_number)
-        order = list(range(12))
-        case.rng.shuffle(order)
-        hits = [by_bank[bank][round_number] for bank in order]
-        misses = [absent[bank] for bank in order]
+        hits, misses = draw_round("skewed", round_number)
         one_beat(hits, [12])
         one_beat(misses, [12])
         one_beat([hits[lane] if lane % 2 else misses[lane] for lane in range(12)], [3, 7, 12])
