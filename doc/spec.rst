@@ -312,6 +312,11 @@ takes ten steps, and one more step is kept below it for the lanes, which
 gives 95.04 um. The width follows from the cell and macro area at a
 utilization of 63%, in steps of 1.728 um.
 
+The standard cell rows leave one row height (0.27 um) free at the north and
+south edges, so the core is 158.976 x 94.5 um. A supply rail on the outline
+itself, with the strap vias onto it, would reach 23 nm beyond the outline,
+where the top's router cannot see it. The macros still reach the north edge.
+
 5.3 Top
 -------
 

@@ -47,7 +47,11 @@ report_worst_slack -min
 # slew limit once extracted, so slew and load are repaired first.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+
+# Hold buffers on the input paths into the hash took the last picoseconds
+# of their setup once routed (-0.17 ps in run r41), so hold repair keeps a
+# setup margin of its own.
+repair_timing -hold -hold_margin 10 -setup_margin 5
 detailed_placement
 
 # Wires of every net whose cells are new, moved or resized are taken out,

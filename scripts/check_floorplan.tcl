@@ -76,7 +76,10 @@ puts "check_floorplan: [$block getName], $level level"
 
 lassign $core core_x0 core_y0 core_x1 core_y1
 if {$level eq "partition"} {
-  check outline/core_is_die [expr {$die eq $core}]
+  # one free row at the north and south edges keeps every rail inside
+  check outline/core_inset [expr {$core_x0 == $die_x0 && $core_x1 == $die_x1
+    && $core_y0 - $die_y0 == [um 0.27] && $die_y1 - $core_y1 == [um 0.27]}] \
+    "core [to_um $core_y0] to [to_um $core_y1] of [to_um $die_y1] um"
 } else {
   check outline/core_in_die [expr {$core_x0 == $die_x0 && $core_y0 == $die_y0 && $core_x1 == $die_x1
     && $core_y1 <= $die_y1 && $die_y1 - $core_y1 < [um 0.27]}] "core [to_um $core_y1] of [to_um $die_y1] um"

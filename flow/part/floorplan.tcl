@@ -76,7 +76,14 @@ set spine_width [expr {$width_step * int(ceil((1.5 * ($spine_height + 2 * $heigh
 set width [expr {max($logic_width, $spine_width)}]
 set die_um [list 0 0 [to_um $width] [to_um $height]]
 
-initialize_floorplan -die_area $die_um -core_area $die_um -site asap7sc7p5t
+# The rows leave one row free at the north and south edges. A rail on the
+# edge itself, and the via stacks of the M5 straps onto it, reach 23 nm past
+# the outline, where the top's router does not see them and drew M5 wire
+# ends 38 nm from the strap ends.
+set row_height [um 0.27]
+set core_um [list 0 [to_um $row_height] [to_um $width] [to_um [expr {$height - $row_height}]]]
+
+initialize_floorplan -die_area $die_um -core_area $core_um -site asap7sc7p5t
 source $::env(LAYOUT_PLATFORM)/openRoad/make_tracks.tcl
 
 puts [format "floorplan: width %.3f um for the logic, %.3f um for a spine of %.3f um" \
@@ -176,8 +183,10 @@ foreach inst $north_row {
       incr placed_x [um 0.032]
     }
   }
-  place_macro -macro_name [$inst getName] -location [list [to_um $placed_x] [to_um $y]] \
-    -orientation $orientation -exact
+  # The macros reach the north edge, past the rows, where the macro
+  # placer refuses them, so they are placed in the database.
+  $inst setOrient $orientation
+  $inst setLocation $placed_x $y
   $inst setPlacementStatus FIRM
   incr x [expr {[$master getWidth] + $channel}]
   if {$index == 3} {
