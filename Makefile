@@ -107,9 +107,11 @@ handoff: $(HANDOFF_PART) $(HANDOFF_TOP) conformance
 # ----------------------------------------------------------------------------
 
 # Rebuilds every level to GDS, runs the sign-off command on each and the
-# project's own checks, and fails unless all of them pass.
+# project's own checks, and fails unless all of them pass. SIGNOFF_RECORD
+# names the levels whose figures are written anew (make signoff
+# SIGNOFF_RECORD=mklu).
 signoff:
-	BUILD=$(BUILD) bash scripts/signoff.sh
+	BUILD=$(BUILD) SIGNOFF_RECORD="$(SIGNOFF_RECORD)" bash scripts/signoff.sh
 
 .PHONY: handoff
 

@@ -29,11 +29,18 @@ item() {
   fi
 }
 
-# A sign-off run passes here only with SIGNOFF PASS as its verdict.
+# A sign-off run passes here only with SIGNOFF PASS as its verdict. The
+# levels named in SIGNOFF_RECORD write their figures to runs/signoff.csv in
+# place of comparing them, as a level's first run must.
 verdict() {
   local config=$1
   local out=$2
   shift 2
+  local level
+  level=$(basename "$config" .toml)
+  if [[ " ${SIGNOFF_RECORD:-} " == *" $level "* ]]; then
+    set -- "$@" --record
+  fi
   signoff run "$config" --out "$out" "$@"
   python3 - "$out/report.json" <<'PYTHON'
 import json
