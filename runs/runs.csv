@@ -42,3 +42,7 @@ r37,4842a2d,mklu,final (port buffers kept),+5.90,0,+13.90,0,0,,the top's sign-of
 r38,643765e,mklu,final (M6 in the channels),+5.86,0,+14.10,0,0,,the top's sign-off of r36 read static IR drop 3.75% VDD and 3.78% VSS against 2% in the southwest channel (x 0 to 20 um, y 0 to 80 um), whose M5 straps reached M7 only through the spine; every channel now gets M6 straps
 r39,d6507e5,mklu,final (port buffers kept from placement),+2.39,0,+14.04,0,0,113444,the partial sign-off of r38 (ir and electrical) passed static IR drop at 1.21% VDD and 1.09% VSS against 2% and failed port_buffers on four key keep inputs whose buffers the placement repair took out; r39 keeps them from placement on; every switching input of its final DEF is behind a buffer; route check, conformance, floorplan check (27 and 25 of 25) and scan shift (88 of 88) pass
 r40,e8410c4,mklu_part,whole sign-off,+9.10,,+10.05,0,0,15109,SIGNOFF PASS: 27 passed on the partition's GDS as rebuilt this session; figures renewed in runs/signoff.csv (power 91.8 mW with the new bench's activity)
+r41,b816473,mklu_part,final (rows clear of the edges),+0.27,0,+10.53,0,0,15109,the partition's M5 straps reached 23 nm past its south edge (via stacks onto the edge rail) and gave the top's four M5.S.2 markers; one free row at each edge; GDS now within the outline; two repair settings tried first (high effort -1.72 ps; a setup pass after hold -0.16 ps); hold repair now keeps 5 ps of setup
+r41,b816473,mklu_part,whole sign-off,+1.61,,+11.13,0,0,15109,SIGNOFF PASS: 27 passed; figures renewed in runs/signoff.csv (runs/r41_mklu_part_signoff.txt)
+r41,b816473,mklu,final (top rows also clear of the south edge),-23.23,-1510,+13.62,0,0,,not kept: the trunk from the spine centre routed with three times the M5 jogs and the taps came 12 to 27 ps later; the mean clock arrival moved from 483 to 536 ps and the unpack's input paths missed; the top keeps rows on its south edge
+r41,b816473,mklu,final,+5.59,0,+13.06,0,0,,with the partition of r41; route check and floorplan check pass; conformance fails clock_trunk_layers on 6 M4 pieces of 2 trunk nets (listed in signoff/pending)
