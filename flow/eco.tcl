@@ -97,4 +97,60 @@ for {set pass 1} {$pass <= 2 && [route_violations $reports/eco_drc.rpt] > 0} {in
 }
 puts "eco: [route_violations $reports/eco_drc.rpt] violations left"
 
+# ----------------------------------------------------------------------------
+# Trunk jogs below M5
+# ----------------------------------------------------------------------------
+
+# Where a trunk changes M6 track the router can step across on M4, between
+# two M5 stubs (run r41, 0.12 um at the top), which the clock layer rule
+# forbids, and it does so again when the net is routed anew. Such a net
+# loses its wires and is routed alone with M5 as the lowest layer; it
+# reaches its pins through via stacks. Wire pieces below M5 up to 2 um long
+# and within 1 um of one of the net's own pins are pin access.
+source $::env(LAYOUT_FLOW)/clock_trunks.tcl
+
+proc jogged_trunks {floor} {
+  set jogged {}
+  set reach  [um 1]
+  set access [um 2]
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach net [clock_trunks [clock_network $::block] $floor] {
+    if {[$net getWire] eq "NULL"} continue
+    set pins [lmap iterm [$net getITerms] { $iterm getBBox }]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] >= $floor} continue
+      set near 0
+      set length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+      foreach pin [expr {$length <= $access ? $pins : {}}] {
+        set dx [expr {max(0, [$pin xMin] - [$shape xMax], [$shape xMin] - [$pin xMax])}]
+        set dy [expr {max(0, [$pin yMin] - [$shape yMax], [$shape yMin] - [$pin yMax])}]
+        if {hypot($dx, $dy) <= $reach} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} {
+        lappend jogged $net
+        break
+      }
+    }
+  }
+  return $jogged
+}
+
+set clock_floor [[$tech findLayer $rule_clock_layer] getRoutingLevel]
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set jogged [jogged_trunks $clock_floor]
+  puts "eco: [llength $jogged] trunk nets with a jog below $rule_clock_layer"
+  if {[llength $jogged] == 0} break
+  foreach net $jogged {
+    odb::dbWire_destroy [$net getWire]
+  }
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 \
+    -bottom_routing_layer $rule_clock_layer -top_routing_layer $rule_route_top_layer
+}
+puts "eco: [route_violations $reports/eco_drc.rpt] violations left"
+
 save_stage 7_eco
