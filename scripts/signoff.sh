@@ -9,22 +9,23 @@ cd "$(dirname "$0")/.."
 build=${BUILD:-build}
 mkdir -p "$build/signoff_logs"
 
-results=()
-failed=0
+names=()
 
 # Runs one item and goes on after a failure, so that one run lists every
-# miss of the rebuild.
+# miss of the rebuild. Its verdict goes to a file of its own, since the
+# sign-off runs go on beside the other items.
 item() {
   local name=$1
   shift
   local log="$build/signoff_logs/$name.log"
+  local result="$build/signoff_logs/$name.result"
   local start=$SECONDS
+  rm -f "$result"
   echo "signoff: $name: $*"
   if "$@" > "$log" 2>&1; then
-    results+=("PASS  $name  $((SECONDS - start)) s")
+    echo "PASS  $name  $((SECONDS - start)) s" > "$result"
   else
-    results+=("FAIL  $name  $((SECONDS - start)) s, see $log")
-    failed=1
+    echo "FAIL  $name  $((SECONDS - start)) s, see $log" > "$result"
     tail -n 20 "$log"
   fi
 }
@@ -53,24 +54,27 @@ PYTHON
 }
 
 # ----------------------------------------------------------------------------
-# Layout of both levels, hand-off views
+# Layout of both levels and the sign-off command at each
 # ----------------------------------------------------------------------------
 
+# Each level's sign-off starts once its layout stands and runs beside the
+# rest: the partition's beside the top's layout, the top's beside the
+# project's own checks.
+names+=(build-part signoff-part build-top handoff signoff-top)
 item build-part   make synth-part final-part abstract-part
+item signoff-part verdict signoff/mklu_part.toml "$build/signoff/mklu_part" -j 4 &
+part_job=$!
 item build-top    make synth-top final-top
 item handoff      make handoff
-
-# ----------------------------------------------------------------------------
-# Sign-off command at each level
-# ----------------------------------------------------------------------------
-
-item signoff-part verdict signoff/mklu_part.toml "$build/signoff/mklu_part" -j 4
-item signoff-top  verdict signoff/mklu.toml "$build/signoff/mklu" -j 4
+wait $part_job
+item signoff-top  verdict signoff/mklu.toml "$build/signoff/mklu" -j 4 &
+top_job=$!
 
 # ----------------------------------------------------------------------------
 # The project's own checks
 # ----------------------------------------------------------------------------
 
+names+=(route-part route-top conformance scan-part scan-top four-state equiv-part flat-timing)
 item route-part   make check-route-part
 item route-top    make check-route-top
 item conformance  make conformance
@@ -79,9 +83,20 @@ item scan-top     make scan-top
 item four-state   make four-state
 item equiv-part   make equiv-part-final
 item flat-timing  make flat-timing
+wait $top_job
 
 echo
-printf '%s\n' "${results[@]}"
+failed=0
+for name in "${names[@]}"; do
+  result="$build/signoff_logs/$name.result"
+  if [ -f "$result" ]; then
+    cat "$result"
+    grep -q '^PASS' "$result" || failed=1
+  else
+    echo "FAIL  $name  left no verdict"
+    failed=1
+  fi
+done
 if [ $failed -ne 0 ]; then
   echo "signoff: not signed off"
   exit 1
