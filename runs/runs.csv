@@ -46,3 +46,4 @@ r41,b816473,mklu_part,final (rows clear of the edges),+0.27,0,+10.53,0,0,15109,t
 r41,b816473,mklu_part,whole sign-off,+1.61,,+11.13,0,0,15109,SIGNOFF PASS: 27 passed; figures renewed in runs/signoff.csv (runs/r41_mklu_part_signoff.txt)
 r41,b816473,mklu,final (top rows also clear of the south edge),-23.23,-1510,+13.62,0,0,,not kept: the trunk from the spine centre routed with three times the M5 jogs and the taps came 12 to 27 ps later; the mean clock arrival moved from 483 to 536 ps and the unpack's input paths missed; the top keeps rows on its south edge
 r41,b816473,mklu,final,+5.59,0,+13.06,0,0,,with the partition of r41; route check and floorplan check pass; conformance fails clock_trunk_layers on 6 M4 pieces of 2 trunk nets (listed in signoff/pending)
+r42,2c2f2cc,mklu,final (trunk jogs routed anew),+4.71,0,+13.06,0,0,,the ECO stage routes a trunk net with a jog below M5 anew with M5 as its lowest layer (the same net routed anew on all layers jogged again); 2 nets rerouted; conformance passes all three rules at both levels; the partition's layout is unchanged (no trunk jog, same GDS)
