@@ -109,12 +109,28 @@ foreach band [list [list MX [expr {[$die yMin] + $clearance}] $spine_low] \
 }
 puts "pdn: [llength $channels] channels get M6 straps"
 
+# Each partition draws about 92 mW through its M6 pins. With one M7 group
+# in every 80 tracks the top's drop at a partition was 2.87% VDD and 3.12%
+# VSS (r42), and with two 2.01% VSS, so over the partitions M7 has a group
+# after every reserved track in 20.
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "mklu_part"} continue
+  set box [$inst getBBox]
+  lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 foreach {net track} {VDD 1 VSS 2 VDD 3 VSS 4} {
   narrow_straps $net M6 $track 80 0 $spine
   foreach channel $channels {
     narrow_straps $net M6 $track 80 0 $channel
   }
   narrow_straps $net M7 $track 80
+  foreach partition $partition_boxes {
+    foreach offset {20 40 60} {
+      narrow_straps $net M7 [expr {$track + $offset}] 80 0 $partition
+    }
+  }
 }
 foreach net {VDD VSS} {
   set vias {}
