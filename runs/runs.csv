@@ -47,3 +47,6 @@ r41,b816473,mklu_part,whole sign-off,+1.61,,+11.13,0,0,15109,SIGNOFF PASS: 27 pa
 r41,b816473,mklu,final (top rows also clear of the south edge),-23.23,-1510,+13.62,0,0,,not kept: the trunk from the spine centre routed with three times the M5 jogs and the taps came 12 to 27 ps later; the mean clock arrival moved from 483 to 536 ps and the unpack's input paths missed; the top keeps rows on its south edge
 r41,b816473,mklu,final,+5.59,0,+13.06,0,0,,with the partition of r41; route check and floorplan check pass; conformance fails clock_trunk_layers on 6 M4 pieces of 2 trunk nets (listed in signoff/pending)
 r42,2c2f2cc,mklu,final (trunk jogs routed anew),+4.71,0,+13.06,0,0,,the ECO stage routes a trunk net with a jog below M5 anew with M5 as its lowest layer (the same net routed anew on all layers jogged again); 2 nets rerouted; conformance passes all three rules at both levels; the partition's layout is unchanged (no trunk jog, same GDS)
+r43,564b8ed,mklu_part,make signoff: whole sign-off,+1.61,,+11.13,0,0,15109,SIGNOFF PASS beside the top's layout; figures the same as r41 (record compared)
+r43,564b8ed,mklu,make signoff: whole sign-off,-3.59,-15.8,+5.88,0,0,182157,26 passed; failed slack (18 input-port endpoints of the offset decode) and ir (2.87% VDD 3.12% VSS at the partitions now drawing 91.9 mW each); drc passes (M5.S.2 gone); clocks electrical levels pass; figures recorded; flat setup -24.7 ps (runs/r43_mklu_signoff.txt)
+r43,ded3621,mklu,final (four M7 groups over the partitions),+3.02,0,+13.31,0,0,,partial sign-off: ir 1.33% VDD 1.46% VSS (two groups: 1.81% and 2.01%); slack -2.9 ps on 12 endpoints (s_key_tkeep into the unpack) and electrical passing

@@ -1,4 +1,20 @@
 name,figure,value
+mklu,bench_cycles,2669
+mklu,bench_entries_per_kcycle,8982
+mklu,cell_area_um2,22536.9
+mklu,core_area_um2,132525
+mklu,die_area_um2,182157
+mklu,excepted_endpoints,800
+mklu,exceptions,10
+mklu,hold_slack_ns,0.005876
+mklu,max_delays_ns,0.7407
+mklu,multicycles,3
+mklu,period_ns,0.7407
+mklu,power_mw,658.018
+mklu,setup_slack_ns,-0.003587
+mklu,synth_cells,110955
+mklu,timed_endpoints,96688
+mklu,wire_length_um,2.93926e+06
 mklu_part,bench_cycles,2669
 mklu_part,bench_entries_per_kcycle,8982
 mklu_part,cell_area_um2,6766.56
