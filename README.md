@@ -76,13 +76,14 @@ delay and skew within their limits, and its views for the chip.
 `make handoff` collects both levels' views, the rule script and the
 conformance reports. `make signoff` ran end to end from a clean clone of
 564b8ed in 184 minutes (`runs/r43_mklu_signoff.txt`): the partition passed,
-and the top passed 26 checks, drc, clocks, electrical, levels and record
-among them. CI passed from a clean clone in 30 minutes (21 of 21 steps) at
+and the top passed 26 checks, drc, clocks, electrical and levels among
+them, and wrote its figures to `runs/signoff.csv`. CI passed from a clean clone in 30 minutes (21 of 21 steps) at
 d302755.
 
 Open, each in `signoff/pending` with its figure: the top's setup at the
 slow corner in func (-3.6 ps on 18 input-port endpoints of the offset
-decode in make signoff, where the flow's own extraction read +4.71 ps),
+decode in make signoff, where the flow's own extraction read +4.71 ps, and
+-2.9 ps on 12 endpoints in a partial run on the layout of ded3621),
 flat setup at the slow corner in func (-24.7 ps on input ports), and the
 routed top's equivalence (inconclusive). The top's IR drop failed in that
 run (2.87% VDD, 3.12% VSS at the partitions, which an earlier partial run
