@@ -77,8 +77,8 @@ delay and skew within their limits, and its views for the chip.
 conformance reports. `make signoff` ran end to end from a clean clone of
 564b8ed in 184 minutes (`runs/r43_mklu_signoff.txt`): the partition passed,
 and the top passed 26 checks, drc, clocks, electrical and levels among
-them, and wrote its figures to `runs/signoff.csv`. CI passed from a clean clone in 30 minutes (21 of 21 steps) at
-d302755.
+them, and wrote its figures to `runs/signoff.csv`. CI passed from a clean clone in 28 minutes (21 of 21 steps) at
+ded3621, giving the top's flow figures of that grid again.
 
 Open, each in `signoff/pending` with its figure: the top's setup at the
 slow corner in func (-3.6 ps on 18 input-port endpoints of the offset
