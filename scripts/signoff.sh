@@ -8,6 +8,7 @@ cd "$(dirname "$0")/.."
 
 build=${BUILD:-build}
 mkdir -p "$build/signoff_logs"
+rm -f "$build"/signoff_logs/*.result
 
 names=()
 
