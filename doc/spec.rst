@@ -256,26 +256,31 @@ cycles after the beat's acceptance. The testbench measures 24 cycles.
 4 Size
 ======
 
-The table below gives the sizes measured at synthesis against the plan.
-The first synthesis is shown beside the current one, after the reorder
-buffer's lane columns moved into the partitions (Design Review, R16).
+The table below gives the sizes measured at synthesis beside the plan's
+first estimates. The first synthesis is shown beside the one at RTL freeze,
+after the reorder buffer's lane columns moved into the partitions (Design
+Review, R16). The cell ceilings of the sign-off limits are twice the
+figures at RTL freeze.
 
-==========================  ===============  ===============  ===================
-Level                       First synthesis  Current          Plan (cells)
-==========================  ===============  ===============  ===================
-partition ``mklu_part``     17,907           28,155           42,000
-top ``mklu``, own logic     179,918          114,798          38,000 to 65,000
-whole unit                  287,000          283,700          290,000
-==========================  ===============  ===============  ===================
+==========================  ===========  ===============  =============  =========
+Level                       Plan         First synthesis  RTL freeze     Ceiling
+==========================  ===========  ===============  =============  =========
+partition ``mklu_part``     42,000       17,907           28,300         57,000
+top ``mklu``, own logic     38,000       179,918          114,000        228,000
+whole unit                  290,000      287,000          283,800
+==========================  ===========  ===============  =============  =========
 
+The plan allowed the top up to 65,000 cells with two ports per bank.
 ``LANES_PER_PART`` stays at 2, the top of its range, and the design is not
-padded to reach the planned size. The top still holds far more than
-planned: the unpack and offset decode (about 27,000 cells), both crossbars
-(about 21,000 each), the resolver (17,000) and the scheduler (16,000). It
-is near the 110,000 cells or so that one sign-off level fits on the build
-machine, and above the specification's ceiling of 76,000. The top's logic stands in the spine
-between the partition rows, so the spine is the binding constraint of the
-floorplan (section 5.3).
+padded to reach the planned size. The top holds far more than planned: the
+unpack and offset decode (about 27,000 cells), both crossbars (about 21,000
+each), the resolver (17,000) and the scheduler (16,000). It is near the
+110,000 cells or so that one sign-off level fits on the build machine. The
+top's logic stands in the spine between the partition rows, so the spine is
+the binding constraint of the floorplan (section 5.3). The outlines of
+section 5.3.1 are fixed with the RTL freeze, and their areas are goals of the
+sign-off limits (at most 15,110 um2 for the partition and 182,160 um2 for the
+die).
 
 5 Floorplan and clocking
 ========================

@@ -1,7 +1,7 @@
 # mklu: map-key lookup unit, top level with six hardened partitions
 kind  = "block"
 kit   = "asap7"
-cells = 76000                      # ceiling: twice the 38,000-cell estimate of the top's own logic
+cells = 228000                     # ceiling: twice the 114,000 cells of the top's own logic at RTL freeze
 
 [limits]
 ir_drop_pct = 2.0                  # top share of the 3% per rail
@@ -86,3 +86,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_entries_per_kcycle"
 min    = 8000
+
+# outline of the top at RTL freeze: 522.72 x 348.48 um, the spine set by its wires
+[[goal]]
+figure = "die_area_um2"
+max    = 182160

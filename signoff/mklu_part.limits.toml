@@ -1,7 +1,7 @@
 # mklu_part: one of six identical partitions, two lanes and their banks
 kind  = "block"
 kit   = "asap7"
-cells = 84000                      # ceiling: twice the 42,000-cell estimate
+cells = 57000                      # ceiling: twice the 28,300 cells of one partition at RTL freeze
 
 [limits]
 ir_drop_pct = 1.0                  # partition share of the 3% per rail
@@ -25,3 +25,8 @@ name           = "scan_clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.025]
+
+# outline of one partition at RTL freeze: 158.976 x 95.04 um
+[[goal]]
+figure = "die_area_um2"
+max    = 15110

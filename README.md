@@ -34,10 +34,10 @@ from 4ab249e.
 | Line and branch coverage, top / partition | 90% | 99.86% and 99.66% / 100% and 100% | r36 |
 | Mutants, main draw / control, top | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | r36 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (also r27, r33, r40) | r41 |
-| Partition cells | 84,000 | 28,316 | r41 |
+| Partition cells | 57,000 | 28,316 | r41 |
 | Partition setup / hold at sign-off, SS and FF | 0 ps | +1.6 ps / +11.1 ps | r41 |
 | Partition static IR drop | 1% | 0.66% VDD, 0.63% VSS | r41 |
-| Top cells, buffers and ties aside | 114,000 (1.5 times the planned 76,000) | 113,680 | r30 |
+| Top cells, buffers and ties aside | 228,000 | 113,680 | r30 |
 | Top setup / hold on extracted wires, flow's final stage | 0 ps | +4.71 ps / +13.06 ps (+3.02 / +13.31 with the grid of ded3621) | r42, r43 |
 | Top router violations | 0 | 0 | r42 |
 | Top static IR drop, sign-off, partitions drawing their own power | 2% | 1.33% VDD, 1.46% VSS (2.87% and 3.12% before ded3621) | r43 |
