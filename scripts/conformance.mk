@@ -5,6 +5,7 @@
 CONFORMANCE_RUN    = $(LAYOUT_PNR) -no_splash -threads $(LAYOUT_THREADS) -exit
 CONFORMANCE_BUILD := build/conformance
 CONFORMANCE_LEVELS = $(LAYOUT_PART_DIR) $(if $(wildcard $(LAYOUT_TOP_DIR)/8_final.odb),$(LAYOUT_TOP_DIR))
+CONFORMANCE_GDS    = $(addsuffix /final.gds,$(CONFORMANCE_LEVELS))
 
 # ----------------------------------------------------------------------------
 # Report of each level
@@ -12,14 +13,20 @@ CONFORMANCE_LEVELS = $(LAYOUT_PART_DIR) $(if $(wildcard $(LAYOUT_TOP_DIR)/8_fina
 
 # A rule that fails is open, not failed, where signoff/pending lists it as
 # conformance/LEVEL/RULE with its figure. A level that could not be checked
-# (exit 2) always fails.
-conformance: $(LAYOUT_PART_DIR)/8_final.done
+# (exit 2) always fails. The stream of each level is held to its outline as
+# well, because the chip places the block by its outline alone.
+conformance: $(LAYOUT_PART_DIR)/8_final.done $(CONFORMANCE_GDS)
 	@status=0; for dir in $(CONFORMANCE_LEVELS); do \
 	  if [ $$dir = $(LAYOUT_TOP_DIR) ]; then settings='$(LAYOUT_TOP_SETTINGS)'; else settings='$(LAYOUT_PART_SETTINGS)'; fi; \
 	  level=$$(basename $$dir); \
 	  mkdir -p $$dir/logs $$dir/reports; \
 	  result=0; env $$settings $(LAYOUT_ENV) LAYOUT_IN_DB=$$dir/8_final.odb CONFORMANCE_REPORT=$$dir/reports/conformance.rpt \
 	    $(CONFORMANCE_RUN) scripts/conformance.tcl > $$dir/logs/conformance.log 2>&1 || result=$$?; \
+	  if [ $$result -le 1 ]; then \
+	    outline=0; $(LAYOUT_PYTHON) scripts/gds_outline.py --gds $$dir/final.gds --def $$dir/8_final.def \
+	      --report $$dir/reports/conformance.rpt > $$dir/logs/gds_outline.log 2>&1 || outline=$$?; \
+	    if [ $$outline = 1 ]; then result=1; elif [ $$outline != 0 ]; then result=2; tail -3 $$dir/logs/gds_outline.log; fi; \
+	  fi; \
 	  cat $$dir/reports/conformance.rpt 2>/dev/null || tail -5 $$dir/logs/conformance.log; \
 	  if [ $$result = 1 ]; then \
 	    for rule in $$(awk '$$1 == "FAIL" { print $$2 }' $$dir/reports/conformance.rpt); do \
@@ -48,7 +55,7 @@ endef
 
 conformance_verdicts = grep -E '^(PASS|FAIL)' $(CONFORMANCE_BUILD)/$(1).rpt | awk -v rule=$(2) '$$2 != rule { print $$1, $$2 }'
 
-conformance-selftest: $(LAYOUT_PART_DIR)/8_final.done
+conformance-selftest: $(LAYOUT_PART_DIR)/8_final.done $(LAYOUT_PART_DIR)/final.gds
 	@mkdir -p $(CONFORMANCE_BUILD)
 	@cp $(LAYOUT_PART_DIR)/8_final.odb $(CONFORMANCE_BUILD)/original.odb
 	@cp $(LAYOUT_PART_DIR)/8_final.def $(CONFORMANCE_BUILD)/original.def
@@ -73,6 +80,13 @@ conformance-selftest: $(LAYOUT_PART_DIR)/8_final.done
 	    echo "conformance-selftest: $$name NOT caught: $${line:-no report}"; failed=1; \
 	  fi; \
 	done; \
+	rm -f $(CONFORMANCE_BUILD)/outline.rpt; \
+	$(LAYOUT_PYTHON) tests/cases/conformance/break_gds.py $(LAYOUT_PART_DIR)/final.gds $(CONFORMANCE_BUILD)/outline.gds \
+	  && { $(LAYOUT_PYTHON) scripts/gds_outline.py --gds $(CONFORMANCE_BUILD)/outline.gds --def $(CONFORMANCE_BUILD)/original.def \
+	         --report $(CONFORMANCE_BUILD)/outline.rpt > /dev/null; test $$? = 1; } \
+	  && grep -q '^FAIL  gds_outline .* 19/0 0.020 um south' $(CONFORMANCE_BUILD)/outline.rpt \
+	  && echo "conformance-selftest: outline caught: $$(cut -c1-120 $(CONFORMANCE_BUILD)/outline.rpt)" \
+	  || { echo "conformance-selftest: outline NOT caught"; failed=1; }; \
 	$(call conformance_part,absent,LAYOUT_IN_DB=$(CONFORMANCE_BUILD)/absent.odb); \
 	if [ "$$(cat $(CONFORMANCE_BUILD)/absent.status)" = 2 ] && grep -q '^ERROR' $(CONFORMANCE_BUILD)/absent.rpt; then \
 	  echo "conformance-selftest: absent database reported unchecked"; \
