@@ -74,16 +74,21 @@ puts "check_floorplan: [$block getName], $level level"
 # Outline and utilization
 # ----------------------------------------------------------------------------
 
+# One free row at the south edge, and at the north edge of the partition,
+# keeps every rail inside the outline. The top's north rows end short of
+# the edge anyway, since its height is not a whole number of rows.
 lassign $core core_x0 core_y0 core_x1 core_y1
-if {$level eq "partition"} {
-  # one free row at the north and south edges keeps every rail inside
-  check outline/core_inset [expr {$core_x0 == $die_x0 && $core_x1 == $die_x1
-    && $core_y0 - $die_y0 == [um 0.27] && $die_y1 - $core_y1 == [um 0.27]}] \
-    "core [to_um $core_y0] to [to_um $core_y1] of [to_um $die_y1] um"
-} else {
-  check outline/core_in_die [expr {$core_x0 == $die_x0 && $core_y0 == $die_y0 && $core_x1 == $die_x1
-    && $core_y1 <= $die_y1 && $die_y1 - $core_y1 < [um 0.27]}] "core [to_um $core_y1] of [to_um $die_y1] um"
+set north_inset [expr {$level eq "partition" ? [um 0.27] : 0}]
+check outline/core_inset [expr {$core_x0 == $die_x0 && $core_x1 == $die_x1
+  && $core_y0 - $die_y0 == [um 0.27] && $die_y1 - $core_y1 == $north_inset}] \
+  "core [to_um $core_y0] to [to_um $core_y1] of [to_um $die_y1] um"
+set last_row 0
+foreach row [$block getRows] {
+  set last_row [expr {max($last_row, [[$row getBBox] yMax])}]
 }
+check outline/rows_inside [expr {$last_row <= $die_y1 - [um 0.135]}] \
+  "last row ends at [to_um $last_row] of [to_um $die_y1] um"
+
 
 set cell_area 0
 set block_area 0
@@ -105,9 +110,9 @@ if {$level eq "partition"} {
   check outline/width_step [expr {$die_width % [um 1.728] == 0}] [format "%.3f um" [to_um $die_width]]
   check outline/height_step [expr {$die_height % [um 8.64] == 0}] [format "%.3f um" [to_um $die_height]]
 
-  # The outline starts at the target utilization, or lower where it is
-  # widened for the spine: then its width is the least that gives the
-  # spine its height in the top's 3:2 die with channels of 12 um.
+  # The outline must start at the target utilization. A partition widened
+  # for the spine starts lower, which is a miss of the target, so the check
+  # reports the figure and fails; the width the spine asks for is given.
   set target [odb::dbDoubleProperty_find $block target_utilization]
   set synthesized [odb::dbDoubleProperty_find $block synthesized_cell_area]
   set macro_area [odb::dbDoubleProperty_find $block macro_area]
@@ -120,10 +125,10 @@ if {$level eq "partition"} {
     set spine_width [expr {[um 1.728] * int(ceil((1.5 * ([um [$spine getValue]] + 2 * $die_height) - [um 48])
       / 3.0 / [um 1.728]))}]
     set at_target [expr {abs($starting - [$target getValue]) <= 1.5}]
-    set for_spine [expr {$starting < [$target getValue] && $die_width == $spine_width}]
-    check utilization/starting [expr {$at_target || $for_spine}] \
-      [format "%.1f%% for a target of %.0f%%, width %.3f um, %.3f um for a spine of %.3f um" \
-        $starting [$target getValue] [to_um $die_width] [to_um $spine_width] [$spine getValue]]
+    set for_spine [expr {$die_width == $spine_width ? ", the width that a spine of [$spine getValue] um needs" : ""}]
+    check utilization/starting $at_target \
+      [format "%.1f%% against a target of %.0f%%, width %.3f um%s" \
+        $starting [$target getValue] [to_um $die_width] $for_spine]
   }
 } else {
   set ratio [expr {double($die_width) / $die_height}]

@@ -52,8 +52,12 @@ if {$spine <= 0} {
 }
 set spine_area [expr {[to_um $spine] * [to_um $width]}]
 
-set die_um [list 0 0 [to_um $width] [to_um $height]]
-initialize_floorplan -die_area $die_um -core_area $die_um -site asap7sc7p5t
+# The rows leave one row height free at the south edge, as in the
+# partition: a supply rail on the outline, with the strap vias onto it,
+# reached 23 nm past the outline in the stream.
+set die_um  [list 0 0 [to_um $width] [to_um $height]]
+set core_um [list 0 0.27 [to_um $width] [to_um $height]]
+initialize_floorplan -die_area $die_um -core_area $core_um -site asap7sc7p5t
 source $::env(LAYOUT_PLATFORM)/openRoad/make_tracks.tcl
 
 # The inner and east channels take whole steps of the x grid; the west
