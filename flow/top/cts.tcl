@@ -219,7 +219,7 @@ foreach port {core_clk scan_clk} {
   set sinks [$port_net getITerms]
   set box [$bterm getBBox]
   set x [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y [expr {max([to_um [$box yMin]], [to_um [$die yMin]]) + 0.1}]
+  set y [expr {max([to_um [$box yMin]], [to_um [[$block getCoreArea] yMin]]) + 0.1}]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] clock_port_$port]
   hold_cell $inst $x $y
   [$inst findITerm A] connect $port_net
@@ -274,13 +274,16 @@ for {set span [expr {$die_width / 4}]} {$span >= $column_width / 2 - 0.01} {set 
 
 set row_height [expr {($spine_high - $spine_low) / $tap_rows}]
 set taps {}
+set balance_groups [dict create]
 foreach node $nodes {
   lassign $node point input
   lassign $point x y
   for {set row 0} {$row < $tap_rows} {incr row} {
     set tap_y [expr {$spine_low + ($row + 0.5) * $row_height}]
     set name clock_tap_[llength $taps]
-    lappend taps [list $x $tap_y [add_run $name $input $point [list $x $tap_y] $trunk_cell]]
+    set tap_net [add_run $name $input $point [list $x $tap_y] $trunk_cell]
+    lappend taps [list $x $tap_y $tap_net]
+    dict set balance_groups $name [list [lindex [dict get $run_nodes $name] end 2] tap]
   }
 }
 
@@ -319,6 +322,7 @@ foreach x [lsort -real [dict keys $columns]] side {west middle east} {
     $pin disconnect
     $pin connect $column_net
   }
+  dict set balance_groups clock_part_$side [list $column_net partition]
 }
 
 # ----------------------------------------------------------------------------
@@ -395,6 +399,174 @@ set_wire_rc -clock -layer M5
 set leaf_nets [concat [lmap tap $taps { [lindex $tap 2] getName }] [list [$cfg_source getName]]]
 clock_tree_synthesis -clk_nets $leaf_nets -root_buf [lindex $leaf_cells end] -buf_list $leaf_cells \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 40
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival at the registers, in the
+# top's own run over its registers and read flat over all of them. The
+# partitions' registers sit behind trees of their own, so the top's taps,
+# the cfg_clk tree and each partition column are held back by delay
+# buffers until their registers arrive with the latest group. Each group is
+# judged at the slow corner by the mean arrival of its registers, a
+# partition's registers by the middle of its timing view's tree delays.
+source $::env(LAYOUT_FLOW)/top/partition_tree.tcl
+set tree_tables [tree_tables [lindex $::env(LAYOUT_BLOCK_LIBS) 0]]
+dict set balance_groups clock_cfg [list $cfg_source cfg]
+
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+
+proc rise_mid {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+  if {![regexp {\((\w+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> clock early late]} {
+    error "cts: no rising clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+set timed_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set timed_pins [get_full_name $pin] $pin
+}
+
+# Clock pins of the registers and partitions below a net, through the
+# tree's buffers, inverters and clock gates. The database escapes the
+# brackets of names that the timer gives plain.
+proc timed_name {iterm} {
+  return [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+proc tree_sinks {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[dict exists $::timed_pins [timed_name $iterm]]} {
+        lappend sinks $iterm
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# Mean arrival of a group, from every 25th register; a partition column
+# counts its partitions' registers.
+proc group_arrival {net kind} {
+  set sum 0.0
+  set count 0
+  set index 0
+  foreach iterm [tree_sinks $net] {
+    set inst [$iterm getInst]
+    set pin [dict get $::timed_pins [timed_name $iterm]]
+    if {$kind eq "partition"} {
+      if {[[$inst getMaster] getName] ne "mklu_part"} continue
+      set slew [get_property $pin slew_max_rise]
+      set inner [expr {([table_value [dict get $::tree_tables min] $slew] +
+                        [table_value [dict get $::tree_tables max] $slew]) / 2}]
+      set sum [expr {$sum + [rise_mid $pin] + $inner}]
+      incr count
+    } elseif {[incr index] % 25 == 1 && ![[$inst getMaster] isBlock]} {
+      set sum [expr {$sum + [rise_mid $pin]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "cts: no registers behind [$net getName]"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Delay buffers ahead of one group's driver; the tap's and the column's
+# driver is a trunk buffer, the cfg_clk tree's the clock mux, whose scan
+# input is held back by as much.
+proc hold_back {name net count} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "cts: no driver on [$net getName]"
+  }
+  set inst [$driver getInst]
+  lassign [instance_center $inst] x y
+  set pins [expr {[$inst getName] eq [$::cfg_mux getName] ? {A1 B1} : {A}}]
+  foreach pin_name $pins {
+    set pin [$inst findITerm $pin_name]
+    set input [$pin getNet]
+    set kept [$input isDoNotTouch]
+    $input setDoNotTouch 0
+    $pin disconnect
+    set output [add_delay ${name}_$pin_name $input $count $x $y]
+    $pin connect $output
+    $input setDoNotTouch $kept
+
+    # As data in the functional constraints, the scan clock's delay
+    # buffers would be repaired away.
+    if {$kept} {
+      for {set stage 1} {$stage <= $count} {incr stage} {
+        set buffer [$::block findInst ${name}_${pin_name}_$stage]
+        $buffer setDoNotTouch 1
+        [[$buffer findITerm Y] getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
+
+# The target is the latest group's arrival before any delay is added, so
+# that an overshoot does not move it. A group's first buffers count as 37 ps
+# each, twice the delay of a BUFx2 between trunk cells at the slow corner,
+# since a chain that the legalizer moves away from its driver gives up to
+# that. Later buffers count as much as the group's earlier ones gave.
+estimate_parasitics -placement
+set steps [dict create]
+set arrivals [dict create]
+dict for {name group} $balance_groups {
+  lassign $group net kind
+  dict set arrivals $name [group_arrival $net $kind]
+  dict set steps $name 37.0
+}
+set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+for {set round 1} {$round <= 4} {incr round} {
+  set added [dict create]
+  dict for {name arrival} $arrivals {
+    set count [expr {int(floor(($target - $arrival) / [dict get $steps $name] + 0.5))}]
+    puts [format "cts: balance round %d, %-17s %6.1f ps, step %4.1f ps, %d delay buffers" \
+      $round $name $arrival [dict get $steps $name] $count]
+    if {$count > 0} {
+      hold_back ${name}_hold$round [lindex [dict get $balance_groups $name] 0] $count
+      dict set added $name $count
+    }
+  }
+  puts [format "cts: balance round %d, target %.1f ps, %d groups held back" $round $target [dict size $added]]
+  if {[dict size $added] == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+  dict for {name count} $added {
+    lassign [dict get $balance_groups $name] net kind
+    set arrival [group_arrival $net $kind]
+    set step [expr {($arrival - [dict get $arrivals $name]) / $count}]
+    if {$step > 5.0} {
+      dict set steps $name $step
+    }
+    dict set arrivals $name $arrival
+  }
+}
+set spread [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
+puts [format "cts: balanced to %.1f ps, groups within %.1f ps" $target $spread]
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+}
 
 # Trunk nets route at double width and spacing.
 create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
