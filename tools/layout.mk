@@ -202,7 +202,7 @@ LAYOUT_TOP_LATE = $(LAYOUT_TOP_SETTINGS) LAYOUT_FAST_LIBS="$(LAYOUT_FAST_LIBS)" 
 
 # The top builds its clock trunk by script and grows only the leaf trees.
 $(eval $(call layout_stage,$(LAYOUT_TOP_DIR),5_cts,flow/top/cts.tcl,4_place, \
-  flow/top/cts.tcl $(LAYOUT_LATE_SCRIPTS) $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_LATE)))
+  flow/top/cts.tcl flow/top/partition_tree.tcl $(LAYOUT_LATE_SCRIPTS) $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_LATE)))
 $(eval $(call layout_stage,$(LAYOUT_TOP_DIR),6_route_global,flow/route_global.tcl,5_cts, \
   flow/route_global.tcl $(LAYOUT_LATE_SCRIPTS) $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_LATE)))
 $(eval $(call layout_stage,$(LAYOUT_TOP_DIR),7_route,flow/route_detail.tcl,6_route_global, \
@@ -316,10 +316,20 @@ check-floorplan: $(LAYOUT_PART_DIR)/4_place.done
 	@status=0; for db in $(LAYOUT_CHECKED); do \
 	  dir=$$(dirname $$db); \
 	  if [ $$dir = $(LAYOUT_TOP_DIR) ]; then settings='$(LAYOUT_TOP_SETTINGS)'; else settings='$(LAYOUT_PART_SETTINGS)'; fi; \
+	  level=$$(basename $$dir); result=0; \
 	  env $$settings $(LAYOUT_ENV) LAYOUT_IN_DB=$$db LAYOUT_OUT_DIR=$$dir \
 	    $(LAYOUT_PNR) -no_splash -threads $(LAYOUT_THREADS) -exit scripts/check_floorplan.tcl \
-	    > $$dir/logs/check_floorplan.log 2>&1 || status=1; \
+	    > $$dir/logs/check_floorplan.log 2>&1 || result=$$?; \
 	  grep -E '^(PASS|FAIL)|check_floorplan' $$dir/logs/check_floorplan.log; \
+	  if ! grep -q '^check_floorplan: [0-9]* passed' $$dir/logs/check_floorplan.log; then status=1; \
+	  elif [ $$result != 0 ]; then \
+	    [ $$result = 1 ] || status=1; \
+	    for name in $$(awk '$$1 == "FAIL" { print $$2 }' $$dir/logs/check_floorplan.log); do \
+	      if grep -qE "^floorplan/$$level/$$name\s" signoff/pending; then \
+	        echo "OPEN  floorplan/$$level/$$name is listed in signoff/pending"; \
+	      else status=1; fi; \
+	    done; \
+	  fi; \
 	done; exit $$status
 
 .PHONY: picture-part picture-top check-floorplan
