@@ -17,6 +17,7 @@ help:
 	@echo "make ci        what CI runs: test, early, flow at full size, equivalence, floorplan check"
 	@echo "make check-route-part  router violations and extracted slack of the routed partition"
 	@echo "make conformance       manufacturability rules on the routed levels"
+	@echo "make slvt-share        SLVT share of cells on each level and the unit"
 	@echo "make scan-part         scan shift through every chain of the routed partition"
 	@echo "make four-state        no control output unknown after reset"
 	@echo "make flat-timing       flat timing and clock tree of all levels, both corners and modes"
@@ -74,6 +75,22 @@ check-route-top: $(BUILD)/layout/mklu/8_final.done
 	  --electrical $(BUILD)/layout/mklu/reports/final_electrical.rpt
 
 .PHONY: check-route-part check-route-top
+
+# SLVT is at most 25% of cells, on each level and on the unit with its six
+# partitions. The self-test must see a netlist over the share fail.
+SLVT_LIMIT := 25
+
+slvt-share: $(BUILD)/layout/mklu_part/8_final.done $(BUILD)/layout/mklu/8_final.done
+	python3 scripts/slvt_share.py --limit $(SLVT_LIMIT) --copies mklu_part=6 \
+	  --netlist mklu=$(BUILD)/layout/mklu/final.v --netlist mklu_part=$(BUILD)/layout/mklu_part/final.v
+
+slvt-selftest:
+	@status=0; python3 scripts/slvt_share.py --limit $(SLVT_LIMIT) \
+	  --netlist mostly_slvt=tests/cases/slvt/mostly_slvt.v || status=$$?; \
+	if [ $$status = 1 ]; then echo "slvt-selftest: netlist over the share caught"; \
+	else echo "slvt-selftest: netlist over the share NOT caught (exit $$status)"; exit 1; fi
+
+.PHONY: slvt-share slvt-selftest
 
 # ----------------------------------------------------------------------------
 # hand-off views

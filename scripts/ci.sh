@@ -65,6 +65,8 @@ step route-global-top make route-global-top
 step route-top       make final-top
 step check-route-top make check-route-top
 step conformance-top make conformance
+step slvt-share      make slvt-share
+step slvt-selftest   make slvt-selftest
 step check-floorplan make check-floorplan
 
 summary

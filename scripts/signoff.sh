@@ -75,14 +75,17 @@ top_job=$!
 # The project's own checks
 # ----------------------------------------------------------------------------
 
-names+=(route-part route-top conformance scan-part scan-top four-state equiv-part flat-timing)
+names+=(route-part route-top floorplan conformance slvt-share scan-part scan-top four-state equiv-part equiv-top flat-timing)
 item route-part   make check-route-part
 item route-top    make check-route-top
+item floorplan    make check-floorplan
 item conformance  make conformance
+item slvt-share   make slvt-share
 item scan-part    make scan-part
 item scan-top     make scan-top
 item four-state   make four-state
 item equiv-part   make equiv-part-final
+item equiv-top    make equiv-top-final
 item flat-timing  make flat-timing
 wait $top_job
 
