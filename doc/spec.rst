@@ -251,7 +251,14 @@ least one cycle before the beat. A beat without tlast whose last row is
 still open after the last offset of the probe waits in the unpack for the
 next key beat, because its rows depend on where the probe ends. When the
 rows of the beat end within it, its first result beat transfers at most 24
-cycles after the beat's acceptance. The testbench measures 24 cycles.
+cycles after the beat's acceptance.
+
+The testbench times every contention-free beat of its latency run and
+measures 24 cycles to the first result beat and 16 cycles to the last
+response (``FIGURE probe_latency_cycles``, the worst beat). The reorder
+buffer cannot be seen at the ports, so the response time is taken as the
+transfer of the first result beat less the eight edges from the last
+response to the result port (Microarchitecture, section 1).
 
 4 Size
 ======

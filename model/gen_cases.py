@@ -80,6 +80,13 @@ LATE_GAP = 80
 
 FULL = 0xFFFFFFFF
 
+# Latency limits of a contention-free beat, in cycles after its acceptance.
+# The bench cannot see the reorder buffer, so it takes the last response as
+# the first result beat less the eight edges of the result path.
+FIRST_RESULT_LIMIT = 24
+RESPONSE_LIMIT = 16
+RESULT_PATH = 8
+
 
 def fields(*pairs):
     word = 0
@@ -1724,7 +1731,11 @@ def build_latency():
     case.check_registers()
 
     def one_beat(lanes, offsets, sparse=False):
-        case.op(OP_LATENCY, 24)
+        banks = [model.bank_bucket(model.key_of(key_id), seed)[0]
+                 for key_id in lanes if key_id is not None]
+        assert len(set(banks)) == len(banks), "two keys of a timed beat share a bank"
+        case.op(OP_LATENCY, fields((FIRST_RESULT_LIMIT, 0, 8), (RESPONSE_LIMIT, 8, 8),
+                                   (RESULT_PATH, 16, 8)))
         case.probe([lanes], offsets, sparse_keys=sparse)
         case.cycles(30)
 

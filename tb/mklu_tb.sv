@@ -196,7 +196,12 @@ module mklu_tb;
   longint      measure_entries;
   bit          latency_armed;
   int          latency_max;
+  int          response_max;
+  int          result_path;
   longint      latency_start;
+  int          latency_beats;
+  int          latency_timed;
+  longint      response_worst;
   bit          held_active;
   longint      held_until;
   int          last_tlast_line;
@@ -268,6 +273,8 @@ module mklu_tb;
     $display("streams: key beat offered alone in %0d cycles, value beat in %0d", keys_alone,
              values_alone);
     $display("FIGURE cycles %0d", cycle);
+    if (latency_beats > 0)
+      $display("FIGURE probe_latency_cycles %0d", response_worst);
     $display("cfg_clk_out checked low on %0d edges in reset", held_low_edges);
     if (errors == 0) begin
       $display("test %s: all checks passed", test_name);
@@ -507,6 +514,7 @@ module mklu_tb;
     int   lead;
     int   pairs_before;
     int   pairs_after;
+    longint responses;
 
     cycle++;
     cfg_last_edge = cfg_before_edge;
@@ -686,6 +694,15 @@ module mklu_tb;
       if (cycle - latency_start > longint'(latency_max))
         fail($sformatf("first result beat %0d cycles after acceptance, limit %0d",
                        cycle - latency_start, latency_max));
+      if (response_max > 0) begin
+        latency_timed++;
+        responses = cycle - latency_start - longint'(result_path);
+        if (responses > response_worst)
+          response_worst = responses;
+        if (responses > longint'(response_max))
+          fail($sformatf("responses of a contention-free beat in the reorder buffer %0d cycles after acceptance, limit %0d",
+                         responses, response_max));
+      end
       latency_armed = 1'b0;
     end
 
@@ -1364,7 +1381,11 @@ module mklu_tb;
         OP_LATENCY: begin
           latency_armed = 1'b1;
           latency_max = int'(op[7:0]);
+          response_max = int'(op[15:8]);
+          result_path = int'(op[23:16]);
           latency_start = -1;
+          if (response_max > 0)
+            latency_beats++;
         end
         OP_HELD: begin
           held_active = 1'b1;
@@ -1471,6 +1492,11 @@ module mklu_tb;
     latency_armed = 1'b0;
     latency_max = 0;
     latency_start = -1;
+    response_max = 0;
+    result_path = 0;
+    latency_beats = 0;
+    latency_timed = 0;
+    response_worst = 0;
     held_active = 1'b0;
     held_until = 0;
     last_tlast_line = -1;
@@ -1538,6 +1564,8 @@ module mklu_tb;
     repeat (20) tick();
     if (expect_next < expect_end)
       fail("expected results remain at the end of the script");
+    if (latency_timed != latency_beats)
+      fail($sformatf("%0d of %0d contention-free beats timed", latency_timed, latency_beats));
 
     // Streams accepted independently must take a lone beat now and then.
     if (keys_alone >= 50 && keys_ahead == 0)
