@@ -516,6 +516,50 @@ emitted), resets at their minimum length (in two variants, one of them with
 a reset of the cfg_clk domain alone while idle, in a load and in a probe),
 registers, a latency run and a run in test mode.
 
+6.1 Resets
+----------
+
+The reset cases and the runs that cover them are listed in the table below.
+The bench has twelve runs, which is as many as the sign-off command takes,
+so the cases are scenarios of the two reset runs. The run ``resets_random``
+starts from a random state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Case
+     - Run
+     - Scenarios and checks
+   * - Each reset alone in mid-traffic
+     - ``resets``
+     - ``cfg all busy`` and ``core all busy`` assert the reset in a cycle in
+       which key, value, offset, result and AXI4-Lite transfers are all in
+       flight, and fail when no such cycle comes. ``core mid probe``,
+       ``core mid load``, ``cfg mid probe``, ``cfg mid keys`` and ``axi
+       transfer`` reset single streams.
+   * - An access in the first cycle after each reset ends
+     - ``resets``
+     - ``cfg all busy``, ``core all busy`` and ``both first`` offer a read
+       in that cycle. It must be taken at the third rising edge of
+       ``cfg_clk_out`` after a register reset and at the first after a core
+       reset. A probe offered in the same cycle waits for ``s_key_tready``,
+       which must rise 135 cycles after the core reset ends.
+   * - Each reset at its minimum length of 8 cycles, alone and together,
+       from a random start state
+     - ``resets_random``
+     - The first reset holds both for 8 cycles. ``each phase`` asserts each
+       reset alone and both together for 8 cycles, on either phase of
+       ``cfg_clk_out``.
+   * - A reset in each cycle of a register change's transfer from
+       ``cfg_clk`` into the core
+     - ``resets``
+     - ``cross 1 0`` to ``cross 3 11`` write MODE and CLEAR to CTRL and
+       assert the core reset, the register reset or both from three cycles
+       before the write takes effect to eight cycles after. A clear whose
+       write was acknowledged must run, and one whose response was lost in
+       the register reset may run or not.
+
 The request, response and cancel ordering and the bank pipeline were model
 checked in Murphi before their RTL was written. The protocol model has two
 lanes, two banks, two keys, a window of two, a reorder buffer of two beats,

@@ -60,6 +60,7 @@ OP_AXI_JOIN = 0x10
 OP_LIMIT = 0x11
 OP_MODE_OPEN = 0x12
 OP_TEST_MODE = 0x13
+OP_CLEARED = 0x14
 
 READY_ALWAYS = 0
 READY_RANDOM = 1
@@ -73,6 +74,10 @@ BOTH = 3
 EXPECT_PAIR = 1
 EXPECT_ROW = 2
 EXPECT_CLOSE = 3
+
+# Cycles from the end of a core reset to the first stream ready, at the end
+# of the table clear that follows it.
+CLEAR_AFTER_RESET = 135
 
 # Idle cycles ahead of a late empty tlast beat, ample for the beat before it
 # to leave the unpack and have its rows packed.
@@ -271,7 +276,8 @@ class Case:
     # Resets
     # -------------------------------------------------------------------------
 
-    def reset(self, which, length=8, phase=0, mid=False, background=False):
+    def reset(self, which, length=8, phase=0, mid=False, background=False, busy=False,
+              first=False, ready_after=0):
         # After a register reset in load mode the core returns to probe mode
         # at an idle point that the bench cannot time, at once when idle and
         # else after the traffic in flight.
@@ -281,7 +287,8 @@ class Case:
             else:
                 self.mode_reverts = True
         self.op(OP_RESET, fields((which, 0, 2), (length, 8, 8), (phase, 16, 2),
-                                 (int(mid), 18, 1), (int(background), 19, 1)))
+                                 (int(mid), 18, 1), (int(background), 19, 1),
+                                 (int(busy), 20, 1), (int(first), 21, 1), (ready_after, 24, 8)))
         self.after_reset(which)
 
     def after_reset(self, which):
@@ -1373,6 +1380,9 @@ def build_resets(name, seed, short):
     case.style()
     case.check_registers()
 
+    if not short:
+        busy_resets(case, table)
+
     case.scenario("each phase")
     phases = [(phase, mid) for phase in (1, 2) for mid in (False, True)]
     kinds = [CORE, CFG, BOTH]
@@ -1516,7 +1526,74 @@ def build_resets(name, seed, short):
         case.style()
         case.check_registers()
         table_kept(case, seed, table)
+
+        reset_crossing(case, range(12))
     return case
+
+
+def busy_resets(case, table):
+    """Each reset alone while key, value, offset, result and AXI4-Lite
+    transfers are in flight, then a read and a probe offered in the first
+    cycle after it ends, and the same first access after both resets."""
+    case.scenario("cfg all busy")
+    case.style(ready=READY_RANDOM, ready_low=30, val_skew=2, seed=86)
+    beat_ids, offsets = random_probe(case, table, 60)
+    case.probe(beat_ids, offsets, wait=False)
+    case.write(ADDR_ID, 0, bready_delay=60, background=True)
+    case.reset(CFG, busy=True, first=True)
+    case.op(OP_AXI_JOIN)
+    case.wait()
+    case.style()
+    case.check_registers()
+
+    case.scenario("core all busy")
+    case.style(ready=READY_RANDOM, ready_low=30, val_skew=2, seed=87)
+    beat_ids, offsets = random_probe(case, table, 60)
+    case.probe(beat_ids, offsets, wait=False)
+    case.write(ADDR_ID, 0, bready_delay=60, background=True)
+    case.reset(CORE, busy=True, first=True, ready_after=CLEAR_AFTER_RESET)
+    beat_ids, offsets = random_probe(case, table, 6)
+    case.probe(beat_ids, offsets, wait=False)
+    case.op(OP_AXI_JOIN)
+    case.wait()
+    case.style()
+    case.check_registers()
+
+    case.scenario("both first")
+    case.reset(BOTH, first=True, ready_after=CLEAR_AFTER_RESET)
+    case.idle_point()
+    beat_ids, offsets = random_probe(case, table, 4)
+    case.probe(beat_ids, offsets, wait=False)
+    case.op(OP_AXI_JOIN)
+    case.wait()
+    case.check_registers()
+    small_load_probe(case, 12)
+    case.check_registers()
+
+
+def reset_crossing(case, delays):
+    """Each reset asserted in each cycle of a CTRL write of MODE and CLEAR,
+    from its offer at the AXI4-Lite port through its way into the core."""
+    for which in (CORE, CFG, BOTH):
+        for delay in delays:
+            case.scenario("cross %d %d" % (which, delay))
+            case.set_mode(True)
+            case.load(Case.pack(case.fresh_ids(12)))
+            inserted = case.unit.inserted
+            case.set_mode(False)
+            case.write(ADDR_CTRL, 3, background=True)
+            if delay:
+                case.cycles(delay)
+            case.reset(which)
+            case.op(OP_AXI_JOIN)
+            case.wait_idle()
+            if which == CFG:
+                # The clear runs unless its write was lost unacknowledged.
+                case.op(OP_CLEARED, fields((ADDR_LOAD_INSERTED, 0, 12), (inserted, 12, 32)))
+                case.clear()
+            case.check_registers()
+    small_load_probe(case, 12)
+    case.check_registers()
 
 
 def sticky_state(case):

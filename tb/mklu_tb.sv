@@ -252,8 +252,18 @@ module mklu_tb;
   logic [31:0] snap_rdata;
   logic [1:0]  snap_rresp;
   bit          axi_background;
+  bit          read_background;
   bit          reset_background;
   bit          scan_clocked;
+
+  // reset timing
+  longint      write_start_cycle;
+  longint      write_effect_cycle;
+  bit          write_acknowledged;
+  logic        bvalid_before;
+  longint      core_release_cycle;
+  int          ready_after_release;
+  bit          ready_rise_armed;
 
   // ===========================================================================
   // Reporting
@@ -540,8 +550,12 @@ module mklu_tb;
     end else begin
       both_reset_edges = 0;
     end
-    if (!scan_clocked)
+    if (!scan_clocked) begin
       take_snapshot();
+      if (snap_bvalid && !bvalid_before && write_effect_cycle < 0)
+        write_effect_cycle = cycle - 1;
+      bvalid_before = snap_bvalid;
+    end
 
     key_accept = s_key_tvalid && s_key_tready;
     val_accept = s_val_tvalid && s_val_tready;
@@ -549,6 +563,17 @@ module mklu_tb;
     res_accept = m_res_tvalid && m_res_tready;
     lead = val_next - key_next;
     pairs_before = (key_next < val_next) ? key_next : val_next;
+
+    // First stream ready after a core reset, at the end of its table clear.
+    // The ready sampled here rose at the edge before.
+    if (ready_rise_armed && core_rst_n && s_key_tready) begin
+      ready_rise_armed = 1'b0;
+      $display("s_key_tready rose %0d cycles after the core reset ended",
+               cycle - 1 - core_release_cycle);
+      if (checks_on && cycle - 1 - core_release_cycle != longint'(ready_after_release))
+        fail($sformatf("s_key_tready rose %0d cycles after the core reset ended, expected %0d",
+                       cycle - 1 - core_release_cycle, ready_after_release));
+    end
 
     if (cycle > cycle_limit) begin
       fail($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
@@ -1027,7 +1052,10 @@ module mklu_tb;
   task automatic check_write(input logic [127:0] op);
     logic [1:0] response;
     bit aborted;
+    write_start_cycle = cycle;
+    write_effect_cycle = -1;
     axi_write(op[11:0], op[43:12], op[47:44], int'(op[51:50]), int'(op[59:52]), response, aborted);
+    write_acknowledged = !aborted;
     if (!aborted && response != op[49:48])
       fail($sformatf("write of %h to %h: response %0d, expected %0d",
                      op[43:12], op[11:0], response, op[49:48]));
@@ -1144,6 +1172,8 @@ module mklu_tb;
       cfg_rst_n = 1'b1;
     if (core) begin
       guard_until = cycle + 128;
+      core_release_cycle = cycle;
+      ready_rise_armed = ready_after_release > 0;
       last_tlast_line = -1;
       seen_pairs = 0;
       seen_rows = 0;
@@ -1158,6 +1188,11 @@ module mklu_tb;
     int phase;
     bit mid;
     bit background;
+    bit busy;
+    bit first;
+    bit phase_ready;
+    bit busy_ready;
+    int waited;
 
     core = op[0];
     cfg = op[1];
@@ -1165,12 +1200,37 @@ module mklu_tb;
     phase = int'(op[17:16]);
     mid = op[18];
     background = op[19];
+    busy = op[20];
+    first = op[21];
+    ready_after_release = int'(op[31:24]);
 
     // Phase 1 and 2 start where cfg_clk_out is low or high after the edge.
-    // In test mode it is always high there, so the phase is not used.
-    if (phase != 0 && !scan_clocked)
-      while (cfg_clk_out != (phase == 2))
-        tick();
+    // In test mode it is always high there, so the phase is not used. A busy
+    // reset waits for key, value, offset, result and AXI4-Lite transfers to be
+    // in flight together.
+    waited = 0;
+    forever begin
+      phase_ready = phase == 0 || scan_clocked || cfg_clk_out == (phase == 2);
+      busy_ready = !busy || (s_key_tvalid && s_val_tvalid && s_off_tvalid && m_res_tvalid &&
+                             axi_background);
+      if (phase_ready && busy_ready)
+        break;
+      if (waited++ > 4000) begin
+        fail("no cycle with every kind of transfer in flight before the reset");
+        break;
+      end
+      tick();
+    end
+    if (busy)
+      $display("reset with key, value, offset, result and AXI4-Lite transfers in flight");
+    if (cycle - write_start_cycle < 64) begin
+      if (write_effect_cycle < 0)
+        $display("reset %0d cycles after the write was offered, before its response",
+                 cycle - write_start_cycle);
+      else
+        $display("reset %0d cycles after the write was offered, %0d after it took effect",
+                 cycle - write_start_cycle, cycle - write_effect_cycle);
+    end
     if (mid)
       #(2.0 * quarter_ns);
     if (core) begin
@@ -1197,6 +1257,82 @@ module mklu_tb;
     end else begin
       hold_reset(core, cfg, length);
     end
+
+    if (first) begin
+      read_background = 1'b1;
+      fork
+        begin
+          automatic bit register_reset = cfg;
+          first_access(register_reset);
+          read_background = 1'b0;
+        end
+      join_none
+    end
+  endtask
+
+  // A read offered in the first cycle after a reset ends. After a register
+  // reset ready rises after the second rising edge of cfg_clk_out, so the
+  // read is taken at the third.
+  task automatic first_access(input bit register_reset);
+    int edges;
+    int expected;
+    int waited;
+
+    s_axil_araddr = ADDR_ID;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b0;
+    expected = register_reset ? 3 : 1;
+    edges = 0;
+    forever begin
+      tick();
+      if (!cfg_edge())
+        continue;
+      edges++;
+      if (snap_arready || edges > 8)
+        break;
+    end
+    s_axil_arvalid = 1'b0;
+    $display("read offered as the reset ended, taken at rising edge %0d of cfg_clk_out", edges);
+    if (edges != expected)
+      fail($sformatf("read offered as the reset ended taken at rising edge %0d of cfg_clk_out, expected %0d",
+                     edges, expected));
+
+    s_axil_rready = 1'b1;
+    waited = 0;
+    forever begin
+      tick();
+      if (!cfg_edge())
+        continue;
+      if (snap_rvalid) begin
+        if (snap_rdata != ID_VALUE || snap_rresp != RESP_OKAY)
+          fail($sformatf("read of ID after the reset returned %h, response %0d", snap_rdata,
+                         snap_rresp));
+        break;
+      end
+      if (waited++ > 8) begin
+        fail("read after the reset returned no data");
+        break;
+      end
+    end
+    s_axil_rready = 1'b0;
+  endtask
+
+  // LOAD_INSERTED after a clear written close to a register reset: a clear
+  // whose write was acknowledged must run, and one whose response was lost
+  // may run or not.
+  task automatic cleared(input logic [127:0] op);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    axi_read(op[11:0], 0, data, response, aborted);
+    $display("clear written before the reset %s, %h reads %0d",
+             write_acknowledged ? "acknowledged" : "not acknowledged", op[11:0], data);
+    if (aborted || response != RESP_OKAY)
+      fail($sformatf("read of %h failed", op[11:0]));
+    else if (write_acknowledged && data != 0)
+      fail($sformatf("acknowledged clear did not run, %h reads %0d", op[11:0], data));
+    else if (data != 0 && data != op[43:12])
+      fail($sformatf("%h reads %0d, expected 0 or %0d", op[11:0], data, op[43:12]));
   endtask
 
   // The clock select moves while both resets are held, so a short clock
@@ -1399,7 +1535,9 @@ module mklu_tb;
           $display("scenario %s at cycle %0d", scenario, cycle);
         end
         OP_AXI_JOIN:
-          while (axi_background) tick();
+          while (axi_background || read_background) tick();
+        OP_CLEARED:
+          cleared(op);
         OP_LIMIT:
           cycle_limit = longint'(op[31:0]);
         OP_MODE_OPEN:
@@ -1524,8 +1662,16 @@ module mklu_tb;
     held_low_edges = 0;
     cfg_cycle = 0;
     axi_background = 1'b0;
+    read_background = 1'b0;
     reset_background = 1'b0;
     scan_clocked = 1'b0;
+    write_start_cycle = -1000;
+    write_effect_cycle = -1;
+    write_acknowledged = 1'b0;
+    bvalid_before = 1'b0;
+    core_release_cycle = 0;
+    ready_after_release = 0;
+    ready_rise_armed = 1'b0;
     scenario = "start";
     for (int index = 0; index < 8192; index++) begin
       slot_serial[index] = 0;

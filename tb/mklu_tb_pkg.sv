@@ -20,6 +20,8 @@ package mklu_tb_pkg;
   localparam logic [11:0] ADDR_PROBE_PAIRS    = 12'h034;
   localparam logic [11:0] ADDR_PROBE_ROWS     = 12'h038;
 
+  localparam logic [31:0] ID_VALUE = 32'h4D4B_4C55;
+
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
@@ -80,6 +82,7 @@ package mklu_tb_pkg;
   localparam logic [7:0] OP_LIMIT      = 8'h11;
   localparam logic [7:0] OP_MODE_OPEN  = 8'h12;
   localparam logic [7:0] OP_TEST_MODE  = 8'h13;
+  localparam logic [7:0] OP_CLEARED    = 8'h14;
 
   // result sink behaviour
   localparam logic [3:0] READY_ALWAYS = 4'd0;
