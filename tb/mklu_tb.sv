@@ -1692,6 +1692,11 @@ module mklu_tb;
     $readmemh({folder, "/", test_name, "_keys.hex"}, key_mem);
     $readmemh({folder, "/", test_name, "_offsets.hex"}, offset_mem);
     $readmemh({folder, "/", test_name, "_expect.hex"}, expect_mem);
+    if (script_mem[0][127:120] == OP_END) begin
+      $display("no script for test %s in %s", test_name, folder);
+      $display("BENCH FAIL");
+      $finish;
+    end
     $display("test %s, core_clk period %0.4f ns", test_name, period_ns);
 
     // first reset at its minimum length, then the table clear
