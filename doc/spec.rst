@@ -537,7 +537,7 @@ starts from a random state.
        which key, value, offset, result and AXI4-Lite transfers are all in
        flight, and fail when no such cycle comes. ``core mid probe``,
        ``core mid load``, ``cfg mid probe``, ``cfg mid keys`` and ``axi
-       transfer`` reset single streams.
+       transfer`` assert a reset with some of them in flight.
    * - An access in the first cycle after each reset ends
      - ``resets``
      - ``cfg all busy``, ``core all busy`` and ``both first`` offer a read
