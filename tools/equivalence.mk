@@ -17,6 +17,16 @@ empty :=
 space := $(empty) $(empty)
 quoted_list = [$(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(item)')))]
 
+# The value that an x of the reference may take. gatesyn ref lists in its
+# findings where the RTL leaves a value open (kinds x, undriven, full_case,
+# parallel_case); its help asks for dont_care there, which is what the
+# language allows any synthesis. Under free the netlist has to agree with
+# every value of such an x, also where only a reset-reachability argument
+# shows that it is never read (the top's response queues read their
+# 7-entry rings with a 3-bit pointer, SV-276), and the top's proof found
+# no relation. A level whose findings name none stays under free.
+golden_x_of = $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(1) && echo dont_care || echo free)
+
 # level, netlist folder, RTL files, clocks, reference options, job lines, block views
 define equiv_job
 	rm -rf $(EQUIV_DIR)/$(1)
@@ -34,7 +44,7 @@ define equiv_job
 	  "verilog_design2_top: '$(1)'" \
 	  "liberty_files: $(call quoted_list,$(SYNTH_LIBS) $(7))" \
 	  "mode: replace" \
-	  "golden_x: free" \
+	  "golden_x: $(call golden_x_of,$(EQUIV_DIR)/$(1)/in/ref.findings)" \
 	  "coarse_cells: true" \
 	  "clock: $(call quoted_list,$(4))" \
 	  "hints: ['in/stages']" \
@@ -52,8 +62,17 @@ equiv-part: $(PART_NETLIST)
 # reaches no register and core_clk alone ticks (cfg_clk is its divided
 # copy). The partition is a box; its timing view defines it where one
 # exists, since the synthesis stages that guide the proof need a definition.
+# The golden still has two clocks, the core mux's output and the cfg mux's
+# output of the divider register, so with the control rule on eqcheck sets
+# the synthesis stages aside ("ladder: control-hazard: the golden has several
+# clocks") and searches for a relation of its own, which it did not find in
+# 2,627 s on the synthesized netlist nor 6,714 s on the routed one. With the
+# rule off the stages guide the proof (report.json: "ladder: it served");
+# glitches on clocks and resets are then not looked for, which the clock
+# cells of the RTL and the sign-off timing answer for.
 EQUIV_TOP_JOB := "constants: {test_mode: 0, scan_en: 0, scan_clk: 0}" \
-                 "reset: {core_rst_n: 0, cfg_rst_n: 0}" "reset_cycles: 8"
+                 "reset: {core_rst_n: 0, cfg_rst_n: 0}" "reset_cycles: 8" \
+                 "control_rule: off"
 
 equiv-top: $(TOP_NETLIST)
 	$(call equiv_job,mklu,$(SYNTH_DIR)/mklu,$(TOP_FILES),core_clk,$(if $(wildcard $(PART_VIEW)),,--blackbox mklu_part),$(EQUIV_TOP_JOB),$(abspath $(wildcard $(PART_VIEW))))
@@ -82,7 +101,7 @@ equiv-part-final: $(PART_FINAL_DIR)/8_final.done
 	  "verilog_design2_top: 'mklu_part'" \
 	  "liberty_files: $(call quoted_list,$(LAYOUT_SS_LIBS) $(LAYOUT_MACRO_LIBS))" \
 	  "mode: replace" \
-	  "golden_x: free" \
+	  "golden_x: $(call golden_x_of,$(EQUIV_PART_FINAL)/in/ref.findings)" \
 	  "coarse_cells: true" \
 	  "clock: ['core_clk']" \
 	  "constants: {scan_en: 0}" \
@@ -116,7 +135,7 @@ equiv-top-final: $(TOP_FINAL_DIR)/8_final.done
 	  "verilog_design2_top: 'mklu'" \
 	  "liberty_files: $(call quoted_list,$(LAYOUT_SS_LIBS) $(LAYOUT_MACRO_LIBS) $(abspath $(PART_VIEW)))" \
 	  "mode: replace" \
-	  "golden_x: free" \
+	  "golden_x: $(call golden_x_of,$(EQUIV_TOP_FINAL)/in/ref.findings)" \
 	  "coarse_cells: true" \
 	  "clock: ['core_clk']" \
 	  $(EQUIV_TOP_JOB) \
