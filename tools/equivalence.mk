@@ -127,6 +127,11 @@ equiv-top-final: $(TOP_FINAL_DIR)/8_final.done
 	  $(TOP_FINAL_DIR)/final.v > $(EQUIV_TOP_FINAL)/in/net.v
 	! grep -qE '^\s*scan_out\)?;?$$' <(sed -n '/^module mklu (/,/);/p' $(EQUIV_TOP_FINAL)/in/net.v)
 	! grep -qE '^\s*output .*scan_out' $(EQUIV_TOP_FINAL)/in/net.v
+	if grep -qF "$$(sha256sum $(TOP_NETLIST))" $(TOP_FINAL_DIR)/1_floorplan.hash 2>/dev/null; then \
+	  cp -r $(SYNTH_DIR)/mklu/stages $(EQUIV_TOP_FINAL)/in/stages; \
+	else \
+	  echo "equiv-top-final: the layout was not built from $(TOP_NETLIST), so its stages guide nothing"; \
+	fi
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -142,4 +147,5 @@ equiv-top-final: $(TOP_FINAL_DIR)/8_final.done
 	  "report_json: 'report.json'" \
 	  "threads: $(EQUIV_THREADS)" \
 	  "budget_wall_s: $(EQUIV_WALL_S)" > $(EQUIV_TOP_FINAL)/job.yaml
+	if [ -d $(EQUIV_TOP_FINAL)/in/stages ]; then echo "hints: ['in/stages']" >> $(EQUIV_TOP_FINAL)/job.yaml; fi
 	cd $(EQUIV_TOP_FINAL) && $(EQCHECK) --config job.yaml 2>&1 | tee equiv.log
