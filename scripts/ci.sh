@@ -64,6 +64,7 @@ step cts-top         make cts-top
 step route-global-top make route-global-top
 step route-top       make final-top
 step check-route-top make check-route-top
+step equiv-top       make equiv-top-final
 step conformance-top make conformance
 step check-floorplan make check-floorplan
 
