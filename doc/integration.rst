@@ -152,9 +152,8 @@ The report is taken from the routed databases and lists the signal wires on
 reserved tracks, the listed cells without padding and the clock trunks
 below M5.
 
-The top's standard cell rows begin on its south edge, so the supply rail on
-that edge, the via stacks from it to the M5 straps of the channels and the
-cells of the first row reach up to 23 nm below the outline, on M1 to M5.
-The chip keeps its own shapes on these layers at least 63 nm south of the
-unit's south edge, which is the 40 nm M5 end-to-end rule beyond them. The
-partitions draw nothing outside their own outlines.
+The report also holds each level's GDS to its outline. The standard cell
+rows of both levels leave one row height free at the south edge, and the
+partition's at the north edge too, so no rail, strap via or cell draws
+beyond the outline, and the chip may place its own shapes up to the unit's
+edge under the kit's spacing rules.

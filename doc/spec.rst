@@ -464,18 +464,43 @@ The top's trunk is placed by script. It runs from a root buffer at the clock
 mux to the middle of the spine on M5 to M7 and splits there into a balanced
 tree of 16 taps (eight columns and two rows of BUFx16f buffers). The tree
 builder grows only the leaf trees below the taps. Each column of partition
-clock pins has its own branch, padded so that the six pins are clocked
-together, about 200 ps ahead of the top's registers, which is the insertion
-of the partition's own tree. The divider register is clocked from the root.
-In shift mode ``scan_clk`` reaches the ``cfg_clk`` registers through their
-own mux, and a delay chain there holds it back by the length of the trunk.
-Inside a partition every clock gate has a buffer of its own in front of it,
-so that the nets above the leaf buffers reach buffers only and route on M5
-and M6.
+clock pins has its own branch, which reaches the pins about 230 ps ahead of
+the top's registers, the insertion of the partition's own tree. The divider
+register is clocked from the root. In shift mode ``scan_clk`` reaches the
+``cfg_clk`` registers through their own mux, and a delay chain there holds
+it back by the length of the trunk. Inside a partition every clock gate has
+a buffer of its own in front of it, so that the nets above the leaf buffers
+reach buffers only and route on M5 and M6.
+
+The port budgets count from the mean clock arrival at the registers. The
+top's own timing takes the mean over its own registers, and flat timing
+over all registers of the unit, most of which are in the partitions. The
+two means agree, and the port registers are clocked at both, only when the
+top's registers are clocked with the partitions' registers. Once the leaf
+trees are built, each group of registers (the tree of each tap, each column
+of partitions and the ``cfg_clk`` tree) is therefore held back by BUFx2
+delay buffers until its mean arrival at the slow corner meets that of the
+latest group. A partition's registers count at its clock pin plus the middle
+of the earliest and latest tree delay that its timing view gives. The table
+below gives the mean arrival of each group of registers read flat at the
+slow corner in ``func``, before the balance (run r38) and after it (run r44).
+
+==================================  ===============  ===============
+Registers (count)                   Run r38          Run r44
+==================================  ===============  ===============
+top, unpack and result packer       468.7 ps         520.3 ps
+top, all (20,650)                   468.8 ps         523.7 ps
+partitions (52,434)                 511.5 ps         503.7 ps
+all core registers (73,084)         499.5 ps         509.4 ps
+==================================  ===============  ===============
+
+The partitions' trees come out about 20 ps earlier on extracted wires than
+the balance estimates from the timing view, so the top's registers end 20 ps
+after the partitions' instead of 43 ps before them.
 
 The table below gives the insertion delay and skew read flat across both
 levels on extracted wires, with each partition's own tree and parasitics
-(run r38). Skew counts every register and macro clock pin of the domain,
+(run r44). Skew counts every register and macro clock pin of the domain,
 except clock gates and the divider register. The divider register is
 clocked from the trunk's root on purpose, so that ``cfg_clk`` starts early,
 and its arrival is part of the insertion delay behind the divider.
@@ -483,12 +508,12 @@ and its arrival is part of the insertion delay behind the divider.
 ===========================  ================  ================
 Clock, corner                Insertion         Skew
 ===========================  ================  ================
-``core_clk``, slow           577.8 ps          97.3 ps
-``core_clk``, fast           389.0 ps          70.5 ps
-``scan_clk``, slow           589.6 ps          97.3 ps
-``scan_clk``, fast           397.8 ps          70.5 ps
-behind the divider, slow     544.0 ps          10.9 ps
-behind the divider, fast     303.8 ps          8.6 ps
+``core_clk``, slow           581.0 ps          62.8 ps
+``core_clk``, fast           388.9 ps          65.7 ps
+``scan_clk``, slow           593.9 ps          62.8 ps
+``scan_clk``, fast           398.4 ps          65.7 ps
+behind the divider, slow     580.7 ps          12.9 ps
+behind the divider, fast     324.0 ps          7.8 ps
 ===========================  ================  ================
 
 The insertion delay and the skew meet their limits in both modes at both
