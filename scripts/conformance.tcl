@@ -255,10 +255,14 @@ foreach net [$block getNets] {
       if {$index > 0} {
         lappend distances [expr {$low - [lindex $centres $index-1]}]
       }
+      # Ties go to the first shape by name, so that the report does not
+      # follow the order in which the database was read.
       set distance [tcl::mathfunc::min {*}$distances]
-      if {$nearest_distance eq "" || $distance < $nearest_distance} {
+      set shape_text "net [$net getName] [box_text $name $x0 $y0 $x1 $y1]"
+      if {$nearest_distance eq "" || $distance < $nearest_distance
+          || ($distance == $nearest_distance && [string compare $shape_text $nearest] < 0)} {
         set nearest_distance $distance
-        set nearest "net [$net getName] [box_text $name $x0 $y0 $x1 $y1]"
+        set nearest $shape_text
       }
     }
   }
