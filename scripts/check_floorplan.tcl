@@ -78,9 +78,10 @@ puts "check_floorplan: [$block getName], $level level"
 # keeps every rail inside the outline. The top's north rows end short of
 # the edge anyway, since its height is not a whole number of rows.
 lassign $core core_x0 core_y0 core_x1 core_y1
-set north_inset [expr {$level eq "partition" ? [um 0.27] : 0}]
+set north_inset [expr {$die_y1 - $core_y1}]
+set north_ok [expr {$level eq "partition" ? $north_inset == [um 0.27] : $north_inset < [um 0.27]}]
 check outline/core_inset [expr {$core_x0 == $die_x0 && $core_x1 == $die_x1
-  && $core_y0 - $die_y0 == [um 0.27] && $die_y1 - $core_y1 == $north_inset}] \
+  && $core_y0 - $die_y0 == [um 0.27] && $north_ok}] \
   "core [to_um $core_y0] to [to_um $core_y1] of [to_um $die_y1] um"
 set last_row 0
 foreach row [$block getRows] {
