@@ -50,3 +50,6 @@ r42,2c2f2cc,mklu,final (trunk jogs routed anew),+4.71,0,+13.06,0,0,,the ECO stag
 r43,564b8ed,mklu_part,make signoff: whole sign-off,+1.61,,+11.13,0,0,15109,SIGNOFF PASS beside the top's layout; figures the same as r41 (record compared)
 r43,564b8ed,mklu,make signoff: whole sign-off,-3.59,-15.8,+5.88,0,0,182157,26 passed; failed slack (18 input-port endpoints of the offset decode) and ir (2.87% VDD 3.12% VSS at the partitions now drawing 91.9 mW each); drc passes (M5.S.2 gone); clocks electrical levels pass; figures recorded; flat setup -24.7 ps (runs/r43_mklu_signoff.txt)
 r43,ded3621,mklu,final (four M7 groups over the partitions),+3.02,0,+13.31,0,0,,partial sign-off: ir 1.33% VDD 1.46% VSS (two groups: 1.81% and 2.01%); slack -2.9 ps on 12 endpoints (s_key_tkeep into the unpack) and electrical passing
+r44,69f0106,mklu,final (tree balanced by measurement; rows clear of the south edge),-1.48,-5.65,+12.62,0,0,182157,clock tree stage balances taps partition columns and cfg_clk tree to the latest group (537.2 ps estimated); repair at the clock tree stage gave up (-82.76 ps) and global route reached -29.72 ps; GDS within the outline; routed top proved equal to its RTL in 36 s; runs/r44_balanced_tree.rst
+r44,69f0106,mklu,flat timing,-1.7,-2.4,+3.0,,,,slow func setup misses on 2 endpoints inside the top (packer to control seed); input ports pass (were -24.7 ps); skew 62.8 ps (was 87.9 ps); insertion 581.0 ps func and 593.9 ps shift; top registers 20 ps after the partitions'
+r44,69f0106,mklu,partial sign-off (slack and electrical),-8.4,-99.9,-5.1,,,,setup func SS -8.4 ps on 33 endpoints (s_key_tkeep into near_base; capture tap 37 ps before the reference); output hold shift FF -5.1 ps on 6 s_axil_rdata outputs; electrical passes

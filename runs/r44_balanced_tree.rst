@@ -1,0 +1,103 @@
+=====================================================
+r44: the top's clock tree balanced to the partitions
+=====================================================
+
+Cause
+=====
+
+The port budgets count from the mean clock arrival at the registers. The
+top's own sign-off takes the mean over the top's registers, and flat timing
+over every register of the unit, 72% of which sit in the partitions behind
+trees of their own. Until r43 the top's trunk gave the partition columns
+their clock about 200 ps ahead of the top's registers, so that the
+partitions' registers came out close to the top's, but not with them: read
+flat in run r38, the top's registers arrived at 468.8 ps on average and the
+partitions' at 511.5 ps. Flat timing then counted the input budgets from a
+mean 31 ps later than the top's own run did, and the input ports into the
+unpack missed setup by up to 24.7 ps on 296 endpoints (make signoff of
+564b8ed), while the top's own run met them.
+
+Fix
+===
+
+The clock tree stage now balances by measurement (69f0106). Once the leaf
+trees are built, each of the 16 taps, each partition column and the
+``cfg_clk`` tree is held back by BUFx2 delay buffers until its mean register
+arrival at the slow corner, on placement estimates, meets that of the
+latest group. A partition's registers count at its clock pin plus the
+middle of the earliest and latest tree delay of its timing view. The first
+buffers of a group count as 37 ps each, and later ones as much as the
+group's earlier ones gave, so that a chain that the legalizer moves away
+from its driver does not overshoot. The stage printed::
+
+   cts: balance round 1, clock_tap_6        454.5 ps, step 37.0 ps, 2 delay buffers
+   cts: balance round 1, clock_part_east    537.2 ps, step 37.0 ps, 0 delay buffers
+   ...
+   cts: balanced to 537.2 ps, groups within 28.1 ps
+
+The same run moved the top's rows one row height above its south edge
+(e320b14), so that no rail or strap via reaches past the outline, and the
+conformance report now holds each level's GDS to its outline (556cb67).
+
+Result
+======
+
+The flow's stages read, on the same netlist:
+
+======================  ==========  ==========  ==========
+Stage                   Setup       TNS         Hold
+======================  ==========  ==========  ==========
+clock tree              -82.76 ps   -43.7 ns    +1.71 ps
+global route            -29.72 ps   -189 ps     +15.00 ps
+final, extracted        -1.48 ps    -5.65 ps    +12.62 ps
+======================  ==========  ==========  ==========
+
+The clock tree stage's repair gave up on the input and output paths (it
+took back its own changes as worse) and inserted 9,691 hold buffers, most
+of which the later stages removed again: the top ends with 168,010 cells
+against 166,263 in r42. The router left no violation, and the routed top
+is proved equal to its RTL (``make equiv-top-final``, 36 s).
+
+Flat timing of the routed levels (``make flat-timing``) gave the mean
+arrival of each group of registers at the slow corner in func:
+
+==================================  ===============  ===============
+Registers                           Run r38          Run r44
+==================================  ===============  ===============
+top, unpack and result packer       468.7 ps         520.3 ps
+top, all (20,650)                   468.8 ps         523.7 ps
+partitions (52,434)                 511.5 ps         503.7 ps
+all core registers (73,084)         499.5 ps         509.4 ps
+insertion, slow func                577.8 ps         581.0 ps
+skew, slow func                     97.3 ps          62.8 ps
+flat setup, slow func               -36.4 ps         -1.7 ps
+flat hold, fast func                +11.4 ps         +3.0 ps
+==================================  ===============  ===============
+
+Flat setup now misses on two endpoints inside the top
+(``u_resolver.u_packer.entry_valid[1]`` to ``u_control.seed``, -1.7 ps),
+which the flow read at -1.5 ps, and no longer on any port. The three other
+flat runs pass. The partitions' trees came out 20 ps earlier on extracted
+wires than the balance estimated from their timing view, so the top's
+registers now follow the partitions' by 20 ps.
+
+A partial sign-off (slack and electrical) on this layout read::
+
+   FAIL  slack  fail output_hold/shift/FF: -0.005145 ns, u_registers.s_axil_rdata[26] to s_axil_rdata[26];
+                6 of 774 endpoints miss
+                fail setup/func/SS: -0.008401 ns, s_key_tkeep[40] to
+                u_unpack.u_offset_decode.near_base[2][3]/D; 33 of 47562 endpoints miss
+   PASS  electrical  13 of 13 items passed
+
+The failing setup path carries no hold buffer. Its capture register is
+clocked 37 ps before the register nearest the mean. Within each tap the
+registers' arrivals spread by 2 to 9 ps, but across the taps they spread by
+26 ps once routed: the five western taps arrive at 512 to 516 ps and the
+eastern ones at up to 538 ps, where the placement estimate had put all of
+them within 16 ps. In shift mode the ``cfg_clk`` registers take
+``scan_clk`` through their own delay chain of BUFx2 cells, which at the
+fast corner runs 57 ps ahead of the trunk, so the AXI4-Lite outputs missed
+hold against the mean.
+
+Not checked in this run: the whole sign-off of the top (started on this
+layout, see below), the partition, which did not change.
