@@ -101,3 +101,38 @@ hold against the mean.
 
 Not checked in this run: the whole sign-off of the top (started on this
 layout, see below), the partition, which did not change.
+
+Second try (run r45, not kept)
+==============================
+
+The balance of r44 read the trunk at the resistance of single-width M5,
+while it routes at double width and spacing. The placement estimate then
+put the partitions' registers, behind 176 um of arm and 78 um of column
+wire, 40 ps later than routed, and the top was held back to them. Run r45
+assigned the trunk's routing rule before the balance, so that the estimate
+used it, gave a group that had no buffer after the first round a step of
+18.5 ps instead of 37, added an ECO step that holds back any tap more than
+9 ps before the top's mean on extracted wires (none was), and asked the
+flow for 25 ps of hold in hand on the AXI4-Lite outputs for shift mode.
+
+============================================  ==================  ==================
+Figure                                        r44                 r45
+============================================  ==================  ==================
+top registers, slow, spread of mid arrivals   34.0 ps             19.8 ps
+top / partition registers, mean, flat         523.7 / 503.7 ps    521.7 / 511.3 ps
+global route setup                            -29.72 ps           -3.45 ps
+final setup / hold, flow                      -1.48 / +12.62 ps   -2.92 / +9.55 ps
+flat setup, slow func                         -1.7 ps             -0.3 ps
+flat hold, fast func                          +3.0 ps             -3.0 ps
+flat skew, slow func                          62.8 ps             66.1 ps
+============================================  ==================  ==================
+
+The top's registers now come 10 ps after the partitions' instead of 20,
+and its own spread halved, but the partition columns came out 31 ps apart
+at their pins, and flat hold at the fast corner missed by 3.0 ps on an
+input port (``s_val_tdata[265]`` into ``u_unpack.lane_in_value``), because
+flat timing counts the input budgets from a mean that the partitions pull
+earlier than the top's. The flow's final miss moved to ``m_res_tready``
+into the result packer (-2.92 ps). No sign-off run judged this layout, and
+it was not kept: r44 stays the layout of record, and its whole sign-off
+below decides the next step.

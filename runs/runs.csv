@@ -53,3 +53,4 @@ r43,ded3621,mklu,final (four M7 groups over the partitions),+3.02,0,+13.31,0,0,,
 r44,69f0106,mklu,final (tree balanced by measurement; rows clear of the south edge),-1.48,-5.65,+12.62,0,0,182157,clock tree stage balances taps partition columns and cfg_clk tree to the latest group (537.2 ps estimated); repair at the clock tree stage gave up (-82.76 ps) and global route reached -29.72 ps; GDS within the outline; routed top proved equal to its RTL in 36 s; runs/r44_balanced_tree.rst
 r44,69f0106,mklu,flat timing,-1.7,-2.4,+3.0,,,,slow func setup misses on 2 endpoints inside the top (packer to control seed); input ports pass (were -24.7 ps); skew 62.8 ps (was 87.9 ps); insertion 581.0 ps func and 593.9 ps shift; top registers 20 ps after the partitions'
 r44,69f0106,mklu,partial sign-off (slack and electrical),-8.4,-99.9,-5.1,,,,setup func SS -8.4 ps on 33 endpoints (s_key_tkeep into near_base; capture tap 37 ps before the reference); output hold shift FF -5.1 ps on 6 s_axil_rdata outputs; electrical passes
+r45,(not kept),mklu,final (trunk rule before the balance; tap ECO; AXI4-Lite output hold margin),-2.92,-2.92,+9.55,0,0,182157,top registers within 19.8 ps (34.0 in r44) and 10 ps after the partitions (20 in r44); partition columns 31 ps apart at their pins; flat slow func setup -0.3 ps on m_res_tready and flat fast func hold -3.0 ps on an input port; not judged by sign-off; r44 kept
