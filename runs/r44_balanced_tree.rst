@@ -136,3 +136,27 @@ earlier than the top's. The flow's final miss moved to ``m_res_tready``
 into the result packer (-2.92 ps). No sign-off run judged this layout, and
 it was not kept: r44 stays the layout of record, and its whole sign-off
 below decides the next step.
+
+Whole sign-off of the top
+=========================
+
+The top's whole sign-off on the layout of r44 took 185 minutes
+(``runs/r44_mklu_signoff.txt``). It passed 27 checks, among them drc on the
+rows that now clear the south edge, lvs, clocks, electrical, routing, bench
+(16 of 16), gatesim (24 of 24), mutants and both equivalence checks. Slack
+stayed open on the two listed misses, setup -8.4 ps at SS in func and
+output hold -5.1 ps at FF in shift, as the partial run had read. It failed
+two checks::
+
+   FAIL  levels  mklu_part: no run of its own has judged this GDS
+   FAIL  record  fail listed: bench_probe_latency_cycles is not in runs/signoff.csv
+                 fail power_mw: 106.6, recorded as 658.02
+
+The partition's layout has not changed since r41, but its GDS was merged
+again in this build, and the merge writes a new timestamp into the stream.
+The partition's own run had judged the earlier copy, so the top's run took
+no power from it. Power (106.6 mW) and IR drop (1.46% VDD, 1.27% VSS, both
+at a leaf buffer of the west channel) therefore count the partitions at no
+power, and do not judge the grid. The partition's sign-off was started
+again on the current GDS. The new bench figure is written by the next run
+with ``--record``.

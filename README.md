@@ -21,35 +21,43 @@ pins along the spine edge to the south.
 
 Each figure names its run; `runs/runs.csv` gives the commit of each run.
 The partition's sign-off figures come from b816473 (run r41, and again in
-make signoff of 564b8ed), the top's layout figures from run r42 (2c2f2cc),
-the top's sign-off from make signoff of 564b8ed (run r43, layout of r42)
-and its IR drop from a partial run on the grid of ded3621, and the bench's
-from 4ab249e.
+make signoff of 564b8ed). The top's figures come from run r44 (69f0106,
+tree balanced by measurement, rows clear of the south edge), with its
+whole sign-off on that layout, and the bench's from the bench run of
+ae095aa.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained probe rate | 8,000 entries per 1,000 cycles | 8,982 | r36 |
-| First result of a contention-free beat | 24 cycles after acceptance | 24 | r36 |
-| Bench runs | all pass | 12 of 12 (16 of 16 sign-off items) | r36 |
-| Line and branch coverage, top / partition | 90% | 99.86% and 99.66% / 100% and 100% | r36 |
-| Mutants, main draw / control, top | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | r36 |
+| Sustained probe rate | 8,000 entries per 1,000 cycles | 8,982 | ae095aa |
+| Probe result back in lane order, contention-free beat | 16 cycles | 16 (derived from the first result beat, see below) | ae095aa |
+| First result of a contention-free beat | 24 cycles after acceptance | 24 | ae095aa |
+| Bench runs | all pass | 12 of 12 (16 of 16 sign-off items) | r44 |
+| Line and branch coverage, top / partition | 90% | 99.86% and 99.66% / 100% and 100% | ae095aa |
+| Mutants, main draw / control, top | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | ae095aa |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (also r27, r33, r40) | r41 |
 | Partition cells | 57,000 | 28,316 | r41 |
 | Partition setup / hold at sign-off, SS and FF | 0 ps | +1.6 ps / +11.1 ps | r41 |
 | Partition static IR drop | 1% | 0.66% VDD, 0.63% VSS | r41 |
 | Top cells, buffers and ties aside | 228,000 | 113,680 | r30 |
-| Top setup / hold on extracted wires, flow's final stage | 0 ps | +4.71 ps / +13.06 ps (+3.02 / +13.31 with the grid of ded3621) | r42, r43 |
-| Top router violations | 0 | 0 | r42 |
-| Top static IR drop, sign-off, partitions drawing their own power | 2% | 1.33% VDD, 1.46% VSS (2.87% and 3.12% before ded3621) | r43 |
-| Conformance of the routed levels | no violation | all three rules pass at both levels | r42 |
-| Floorplan and scan targets, partition / top | all | 27 of 27 / 25 of 25 checks | r42 |
-| Scan shift, partition / whole unit | every chain | 10 of 10 / 88 of 88 | r43 |
-| Routed partition equal to RTL | proved | proved | r43 |
-| Four-state reset, top control outputs | none unknown | 11 of 11 known | r43 |
-| Flat setup / hold, slow corner, func | 0 ps | -24.7 ps (296 input-port endpoints, listed) / +21.9 ps | r43 |
-| Clock insertion, flat, core_clk / behind the divider | 640 ps / 765 ps | 588.2 ps / 554.6 ps (slow shift) | r43 |
-| Clock skew, flat | 120 ps | 87.9 ps | r43 |
-| Sign-off of the top | SIGNOFF PASS | not signed off: 26 checks pass, among them drc, lvs, clocks, electrical, levels and routing; setup -3.6 ps at SS in func on 18 input-port endpoints and IR drop (fixed since, see above) failed | r43 |
+| Top setup / hold on extracted wires, flow's final stage | 0 ps | -1.48 ps (5 endpoints, listed) / +12.62 ps | r44 |
+| Top router violations | 0 | 0 | r44 |
+| Top static IR drop, sign-off, partitions drawing their own power | 2% | not judged on r44's grid with the partitions' power (the run counted them at no power, see below: 1.46% VDD, 1.27% VSS); 1.33% VDD, 1.46% VSS on the same grid with their power | r44, r43 |
+| SLVT share of cells, top / partition / unit | 25% | 15.5% / 0% / 6.0% | r44 |
+| Starting utilization, partition / die | 63% | 60.4% (listed miss, set by the spine) / 58.4% | r44 |
+| Conformance of the routed levels | no violation | all four rules pass at both levels, GDS within the outline | r44 |
+| Floorplan and scan targets, partition / top | all | 27 of 28 (starting utilization listed) / 26 of 26 checks | r44 |
+| Scan shift, partition / whole unit | every chain | 10 of 10 / 88 of 88 | r44 |
+| Routed partition / top equal to RTL | proved | proved / proved (36 s) | r43 / r44 |
+| Four-state reset, top control outputs | none unknown | 11 of 11 known | r44 |
+| Flat setup / hold, slow func / fast func | 0 ps | -1.7 ps (2 endpoints inside the top, listed) / +3.0 ps | r44 |
+| Clock insertion, flat, core_clk / behind the divider | 640 ps / 765 ps | 593.9 ps (slow shift) / 580.7 ps (slow shift) | r44 |
+| Clock skew, flat | 120 ps | 62.8 ps | r44 |
+| Sign-off of the top | SIGNOFF PASS | not signed off: 27 checks pass, drc, lvs, clocks, electrical, routing, gatesim and mutants among them; slack open (setup -8.4 ps at SS in func, output hold -5.1 ps at FF in shift); levels and record failed | r44 |
+
+The bench cannot see inside the unit, so the 16-cycle figure is the
+transfer of a beat's first result less the eight edges from its last
+response to the result port (specification, section 3). It is not a
+measurement independent of the 24-cycle one.
 
 ## RTL freeze
 
@@ -69,29 +77,42 @@ Closed: the RTL of both levels at full size, with the reference model and
 the self-checking bench, constraints by mode, synthesis of both levels, the
 partition from floorplan to GDS and views, signed off whole (r41, and again
 inside make signoff of 564b8ed) with its own checks passing, and the top
-from floorplan to GDS with setup and hold met on extracted wires in the
-flow, no router violation, the three manufacturability rules met at both
-levels, its scan chains shifting through every partition, flat insertion
-delay and skew within their limits, and its views for the chip.
-`make handoff` collects both levels' views, the rule script and the
-conformance reports. `make signoff` ran end to end from a clean clone of
-564b8ed in 184 minutes (`runs/r43_mklu_signoff.txt`): the partition passed,
-and the top passed 26 checks, drc, clocks, electrical and levels among
-them, and wrote its figures to `runs/signoff.csv`. CI passed from a clean clone in 28 minutes (21 of 21 steps) at
-ded3621, giving the top's flow figures of that grid again.
+from floorplan to GDS with no router violation, the three manufacturability
+rules and the outline rule met at both levels (the top's rows now leave one
+row free at its south edge, so no shape leaves the outline), its scan
+chains shifting through every partition, flat insertion delay and skew
+within their limits, both levels proved equal to their RTL in CI, the SLVT
+share measured, and its views for the chip. The top's clock tree is
+balanced by measurement to the partitions' registers (run r44), which
+brought flat setup on the input ports from -24.7 ps to passing and flat
+skew from 87.9 ps to 62.8 ps. The top's whole sign-off on the layout of
+r44 (`runs/r44_mklu_signoff.txt`) passed 27 checks, drc, lvs, clocks,
+electrical, routing, gatesim, mutants and equivalence among them. It failed
+levels, because the partition's own run had judged an earlier copy of the
+partition's GDS, which the merge rewrites with a new timestamp, and so it
+also drew the partitions at no power in IR drop and power. It failed record
+on the new latency figure, which the next recorded run writes. CI passed from a clean clone with an
+empty HOME in 35 minutes (24 of 24 steps) at ac59719, and its top layout
+came out byte-identical to run r44's.
 
 Open, each in `signoff/pending` with its figure: the top's setup at the
-slow corner in func (-3.6 ps on 18 input-port endpoints of the offset
-decode in make signoff, where the flow's own extraction read +4.71 ps, and
--2.9 ps on 12 endpoints in a partial run on the layout of ded3621),
-flat setup at the slow corner in func (-24.7 ps on input ports), and the
-routed top's equivalence (inconclusive). The top's IR drop failed in that
-run (2.87% VDD, 3.12% VSS at the partitions, which an earlier partial run
-had drawn at no power), and the top's grid has four M7 groups over the
-partitions since ded3621, which a partial run passed at 1.33% and 1.46%; no
-whole run has judged that layout yet. The top's rows begin on its south
-edge, so its GDS reaches 23 nm below its outline there (see the
-integration notes). The top is not signed off.
+slow corner in func (-8.4 ps on 33 input-port endpoints of the offset
+decode, whose taps came out 26 ps earlier than the eastern ones once
+routed), the top's output hold in shift at the fast corner (-5.1 ps on six
+AXI4-Lite outputs, whose registers take the scan clock through a delay
+chain that runs ahead of the trunk at that corner), the flow's final setup
+(-1.48 ps), flat setup (-1.7 ps on two paths inside the top), and the
+partition's starting utilization (60.4% against 63%, set by the spine).
+A second try at the balance (run r45) halved the top's spread but missed
+flat hold on an input port and was not kept. Mutants 8, 11, 12 and 102 of
+the top and 91 of the partition survive: none changes a port in any state
+that the unit reaches, so no bench check catches them. The 16-cycle
+latency figure is derived from the first result beat, since the bench may
+not look inside the unit. A single CTRL write of MODE with CLEAR lets the
+core take the new mode while the clear runs (STATUS reads 0x7), where
+specification section 1.6 says the clear runs first; a scratch case showed
+it, the bench does not yet check it, and the RTL is frozen. The top is not
+signed off.
 
 ## Use
 
@@ -100,10 +121,12 @@ mutants under the sign-off command, the partition from synthesis to GDS with
 its early run, route check, conformance report, scan shift, routed
 equivalence and views, the four-state reset run, then the top's synthesis,
 early run, placement, clock trunk, global and detailed routing with its
-route check and conformance report, and the floorplan check of both levels.
+route check, routed equivalence and conformance report, the SLVT share with
+its self-test, and the floorplan check of both levels.
 `make model` runs the Murphi protocol models (not in CI). `make signoff`
 rebuilds both levels to GDS and runs the sign-off command at each level and
-every own check (flat timing with `make flat-timing`), and with
+every own check (flat timing with `make flat-timing`, the floorplan check,
+the SLVT share and the equivalence of both routed levels among them), and with
 `SIGNOFF_RECORD=mklu` it writes the top's figures anew. `make handoff`
 collects GDS, LEF, Liberty, netlist, SPEF and SDC of each level.
 
