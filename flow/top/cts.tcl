@@ -29,9 +29,9 @@ set tap_columns 8
 set tap_rows    2
 
 # Delay buffers that hold back the partition columns nearer the root, so
-# that the three columns meet, and trunk buffers that would hold back the
-# tree of the top's registers. Behind their own trees the partitions'
-# registers come last, so the top's tree is not held back.
+# that the three columns meet, and trunk buffers ahead of the tree of the
+# top's registers. Both are starting values: the balance after the leaf
+# trees adds what each group of registers still lacks.
 set tree_delay      0
 set partition_delay {west 3 middle 1 east 0}
 
