@@ -38,7 +38,7 @@ ae095aa.
 | Partition cells | 57,000 | 28,316 | r41 |
 | Partition setup / hold at sign-off, SS and FF | 0 ps | +1.6 ps / +11.1 ps | r41 |
 | Partition static IR drop | 1% | 0.66% VDD, 0.63% VSS | r41 |
-| Top cells, buffers and ties aside | 228,000 | 113,680 | r30 |
+| Top cells at synthesis | 228,000 | 110,961 | r44 |
 | Top setup / hold on extracted wires, flow's final stage | 0 ps | -1.48 ps (5 endpoints, listed) / +12.62 ps | r44 |
 | Top router violations | 0 | 0 | r44 |
 | Top static IR drop, sign-off, partitions drawing their own power | 2% | not judged on r44's grid with the partitions' power (the run counted them at no power, see below: 1.46% VDD, 1.27% VSS); 1.33% VDD, 1.46% VSS on the same grid with their power | r44, r43 |
