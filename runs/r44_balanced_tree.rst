@@ -55,7 +55,10 @@ final, extracted        -1.48 ps    -5.65 ps    +12.62 ps
 The clock tree stage's repair gave up on the input and output paths (it
 took back its own changes as worse) and inserted 9,691 hold buffers, most
 of which the later stages removed again: the top ends with 168,010 cells
-against 166,263 in r42. The router left no violation, and the routed top
+against 166,263 in r42. The routed top holds 16,507 hold buffers, 5,194 of
+them in the fan-out of the 1,991 data inputs (streams, result ready and
+AXI4-Lite), counted from the final netlist. The netlist of r42 was not
+kept, so the count before the balance is not known. The router left no violation, and the routed top
 is proved equal to its RTL (``make equiv-top-final``, 36 s).
 
 Flat timing of the routed levels (``make flat-timing``) gave the mean
@@ -128,7 +131,7 @@ flat skew, slow func                          62.8 ps             66.1 ps
 ============================================  ==================  ==================
 
 The top's registers now come 10 ps after the partitions' instead of 20,
-and its own spread halved, but the partition columns came out 31 ps apart
+and its own spread halved (5,443 hold buffers in the inputs' fan-out), but the partition columns came out 31 ps apart
 at their pins, and flat hold at the fast corner missed by 3.0 ps on an
 input port (``s_val_tdata[265]`` into ``u_unpack.lane_in_value``), because
 flat timing counts the input budgets from a mean that the partitions pull
