@@ -163,3 +163,10 @@ at a leaf buffer of the west channel) therefore count the partitions at no
 power, and do not judge the grid. The partition's sign-off was started
 again on the current GDS. The new bench figure is written by the next run
 with ``--record``.
+
+The partition's whole sign-off on the current GDS then passed 28 checks
+but failed record, on the new bench figure ``bench_probe_latency_cycles``.
+Run again with ``--record`` it gave SIGNOFF PASS (28 checks) and wrote the
+partition's figures, the same as in r41 with the new one added
+(``runs/r44_mklu_part_signoff.txt``). The top's run of IR drop, power and
+levels against this partition run is not done in this session.

@@ -17,6 +17,7 @@ mklu,timed_endpoints,96688
 mklu,wire_length_um,2.93926e+06
 mklu_part,bench_cycles,2669
 mklu_part,bench_entries_per_kcycle,8982
+mklu_part,bench_probe_latency_cycles,16
 mklu_part,cell_area_um2,6766.56
 mklu_part,core_area_um2,15023.2
 mklu_part,die_area_um2,15109.1

@@ -34,7 +34,7 @@ ae095aa.
 | Bench runs | all pass | 12 of 12 (16 of 16 sign-off items) | r44 |
 | Line and branch coverage, top / partition | 90% | 99.86% and 99.66% / 100% and 100% | ae095aa |
 | Mutants, main draw / control, top | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | ae095aa |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (also r27, r33, r40) | r41 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, figures recorded (also r27, r33, r40, r41) | r44 |
 | Partition cells | 57,000 | 28,316 | r41 |
 | Partition setup / hold at sign-off, SS and FF | 0 ps | +1.6 ps / +11.1 ps | r41 |
 | Partition static IR drop | 1% | 0.66% VDD, 0.63% VSS | r41 |
@@ -91,7 +91,10 @@ electrical, routing, gatesim, mutants and equivalence among them. It failed
 levels, because the partition's own run had judged an earlier copy of the
 partition's GDS, which the merge rewrites with a new timestamp, and so it
 also drew the partitions at no power in IR drop and power. It failed record
-on the new latency figure, which the next recorded run writes. CI passed from a clean clone with an
+on the new latency figure, which the next recorded run writes. The
+partition's sign-off on its current GDS then passed again and recorded its
+figures (r44); the top's IR drop, power and levels have not been run
+against it yet. CI passed from a clean clone with an
 empty HOME in 35 minutes (24 of 24 steps) at ac59719, and its top layout
 came out byte-identical to run r44's.
 
