@@ -20,8 +20,8 @@ pins along the spine edge to the south.
 ## Targets and results
 
 Each figure names its run; `runs/runs.csv` gives the commit of each run.
-The partition's sign-off figures come from b816473 (run r41, and again in
-make signoff of 564b8ed). The top's figures come from run r44 (69f0106,
+The partition's sign-off figures come from its recorded run of r44 (layout of
+r41, b816473). The top's figures come from run r44 (69f0106,
 tree balanced by measurement, rows clear of the south edge), with its
 whole sign-off on that layout, and the bench's from the bench run of
 ae095aa.
