@@ -60,5 +60,9 @@ for cell in list(layout.each_cell()):
         if layout.is_valid_cell_index(cell.cell_index()) and cell.parent_cells() == 0:
             layout.delete_cell_rec(cell.cell_index())
 
-layout.write(args.out)
+# No timestamps, so that a stream merged again from the same layout is the
+# same file and keeps the runs that judged it.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(args.out, save)
 print(f"gds_merge: {top.name} with {len(used)} cells written to {args.out}")
