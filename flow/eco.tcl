@@ -5,14 +5,20 @@
 source $::env(LAYOUT_FLOW)/flow_sdc.tcl
 source $::env(LAYOUT_FLOW)/setup.tcl
 source $::env(LAYOUT_FLOW)/rules.tcl
+source $::env(LAYOUT_FLOW)/eco_route.tcl
 
 set reports $::env(LAYOUT_OUT_DIR)/reports
 
+# Sign-off picks the port references on extracted wires. Where the flow
+# splits them by corner, it reads the constraints after the extraction
+# below for the same reason.
 set ::clock_tree_built 1
-read_sdc $::env(LAYOUT_SDC)
-set_propagated_clock [all_clocks]
-
-source $::env(LAYOUT_FLOW)/hooks.tcl
+set references_extracted [expr {[info exists ::env(LAYOUT_CORNER_REFERENCES)] && $::env(LAYOUT_CORNER_REFERENCES)}]
+if {!$references_extracted} {
+  read_sdc $::env(LAYOUT_SDC)
+  set_propagated_clock [all_clocks]
+  source $::env(LAYOUT_FLOW)/hooks.tcl
+}
 
 # ----------------------------------------------------------------------------
 # Repair on extracted parasitics
@@ -21,16 +27,7 @@ source $::env(LAYOUT_FLOW)/hooks.tcl
 # Extraction reads setup a few picoseconds worse than the global route's
 # estimate on the input paths into the hash, so the last misses are
 # repaired here on the routed wires, with a small margin for the new cells.
-# Location and master of every cell, so that moved and resized cells are
-# found after the repair.
-proc cell_state {inst} {
-  return [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [cell_state $inst]
-}
+set placed [placed_cells]
 
 # The incremental global route drops the parasitics, so extraction comes
 # after it, and its figures are read back from its own file.
@@ -39,8 +36,22 @@ global_route -start_incremental
 extract_parasitics -ext_model_file $::env(LAYOUT_PLATFORM)/rcx_patterns.rules
 write_spef $::env(LAYOUT_OUT_DIR)/eco.spef
 read_spef $::env(LAYOUT_OUT_DIR)/eco.spef
+
+# A load that the constraints set after the parasitics is timed wrongly
+# until they are read again.
+if {$references_extracted} {
+  read_sdc $::env(LAYOUT_SDC)
+  set_propagated_clock [all_clocks]
+  source $::env(LAYOUT_FLOW)/hooks.tcl
+  read_spef $::env(LAYOUT_OUT_DIR)/eco.spef
+}
 report_worst_slack -max
 report_worst_slack -min
+
+# The top clocks its input registers that are short of setup later.
+if {[info exists ::env(LAYOUT_INPUT_SKEW)] && $::env(LAYOUT_INPUT_SKEW)} {
+  source $::env(LAYOUT_FLOW)/top/input_skew.tcl
+}
 
 # The hold buffers of the global route stage were sized on estimated wires,
 # and a few of them drive a register file's tied write-mask pins past the
@@ -54,103 +65,6 @@ repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10 -setup_margin 5
 detailed_placement
 
-# Wires of every net whose cells are new, moved or resized are taken out,
-# and the router puts them back.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [cell_state $inst]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [dict size $touched] nets rerouted"
-
-global_route -end_incremental
-filler_placement $fill_cells
-global_connect
-check_placement
-
-source $::env(LAYOUT_FLOW)/route_repair.tcl
-
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 \
-  -bottom_routing_layer M2 -top_routing_layer $rule_route_top_layer
-
-# Extraction refuses a layout with shorts, so markers left here are
-# cleared as after the first detailed route: the nets in violation are
-# routed anew.
-for {set pass 1} {$pass <= 2 && [route_violations $reports/eco_drc.rpt] > 0} {incr pass} {
-  puts "eco: [route_violations $reports/eco_drc.rpt] violations left, pass [expr {$pass + 1}],\
- [clear_violations $reports/eco_drc.rpt] nets routed anew"
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 \
-    -bottom_routing_layer M1 -top_routing_layer $rule_route_top_layer
-}
-puts "eco: [route_violations $reports/eco_drc.rpt] violations left"
-
-# ----------------------------------------------------------------------------
-# Trunk jogs below M5
-# ----------------------------------------------------------------------------
-
-# Where a trunk changes M6 track the router can step across on M4, between
-# two M5 stubs (run r41, 0.12 um at the top), which the clock layer rule
-# forbids, and it does so again when the net is routed anew. Such a net
-# loses its wires and is routed alone with M5 as the lowest layer; it
-# reaches its pins through via stacks. Wire pieces below M5 up to 2 um long
-# and within 1 um of one of the net's own pins are pin access.
-source $::env(LAYOUT_FLOW)/clock_trunks.tcl
-
-proc jogged_trunks {floor} {
-  set jogged {}
-  set reach  [um 1]
-  set access [um 2]
-  set shape [odb::dbShape]
-  set shapes [odb::dbWireShapeItr]
-  foreach net [clock_trunks [clock_network $::block] $floor] {
-    if {[$net getWire] eq "NULL"} continue
-    set pins [lmap iterm [$net getITerms] { $iterm getBBox }]
-    $shapes begin [$net getWire]
-    while {[$shapes next $shape]} {
-      if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] >= $floor} continue
-      set near 0
-      set length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
-      foreach pin [expr {$length <= $access ? $pins : {}}] {
-        set dx [expr {max(0, [$pin xMin] - [$shape xMax], [$shape xMin] - [$pin xMax])}]
-        set dy [expr {max(0, [$pin yMin] - [$shape yMax], [$shape yMin] - [$pin yMax])}]
-        if {hypot($dx, $dy) <= $reach} {
-          set near 1
-          break
-        }
-      }
-      if {!$near} {
-        lappend jogged $net
-        break
-      }
-    }
-  }
-  return $jogged
-}
-
-set clock_floor [[$tech findLayer $rule_clock_layer] getRoutingLevel]
-for {set pass 1} {$pass <= 2} {incr pass} {
-  set jogged [jogged_trunks $clock_floor]
-  puts "eco: [llength $jogged] trunk nets with a jog below $rule_clock_layer"
-  if {[llength $jogged] == 0} break
-  foreach net $jogged {
-    odb::dbWire_destroy [$net getWire]
-  }
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 \
-    -bottom_routing_layer $rule_clock_layer -top_routing_layer $rule_route_top_layer
-}
-puts "eco: [route_violations $reports/eco_drc.rpt] violations left"
+route_changes $placed $reports/eco_drc.rpt
 
 save_stage 7_eco

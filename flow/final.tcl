@@ -9,9 +9,14 @@ source $::env(LAYOUT_FLOW)/rules.tcl
 set reports $::env(LAYOUT_OUT_DIR)/reports
 set out     $::env(LAYOUT_OUT_DIR)
 
+# Where the flow splits the port references by corner, the constraints
+# are read on extracted wires, as in the ECO stage.
 set ::clock_tree_built 1
-read_sdc $::env(LAYOUT_SDC)
-set_propagated_clock [all_clocks]
+set references_extracted [expr {[info exists ::env(LAYOUT_CORNER_REFERENCES)] && $::env(LAYOUT_CORNER_REFERENCES)}]
+if {!$references_extracted} {
+  read_sdc $::env(LAYOUT_SDC)
+  set_propagated_clock [all_clocks]
+}
 
 # ----------------------------------------------------------------------------
 # Hand-off files
@@ -23,7 +28,9 @@ write_def     $out/final.def
 # Fill, decap and tap cells have no logic and stay out of the netlist.
 set physical_cells [concat $fill_cells [lmap vt {R L SL} { format TAPCELL_ASAP7_75t_%s $vt }]]
 write_verilog -remove_cells $physical_cells $out/final.v
-write_sdc     $out/final.sdc
+if {!$references_extracted} {
+  write_sdc $out/final.sdc
+}
 
 # ----------------------------------------------------------------------------
 # Extraction and timing
@@ -32,6 +39,12 @@ write_sdc     $out/final.sdc
 extract_parasitics -ext_model_file $::env(LAYOUT_PLATFORM)/rcx_patterns.rules
 write_spef $out/final.spef
 read_spef $out/final.spef
+if {$references_extracted} {
+  read_sdc $::env(LAYOUT_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $out/final.spef
+  write_sdc $out/final.sdc
+}
 report_design_area
 report_clock_skew
 report_clock_latency

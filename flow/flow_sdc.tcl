@@ -10,12 +10,37 @@ set flow_sdc $::env(LAYOUT_OUT_DIR)/flow.sdc
 set source_sdc [open $::env(LAYOUT_SDC)]
 set filtered [open $flow_sdc w]
 set dropped 0
+
+# Sign-off takes one corner at a time, and its port budgets count from the
+# register nearest that corner's mean clock arrival. With both corners
+# loaded, one register serves both, and on the top it stood 11 ps before the
+# slow corner's (run r44), so that the flow read the input setup paths as
+# much better than sign-off did. Where LAYOUT_CORNER_REFERENCES is set, the
+# copy counts each -max budget from the register nearest the slow corner's
+# mean and each -min budget from the one nearest the fast corner's.
+set corner_references [expr {[info exists ::env(LAYOUT_CORNER_REFERENCES)] && $::env(LAYOUT_CORNER_REFERENCES)}]
+set references 0
 foreach line [split [read $source_sdc] "\n"] {
   if {[regexp {^\s*set_case_analysis\s+0\s+\[get_ports\s+scan_en\]} $line]} {
     incr dropped
     continue
   }
+  if {$corner_references} {
+    if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\S+)\]\s*$} $line -> name clock]} {
+      puts $filtered $line
+      puts $filtered "set ${name}_late  \[corner_reference $clock slow\]"
+      puts $filtered "set ${name}_early \[corner_reference $clock fast\]"
+      incr references
+      continue
+    }
+    if {[regexp {^(\s*set_(?:input|output)_delay\s+\{\*\}\$)(\w+)(\s+-(max|min)\s.*)$} $line -> head name tail bound]} {
+      set line "$head${name}_[expr {$bound eq "max" ? "late" : "early"}]$tail"
+    }
+  }
   puts $filtered $line
+}
+if {$corner_references && $references == 0} {
+  error "flow_sdc: no at_mean_arrival reference to split by corner"
 }
 
 # Sign-off holds scan_en at 0 in the functional mode and at 1 in shift, so
@@ -36,3 +61,21 @@ if {$dropped != 1} {
   error "flow_sdc: expected one case analysis on scan_en, found $dropped"
 }
 set ::env(LAYOUT_SDC) $flow_sdc
+
+# The register nearest one corner's mean arrival of a clock, as the
+# sign-off's own procedure finds it for one loaded corner. The registers
+# chosen are kept in reference_pins, so that no later step moves their
+# clock.
+set reference_pins {}
+proc corner_reference {clock corner} {
+  set found [::clock_arrival::sinks $clock]
+  if {![dict exists $found $corner]} {
+    return [at_mean_arrival $clock]
+  }
+  set pins [dict get $found $corner]
+  set mean [::clock_arrival::mean $pins]
+  set ranked [lmap {pin time} $pins { list [expr {abs($time - $mean)}] [get_full_name $pin] $pin }]
+  set pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+  lappend ::reference_pins [get_full_name $pin]
+  return [list -clock $clock -reference_pin $pin]
+}
