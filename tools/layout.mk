@@ -129,7 +129,7 @@ $(eval $(call layout_stage,$(LAYOUT_PART_DIR),4_groute,flow/groute.tcl,4_place, 
 # with a command of laypnr's own.
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 LAYOUT_PART_LATE = $(LAYOUT_PART_SETTINGS) LAYOUT_FAST_LIBS="$(LAYOUT_FAST_LIBS)" LAYOUT_HOOKS=$(LAYOUT_HOOKS)
-LAYOUT_LATE_SCRIPTS = flow/flow_sdc.tcl flow/cts_repair.tcl flow/route_repair.tcl flow/hooks.tcl flow/clock_trunks.tcl $(LAYOUT_HOOKS)
+LAYOUT_LATE_SCRIPTS = flow/flow_sdc.tcl flow/cts_repair.tcl flow/route_repair.tcl flow/eco_route.tcl flow/hooks.tcl flow/clock_trunks.tcl $(LAYOUT_HOOKS)
 
 $(eval $(call layout_stage,$(LAYOUT_PART_DIR),5_cts,flow/cts.tcl,4_place, \
   flow/cts.tcl $(LAYOUT_LATE_SCRIPTS) $(LAYOUT_PART_SDC),$(LAYOUT_PART_LATE)))
@@ -202,15 +202,21 @@ LAYOUT_TOP_LATE = $(LAYOUT_TOP_SETTINGS) LAYOUT_FAST_LIBS="$(LAYOUT_FAST_LIBS)" 
 
 # The top builds its clock trunk by script and grows only the leaf trees.
 $(eval $(call layout_stage,$(LAYOUT_TOP_DIR),5_cts,flow/top/cts.tcl,4_place, \
-  flow/top/cts.tcl flow/top/partition_tree.tcl $(LAYOUT_LATE_SCRIPTS) $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_LATE)))
+  flow/top/cts.tcl flow/top/clock_cells.tcl flow/top/partition_tree.tcl $(LAYOUT_LATE_SCRIPTS) $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_LATE)))
 $(eval $(call layout_stage,$(LAYOUT_TOP_DIR),6_route_global,flow/route_global.tcl,5_cts, \
   flow/route_global.tcl $(LAYOUT_LATE_SCRIPTS) $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_LATE)))
 $(eval $(call layout_stage,$(LAYOUT_TOP_DIR),7_route,flow/route_detail.tcl,6_route_global, \
   flow/route_detail.tcl $(LAYOUT_LATE_SCRIPTS) $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_LATE)))
-$(eval $(call layout_stage,$(LAYOUT_TOP_DIR),7_eco,flow/eco.tcl,7_route, \
-  flow/eco.tcl $(LAYOUT_LATE_SCRIPTS) $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_LATE)))
+# On the routed top the clock groups are balanced again, and from then on
+# the port budgets count from one reference register for each corner.
+$(eval $(call layout_stage,$(LAYOUT_TOP_DIR),7_balance,flow/top/balance.tcl,7_route, \
+  flow/top/balance.tcl flow/top/routed_balance.tcl flow/top/clock_cells.tcl flow/top/partition_tree.tcl \
+  $(LAYOUT_LATE_SCRIPTS) $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_LATE)))
+$(eval $(call layout_stage,$(LAYOUT_TOP_DIR),7_eco,flow/eco.tcl,7_balance, \
+  flow/eco.tcl flow/top/input_skew.tcl flow/top/clock_cells.tcl $(LAYOUT_LATE_SCRIPTS) $(LAYOUT_TOP_SDC), \
+  $(LAYOUT_TOP_LATE) LAYOUT_CORNER_REFERENCES=1 LAYOUT_INPUT_SKEW=1))
 $(eval $(call layout_stage,$(LAYOUT_TOP_DIR),8_final,flow/final.tcl,7_eco, \
-  flow/final.tcl $(LAYOUT_LATE_SCRIPTS) $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_LATE)))
+  flow/final.tcl $(LAYOUT_LATE_SCRIPTS) $(LAYOUT_TOP_SDC),$(LAYOUT_TOP_LATE) LAYOUT_CORNER_REFERENCES=1))
 
 # The partitions come in as their own routed GDS. KLayout looks for a LEF
 # given by a relative path in the DEF's folder, so the abstract's is made
