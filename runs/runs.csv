@@ -56,3 +56,5 @@ r44,69f0106,mklu,partial sign-off (slack and electrical),-8.4,-99.9,-5.1,,,,setu
 r45,(not kept),mklu,final (trunk rule before the balance; tap ECO; AXI4-Lite output hold margin),-2.92,-2.92,+9.55,0,0,182157,top registers within 19.8 ps (34.0 in r44) and 10 ps after the partitions (20 in r44); partition columns 31 ps apart at their pins; flat slow func setup -0.3 ps on m_res_tready and flat fast func hold -3.0 ps on an input port; not judged by sign-off; r44 kept
 r44,9ce1deb,mklu,whole sign-off (layout of r44),-8.4,-99.9,-5.1,0,0,182157,SIGNOFF FAIL: 27 passed (drc lvs clocks electrical routing gatesim 24/24 mutants equiv rtl); slack open; levels failed (the partition's run had judged an earlier copy of its GDS) so IR and power drew the partitions at no power (IR 1.46% VDD 1.27% VSS); record failed on the new latency figure; runs/r44_mklu_signoff.txt
 r44,af0f9c1,mklu_part,whole sign-off with --record (layout of r41),+1.61,,+11.13,0,0,15109,SIGNOFF PASS: 28 passed; a run before it without --record failed only record on the new bench figure bench_probe_latency_cycles (16); figures renewed in runs/signoff.csv, the same as r41 with the new figure; runs/r44_mklu_part_signoff.txt
+r46,93525ab,mklu_part,whole sign-off with --record (layout of r41; GDS merged without timestamps),+1.61,,+11.13,0,0,15109,SIGNOFF PASS: 28 passed; figures written equal the earlier ones; the partition's stages ran again on the new scripts and gave the same GDS; runs/r46_mklu_part_signoff.txt
+r46,79f959b,mklu,final (tree balanced again on routed wires; port references by corner; input skew),+1.78,0,+12.23,0,0,182157,routed balance held 13 groups back by 16 buffers; 93 input registers behind 45 skew buffers; flat slow func setup -0.3 ps on 2 input endpoints; flat fast func hold +8.2 ps; flat skew 49.1 ps slow 56.7 ps fast; insertion 605.8 ps func 618.7 ps shift; runs/r46_routed_balance.rst
