@@ -307,9 +307,9 @@ $(1)/$(2).png: $(1)/$(3).done flow/picture.tcl
 endef
 
 $(eval $(call layout_picture,$(LAYOUT_PART_DIR),mklu_part,8_final,))
-# At the top's scale the cells are too small to draw, so its picture shows
-# the floorplan: partitions, spine, channels and pins.
-$(eval $(call layout_picture,$(LAYOUT_TOP_DIR),mklu,3_pins,$(LAYOUT_PART_DIR)/mklu_part.lef))
+# The routed top: the six partitions as their abstracts, the spine's
+# wires between the rows, and the pins.
+$(eval $(call layout_picture,$(LAYOUT_TOP_DIR),mklu,8_final,$(abspath $(LAYOUT_PART_DIR)/mklu_part.lef)))
 
 picture-part: $(LAYOUT_PART_DIR)/mklu_part.png
 picture-top: $(LAYOUT_TOP_DIR)/mklu.png
