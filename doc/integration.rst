@@ -13,7 +13,22 @@ aggregator and its southwest corner at the end of the chip's clock spine.
 ``core_clk`` (1.35 GHz) and ``scan_clk`` (100 MHz) enter on the south edge
 at the southwest corner. The insertion delay and skew budgets of the unit,
 which balance it with the other pipelines, are given in the Specification,
-section 5.6. ``test_mode`` selects ``scan_clk`` through plain AO22 clock
+section 5.6. The table below gives the unit's figures read flat across both
+levels on extracted wires (``make flat-timing``, run r46). The chip's spine
+should deliver the edge at the same time to every unit's clock pin, since
+each unit's registers are balanced behind it to the mean given.
+
+==================  =================  ==============  ==========  ===============
+Clock, mode         Corner             Mean arrival    Skew        Insertion
+==================  =================  ==============  ==========  ===============
+``core_clk``        slow               536.3 ps        49.1 ps     605.8 ps
+``core_clk``        fast               344.1 ps        56.7 ps     401.3 ps
+``scan_clk``        slow               548.3 ps        49.1 ps     618.7 ps
+``scan_clk``        fast               352.9 ps        56.7 ps     410.8 ps
+==================  =================  ==============  ==========  ===============
+
+The mean arrival is taken over the 73,084 core registers of the unit, each
+at the middle of its early and late arrival. ``test_mode`` selects ``scan_clk`` through plain AO22 clock
 muxes without glitch protection, so it must change only while both clocks
 are stopped or low.
 
@@ -71,25 +86,34 @@ layout reports the order of each chain for pattern generation.
 4 Hand-off views
 ================
 
-The unit and its partition are each handed over with the views listed below.
-The partition's views are needed only to rebuild or time the unit.
+``make handoff`` writes the views of the unit and of its partition from the
+routed databases, one folder a level under ``build/handoff/``, with the
+manufacturability rule script and a checksum list. The partition's views are
+needed only to rebuild or time the unit. The table below names the views of
+the unit (``mklu``); the partition's have the same form.
 
-=================  ==========================================================
-View               Contents
-=================  ==========================================================
-GDS                routed layout, partitions and SRAM macros merged
-LEF                abstract with pins and obstructions
-Liberty            timing views at the slow, typical and fast corners
-netlist            gate netlist with the scan chains stitched
-SPEF               parasitics extracted from the routed layout
-SDC                constraints of the modes ``func`` and ``shift``
-=================  ==========================================================
+=================  ================================  ===================================
+View               File                              Contents
+=================  ================================  ===================================
+GDS                ``final.gds``                     routed layout, partitions merged
+LEF                ``mklu.lef``                      abstract with pins and obstructions
+Liberty            ``mklu_slow.lib``,                timing views at the slow, typical
+                   ``mklu_typical.lib``,             and fast corners, each written in a
+                   ``mklu_fast.lib``                 session of its own corner
+netlist            ``final.v``                       gate netlist, scan chains stitched
+SPEF               ``final.spef``                    parasitics of the routed layout
+SDC                ``mklu_func.sdc``,                constraints of the modes ``func``
+                   ``mklu_shift.sdc``                and ``shift``
+conformance        ``conformance.rpt``               the report of section 7
+rule script        ``rules.tcl``                     the manufacturability rules
+=================  ================================  ===================================
 
-The SRAM macros have typical-only timing views, so each timing view of the
-unit rests on a derated estimate for their arcs. The flow has so far run to
-global route, and only the partition's abstract and its slow-corner timing
-view, which the unit's own layout reads, exist. The other views come with
-routing and sign-off.
+The kit has one set of extraction rules, so one SPEF serves every corner.
+The timing views are written from the constraints without their input
+driver, so the chip's own driver is timed once. The SRAM macros have
+typical-only timing views, so the unit's timing views rest on a derated
+estimate for their arcs. The SRAM macros have no drawn layout in the kit,
+so the GDS holds them as empty cells, which the foundry's view replaces.
 
 5 Port budgets and pins
 =======================

@@ -483,24 +483,36 @@ delay buffers until its mean arrival at the slow corner meets that of the
 latest group. A partition's registers count at its clock pin plus the middle
 of the earliest and latest tree delay that its timing view gives. The table
 below gives the mean arrival of each group of registers read flat at the
-slow corner in ``func``, before the balance (run r38) and after it (run r44).
+slow corner in ``func``, before the balance (run r38), after it (run r44),
+and after the balance on routed wires described below (run r46).
 
-==================================  ===============  ===============
-Registers (count)                   Run r38          Run r44
-==================================  ===============  ===============
-top, unpack and result packer       468.7 ps         520.3 ps
-top, all (20,650)                   468.8 ps         523.7 ps
-partitions (52,434)                 511.5 ps         503.7 ps
-all core registers (73,084)         499.5 ps         509.4 ps
-==================================  ===============  ===============
+==================================  ==========  ==========  ==========
+Registers (count)                   Run r38     Run r44     Run r46
+==================================  ==========  ==========  ==========
+top, unpack and result packer       468.7 ps    520.3 ps    532.9 ps
+top, all (20,650)                   468.8 ps    523.7 ps    534.4 ps
+partitions (52,434)                 511.5 ps    503.7 ps    537.0 ps
+all core registers (73,084)         499.5 ps    509.4 ps    536.3 ps
+==================================  ==========  ==========  ==========
 
-The partitions' trees come out about 20 ps earlier on extracted wires than
-the balance estimates from the timing view, so the top's registers end 20 ps
-after the partitions' instead of 43 ps before them.
+The balance at the clock tree stage works on placement estimates. Once
+routed, the partitions' registers came 20 ps before the top's and the west
+taps up to 26 ps before the east ones (run r44). A stage after detailed
+routing therefore measures the same groups on extracted wires and holds
+them back again by whole delay buffers, towards the latest group (run r46:
+13 groups, 16 buffers). At the fast corner the delay buffers give less than
+the partitions' own trees, and the partitions' registers come 14 ps before
+the top's (340.2 ps against 353.8 ps).
+
+Input registers whose setup path still comes within 10 ps of its limit
+take their clock through one more buffer off their leaf net, about 30 ps
+at the slow corner, where the paths that they launch have 35 ps to give and
+their clock stays within 25 ps of the mean (run r46: 93 registers). The
+sign-off's bound on registers of port paths is 30 ps from the mean.
 
 The table below gives the insertion delay and skew read flat across both
 levels on extracted wires, with each partition's own tree and parasitics
-(run r44). Skew counts every register and macro clock pin of the domain,
+(run r46). Skew counts every register and macro clock pin of the domain,
 except clock gates and the divider register. The divider register is
 clocked from the trunk's root on purpose, so that ``cfg_clk`` starts early,
 and its arrival is part of the insertion delay behind the divider.
@@ -508,12 +520,12 @@ and its arrival is part of the insertion delay behind the divider.
 ===========================  ================  ================
 Clock, corner                Insertion         Skew
 ===========================  ================  ================
-``core_clk``, slow           581.0 ps          62.8 ps
-``core_clk``, fast           388.9 ps          65.7 ps
-``scan_clk``, slow           593.9 ps          62.8 ps
-``scan_clk``, fast           398.4 ps          65.7 ps
-behind the divider, slow     580.7 ps          12.9 ps
-behind the divider, fast     324.0 ps          7.8 ps
+``core_clk``, slow           605.8 ps          49.1 ps
+``core_clk``, fast           401.3 ps          56.7 ps
+``scan_clk``, slow           618.7 ps          49.1 ps
+``scan_clk``, fast           410.8 ps          56.7 ps
+behind the divider, slow     612.9 ps          12.9 ps
+behind the divider, fast     340.6 ps          7.9 ps
 ===========================  ================  ================
 
 The insertion delay and the skew meet their limits in both modes at both
