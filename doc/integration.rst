@@ -137,6 +137,22 @@ Ports                                   Pins                                    
 ``core_clk``, ``scan_clk``              south edge, in the west channel on M5
 ======================================  ========================================  ===========  ==============
 
+The table below gives the worst slack of each port group against these
+budgets in ``func`` mode, setup at the slow corner and hold at the fast
+corner, as the flow's final stage reads it on extracted wires (run r46).
+The core budgets count from the register nearest the mean clock arrival at
+each corner, the AXI4-Lite budgets from ``cfg_clk_out``.
+
+==================  ===============  ===============  ===============  ===============
+Ports               Input setup      Input hold       Output setup     Output hold
+==================  ===============  ===============  ===============  ===============
+``s_key_*``         +1.8 ps          +18.2 ps         +52.7 ps         +77.0 ps
+``s_val_*``         +9.5 ps          +24.9 ps         +73.8 ps         +42.9 ps
+``s_off_*``         +4.1 ps          +19.2 ps         +36.5 ps         +64.2 ps
+``m_res_*``         +6.7 ps          +15.5 ps         +17.9 ps         +26.3 ps
+``s_axil_*``        +230.9 ps        +12.2 ps         +130.8 ps        +106.8 ps
+==================  ===============  ===============  ===============  ===============
+
 In ``shift`` mode each port other than the clocks and resets has 30% of the
 10 ns ``scan_clk`` period (3 ns). The resets are asynchronous. Their wire to
 the first synchronizer stages is bounded at one ``core_clk`` period, and
@@ -153,6 +169,17 @@ The unit is fed on its M9 straps, which are 0.48 um wide at a pitch of
 its supply points on these straps on a 50 um grid. Static IR drop within the
 unit is limited to 3% per rail, divided as 2% for the top and 1% for each
 partition. The drop of the chip's grid above the M9 pins is not part of it.
+The table below gives the static drop that sign-off reads at each level,
+the top with each partition drawing the power of its own run.
+
+============================  ==========  ==========  ==========  ============
+Level                         VDD         VSS         Share       Run
+============================  ==========  ==========  ==========  ============
+top (``mklu``)                1.51%       1.43%       2%          r46
+partition (``mklu_part``)     0.66%       0.63%       1%          r41, r46
+sum along one path            2.17%       2.06%       3%
+============================  ==========  ==========  ==========  ============
+
 Macro power is taken as 3.0 mW for each of the 12 ``fakeram_256x128`` and
 2.0 mW for each of the 36 ``fakeregfile_128x64``, 108 mW in all.
 

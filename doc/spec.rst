@@ -329,6 +329,12 @@ south edges, so the core is 158.976 x 94.5 um. A supply rail on the outline
 itself, with the strap vias onto it, would reach 23 nm beyond the outline,
 where the top's router cannot see it. The macros still reach the north edge.
 
+The routed partition of run r41 is shown below (signal and clock wires,
+supply left out, drawn by ``make picture-part``).
+
+.. image:: images/mklu_part_routed.png
+   :alt: routed partition
+
 5.3 Top
 -------
 
