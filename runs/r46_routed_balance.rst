@@ -19,8 +19,10 @@ than the one that sign-off chose (``u_unpack.lane_in_value[201]``).
 Fix
 ===
 
-Three changes, on the routed database of r44, which the rebuilt flow
-reproduced byte for byte up to detailed routing (f2ce583, 79f959b):
+Three changes after detailed routing (f2ce583, 79f959b). The stages up to
+detailed routing ran again on the new scripts and gave the routed top of
+r44 again (the balance stage measured the same arrivals as a trial on r44's
+database, to 0.1 ps):
 
 * A new stage after detailed routing (``flow/top/balance.tcl``) extracts
   the routed top and holds each tap, partition column and the cfg_clk tree
