@@ -81,3 +81,35 @@ The partition did not change: its stages ran again on the new scripts and
 gave the same GDS, on which its whole sign-off passed with ``--record``
 (28 checks, figures unchanged, ``runs/r46_mklu_part_signoff.txt``), now
 that the GDS merge writes no timestamps (93525ab).
+
+Whole sign-off of the top
+=========================
+
+The top's whole sign-off on this layout took 185 minutes, with
+``--record`` (``runs/r46_mklu_signoff.txt``). It passed 27 checks, among
+them drc, lvs, clocks (port registers within their bound of the mean, the
+input skew included), electrical, routing, bench (16 of 16), gatesim (24 of
+24), mutants, equivalence, power (658.2 mW, each partition at the 91.87 mW
+of its own run) and IR drop (1.51% VDD, 1.43% VSS against the top's 2%
+share, now with the partitions' power). It failed three::
+
+   FAIL  slack   fail setup/func/SS: -0.001906 ns, g_part[3].u_part/lane_req_beat[8] to
+                 u_request_xbar.bank_port_seq[115]$_DFF_P_/D; 1 of 47562 endpoints miss
+                 fail pending/output_hold/shift/FF: nothing fails under the pending row
+   FAIL  levels  fail pending/mklu_part: nothing fails under the pending row
+   FAIL  record  fail pending/listed: nothing fails under the pending row
+
+Levels and record failed only on pending rows that nothing failed under
+any more, which have been removed: the partition's run on the same GDS
+stood (the merge no longer writes timestamps), and the recorded run wrote
+the top's figures, the new latency figure among them. The output hold in
+shift at the fast corner, -5.1 ps in r44, passes: the cfg_clk tree is held
+back by one more delay buffer on both clock inputs of its mux. The input
+ports pass setup in every mode and corner (-8.4 ps in r44).
+
+The one miss left is a path from a west partition's request output across
+the die to a register of the request crossbar on the east tap 15. The flow
+read it at +7.7 ps. Sign-off's wires on the path, 400 um of repeated
+wire, read 11 ps slower than the flow's extraction (about 2%), and the
+routed balance now clocks the partitions 14 ps after that tap, where they
+came 26 ps before it in r44. Worst hold is +4.2 ps.

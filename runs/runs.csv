@@ -58,3 +58,4 @@ r44,9ce1deb,mklu,whole sign-off (layout of r44),-8.4,-99.9,-5.1,0,0,182157,SIGNO
 r44,af0f9c1,mklu_part,whole sign-off with --record (layout of r41),+1.61,,+11.13,0,0,15109,SIGNOFF PASS: 28 passed; a run before it without --record failed only record on the new bench figure bench_probe_latency_cycles (16); figures renewed in runs/signoff.csv, the same as r41 with the new figure; runs/r44_mklu_part_signoff.txt
 r46,93525ab,mklu_part,whole sign-off with --record (layout of r41; GDS merged without timestamps),+1.61,,+11.13,0,0,15109,SIGNOFF PASS: 28 passed; figures written equal the earlier ones; the partition's stages ran again on the new scripts and gave the same GDS; runs/r46_mklu_part_signoff.txt
 r46,79f959b,mklu,final (tree balanced again on routed wires; port references by corner; input skew),+1.78,0,+12.23,0,0,182157,routed balance held 13 groups back by 16 buffers; 93 input registers behind 45 skew buffers; flat slow func setup -0.3 ps on 2 input endpoints; flat fast func hold +8.2 ps; flat skew 49.1 ps slow 56.7 ps fast; insertion 605.8 ps func 618.7 ps shift; runs/r46_routed_balance.rst
+r46,c13c447,mklu,whole sign-off with --record (layout of r46),-1.9,-1.9,+4.2,0,0,182160,SIGNOFF FAIL: 27 passed (drc lvs clocks electrical routing bench 16/16 gatesim 24/24 mutants equiv ir 1.51% VDD 1.43% VSS power 658.2 mW); slack -1.9 ps on one partition-to-crossbar path; levels and record failed only on stale pending rows now removed; runs/r46_mklu_signoff.txt
