@@ -28,9 +28,11 @@ Clock, mode         Corner             Mean arrival    Skew        Insertion
 ==================  =================  ==============  ==========  ===============
 
 The mean arrival is taken over the 73,084 core registers of the unit, each
-at the middle of its early and late arrival. ``test_mode`` selects ``scan_clk`` through plain AO22 clock
-muxes without glitch protection, so it must change only while both clocks
-are stopped or low.
+at the middle of its early and late arrival.
+
+``test_mode`` selects ``scan_clk`` through plain AO22 clock muxes without
+glitch protection, so it must change only while both clocks are stopped or
+low.
 
 The AXI4-Lite master must be clocked from ``cfg_clk_out``, which is
 ``core_clk`` divided by two inside the unit. The AXI4-Lite budgets count

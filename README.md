@@ -34,7 +34,7 @@ by corner, input skew) and its recorded whole sign-off on that layout
 | Sustained probe rate | 8,000 entries per 1,000 cycles | 8,982 | ae095aa |
 | Probe result back in lane order, contention-free beat | 16 cycles | 16 (derived from the first result beat, see below) | ae095aa |
 | First result of a contention-free beat | 24 cycles after acceptance | 24 | ae095aa |
-| Bench runs | all pass | 12 of 12 (16 of 16 sign-off items) | r46 |
+| Bench runs | all pass | 16 of 16 sign-off items (12 of 12 runs in make test of ae095aa) | r46 |
 | Line and branch coverage, top / partition | 90% | 99.86% and 99.66% / 100% and 100% | ae095aa |
 | Mutants, main draw / control, top | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | ae095aa |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, figures recorded (also r27, r33, r40, r41, r44) | r46 |
