@@ -339,3 +339,46 @@ check-floorplan: $(LAYOUT_PART_DIR)/4_place.done
 	done; exit $$status
 
 .PHONY: picture-part picture-top check-floorplan
+
+# ----------------------------------------------------------------------------
+# View checks
+# ----------------------------------------------------------------------------
+
+# $(call views_check,LAYOUT,LEVELS,CORNERS,OUT,LIBERTY,LEF) reads each
+# level's abstract against its routed database, and each corner's timing
+# view against its routed netlist, from the level folders under LAYOUT.
+# LIBERTY and LEF stand in for the level's own views where given. Exits 1
+# on any FAIL, and a session that prints no verdict fails too.
+VIEWS_RUN = $(LAYOUT_PNR) -no_splash -threads $(LAYOUT_THREADS) -exit
+
+define views_check
+status=0; mkdir -p $(4); \
+verdict() { \
+  if grep -qE '^(PASS|FAIL) ' $$2; then grep -E '^(PASS|FAIL|note) ' $$2; \
+  else echo "FAIL  $$1: no verdict, see $$2"; tail -5 $$2; status=1; fi; \
+}; \
+for level in $(2); do \
+  dir=$(1)/$$level; result=0; \
+  env LAYOUT_THREADS=$(LAYOUT_THREADS) VIEWS_LEVEL=$$level VIEWS_DB=$$dir/8_final.odb \
+    VIEWS_LEF=$(or $(strip $(6)),$$dir/$$level.lef) \
+    $(VIEWS_RUN) scripts/check_views_lef.tcl > $(4)/$${level}_lef.log 2>&1 || result=$$?; \
+  verdict "$$level lef" $(4)/$${level}_lef.log; [ $$result = 0 ] || status=1; \
+  for corner in $(3); do \
+    case $$corner in \
+      slow) libs="$(TOP_VIEW_LIBS_slow)";; \
+      typical) libs="$(TOP_VIEW_LIBS_typical)";; \
+      fast) libs="$(TOP_VIEW_LIBS_fast)";; \
+      *) echo "FAIL  $$level $$corner: no such corner"; status=1; continue;; \
+    esac; \
+    if [ $$level = mklu ]; then sdc=$$dir/mklu_views_$$corner.sdc; blocks=$(1)/mklu_part/mklu_part_$$corner.lib; \
+    else sdc=$$dir/$${level}_views.sdc; blocks=; fi; \
+    result=0; \
+    env LAYOUT_THREADS=$(LAYOUT_THREADS) VIEWS_LEVEL=$$level VIEWS_CORNER=$$corner VIEWS_DIR=$$dir \
+      VIEWS_LIB=$(or $(strip $(5)),$$dir/$${level}_$$corner.lib) VIEWS_SDC=$$sdc \
+      VIEWS_LIBS="$$libs" VIEWS_BLOCK_LIBS="$$blocks" VIEWS_TOLERANCE=$(VIEWS_TOLERANCE) \
+      VIEWS_OUT=$(4)/$${level}_$$corner \
+      $(VIEWS_RUN) scripts/check_views_timing.tcl > $(4)/$${level}_$$corner.log 2>&1 || result=$$?; \
+    verdict "$$level $$corner timing" $(4)/$${level}_$$corner.log; [ $$result = 0 ] || status=1; \
+  done; \
+done; exit $$status
+endef
