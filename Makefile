@@ -24,6 +24,7 @@ help:
 	@echo "make model     Murphi protocol models (not in CI)"
 	@echo "make signoff   full rebuild of every level and the whole sign-off"
 	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC of each level in $(BUILD)/handoff"
+	@echo "make check-views       hand-off views of each level against its own routed timing"
 
 # tool-specific rules: synthesis, layout, equivalence
 -include tools/synthesis.mk
@@ -145,3 +146,39 @@ ci:
 
 model:
 	bash model/murphi/run_models.sh $(BUILD)/model
+
+# ----------------------------------------------------------------------------
+# hand-off view checks
+# ----------------------------------------------------------------------------
+
+# Each level's abstract is held to its routed database, and each corner's
+# timing view to the level's routed netlist at every port. VIEWS_LAYOUT
+# names another layout folder with the same level folders, such as a
+# frozen run. The tolerance is derived in the integration notes, section 4.
+VIEWS_LAYOUT    ?= $(BUILD)/layout
+VIEWS_LEVELS    ?= mklu_part mklu
+VIEWS_CORNERS   ?= slow typical fast
+VIEWS_OUT       ?= $(BUILD)/views_check
+VIEWS_TOLERANCE ?= 3.0
+VIEWS_SELFTEST  := $(BUILD)/views_selftest
+
+check-views: $(if $(filter $(BUILD)/layout,$(VIEWS_LAYOUT)),abstract-part abstract-top)
+	@$(call views_check,$(VIEWS_LAYOUT),$(VIEWS_LEVELS),$(VIEWS_CORNERS),$(VIEWS_OUT))
+
+# A copy of the partition's slow view with the late arc of bank_pop[0]
+# 20 ps later, and of its abstract with that pin moved one track east,
+# must both fail at that pin.
+check-views-selftest:
+	@rm -rf $(VIEWS_SELFTEST) && mkdir -p $(VIEWS_SELFTEST)/views
+	@python3 scripts/views_tamper.py --pin 'bank_pop[0]' \
+	  --liberty $(VIEWS_LAYOUT)/mklu_part/mklu_part_slow.lib $(VIEWS_SELFTEST)/views/mklu_part_slow.lib \
+	  --lef $(VIEWS_LAYOUT)/mklu_part/mklu_part.lef $(VIEWS_SELFTEST)/views/mklu_part.lef
+	@status=0; ($(call views_check,$(VIEWS_LAYOUT),mklu_part,slow,$(VIEWS_SELFTEST)/check,$(VIEWS_SELFTEST)/views/mklu_part_slow.lib,$(VIEWS_SELFTEST)/views/mklu_part.lef)) \
+	  > $(VIEWS_SELFTEST)/check.log || status=$$?; \
+	cat $(VIEWS_SELFTEST)/check.log; \
+	if [ $$status = 1 ] && grep -q '^FAIL  mklu_part slow setup: .* at bank_pop\[0\]' $(VIEWS_SELFTEST)/check.log \
+	   && grep -q '^FAIL  mklu_part lef: .*bank_pop\[0\]' $(VIEWS_SELFTEST)/check.log; then \
+	  echo "check-views-selftest: shifted arc and moved pin caught"; \
+	else echo "check-views-selftest: shifted arc or moved pin NOT caught (exit $$status)"; exit 1; fi
+
+.PHONY: check-views check-views-selftest
