@@ -103,19 +103,82 @@ Liberty            ``mklu_slow.lib``,                timing views at the slow, t
                    ``mklu_typical.lib``,             and fast corners, each written in a
                    ``mklu_fast.lib``                 session of its own corner
 netlist            ``final.v``                       gate netlist, scan chains stitched
-SPEF               ``final.spef``                    parasitics of the routed layout
+SPEF               ``final.spef``                    parasitics of the routed layout,
+                                                     one file for every corner, since
+                                                     the kit's extraction rules hold
+                                                     one RC corner
 SDC                ``mklu_func.sdc``,                constraints of the modes ``func``
                    ``mklu_shift.sdc``                and ``shift``
 conformance        ``conformance.rpt``               the report of section 7
 rule script        ``rules.tcl``                     the manufacturability rules
 =================  ================================  ===================================
 
-The kit has one set of extraction rules, so one SPEF serves every corner.
 The timing views are written from the constraints without their input
 driver, so the chip's own driver is timed once. The SRAM macros have
 typical-only timing views, so the unit's timing views rest on a derated
 estimate for their arcs. The SRAM macros have no drawn layout in the kit,
 so the GDS holds them as empty cells, which the foundry's view replaces.
+
+The setup and hold checks of a timing view hold the level's derates, and
+its delay arcs are written without them. A chip that reads the view must
+derate its delay arcs as the unit's constraints do (0.95 early, 1.05 late)
+and leave its checks as written.
+
+4.1 View check
+--------------
+
+``make check-views`` reads the views of each level as the chip would and
+holds them to the level's own layout. The abstract must have the size of
+the die and, for every port of the routed database, exactly one pin on the
+same layer with the same rectangle. Each corner's timing view is the only
+cell of a wrapper, which is timed under the level's port constraints and
+compared with the routed netlist on its extracted parasitics, with the
+partitions' views of that corner at the top. A budget that counts from a
+reference register is counted from the clock port in the wrapper, with that
+register's clock arrival added. The netlist is timed without removal of
+common clock pessimism, which the view cannot see. At every port the worst
+setup and hold slack of the two must agree within 3.0 ps, and a port that is
+timed on one side only fails. ``make check-views-selftest`` shows the check
+failing on a view with one arc 20 ps late and on an abstract with one pin
+moved by one track.
+
+The tolerance is set from run r46. Apart from the two groups of top ports
+below, the largest difference at any port, level and corner was 2.08 ps,
+and hold never differed by more than 0.68 ps. The tolerance leaves about
+1 ps over that, which is 0.4% of the ``core_clk`` period, while an arc
+shifted by 20 ps reads as 21.5 ps. The table below gives the worst
+difference of each level and corner on the views of run r46, as the
+view's slack less the netlist's, with the port where it occurs. The last
+column is the largest removal of common clock pessimism at an output that
+the view gives up against the level's sign-off.
+
+===============  =========  ===============================  ===============================  ==========  ========
+Level            Corner     Setup                            Hold                             Given up    Result
+===============  =========  ===============================  ===============================  ==========  ========
+``mklu_part``    slow       +2.08 ps ``lane_in_key[0]``      -0.29 ps ``scan_out[0]``         26.1 ps     pass
+``mklu_part``    typical    +1.32 ps ``lane_in_key[29]``     -0.22 ps ``val_rd_data[109]``    23.4 ps     pass
+``mklu_part``    fast       +1.62 ps ``lane_in_key[29]``     -0.17 ps ``val_rd_data[63]``     12.7 ps     pass
+``mklu``         slow       -1.35 ps ``m_res_tdata[323]``    -0.68 ps ``scan_out[47]``        61.5 ps     fail
+``mklu``         typical    -0.82 ps ``scan_out[39]``        -0.55 ps ``scan_out[24]``        34.7 ps     fail
+``mklu``         fast       -0.77 ps ``scan_out[9]``         -0.51 ps ``scan_out[0]``         48.2 ps     fail
+===============  =========  ===============================  ===============================  ==========  ========
+
+Both abstracts pass. The top's timing views fail at every corner on the two
+groups of ports in the table below, which are left out of the setup column
+above. The AXI4-Lite ports are timed against ``cfg_clk_out`` at half the
+``core_clk`` rate, but the view relates their arcs to ``core_clk``, so a
+chip that times the view allows them one core period (740.7 ps) less for
+setup. The resets are bounded by a maximum delay that ignores the clock
+latency, but the view's checks on them hold the latency of their
+synchronizers, so the view gives them that much more. Both remain open.
+
+==================  ============  ============  ============
+Ports               slow          typical       fast
+==================  ============  ============  ============
+``s_axil_*``        -741.73 ps    -741.47 ps    -741.27 ps
+``core_rst_n``      +488.61 ps    +381.73 ps    +323.49 ps
+``cfg_rst_n``       +482.14 ps    +345.11 ps    +266.66 ps
+==================  ============  ============  ============
 
 5 Port budgets and pins
 =======================
