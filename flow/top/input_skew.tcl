@@ -8,11 +8,13 @@
 # whose worst setup path starts at an input port and comes within the
 # margin takes its clock through one delay buffer off its leaf net, where
 # the paths that it launches have the slack to give, and its clock stays
-# within 25 ps of the mean arrival, the sign-off's bound on port registers
-# being 30 ps.
+# within 36 ps of the mean arrival. The sign-off's bound on port registers
+# is 37 ps (5% of the period) from a mean that came 2.3 ps after the flow's
+# (run r46), and the buffer added 27 to 34 ps at the slow corner there, so
+# the step counts 34.
 set skew_margin 10.0
-set skew_cost   25.0
-set skew_bound  25.0
+set skew_cost   34.0
+set skew_bound  36.0
 set skew_cell   BUFx4_ASAP7_75t_L
 set skew_fanout 6
 
@@ -23,7 +25,11 @@ with_output_to_variable text {
   report_checks -path_delay max -group_path_count 500 -endpoint_path_count 1 \
     -slack_max $skew_margin -format short
 }
-set paths [regexp -all -inline -line {^Startpoint: (\S+) \(([^)]*)\)\nEndpoint: (\S+)} $text]
+set paths [regexp -all -inline -line {^Startpoint: (\S+)\s+\(([^)]*)\)\nEndpoint: (\S+)} $text]
+set reported [regexp -all -line {^Startpoint:} $text]
+if {$reported != [llength $paths] / 4} {
+  error "input_skew: read [expr {[llength $paths] / 4}] of $reported reported paths"
+}
 
 set skewed [dict create]
 foreach {all start kind end} $paths {

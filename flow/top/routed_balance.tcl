@@ -66,9 +66,19 @@ dict for {name group} $groups {
   dict set arrivals $name [group_arrival {*}$group]
 }
 set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+# A partition column rounds down, so that the partitions are never clocked
+# after the taps. Their outputs cross the spine to the crossbars and the
+# reorder buffer, the paths with the least setup margin at the slow corner,
+# and one column held 5 ps past the target failed sign-off there by 1.9 ps
+# (run r46), while paths into the partitions had 19 ps or more.
 set held 0
 dict for {name arrival} $arrivals {
-  set count [expr {int(floor(($target - $arrival) / $delay_step + 0.5))}]
+  set steps [expr {($target - $arrival) / $delay_step}]
+  if {[lindex [dict get $groups $name] 1] eq "partition"} {
+    set count [expr {int(floor($steps))}]
+  } else {
+    set count [expr {int(floor($steps + 0.5))}]
+  }
   puts [format "routed_balance: %-24s %6.1f ps, %d delay buffers" $name $arrival $count]
   if {$count > 0} {
     hold_back ${name}_routed [lindex [dict get $groups $name] 0] $count
