@@ -170,7 +170,11 @@ above. The AXI4-Lite ports are timed against ``cfg_clk_out`` at half the
 chip that times the view allows them one core period (740.7 ps) less for
 setup. The resets are bounded by a maximum delay that ignores the clock
 latency, but the view's checks on them hold the latency of their
-synchronizers, so the view gives them that much more. Both remain open.
+synchronizers, so the view gives them that much more. Both remain open in
+the views. Until they are mended, the chip times the AXI4-Lite ports and
+the two resets from the netlist and SPEF of the top under its own
+constraints (section 5), not from the timing view. This use has not been
+tried at chip level.
 
 ==================  ============  ============  ============
 Ports               slow          typical       fast
