@@ -14,17 +14,17 @@ aggregator and its southwest corner at the end of the chip's clock spine.
 at the southwest corner. The insertion delay and skew budgets of the unit,
 which balance it with the other pipelines, are given in the Specification,
 section 5.6. The table below gives the unit's figures read flat across both
-levels on extracted wires (``make flat-timing``, run r46). The chip's spine
+levels on extracted wires (``make flat-timing``, run r47). The chip's spine
 should deliver the edge at the same time to every unit's clock pin, since
 each unit's registers are balanced behind it to the mean given.
 
 ==================  =================  ==============  ==========  ===============
 Clock, mode         Corner             Mean arrival    Skew        Insertion
 ==================  =================  ==============  ==========  ===============
-``core_clk``        slow               536.3 ps        49.1 ps     605.8 ps
-``core_clk``        fast               344.1 ps        56.7 ps     401.3 ps
-``scan_clk``        slow               548.3 ps        49.1 ps     618.7 ps
-``scan_clk``        fast               352.9 ps        56.7 ps     410.8 ps
+``core_clk``        slow               527.8 ps        71.0 ps     608.6 ps
+``core_clk``        fast               339.3 ps        67.2 ps     401.3 ps
+``scan_clk``        slow               539.9 ps        71.0 ps     621.5 ps
+``scan_clk``        fast               348.3 ps        67.2 ps     410.8 ps
 ==================  =================  ==============  ==========  ===============
 
 The mean arrival is taken over the 73,084 core registers of the unit, each
@@ -142,14 +142,14 @@ timed on one side only fails. ``make check-views-selftest`` shows the check
 failing on a view with one arc 20 ps late and on an abstract with one pin
 moved by one track.
 
-The tolerance is set from run r46. Apart from the two groups of top ports
+The tolerance was set from run r46. Apart from the two groups of top ports
 below, the largest difference at any port, level and corner was 2.08 ps,
 and hold never differed by more than 0.68 ps. The tolerance leaves about
 1 ps over that, which is 0.4% of the ``core_clk`` period, while an arc
 shifted by 20 ps reads as 21.5 ps. The table below gives the worst
-difference of each level and corner on the views of run r46, as the
+difference of each level and corner on the views of run r47, as the
 view's slack less the netlist's, with the port where it occurs. The last
-column is the largest removal of common clock pessimism at an output that
+column is the largest removal of common clock pessimism at a port that
 the view gives up against the level's sign-off.
 
 ===============  =========  ===============================  ===============================  ==========  ========
@@ -158,9 +158,9 @@ Level            Corner     Setup                            Hold               
 ``mklu_part``    slow       +2.08 ps ``lane_in_key[0]``      -0.29 ps ``scan_out[0]``         26.1 ps     pass
 ``mklu_part``    typical    +1.32 ps ``lane_in_key[29]``     -0.22 ps ``val_rd_data[109]``    23.4 ps     pass
 ``mklu_part``    fast       +1.62 ps ``lane_in_key[29]``     -0.17 ps ``val_rd_data[63]``     12.7 ps     pass
-``mklu``         slow       -1.35 ps ``m_res_tdata[323]``    -0.68 ps ``scan_out[47]``        61.5 ps     fail
-``mklu``         typical    -0.82 ps ``scan_out[39]``        -0.55 ps ``scan_out[24]``        34.7 ps     fail
-``mklu``         fast       -0.77 ps ``scan_out[9]``         -0.51 ps ``scan_out[0]``         48.2 ps     fail
+``mklu``         slow       -1.34 ps ``m_res_tdata[384]``    -0.68 ps ``scan_out[47]``        45.8 ps     fail
+``mklu``         typical    -0.82 ps ``scan_out[39]``        -0.56 ps ``scan_out[24]``        51.0 ps     fail
+``mklu``         fast       -0.76 ps ``scan_out[9]``         -0.52 ps ``scan_out[0]``         30.2 ps     fail
 ===============  =========  ===============================  ===============================  ==========  ========
 
 Both abstracts pass. The top's timing views fail at every corner on the two
@@ -179,9 +179,9 @@ tried at chip level.
 ==================  ============  ============  ============
 Ports               slow          typical       fast
 ==================  ============  ============  ============
-``s_axil_*``        -741.73 ps    -741.47 ps    -741.27 ps
-``core_rst_n``      +488.61 ps    +381.73 ps    +323.49 ps
-``cfg_rst_n``       +482.14 ps    +345.11 ps    +266.66 ps
+``s_axil_*``        -741.73 ps    -741.46 ps    -741.27 ps
+``core_rst_n``      +488.61 ps    +381.73 ps    +323.50 ps
+``cfg_rst_n``       +483.13 ps    +345.80 ps    +267.07 ps
 ==================  ============  ============  ============
 
 5 Port budgets and pins
@@ -208,18 +208,18 @@ Ports                                   Pins                                    
 
 The table below gives the worst slack of each port group against these
 budgets in ``func`` mode, setup at the slow corner and hold at the fast
-corner, as the flow's final stage reads it on extracted wires (run r46).
+corner, as the flow's final stage reads it on extracted wires (run r47).
 The core budgets count from the register nearest the mean clock arrival at
 each corner, the AXI4-Lite budgets from ``cfg_clk_out``.
 
 ==================  ===============  ===============  ===============  ===============
 Ports               Input setup      Input hold       Output setup     Output hold
 ==================  ===============  ===============  ===============  ===============
-``s_key_*``         +1.8 ps          +18.2 ps         +52.7 ps         +77.0 ps
-``s_val_*``         +9.5 ps          +24.9 ps         +73.8 ps         +42.9 ps
-``s_off_*``         +4.1 ps          +19.2 ps         +36.5 ps         +64.2 ps
-``m_res_*``         +6.7 ps          +15.5 ps         +17.9 ps         +26.3 ps
-``s_axil_*``        +230.9 ps        +12.2 ps         +130.8 ps        +106.8 ps
+``s_key_*``         +0.5 ps          +20.3 ps         +66.5 ps         +82.5 ps
+``s_val_*``         +17.6 ps         +24.1 ps         +87.4 ps         +48.5 ps
+``s_off_*``         +4.6 ps          +13.4 ps         +50.4 ps         +69.8 ps
+``m_res_*``         +6.7 ps          +15.2 ps         +20.4 ps         +19.9 ps
+``s_axil_*``        +232.0 ps        +11.3 ps         +130.4 ps        +107.4 ps
 ==================  ===============  ===============  ===============  ===============
 
 In ``shift`` mode each port other than the clocks and resets has 30% of the
