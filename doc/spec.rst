@@ -490,35 +490,47 @@ latest group. A partition's registers count at its clock pin plus the middle
 of the earliest and latest tree delay that its timing view gives. The table
 below gives the mean arrival of each group of registers read flat at the
 slow corner in ``func``, before the balance (run r38), after it (run r44),
-and after the balance on routed wires described below (run r46).
+after the balance on routed wires described below (run r46), and with the
+partitions rounded down (run r47).
 
-==================================  ==========  ==========  ==========
-Registers (count)                   Run r38     Run r44     Run r46
-==================================  ==========  ==========  ==========
-top, unpack and result packer       468.7 ps    520.3 ps    532.9 ps
-top, all (20,650)                   468.8 ps    523.7 ps    534.4 ps
-partitions (52,434)                 511.5 ps    503.7 ps    537.0 ps
-all core registers (73,084)         499.5 ps    509.4 ps    536.3 ps
-==================================  ==========  ==========  ==========
+==================================  ==========  ==========  ==========  ==========
+Registers (count)                   Run r38     Run r44     Run r46     Run r47
+==================================  ==========  ==========  ==========  ==========
+top, unpack and result packer       468.7 ps    520.3 ps    532.9 ps    532.9 ps
+top, all (20,650)                   468.8 ps    523.7 ps    534.4 ps    534.4 ps
+partitions (52,434)                 511.5 ps    503.7 ps    537.0 ps    525.3 ps
+all core registers (73,084)         499.5 ps    509.4 ps    536.3 ps    527.8 ps
+==================================  ==========  ==========  ==========  ==========
 
 The balance at the clock tree stage works on placement estimates. Once
 routed, the partitions' registers came 20 ps before the top's and the west
 taps up to 26 ps before the east ones (run r44). A stage after detailed
 routing therefore measures the same groups on extracted wires and holds
-them back again by whole delay buffers, towards the latest group (run r46:
-13 groups, 16 buffers). At the fast corner the delay buffers give less than
-the partitions' own trees, and the partitions' registers come 14 ps before
-the top's (340.2 ps against 353.8 ps).
+them back again by whole delay buffers, towards the latest group. A tap
+or the ``cfg_clk`` tree takes the nearest whole count. A column of
+partitions takes the count rounded down, so that it is never clocked after
+the taps: every partition output ends on a register of the top, and these
+paths have the least setup margin at the slow corner. With the count
+rounded to the nearest, one column came 5 ps after the target and a tap
+that it sends to 9 ps before it, and sign-off missed setup on that path by
+1.9 ps (run r46). Run r47 holds 13 groups back by 14 buffers, and the
+partitions' registers come 9 ps before the top's at the slow corner. At the
+fast corner the delay buffers give less than the partitions' own trees, and
+they come 20 ps before the top's (333.7 ps against 353.8 ps). The mean over
+all registers is then 14.5 ps earlier than the top's at the fast corner, and
+flat timing, which counts the input budgets from it, misses hold by 1.4 ps
+on one input register (listed as open).
 
 Input registers whose setup path still comes within 10 ps of its limit
-take their clock through one more buffer off their leaf net, about 30 ps
-at the slow corner, where the paths that they launch have 35 ps to give and
-their clock stays within 25 ps of the mean (run r46: 93 registers). The
-sign-off's bound on registers of port paths is 30 ps from the mean.
+take their clock through one more buffer off their leaf net, 27 to 34 ps
+at the slow corner, where the paths that they launch have 44 ps to give and
+their clock stays within 36 ps of the mean (run r47: 94 registers behind 49
+buffers). The sign-off's bound on registers of port paths is 37 ps (5% of
+the period) from the mean.
 
 The table below gives the insertion delay and skew read flat across both
 levels on extracted wires, with each partition's own tree and parasitics
-(run r46). Skew counts every register and macro clock pin of the domain,
+(run r47). Skew counts every register and macro clock pin of the domain,
 except clock gates and the divider register. The divider register is
 clocked from the trunk's root on purpose, so that ``cfg_clk`` starts early,
 and its arrival is part of the insertion delay behind the divider.
@@ -526,12 +538,12 @@ and its arrival is part of the insertion delay behind the divider.
 ===========================  ================  ================
 Clock, corner                Insertion         Skew
 ===========================  ================  ================
-``core_clk``, slow           605.8 ps          49.1 ps
-``core_clk``, fast           401.3 ps          56.7 ps
-``scan_clk``, slow           618.7 ps          49.1 ps
-``scan_clk``, fast           410.8 ps          56.7 ps
-behind the divider, slow     612.9 ps          12.9 ps
-behind the divider, fast     340.6 ps          7.9 ps
+``core_clk``, slow           608.6 ps          71.0 ps
+``core_clk``, fast           401.3 ps          67.2 ps
+``scan_clk``, slow           621.5 ps          71.0 ps
+``scan_clk``, fast           410.8 ps          67.2 ps
+behind the divider, slow     608.3 ps          12.9 ps
+behind the divider, fast     338.3 ps          7.9 ps
 ===========================  ================  ================
 
 The insertion delay and the skew meet their limits in both modes at both
