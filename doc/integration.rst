@@ -222,6 +222,15 @@ Ports               Input setup      Input hold       Output setup     Output ho
 ``s_axil_*``        +232.0 ps        +11.3 ps         +130.4 ps        +107.4 ps
 ==================  ===============  ===============  ===============  ===============
 
+The AXI4-Lite ports are timed against ``cfg_clk_out``, whose rising edge
+leaves the unit 376.3 ps after the ``core_clk`` edge at its pin at the slow
+corner and 206.0 ps after it at the fast corner (run r47, late arrival). The
+master has 600 ps of the 1,481.4 ps ``cfg_clk_out`` period for each
+direction, counted from that pin's edge: its outputs must be valid 600 ps
+after the edge at the latest and held past it, and the unit's outputs are
+valid 600 ps before the next edge. With these budgets the unit meets
+AXI4-Lite setup and hold with the margins in the table above.
+
 In ``shift`` mode each port other than the clocks and resets has 30% of the
 10 ns ``scan_clk`` period (3 ns). The resets are asynchronous. Their wire to
 the first synchronizer stages is bounded at one ``core_clk`` period, and
