@@ -234,13 +234,14 @@ The sustained workload loads 4,096 random keys, then probes with keys of
 which half are loaded keys and half are absent, in rows of 1 to 16 entries
 drawn uniformly. It must sustain two-thirds of the peak, which is 8,000
 entries per 1,000 cycles. The testbench measures 8,982 entries per 1,000
-cycles on this workload (``FIGURE entries_per_kcycle``).
+cycles on this workload (``FIGURE entries_per_kcycle``, as recorded by the
+sign-off of run r46).
 
 Cancels pass between the partitions on one channel, and each partition has
 it once every six cycles. A stream whose duplicates all fall in the lanes
 of one partition is therefore bound to one cancel per six cycles. With one
-duplicate pair in lanes 0 and 1 of every one-beat row, about 2,200 entries
-per 1,000 cycles are reached.
+duplicate pair in lanes 0 and 1 of every one-beat row, the probes of the
+Design Review (R17) reached 2,209 entries per 1,000 cycles.
 
 The latency below holds for a probe beat in which no two keys share a bank,
 with the pipeline otherwise empty and ``m_res_tready`` high. All responses
@@ -255,10 +256,11 @@ cycles after the beat's acceptance.
 
 The testbench times every contention-free beat of its latency run and
 measures 24 cycles to the first result beat and 16 cycles to the last
-response (``FIGURE probe_latency_cycles``, the worst beat). The reorder
-buffer cannot be seen at the ports, so the response time is taken as the
-transfer of the first result beat less the eight edges from the last
-response to the result port (Microarchitecture, section 1).
+response (``FIGURE probe_latency_cycles``, the worst beat, as recorded by
+the sign-off of run r46). The reorder buffer cannot be seen at the ports, so
+the response time is taken as the transfer of the first result beat less
+the eight edges from the last response to the result port
+(Microarchitecture, section 1).
 
 4 Size
 ======
