@@ -266,7 +266,8 @@ the eight edges from the last response to the result port
 ======
 
 The table below gives the sizes measured at synthesis beside the plan's
-first estimates. The first synthesis is shown beside the one at RTL freeze,
+first estimates. The first synthesis (run r09 for the top) is shown beside
+the one at RTL freeze (run r29 for the top, run r33 for the partition),
 after the reorder buffer's lane columns moved into the partitions (Design
 Review, R16). The cell ceilings of the sign-off limits are twice the
 figures at RTL freeze.
@@ -421,14 +422,15 @@ straps on those layers are groups of four minimum-width wires (VDD, VSS,
 VDD, VSS). The partition's grid has rails on M1 and M2 and 0.12 um straps on
 M5 at a pitch of 5.4 um. Its supply pins are narrow M6 groups every 40
 tracks (2.56 um), which the M5 straps reach with two cuts. Each register
-file draws about 13.4 mA, so every SRAM gets narrow M5 straps of alternate
-nets every 0.48 um, which cross its M4 supply bars with a via at each
-crossing and stay 2.16 um clear of its pin edge, and one more M6 group in
-every 80 tracks. The top adds narrow straps on M6 in the spine and in every
+file draws about 13.4 mA (run r26), so every SRAM gets narrow M5 straps of
+alternate nets every 0.48 um, which cross its M4 supply bars with a via at
+each crossing and stay 2.16 um clear of its pin edge, and one more M6 group
+in every 80 tracks. The top adds narrow straps on M6 in the spine and in every
 channel beside the partitions, narrow straps on M7 over the whole die, and
 wide straps of 0.48 um on M8 and M9 at a pitch of 10.24 um. Its supply pins
 are on M9. Without M6 in the channels, the southwest channel's cells reached
-M7 only through M5 straps running to the spine, and their drop was 3.75%.
+M7 only through M5 straps running to the spine, and their drop was 3.75%
+(sign-off of run r36).
 
 5.6 Clocks
 ----------
