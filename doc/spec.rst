@@ -474,8 +474,8 @@ The top's trunk is placed by script. It runs from a root buffer at the clock
 mux to the middle of the spine on M5 to M7 and splits there into a balanced
 tree of 16 taps (eight columns and two rows of BUFx16f buffers). The tree
 builder grows only the leaf trees below the taps. Each column of partition
-clock pins has its own branch, which reaches the pins about 230 ps ahead of
-the top's registers, the insertion of the partition's own tree. The divider
+clock pins has its own branch, which reaches the pins ahead of the top's
+registers by the insertion of the partition's own tree. The divider
 register is clocked from the root. In shift mode ``scan_clk`` reaches the
 ``cfg_clk`` registers through their own mux, and a delay chain there holds
 it back by the length of the trunk. Inside a partition every clock gate has
@@ -517,20 +517,24 @@ the taps: every partition output ends on a register of the top, and these
 paths have the least setup margin at the slow corner. With the count
 rounded to the nearest, one column came 5 ps after the target and a tap
 that it sends to 9 ps before it, and sign-off missed setup on that path by
-1.9 ps (run r46). Run r47 holds 13 groups back by 14 buffers, and the
-partitions' registers come 9 ps before the top's at the slow corner. At the
-fast corner the delay buffers give less than the partitions' own trees, and
-they come 20 ps before the top's (333.7 ps against 353.8 ps). The mean over
-all registers is then 14.5 ps earlier than the top's at the fast corner, and
-flat timing, which counts the input budgets from it, misses hold by 1.4 ps
-on one input register (listed as open).
+1.9 ps (run r46). Run r47 holds 13 groups back by 14 buffers, one of them
+on each column of partitions, and the partitions' registers come 9 ps
+before the top's at the slow corner. Its partial sign-off passes that path,
+with the worst setup slack at +1.9 ps and the worst hold slack at +3.5 ps
+in both modes at every corner. At the fast corner the delay buffers give
+less than the partitions' own trees, and they come 20 ps before the top's
+(333.7 ps against 353.8 ps). The mean over all registers is then 14.5 ps
+earlier than the top's at the fast corner, and flat timing, which counts
+the input budgets from it, misses hold by 1.4 ps on one input register
+(run r47, listed as open).
 
 Input registers whose setup path still comes within 10 ps of its limit
-take their clock through one more buffer off their leaf net, 27 to 34 ps
-at the slow corner, where the paths that they launch have 44 ps to give and
-their clock stays within 36 ps of the mean (run r47: 94 registers behind 49
-buffers). The sign-off's bound on registers of port paths is 37 ps (5% of
-the period) from the mean.
+take their clock through one more buffer off their leaf net, which the flow
+counts as 34 ps. A register is moved only where the paths that it launches
+have 44 ps to give and its clock stays within 36 ps of the flow's mean
+arrival. In run r47, 94 registers are behind 49 buffers, which add 26.8 to
+33.6 ps at the slow corner (29.8 ps on average). The sign-off's bound on
+registers of port paths is 37 ps (5% of the period) from its own mean.
 
 The table below gives the insertion delay and skew read flat across both
 levels on extracted wires, with each partition's own tree and parasitics
