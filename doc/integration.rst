@@ -53,11 +53,11 @@ in a known phase. They can then be released in either order.
 
 A release of ``core_rst_n`` starts a table clear of about 130 cycles, and the
 build table must be loaded again after each core reset. The stream ports
-accept nothing until the clear is done. The AXI4-Lite ports accept a transfer
-from the second rising edge of ``cfg_clk_out`` after ``cfg_rst_n`` is
-released. What each reset alone does is given in the Specification,
-section 2, and the ports during and after a reset in the Interfaces,
-section 3.
+accept nothing until the clear is done. The AXI4-Lite readies rise after the
+second rising edge of ``cfg_clk_out`` after ``cfg_rst_n`` is released, so
+the first transfer is taken at the third. What each reset alone does is
+given in the Specification, section 2, and the ports during and after a
+reset in the Interfaces, section 3.
 
 3 Scan
 ======
