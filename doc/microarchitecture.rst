@@ -6,9 +6,10 @@ MKLU Map-Key Lookup Unit: Microarchitecture
 ==========
 
 Cycle numbers count rising edges of ``core_clk`` from the edge ``E0`` at
-which the later of a key beat and its value beat is accepted. ``Ek`` names the edge at which a register is
-loaded, and its output is valid in the cycle after it. The table gives the path
-of one probe entry with no contention.
+which the later of a key beat and its value beat is accepted. ``Ek`` names
+the edge at which a register is loaded, and its output is valid in the cycle
+after it. The table below gives the path of one probe entry with no
+contention.
 
 =====  ==========  ==============================================================
 Edge   Level       Register loaded
@@ -489,9 +490,11 @@ reorder buffer, resolver and result port are empty, and no clear runs. A
 waiting clear starts there, and a mode or seed change is taken at the first
 idle point without a waiting clear.
 
-``cfg_clk`` is a divide-by-two register on ``core_clk`` followed by a buffer,
-forwarded to ``cfg_clk_out``. Two clock mux wrappers, each a kit inverter
-and AO22 cell, select ``scan_clk`` for both domains when ``test_mode`` is 1.
+``cfg_clk`` is a divide-by-two register on ``core_clk`` followed by a buffer.
+Two clock mux wrappers, each a kit inverter and AO22 cell, select
+``scan_clk`` for both domains when ``test_mode`` is 1. A third one forwards
+the divider's output to ``cfg_clk_out``, or ``scan_clk`` in test mode, so
+that the ``cfg_clk`` tree's root net drives registers only.
 The core reset is synchronized into ``core_clk``, and the register reset into
 both ``cfg_clk`` and ``core_clk``. The divider is reset while both
 synchronized resets in ``core_clk`` are asserted. The synchronized core reset
