@@ -115,12 +115,12 @@ pipeline model found no fault beyond those listed.
        AXI4-Lite enter.
      - medium
      - A channel of at most 12 um between the west die edge and the
-       southwest partition holds the registers, divider, clock mux, reset
+       southwest partition holds the registers, divider, clock muxes, reset
        synchronizers and clock root. The longer root is counted in the
        insertion delay budget.
-     - fixed in the first top floorplan (west channel 10.368 um), clock
-       latency open until the clock tree is built
-     - first top floorplan picture and its clock latency report
+     - fixed (Specification, 5.3 and 5.6), with a west channel of
+       11.232 um, and the insertion delay within its budget in run r47
+     - flat timing of run r47
    * - R10
      - With each lane offering only its queue head and a credit lag of two
        or three cycles, the scheduler reaches 8.25 to 9.1 entries per cycle
@@ -129,8 +129,8 @@ pipeline model found no fault beyond those listed.
      - Each lane offers its two oldest requests, which is estimated at 9.4
        to 9.7 entries per cycle.
      - fixed (Microarchitecture, 3.3)
-     - ``+test=workload`` (``FIGURE entries_per_kcycle``), measured 8,928
-       entries per 1,000 cycles
+     - ``+test=workload`` (``FIGURE entries_per_kcycle``), measured 8,982
+       entries per 1,000 cycles by the sign-off of run r46
    * - R11
      - In a row of more than 128 beats, K at beat 0 lane 3 is emitted in
        part. The next K, at beat 128 lane 2, carries cancel(0, 3), whose
@@ -170,7 +170,7 @@ pipeline model found no fault beyond those listed.
      - medium
      - ``s_off_tlast`` marks the offset beat with the last offsets of a
        probe, and that beat may carry none.
-     - fixed (Specification, 1.3, Interfaces, 1)
+     - fixed (Specification, 1.3, Interfaces, 1.2)
      - ``+test=empty_rows``
    * - R15
      - Pacing load grants alone does not keep a read and a write off the
@@ -193,7 +193,8 @@ pipeline model found no fault beyond those listed.
        one shared channel that the partitions take in turn. The top falls
        to 114,800 cells and the partition grows to 24,600.
      - fixed (Microarchitecture, 2.5, 3.5)
-     - all runs, with latency 24 and 8,928 entries per 1,000 cycles
+     - all runs, with latency 24 and 8,928 entries per 1,000 cycles in
+       run r20
    * - R17
      - A partition has the cancel channel once every six cycles, even when
        the others have nothing to send. A probe of one-beat rows with one
