@@ -183,10 +183,10 @@ pipeline model found no fault beyond those listed.
      - fixed (Microarchitecture, 2.3)
      - bank pipeline model, ``+test=load_bucket``
    * - R16
-     - The top held 179,900 cells against the plan's 38,000 to 65,000, and
-       a level that large does not fit the sign-off machine (about 110,000
-       cells a level). The reorder buffer alone was 61,600 cells, mostly
-       per-lane state of 384 entries.
+     - The top held 179,900 cells (run r09) against the plan's 38,000 to
+       65,000, and a level that large does not fit the sign-off machine
+       (about 110,000 cells a level). The reorder buffer alone was 61,600
+       cells, mostly per-lane state of 384 entries.
      - high
      - The reorder buffer's lane columns move into the partitions, and the
        top keeps the per-beat state. Cancels cross between partitions on
