@@ -187,10 +187,11 @@ Ports               slow          typical       fast
 5 Port budgets and pins
 =======================
 
-Each budget below is the part of the clock period that is used outside the
-unit. It is counted from the mean arrival of the clock at the unit's
-registers and applies to inputs and outputs alike. Inputs are timed with a
-``BUFx4`` driver and outputs with a 5 fF load, 10 fF on ``m_res_*``.
+The table below gives the pins and the budget of each port group. A budget
+is the part of the clock period that is used outside the unit. It is
+counted from the mean arrival of the clock at the unit's registers and
+applies to inputs and outputs alike. Inputs are timed with a ``BUFx4``
+driver and outputs with a 5 fF load, 10 fF on ``m_res_*``.
 
 ======================================  ========================================  ===========  ==============
 Ports                                   Pins                                      Clock        Budget
