@@ -59,3 +59,7 @@ r44,af0f9c1,mklu_part,whole sign-off with --record (layout of r41),+1.61,,+11.13
 r46,93525ab,mklu_part,whole sign-off with --record (layout of r41; GDS merged without timestamps),+1.61,,+11.13,0,0,15109,SIGNOFF PASS: 28 passed; figures written equal the earlier ones; the partition's stages ran again on the new scripts and gave the same GDS; runs/r46_mklu_part_signoff.txt
 r46,79f959b,mklu,final (tree balanced again on routed wires; port references by corner; input skew),+1.78,0,+12.23,0,0,182157,routed balance held 13 groups back by 16 buffers; 93 input registers behind 45 skew buffers; flat slow func setup -0.3 ps on 2 input endpoints; flat fast func hold +8.2 ps; flat skew 49.1 ps slow 56.7 ps fast; insertion 605.8 ps func 618.7 ps shift; runs/r46_routed_balance.rst
 r46,c13c447,mklu,whole sign-off with --record (layout of r46),-1.9,-1.9,+4.2,0,0,182160,SIGNOFF FAIL: 27 passed (drc lvs clocks electrical routing bench 16/16 gatesim 24/24 mutants equiv ir 1.51% VDD 1.43% VSS power 658.2 mW); slack -1.9 ps on one partition-to-crossbar path; levels and record failed only on stale pending rows now removed; runs/r46_mklu_signoff.txt
+r47,084c35f,mklu,final (partition columns rounded down; input skew cost 34 ps bound 36 ps),+0.50,0,+11.29,0,0,182160,routed balance held 13 groups back by 14 buffers (one on each partition column); 94 input registers behind 49 skew buffers (26.8 to 33.6 ps); a first run with a 32 ps bound skewed 38 registers and read +0.09 ps; runs/r47_partition_launch.rst
+r47,084c35f,mklu,partial sign-off (slack only; layout of r47),+1.9,,+3.5,0,0,182160,slack passes in both modes at SS TT FF (885 s); the west partition to tap 15 path of r46 passes; only the stale pending row failed (removed in b51d2bc)
+r47,084c35f,mklu,flat timing (layout of r47),+2.6,,-1.4,0,0,182160,slow func setup +2.6 ps; fast func hold -1.4 ps on 1 endpoint (s_off_tdata[57] into slot_high[0][1]; listed); fast shift hold +2.9 ps; skew 71.0 ps slow 67.2 ps fast; insertion 608.6 ps func 621.5 ps shift
+r47,e1aa346,both,view check (make check-views; layout of r47),,,,,,,both abstracts pass; partition views within 2.08 ps setup and 0.29 ps hold at every corner; top views fail setup only on the AXI4-Lite ports (-741.7 ps; half-rate relation lost) and read the resets 267 to 489 ps optimistic; doc/integration.rst section 4.1
