@@ -1,5 +1,5 @@
 # ============================================================================
-# simulation.mk : scan shift and four-state runs with poppy
+# simulation.mk : scan shift, four-state and bench runs with poppy
 # ============================================================================
 
 BUILD       ?= build
@@ -112,3 +112,25 @@ four-state-fault: $(SIM_CELLS)
 	fi
 	grep -E 'unknown|four-state:' $(FOUR_STATE_FAULT_DIR)/sim.log
 	grep -q '^s_axil_awready: unknown' $(FOUR_STATE_FAULT_DIR)/sim.log
+
+# ----------------------------------------------------------------------------
+# Testbench runs
+# ----------------------------------------------------------------------------
+
+# bench-NAME runs the top's testbench with +test=NAME, apart from the
+# sign-off command. A run passes when poppy exits 0 and the bench prints
+# BENCH PASS. BENCH_RTL names a folder that stands in for rtl/, such as a
+# changed copy of the RTL.
+BENCH_RTL   ?= rtl
+BENCH_DIR   := $(SIM_DIR)/bench
+BENCH_FILES  = $(patsubst rtl/%,$(BENCH_RTL)/%,$(SIM_TOP_FILES)) \
+               $(shell $(SIM_PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
+BENCH_SCALE  = $(shell $(SIM_PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["timescale"])' design.json)
+
+bench-%: $(SIM_CELLS)
+	mkdir -p $(BENCH_DIR)
+	status=0; $(SIM) sim $(SIM_OPTIONS) --timescale $(BENCH_SCALE) $(SIM_CELLS) $(SIM_MACROS) $(BENCH_FILES) \
+	  --top mklu_tb +test=$* > $(BENCH_DIR)/$*.log 2>&1 || status=$$?; \
+	grep -E '^(BENCH|ERROR|STATUS read|test )' $(BENCH_DIR)/$*.log || true; \
+	echo "bench $*: poppy exit $$status, log $(BENCH_DIR)/$*.log"; \
+	test $$status = 0 && grep -q '^BENCH PASS' $(BENCH_DIR)/$*.log
