@@ -61,6 +61,7 @@ OP_LIMIT = 0x11
 OP_MODE_OPEN = 0x12
 OP_TEST_MODE = 0x13
 OP_CLEARED = 0x14
+OP_CLEAR_MODE = 0x15
 
 READY_ALWAYS = 0
 READY_RANDOM = 1
@@ -188,14 +189,22 @@ class Case:
         return OKAY
 
     def idle_point(self):
-        """The core takes mode, seed and a clear at an idle point."""
-        self.unit.load_mode = bool(self.ctrl_mode)
-        self.unit.seed = self.seed_register
+        """The core takes mode, seed and a clear at an idle point. A waiting
+        clear runs first, and the idle point after it comes at once when
+        nothing is in flight."""
+        self.take_clear()
+        self.take_change()
+
+    def take_clear(self):
         if self.clear_pending:
             self.unit.clear()
             self.clear_pending = False
             self.load_counters_known = True
             self.rejected_known = True
+
+    def take_change(self):
+        self.unit.load_mode = bool(self.ctrl_mode)
+        self.unit.seed = self.seed_register
 
     def register_values(self):
         unit = self.unit
@@ -271,6 +280,16 @@ class Case:
     def clear(self):
         self.write(ADDR_CTRL, self.ctrl_mode | 2)
         self.wait_idle()
+
+    def clear_first(self, tries=400):
+        """Reads STATUS while a clear waits or runs ahead of a change of mode
+        or seed, until the unit idles with the change taken."""
+        assert self.clear_pending
+        self.take_clear()
+        before = self.unit.load_mode
+        self.take_change()
+        self.op(OP_CLEAR_MODE, fields((int(before), 0, 1), (int(self.unit.load_mode), 1, 1),
+                                      (tries, 16, 16)))
 
     # -------------------------------------------------------------------------
     # Resets
@@ -1895,6 +1914,70 @@ def build_test_mode():
 
 
 # -----------------------------------------------------------------------------
+# Test 12: a clear waiting with a change of mode or seed
+# -----------------------------------------------------------------------------
+
+
+def build_mode_clear():
+    case = Case("mode_clear", 1212)
+    case.limit(20000)
+    common_start(case)
+    case.set_seed(case.rng.getrandbits(64))
+    small_load_probe(case, 24)
+    case.check_registers()
+
+    # MODE and CLEAR in one write while idle
+    case.scenario("mode clear")
+    case.write(ADDR_CTRL, 0x3)
+    case.clear_first()
+    case.check_registers()
+    keys = case.fresh_ids(36)
+    case.load(Case.pack(keys))
+    case.check_registers()
+
+    case.scenario("probe clear")
+    case.write(ADDR_CTRL, 0x2)
+    case.clear_first()
+    case.check_registers()
+    case.probe(Case.pack(keys), offsets_of([12, 24]))
+    case.check_registers()
+
+    # A seed written while idle is taken at once, so the seed and the clear
+    # are written behind a probe whose results are held back. No key is
+    # hashed between the clear and the change, so their order cannot be seen
+    # at the ports. Three keys of one bucket under the new seed then leave
+    # one rejected, which shows the seed in effect after the clear.
+    case.scenario("seed clear")
+    case.set_mode(True)
+    case.load(Case.pack(keys))
+    case.set_mode(False)
+    case.style(ready=READY_LOW)
+    beat_ids, offsets = random_probe(case, keys, 6)
+    case.probe(beat_ids, offsets, wait=False)
+    case.wait(drivers_only=True)
+    seed = case.rng.getrandbits(64)
+    case.write(ADDR_SEED_LO, seed & 0xFFFFFFFF)
+    case.write(ADDR_SEED_HI, seed >> 32)
+    case.write(ADDR_CTRL, 0x3)
+    case.read(ADDR_STATUS, STATUS_BUSY, STATUS_MODE | STATUS_BUSY | STATUS_CLEARING)
+    case.style()
+    case.clear_first()
+    case.wait()
+    case.check_registers()
+    assert case.unit.seed == seed and case.unit.load_mode
+
+    crowded = case.ids_where(3, bank=9, bucket=200)
+    others = case.fresh_ids(30)
+    case.load(Case.pack(crowded + others))
+    case.check_registers()
+    case.read(ADDR_STATUS, STATUS_MODE | STATUS_REJECTED)
+    case.set_mode(False)
+    case.probe(Case.pack(crowded + others + keys[:12]), offsets_of([3, 15, 27]))
+    case.check_registers()
+    return case
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 
@@ -1911,6 +1994,7 @@ BUILDERS = [
     build_registers,
     build_latency,
     build_test_mode,
+    build_mode_clear,
 ]
 
 

@@ -279,6 +279,19 @@ class CaseTest(unittest.TestCase):
         self.assertFalse(case.unit.load_mode)
         self.assertEqual(case.unit.inserted, 5)
 
+    def test_clear_runs_ahead_of_mode(self):
+        case = gen_cases.Case("check", 1)
+        case.unit.inserted = 5
+        case.unit.load_mode = True
+        case.ctrl_mode = 1
+        case.write(gen_cases.ADDR_CTRL, 0x2)
+        case.clear_first()
+        word = case.script[-1]
+        self.assertEqual(word >> 120, gen_cases.OP_CLEAR_MODE)
+        self.assertEqual((word & 1, word >> 1 & 1), (1, 0))
+        self.assertFalse(case.unit.load_mode)
+        self.assertEqual(case.unit.inserted, 0)
+
 
 class CaseFileTest(unittest.TestCase):
     def test_committed_cases_are_current(self):

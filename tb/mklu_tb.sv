@@ -275,6 +275,13 @@ module mklu_tb;
     if (errors >= 10) finish_run();
   endtask
 
+  // A breach of a rule that a run was written for also raises $error, so
+  // that the simulator exits non-zero.
+  task automatic fail_rule(input string section, input string message);
+    fail(message);
+    $error("Specification %s: %s", section, message);
+  endtask
+
   task automatic finish_run();
     $display("results: %0d rows, %0d pairs, %0d of them continued", total_rows, total_pairs,
              total_continued);
@@ -1159,6 +1166,71 @@ module mklu_tb;
       fail($sformatf("read beside a write returned %h", data));
   endtask
 
+  // STATUS read from a CTRL write that left a clear and a change of mode or
+  // seed waiting together, until the unit idles. The clear runs first, so
+  // MODE keeps the old mode in every read up to the end of the clear. The
+  // change is taken at the idle point after the clear, and a read or two
+  // may still show the old mode there before the new one.
+  task automatic clear_mode(input logic [127:0] op);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    logic mode_before;
+    logic mode_after;
+    int tries;
+    int reads;
+    int clearing_reads;
+    int early_reads;
+    bit clear_done;
+    bit settled;
+
+    mode_before = op[0];
+    mode_after = op[1];
+    tries = int'(op[31:16]);
+    reads = 0;
+    clearing_reads = 0;
+    early_reads = 0;
+    clear_done = 1'b0;
+    settled = 1'b0;
+
+    while (!settled && reads < tries) begin
+      axi_read(ADDR_STATUS, 0, data, response, aborted);
+      reads++;
+      if (aborted || response != RESP_OKAY) begin
+        fail($sformatf("read of STATUS failed, response %0d", response));
+        return;
+      end
+
+      if (data[2] && clear_done) begin
+        fail($sformatf("STATUS %h shows a second clear", data));
+        return;
+      end else if (data[2] || clearing_reads == 0) begin
+        if (data[2])
+          clearing_reads++;
+        if (data[0] != mode_before) begin
+          early_reads++;
+          if (early_reads == 1)
+            fail_rule("1.6", $sformatf("STATUS %h %s, MODE must stay %0d until the clear has finished",
+                                       data, data[2] ? "while the clear runs" : "before the clear ran",
+                                       mode_before));
+        end
+      end else begin
+        clear_done = 1'b1;
+        settled = data[1:0] == {1'b0, mode_after};
+      end
+    end
+
+    $display("STATUS read %0d times from the write, %0d during the clear, %0d with MODE %0d before its end, last %h",
+             reads, clearing_reads, early_reads, !mode_before, data);
+    if (clearing_reads == 0)
+      fail($sformatf("no STATUS read in %0d showed the clear running", reads));
+    else if (!clear_done)
+      fail($sformatf("clear still running after %0d STATUS reads", reads));
+    else if (!settled)
+      fail_rule("1.6", $sformatf("STATUS %h after the clear, MODE must become %0d once the unit idles",
+                                 data, mode_after));
+  endtask
+
   // ===========================================================================
   // Resets
   // ===========================================================================
@@ -1538,6 +1610,8 @@ module mklu_tb;
           while (axi_background || read_background) tick();
         OP_CLEARED:
           cleared(op);
+        OP_CLEAR_MODE:
+          clear_mode(op);
         OP_LIMIT:
           cycle_limit = longint'(op[31:0]);
         OP_MODE_OPEN:

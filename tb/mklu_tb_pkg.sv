@@ -83,6 +83,7 @@ package mklu_tb_pkg;
   localparam logic [7:0] OP_MODE_OPEN  = 8'h12;
   localparam logic [7:0] OP_TEST_MODE  = 8'h13;
   localparam logic [7:0] OP_CLEARED    = 8'h14;
+  localparam logic [7:0] OP_CLEAR_MODE = 8'h15;
 
   // result sink behaviour
   localparam logic [3:0] READY_ALWAYS = 4'd0;
