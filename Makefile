@@ -13,6 +13,7 @@ all: help
 
 help:
 	@echo "make test      RTL checks and the testbench under the sign-off command"
+	@echo "make test-mode-clear   the bench's run of a clear with a mode or seed change (fails on the current RTL)"
 	@echo "make early     constraint and tap checks of every level before routing"
 	@echo "make ci        what CI runs: test, early, flow at full size, equivalence, floorplan check"
 	@echo "make check-route-part  router violations and extracted slack of the routed partition"
@@ -46,6 +47,14 @@ test:
 
 mutants:
 	$(SIGNOFF) run signoff/mklu.toml --only mutants --out $(BUILD)/signoff/mklu.mutants
+
+# STATUS across a clear written together with a change of mode or seed. The
+# current RTL takes the change while the clear runs, so the run stays out of
+# the sign-off bench and fails until that is mended (Specification, section
+# 1.6).
+test-mode-clear: bench-mode_clear
+
+.PHONY: test-mode-clear
 
 # ----------------------------------------------------------------------------
 # constraints before routing
