@@ -579,6 +579,13 @@ emitted), resets at their minimum length (in two variants, one of them with
 a reset of the cfg_clk domain alone while idle, in a load and in a probe),
 registers, a latency run and a run in test mode.
 
+A thirteenth run, ``mode_clear``, writes CTRL with MODE and CLEAR together
+while the unit is idle, and reads STATUS until the clear has run. It checks
+the order of section 1.6, in which the clear runs first. The sign-off command
+takes at most twelve runs, so this one runs apart from it
+(``make test-mode-clear``). It fails on the current RTL, which takes the new
+mode while the clear runs (STATUS reads 0x7), and is listed as open.
+
 6.1 Resets
 ----------
 
