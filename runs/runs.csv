@@ -63,3 +63,7 @@ r47,084c35f,mklu,final (partition columns rounded down; input skew cost 34 ps bo
 r47,084c35f,mklu,partial sign-off (slack only; layout of r47),+1.9,,+3.5,0,0,182160,slack passes in both modes at SS TT FF (885 s); the west partition to tap 15 path of r46 passes; only the stale pending row failed (removed in b51d2bc)
 r47,084c35f,mklu,flat timing (layout of r47),+2.6,,-1.4,0,0,182160,slow func setup +2.6 ps; fast func hold -1.4 ps on 1 endpoint (s_off_tdata[57] into slot_high[0][1]; listed); fast shift hold +2.9 ps; skew 71.0 ps slow 67.2 ps fast; insertion 608.6 ps func 621.5 ps shift
 r47,e1aa346,both,view check (make check-views; layout of r47),,,,,,,both abstracts pass; partition views within 2.08 ps setup and 0.29 ps hold at every corner; top views fail setup only on the AXI4-Lite ports (-741.7 ps; half-rate relation lost) and read the resets 267 to 489 ps optimistic; doc/integration.rst section 4.1
+r47,b51d2bc,mklu_part,make signoff from a clean clone: whole sign-off with --record (layout of r41),+1.61,,+11.13,0,0,15109,SIGNOFF PASS: 27 passed; figures written to runs/signoff.csv; runs/r47_mklu_part_signoff.txt
+r47,b51d2bc,mklu,make signoff from a clean clone: whole sign-off with --record (layout of r47),+1.9,,+3.5,0,0,182157,SIGNOFF PASS: 28 passed (drc lvs clocks electrical routing slack ir 1.51% VDD 1.43% VSS power 658.2 mW bench 16/16 gatesim 24/24 mutants equiv levels goals); own checks pass except flat timing (fast func hold -1.4 ps; listed); 201 minutes in all; runs/r47_make_signoff.rst
+r47,b51d2bc,mklu_part,release run (signoff run --release; layout of r41),+1.61,,+11.13,0,0,15109,SIGNOFF PASS: 29 passed; runs/r47_mklu_part_release.txt
+r47,b51d2bc,mklu,release run (signoff run --release; layout of r47),,,,,,,ended by the kernel for lack of memory after 16 minutes beside the top's sign-off; passed lock size structure placement design crossings equiv coverage bench until then; not repeated
