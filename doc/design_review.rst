@@ -130,7 +130,7 @@ pipeline model found no fault beyond those listed.
        to 9.7 entries per cycle.
      - fixed (Microarchitecture, 3.3)
      - ``+test=workload`` (``FIGURE entries_per_kcycle``), measured 8,982
-       entries per 1,000 cycles by the sign-off of run r46
+       entries per 1,000 cycles by the sign-off of run r47
    * - R11
      - In a row of more than 128 beats, K at beat 0 lane 3 is emitted in
        part. The next K, at beat 128 lane 2, carries cancel(0, 3), whose

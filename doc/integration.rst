@@ -254,9 +254,9 @@ the top with each partition drawing the power of its own run.
 ============================  ==========  ==========  ==========  ============
 Level                         VDD         VSS         Share       Run
 ============================  ==========  ==========  ==========  ============
-top (``mklu``)                1.51%       1.43%       2%          r46
-partition (``mklu_part``)     0.66%       0.63%       1%          r41, r46
-sum along one path            2.17%       2.06%       3%          r46
+top (``mklu``)                1.51%       1.43%       2%          r47
+partition (``mklu_part``)     0.66%       0.63%       1%          r41, r47
+sum along one path            2.17%       2.06%       3%          r47
 ============================  ==========  ==========  ==========  ============
 
 Macro power is taken as 3.0 mW for each of the 12 ``fakeram_256x128`` and

@@ -235,7 +235,7 @@ which half are loaded keys and half are absent, in rows of 1 to 16 entries
 drawn uniformly. It must sustain two-thirds of the peak, which is 8,000
 entries per 1,000 cycles. The testbench measures 8,982 entries per 1,000
 cycles on this workload (``FIGURE entries_per_kcycle``, as recorded by the
-sign-off of run r46).
+sign-off of run r47).
 
 Cancels pass between the partitions on one channel, and each partition has
 it once every six cycles. A stream whose duplicates all fall in the lanes
@@ -257,7 +257,7 @@ cycles after the beat's acceptance.
 The testbench times every contention-free beat of its latency run and
 measures 24 cycles to the first result beat and 16 cycles to the last
 response (``FIGURE probe_latency_cycles``, the worst beat, as recorded by
-the sign-off of run r46). The reorder buffer cannot be seen at the ports, so
+the sign-off of run r47). The reorder buffer cannot be seen at the ports, so
 the response time is taken as the transfer of the first result beat less
 the eight edges from the last response to the result port
 (Microarchitecture, section 1).
