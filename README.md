@@ -142,8 +142,10 @@ the latest tap (run r47). CI passed from a clean clone with an empty HOME in
 Open, beside the items of the release above: the top's release run
 (`signoff run --release`) needs a run of its own, since two sign-off runs
 of the top do not fit in the machine's memory together. Mutants 8, 11, 12
-and 102 of the top and 91 of the partition survive: none changes a port in
-any state that the unit reaches, so no bench check catches them. The
+and 102 of the top and 91 of the partition survive. By a reading of the RTL
+(runs/r14_top_split.rst, runs/r34_top_repair.rst; neither proved nor
+simulated), none changes a port in any state that the unit reaches, so no
+bench check catches them. The
 16-cycle latency figure is derived from the first result beat, since the
 bench may not look inside the unit. The fix for `mode_clear` is known (the
 core must not take a change in the cycle in which a clear command arrives),
