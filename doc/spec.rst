@@ -186,6 +186,13 @@ key beats of the probe have moved on. CTRL.CLEAR starts a table clear at the
 next idle point. When a clear and a mode or seed change are both waiting,
 the clear runs first and the change is taken at the idle point after it.
 
+Release 1.0 deviates from this order in one case. A clear command that
+reaches the core in the cycle in which a waiting change meets an idle point
+(one CTRL write of CLEAR and a new MODE while idle) lets the change be taken
+first, so STATUS shows the new MODE while CLEARING is 1. The streams stay
+held until the clear ends. The integration notes, section 8, give the
+software sequence that avoids it.
+
 2 Clocks and resets
 ===================
 
@@ -583,8 +590,9 @@ A thirteenth run, ``mode_clear``, writes CTRL with MODE and CLEAR together
 while the unit is idle, and reads STATUS until the clear has run. It checks
 the order of section 1.6, in which the clear runs first. The sign-off command
 takes at most twelve runs, so this one runs apart from it
-(``make test-mode-clear``). It fails on the current RTL, which takes the new
-mode while the clear runs (STATUS reads 0x7), and is listed as open.
+(``make test-mode-clear``). It fails on the RTL of release 1.0, which takes
+the new mode while the clear runs (STATUS reads 0x7), and is listed as open
+(section 1.6).
 
 6.1 Resets
 ----------

@@ -99,7 +99,9 @@ Open at the release, each with its figure and cause:
 * The bench run `mode_clear` (`make test-mode-clear`) fails: a single CTRL
   write of MODE with CLEAR lets the core take the new mode while the clear
   runs (STATUS reads 0x7), where specification section 1.6 says the clear
-  runs first.
+  runs first. The streams stay held until the clear ends, so only STATUS
+  shows it. The integration notes, section 8, give it as the release's
+  known deviation with the software sequence that avoids it.
 * The top's timing views relate the AXI4-Lite ports to `core_clk`, not to
   `cfg_clk_out` at half its rate, and read the resets optimistically, so
   the chip times those ports from the netlist (integration notes, section
@@ -149,9 +151,14 @@ bench check catches them. The
 16-cycle latency figure is derived from the first result beat, since the
 bench may not look inside the unit. The fix for `mode_clear` is known (the
 core must not take a change in the cycle in which a clear command arrives),
-but it changes the RTL of the top. On a trial rebuild with it, the flow's
-final stage read setup -4.69 ps on paths from `s_key_tkeep` and from the
-result reset synchronizer, so it needs a closure run and a new sign-off.
+but it changes the RTL of the top. Its trial rebuild (run r48,
+`runs/r48_mode_clear_trial.rst`) passed the bench with the MODE-with-CLEAR
+steps and missed setup at the flow's final stage by 23.99 ps (TNS -985.5
+ps), mostly on the offset decode's paths from `s_key_tkeep`, which
+synthesis built 22 ps slower than for release 1.0, and on the seed's load
+enable (-16.2 ps). The fix stays out of the RTL of record. It needs an ECO
+on the release's routed database or a shorter input path in the offset
+decode, and then a new sign-off of the top.
 
 ## Use
 
