@@ -68,3 +68,4 @@ r47,b51d2bc,mklu,make signoff from a clean clone: whole sign-off with --record (
 r47,b51d2bc,mklu_part,release run (signoff run --release; layout of r41),+1.61,,+11.13,0,0,15109,SIGNOFF PASS: 29 passed; runs/r47_mklu_part_release.txt
 r47,b51d2bc,mklu,release run (signoff run --release; layout of r47),,,,,,,ended by the kernel for lack of memory after 16 minutes beside the top's sign-off; passed lock size structure placement design crossings equiv coverage bench until then; not repeated
 r48,b10d6b8,mklu,detailed route (trial of the control change for MODE with CLEAR; not committed),-23.99,-985.5,+2.50,,0,,bench 12 of 12 and mode_clear pass with the change; offset decode inputs from s_key_tkeep -24.0 ps (synthesis 111285 cells against 110955) and seed load enable -16.2 ps; change kept out of the RTL of record; runs/r48_mode_clear_trial.rst
+r47,b10d6b8,mklu,release run alone (signoff run --release; layout of r47),+1.9,,+3.5,0,0,182157,SIGNOFF PASS: 30 passed (lock size structure design placement bench crossings equiv coverage grid macros power rtl electrical parasitics slack corners gatesim ir mutants drc lvs exceptions clocks constrained sdc routing levels goals record); 194 minutes alone; runs/r47_mklu_release.txt

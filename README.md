@@ -11,8 +11,8 @@ is `doc/spec.rst`, the ports and registers `doc/interface.rst`, the units
 and the review table `doc/design_review.rst`.
 
 Release 1.0 is commit b51d2bc. Both levels are signed off: `make signoff`
-from a clean clone gave SIGNOFF PASS at `mklu_part` and at `mklu` (run r47).
-Flat timing across both levels misses hold by 1.4 ps at the fast corner on
+from a clean clone gave SIGNOFF PASS at `mklu_part` and at `mklu` (run r47),
+and so did `signoff run --release` at each level. Flat timing across both levels misses hold by 1.4 ps at the fast corner on
 one input register, and the partition starts at 60.4% utilization against
 63%; both stay open in `signoff/pending` (see Closed and open).
 
@@ -66,7 +66,7 @@ build. The partition's layout is that of r41, unchanged since.
 | Line and branch coverage, top / partition | 90% | 99.86% and 99.66% / 100% and 100% | r47 |
 | Mutants caught, main draw / control, top / partition | 85% / 70% | 27 of 30 / 19 of 20, 30 of 30 / 19 of 20 | r47 |
 | Hand-off views read back against each level's timing | agree within 3 ps | partition: all corners; top: all but the AXI4-Lite ports and resets (open) | r47 |
-| Sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 27 checks / SIGNOFF PASS, 28 checks | r47 |
+| Sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 27 checks / SIGNOFF PASS, 28 checks; with `--release` 29 / 30 checks | r47 |
 
 The bench cannot see inside the unit, so the 16-cycle figure is the
 transfer of a beat's first result less the eight edges from its last
@@ -82,9 +82,11 @@ views (`make handoff`), gave SIGNOFF PASS at `mklu_part` (27 checks) and at
 own check passed except flat timing, and the floorplan check passed with
 the partition's starting utilization listed as open. `signoff run
 --release` gave SIGNOFF PASS at the partition (29 checks,
-`runs/r47_mklu_part_release.txt`). At the top it was ended by the kernel for lack of memory while it ran beside the
-top's sign-off, and it has not been run alone, so the top has no release
-verdict yet.
+`runs/r47_mklu_part_release.txt`) and at the top (30 checks,
+`runs/r47_mklu_release.txt`), both on the layouts of that rebuild. The
+top's release run needs the machine to itself (194 minutes, 23.7 GB), and
+a first attempt beside the top's sign-off was ended by the kernel for lack
+of memory.
 
 Open at the release, each with its figure and cause:
 
@@ -107,9 +109,10 @@ Open at the release, each with its figure and cause:
   the chip times those ports from the netlist (integration notes, section
   4.1).
 
-Commits after b51d2bc add run records and documents and the bench run
-`mode_clear`. None changes the RTL, the constraints or the layout scripts,
-and CI from a clean clone of a947d19 rebuilt the same layout.
+Commits after b51d2bc add run records and documents, the bench run
+`mode_clear` and the record of a trial change for it (r48). None changes
+the RTL, the constraints or the layout scripts, and CI from a clean clone
+of a947d19 rebuilt the same layout.
 
 ## RTL freeze
 
@@ -141,9 +144,7 @@ their count of delay buffers down, so that no partition is clocked after
 the latest tap (run r47). CI passed from a clean clone with an empty HOME in
 31 minutes (24 of 24 steps) at a947d19.
 
-Open, beside the items of the release above: the top's release run
-(`signoff run --release`) needs a run of its own, since two sign-off runs
-of the top do not fit in the machine's memory together. Mutants 8, 11, 12
+Open, beside the items of the release above: mutants 8, 11, 12
 and 102 of the top and 91 of the partition survive. By a reading of the RTL
 (runs/r14_top_split.rst, runs/r34_top_repair.rst; neither proved nor
 simulated), none changes a port in any state that the unit reaches, so no
