@@ -225,3 +225,17 @@ pipeline model found no fault beyond those listed.
        the same edge, so latency and throughput stay.
      - fixed (Interfaces, 1.1, Specification, 1.3)
      - all runs, with the driver skewing the two streams both ways
+   * - R19
+     - One CTRL write of MODE and CLEAR while the unit is idle reaches the
+       core in the cycle in which the waiting mode change meets an idle
+       point, and the core takes the new mode before the clear runs.
+       STATUS reads 0x7 (MODE, BUSY, CLEARING) during the clear, where the
+       clear must run first.
+     - low
+     - The change must not be taken in the cycle in which a clear command
+       arrives. It is not in release 1.0, because its rebuild missed setup
+       by 24.0 ps on the offset decode's input paths (run r48). The streams
+       stay held until the clear ends, so only STATUS shows the deviation,
+       and the software sequence that avoids it is given with it.
+     - open (Specification, 1.6, Integration Notes, 8)
+     - ``make test-mode-clear`` (fails on release 1.0, listed)
