@@ -371,11 +371,12 @@ for level in $(2); do \
       *) echo "FAIL  $$level $$corner: no such corner"; status=1; continue;; \
     esac; \
     if [ $$level = mklu ]; then sdc=$$dir/mklu_views_$$corner.sdc; blocks=$(1)/mklu_part/mklu_part_$$corner.lib; \
-    else sdc=$$dir/$${level}_views.sdc; blocks=; fi; \
+      chip_sdc=$(VIEWS_CHIP_SDC); \
+    else sdc=$$dir/$${level}_views.sdc; blocks=; chip_sdc=; fi; \
     result=0; \
     env LAYOUT_THREADS=$(LAYOUT_THREADS) VIEWS_LEVEL=$$level VIEWS_CORNER=$$corner VIEWS_DIR=$$dir \
       VIEWS_LIB=$(or $(strip $(5)),$$dir/$${level}_$$corner.lib) VIEWS_SDC=$$sdc \
-      VIEWS_LIBS="$$libs" VIEWS_BLOCK_LIBS="$$blocks" VIEWS_TOLERANCE=$(VIEWS_TOLERANCE) \
+      VIEWS_LIBS="$$libs" VIEWS_BLOCK_LIBS="$$blocks" VIEWS_CHIP_SDC="$$chip_sdc" VIEWS_TOLERANCE=$(VIEWS_TOLERANCE) \
       VIEWS_OUT=$(4)/$${level}_$$corner \
       $(VIEWS_RUN) scripts/check_views_timing.tcl > $(4)/$${level}_$$corner.log 2>&1 || result=$$?; \
     verdict "$$level $$corner timing" $(4)/$${level}_$$corner.log; [ $$result = 0 ] || status=1; \
