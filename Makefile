@@ -108,14 +108,15 @@ slvt-selftest:
 
 # GDS, abstract, timing view of each corner, netlist, parasitics and the
 # constraints of each mode, one folder a level, with the manufacturability
-# rule script and each level's conformance report.
+# rule script and each level's conformance report. The top's folder also
+# holds the constraints that the chip adds when it times the top's view.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_PART = $(addprefix $(BUILD)/layout/mklu_part/,final.gds mklu_part.lef mklu_part_slow.lib \
                  mklu_part_typical.lib mklu_part_fast.lib final.v final.spef) \
                constraints/mklu_part_func.sdc constraints/mklu_part_shift.sdc
 HANDOFF_TOP  = $(addprefix $(BUILD)/layout/mklu/,final.gds mklu.lef mklu_slow.lib \
                  mklu_typical.lib mklu_fast.lib final.v final.spef) \
-               constraints/mklu_func.sdc constraints/mklu_shift.sdc
+               constraints/mklu_func.sdc constraints/mklu_shift.sdc constraints/mklu_view_axil.sdc
 
 # The final stage of each level writes its netlist and parasitics.
 $(BUILD)/layout/mklu_part/final.v $(BUILD)/layout/mklu_part/final.spef: $(BUILD)/layout/mklu_part/8_final.done
@@ -169,6 +170,7 @@ VIEWS_LEVELS    ?= mklu_part mklu
 VIEWS_CORNERS   ?= slow typical fast
 VIEWS_OUT       ?= $(BUILD)/views_check
 VIEWS_TOLERANCE ?= 3.0
+VIEWS_CHIP_SDC  ?= constraints/mklu_view_axil.sdc
 VIEWS_SELFTEST  := $(BUILD)/views_selftest
 
 check-views: $(if $(filter $(BUILD)/layout,$(VIEWS_LAYOUT)),abstract-part abstract-top)

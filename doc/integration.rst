@@ -109,6 +109,9 @@ SPEF               ``final.spef``                    parasitics of the routed la
                                                      one RC corner
 SDC                ``mklu_func.sdc``,                constraints of the modes ``func``
                    ``mklu_shift.sdc``                and ``shift``
+chip SDC           ``mklu_view_axil.sdc``            multicycle paths that the chip adds
+                                                     on the AXI4-Lite pins when it times
+                                                     the timing view (section 4.1)
 conformance        ``conformance.rpt``               the report of section 7
 rule script        ``rules.tcl``                     the manufacturability rules
 =================  ================================  ===================================
@@ -142,8 +145,8 @@ timed on one side only fails. ``make check-views-selftest`` shows the check
 failing on a view with one arc 20 ps late and on an abstract with one pin
 moved by one track.
 
-The tolerance was set from run r46. Apart from the two groups of top ports
-below, the largest difference at any port, level and corner was 2.08 ps,
+The tolerance was set from run r46. Apart from the AXI4-Lite ports and the
+resets of the top (below), the largest difference at any port, level and corner was 2.08 ps,
 and hold never differed by more than 0.68 ps. The tolerance leaves about
 1 ps over that, which is 0.4% of the ``core_clk`` period, while an arc
 shifted by 20 ps reads as 21.5 ps. The table below gives the worst
@@ -163,23 +166,31 @@ Level            Corner     Setup                            Hold               
 ``mklu``         fast       -0.76 ps ``scan_out[9]``         -0.52 ps ``scan_out[0]``         30.2 ps     fail
 ===============  =========  ===============================  ===============================  ==========  ========
 
-Both abstracts pass. The top's timing views fail at every corner on the two
-groups of ports in the table below, which are left out of the setup column
-above. The AXI4-Lite ports are timed against ``cfg_clk_out`` at half the
-``core_clk`` rate, but the view relates their arcs to ``core_clk``, so a
-chip that times the view allows them one core period (740.7 ps) less for
-setup. The resets are bounded by a maximum delay that ignores the clock
-latency, but the view's checks on them hold the latency of their
-synchronizers, so the view gives them that much more. Both remain open in
-the views. Until they are mended, the chip times the AXI4-Lite ports and
-the two resets from the netlist and SPEF of the top under its own
-constraints (section 5), not from the timing view. This use has not been
-tried at chip level.
+Both abstracts pass. The AXI4-Lite ports are timed against ``cfg_clk_out``
+at half the ``core_clk`` rate, but the top's view relates their arcs to
+``core_clk``, its only clock pin. Timed alone, the view allows them one core
+period (740.7 ps) less for setup than the netlist does. The chip therefore
+times the view with ``mklu_view_axil.sdc``, which gives each AXI4-Lite
+transfer two ``core_clk`` cycles for setup, counted at the capture end for
+inputs and at the launch end for outputs, and keeps hold at the edges that
+the netlist checks. The file expects the instance's name in the Tcl variable
+``mklu_instance`` (``u_mklu`` when it is not set). The check reads the view
+with that file, as the chip would, and the AXI4-Lite ports then agree with
+the netlist within 1.03 ps for setup and 0.64 ps for hold at every corner
+(layout of r47). Without it they differ by -741.73 ps at the slow corner,
+which is how the check was seen to fail on them.
+
+The two resets still fail at every corner, by the figures in the table
+below, and are left out of the setup column above. They are bounded by a
+maximum delay that ignores the clock latency, but the view's checks on them
+hold the latency of their synchronizers, so the view gives them that much
+more. The chip therefore times the resets from the netlist and SPEF of the
+top under its own constraints (section 5), not from the timing view. This
+use has not been tried at chip level.
 
 ==================  ============  ============  ============
 Ports               slow          typical       fast
 ==================  ============  ============  ============
-``s_axil_*``        -741.73 ps    -741.46 ps    -741.27 ps
 ``core_rst_n``      +488.61 ps    +381.73 ps    +323.50 ps
 ``cfg_rst_n``       +483.13 ps    +345.80 ps    +267.07 ps
 ==================  ============  ============  ============

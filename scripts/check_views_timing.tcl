@@ -353,6 +353,16 @@ if {[llength [get_cells *]] != 1 || [get_property [get_cells u_view] is_hierarch
   give_up "the wrapper did not link to the view's cell $level"
 }
 read_sdc $wrapper_sdc
+
+# constraints that the chip adds when it times the view
+if {[info exists ::env(VIEWS_CHIP_SDC)] && $::env(VIEWS_CHIP_SDC) ne ""} {
+  if {![file readable $::env(VIEWS_CHIP_SDC)]} {
+    give_up "cannot read $::env(VIEWS_CHIP_SDC)"
+  }
+  set ::mklu_instance u_view
+  read_sdc $::env(VIEWS_CHIP_SDC)
+  puts "note  $level $corner: the view is timed with $::env(VIEWS_CHIP_SDC) as the chip adds it"
+}
 set view [port_slacks]
 
 # ----------------------------------------------------------------------------

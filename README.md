@@ -65,7 +65,7 @@ build. The partition's layout is that of r41, unchanged since.
 | Bench runs, sign-off bench / mode_clear | all pass | 16 of 16 items / fails (open, see Release 1.0) | r47 / a947d19 |
 | Line and branch coverage, top / partition | 90% | 99.86% and 99.66% / 100% and 100% | r47 |
 | Mutants caught, main draw / control, top / partition | 85% / 70% | 27 of 30 / 19 of 20, 30 of 30 / 19 of 20 | r47 |
-| Hand-off views read back against each level's timing | agree within 3 ps | partition: all corners; top: all but the AXI4-Lite ports and resets (open) | r47 |
+| Hand-off views read back against each level's timing | agree within 3 ps | partition: all corners; top: all ports but the two resets (open), the AXI4-Lite ports with the chip's multicycle paths (`mklu_view_axil.sdc`) | r47 |
 | Sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 27 checks / SIGNOFF PASS, 28 checks; with `--release` 29 / 30 checks | r47 |
 
 The bench cannot see inside the unit, so the 16-cycle figure is the
@@ -105,14 +105,18 @@ Open at the release, each with its figure and cause:
   shows it. The integration notes, section 8, give it as the release's
   known deviation with the software sequence that avoids it.
 * The top's timing views relate the AXI4-Lite ports to `core_clk`, not to
-  `cfg_clk_out` at half its rate, and read the resets optimistically, so
-  the chip times those ports from the netlist (integration notes, section
-  4.1).
+  `cfg_clk_out` at half its rate, and read the resets optimistically
+  (integration notes, section 4.1). After the release, the top's hand-off
+  gained `mklu_view_axil.sdc`, the multicycle paths that the chip adds on
+  the AXI4-Lite pins, with which the view agrees with the netlist there
+  within 1.03 ps. The resets stay open, and the chip times them from the
+  netlist.
 
 Commits after b51d2bc add run records and documents, the bench run
-`mode_clear` and the record of a trial change for it (r48). None changes
-the RTL, the constraints or the layout scripts, and CI from a clean clone
-of a947d19 rebuilt the same layout.
+`mode_clear`, the record of a trial change for it (r48) and the chip's
+constraints for the top's timing view. None changes the RTL, the unit's
+own constraints or the layout scripts, and CI from a clean clone of
+a947d19 rebuilt the same layout.
 
 ## RTL freeze
 
