@@ -69,3 +69,4 @@ r47,b51d2bc,mklu_part,release run (signoff run --release; layout of r41),+1.61,,
 r47,b51d2bc,mklu,release run (signoff run --release; layout of r47),,,,,,,ended by the kernel for lack of memory after 16 minutes beside the top's sign-off; passed lock size structure placement design crossings equiv coverage bench until then; not repeated
 r48,b10d6b8,mklu,detailed route (trial of the control change for MODE with CLEAR; not committed),-23.99,-985.5,+2.50,,0,,bench 12 of 12 and mode_clear pass with the change; offset decode inputs from s_key_tkeep -24.0 ps (synthesis 111285 cells against 110955) and seed load enable -16.2 ps; change kept out of the RTL of record; runs/r48_mode_clear_trial.rst
 r47,b10d6b8,mklu,release run alone (signoff run --release; layout of r47),+1.9,,+3.5,0,0,182157,SIGNOFF PASS: 30 passed (lock size structure design placement bench crossings equiv coverage grid macros power rtl electrical parasitics slack corners gatesim ir mutants drc lvs exceptions clocks constrained sdc routing levels goals record); 194 minutes alone; runs/r47_mklu_release.txt
+r47,8e25ebf,mklu,view check with the chip constraints for the AXI4-Lite pins (make check-views; layout of r47),,,,,,,AXI4-Lite ports agree with the netlist within 1.03 ps setup and 0.64 ps hold at every corner (-741.73 ps without the file); both resets still fail (+488.61 ps slow); partition views and both abstracts pass as before; a missing chip constraints file fails the check
