@@ -116,7 +116,7 @@ Commits after b51d2bc add run records and documents, the bench run
 `mode_clear`, the record of a trial change for it (r48) and the chip's
 constraints for the top's timing view. None changes the RTL, the unit's
 own constraints or the layout scripts, and CI from a clean clone of
-a947d19 rebuilt the same layout.
+475fc5d rebuilt the same layouts byte for byte.
 
 ## RTL freeze
 
@@ -146,7 +146,7 @@ timing (`make check-views`). The top's clock is balanced at the clock tree
 stage and again on the routed wires, where the partition columns round
 their count of delay buffers down, so that no partition is clocked after
 the latest tap (run r47). CI passed from a clean clone with an empty HOME in
-31 minutes (24 of 24 steps) at a947d19.
+36 minutes (24 of 24 steps) at 475fc5d, and rebuilt the layouts of r47 byte for byte.
 
 Open, beside the items of the release above: mutants 8, 11, 12
 and 102 of the top and 91 of the partition survive. By a reading of the RTL
