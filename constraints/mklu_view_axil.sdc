@@ -8,7 +8,8 @@
 # ports therefore has two core_clk cycles, as the unit's netlist gives it.
 # Setup moves one core_clk cycle later at the capture end for inputs and
 # one cycle earlier at the launch end for outputs, and hold stays at the
-# edges that the netlist checks.
+# edges that the netlist checks. The view check holds the result to the
+# netlist's own timing at every AXI4-Lite pin.
 
 if {![info exists mklu_instance]} {
   set mklu_instance u_mklu
