@@ -18,7 +18,8 @@ proc give_up {message} {
   exit 2
 }
 
-foreach file [list $dir/final.v $dir/final.spef $::env(VIEWS_SDC) $view_lib] {
+set chip_sdc [expr {[info exists ::env(VIEWS_CHIP_SDC)] ? $::env(VIEWS_CHIP_SDC) : ""}]
+foreach file [concat $dir/final.v $dir/final.spef $::env(VIEWS_SDC) $view_lib $chip_sdc] {
   if {![file readable $file]} {
     give_up "no file $file"
   }
@@ -355,13 +356,10 @@ if {[llength [get_cells *]] != 1 || [get_property [get_cells u_view] is_hierarch
 read_sdc $wrapper_sdc
 
 # constraints that the chip adds when it times the view
-if {[info exists ::env(VIEWS_CHIP_SDC)] && $::env(VIEWS_CHIP_SDC) ne ""} {
-  if {![file readable $::env(VIEWS_CHIP_SDC)]} {
-    give_up "cannot read $::env(VIEWS_CHIP_SDC)"
-  }
+if {$chip_sdc ne ""} {
   set ::mklu_instance u_view
-  read_sdc $::env(VIEWS_CHIP_SDC)
-  puts "note  $level $corner: the view is timed with $::env(VIEWS_CHIP_SDC) as the chip adds it"
+  read_sdc $chip_sdc
+  puts "note  $level $corner: the view is timed with $chip_sdc as the chip adds it"
 }
 set view [port_slacks]
 
