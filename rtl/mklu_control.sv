@@ -146,15 +146,22 @@ module mklu_control (
   end
 
   // mode and seed in effect
+  //
+  // A change is taken only once hold has been high for a cycle, so no key
+  // beat is accepted at the edge of the change or the edge after it. A
+  // clear command seen in the same cycle runs first.
+  logic take_change;
+
+  assign take_change    = idle_point & ~clear_request_q & ~clear_command & change_pending_q;
   assign load_mode_next = !rst_n ? 1'b0
-                        : (idle_point && !clear_request_q && change_pending) ? ctrl_mode
+                        : take_change ? ctrl_mode
                         : load_mode;
 
   always_ff @(posedge clk) begin
     load_mode <= load_mode_next;
     if (!rst_n) begin
       seed <= '0;
-    end else if (idle_point && !clear_request_q && change_pending) begin
+    end else if (take_change) begin
       seed <= ctrl_seed;
     end
   end

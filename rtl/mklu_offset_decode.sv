@@ -372,12 +372,15 @@ module mklu_offset_decode
 
   logic                stored_past;
   logic                stored_end;
-  logic [LANES-1:0]    stored_below;
+  logic [LANES-1:0]    floor_keep;
   logic                preconsume;
 
+  // The next pass of a stored beat keeps the clamp levels below its count.
+  // A tlast beat also keeps the level at its count, which an empty tlast
+  // beat needs to count the rows of later passes that end at its base.
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      stored_below[k] = |(stored_hot >> (k + 1));
+      floor_keep[k] = |(stored_hot >> (k + 1)) | (stored_last & stored_hot[k]);
     end
   end
 
@@ -554,7 +557,7 @@ module mklu_offset_decode
       base         <= base_next;
       base_far     <= {1'b0, base_next} + (OFFSET_W+1)'(128);
       base_zero    <= view_base_zero;
-      floor_code   <= preconsume ? (running[QUEUE-1][LANES-1:0] & stored_below) : view_floor;
+      floor_code   <= preconsume ? (running[QUEUE-1][LANES-1:0] & floor_keep) : view_floor;
       lag_valid    <= beat_release & ~load_mode;
     end
   end

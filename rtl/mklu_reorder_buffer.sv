@@ -254,8 +254,8 @@ module mklu_reorder_buffer
 
   // A beat can be resolved when it is complete and its last row is closed
   // within it, or every beat up to the one that closes that row is complete.
-  // It can be emitted in part when every younger beat is complete and none
-  // closes the row. Both are scans around the ring, cut at the head, in the
+  // The head beat can be emitted in part when every younger beat is
+  // complete and none closes the row. Both are scans around the ring, cut at the head, in the
   // form of a carry lookahead.
   logic [ROB_BEATS-1:0]    complete_now;
   logic [ROB_BEATS-1:0]    is_head;
@@ -299,7 +299,7 @@ module mklu_reorder_buffer
       partial_state <= '0;
     end else begin
       ready_state   <= complete_now & (~beat_open | closed_after);
-      partial_state <= complete_now & beat_open & ~closed_after & open_to_head;
+      partial_state <= complete_now & beat_open & ~closed_after & open_to_head & is_head;
     end
   end
 
