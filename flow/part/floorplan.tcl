@@ -55,7 +55,7 @@ set logic_width [expr {$width_step * int(ceil($outline_area * $dbu * $dbu / $hei
 # and the partition is made as wide as the spine needs, if its logic needs
 # less.
 #
-# The spine holds the top's own cells, 25,600 um2 as synthesized and about
+# The spine holds the top's own cells, about 15,800 um2 as synthesized and
 # 34,600 um2 once placed with scan flops, padding and repair, and carries
 # the column buses and both crossbars along its length on M2, M4 and M6.
 # These give the spine 62 horizontal tracks a micron, after the reserve and
@@ -67,7 +67,7 @@ set logic_width [expr {$width_step * int(ceil($outline_area * $dbu * $dbu / $hei
 # room that routing needs between them.
 #
 #   spine      158.4 um (55 steps of 2.88 um)
-#   partition  158.976 x 95.04 um, 50% utilization at the start
+#   partition  158.976 x 95.04 um, 60.4% utilization at the start
 #   die        522.72 x 348.48 um, channels 11.52 um, west channel 11.232 um
 set spine_height [um 158.4]
 set channel_sum  [um 48]
