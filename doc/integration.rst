@@ -39,14 +39,17 @@ The AXI4-Lite master must be clocked from ``cfg_clk_out``, which is
 from that pin, and a master on a divider of its own could run on the other
 phase. In test mode ``cfg_clk_out`` carries ``scan_clk``, so the master then
 runs on the scan clock like the unit's registers. ``cfg_clk_out`` keeps
-running, and keeps its phase, through either reset alone. It restarts in a
-known phase when both resets are asserted together.
+running, and keeps its phase, through either reset alone, and it restarts
+in a known phase when both resets are asserted together. A reset asserted
+just after the other is released can restart it in either phase
+(Specification, section 2).
 
 2 Resets
 ========
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low and may be asserted at any
-time, in any order and without regard to the clock. Each must be held for
+time, in any order and without regard to the clock, with the effect on
+``cfg_clk_out`` given in the Specification, section 2. Each must be held for
 at least 8 cycles of ``core_clk``, and ``core_clk`` must run while they are
 released. At power-up both are asserted together, so that the divider starts
 in a known phase. They can then be released in either order.

@@ -213,7 +213,9 @@ ports follow ``cfg_rst_n``, and neither group sees the other reset.
 Ports              While the reset is asserted            After its release
 =================  =====================================  ===================================================
 s_key/s_val/s_off  tready low from the assertion, in      tready low until the table clear that follows the
-                   the same cycle                         reset has finished, 135 cycles after the release
+                   the same cycle                         reset has finished and the core has taken
+                                                          CTRL.MODE and SEED, 135 cycles after the release
+                                                          with both at their reset values and 137 otherwise
 m_res              tvalid low from the assertion, and     tvalid low until the first result
                    a beat on the port is discarded
 s_axil             ready and valid outputs low from the   ready rises after the second rising edge of

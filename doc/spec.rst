@@ -222,7 +222,9 @@ that distributes the core reset and the divider.
   SEED at its next idle point.
 * The clock divider is reset only while both resets are asserted, so
   ``cfg_clk`` keeps running through either reset alone and ``cfg_clk_out``
-  keeps its phase. From the second ``core_clk`` rising edge at which both
+  keeps its phase. A reset asserted less than two ``core_clk`` cycles after
+  the other is released overlaps it, and ``cfg_clk_out`` may then restart
+  in either phase. From the second ``core_clk`` rising edge at which both
   resets are asserted, and for as long as both stay asserted,
   ``cfg_clk_out`` is held low in functional mode. In test mode it carries
   ``scan_clk`` through the resets.
@@ -622,7 +624,8 @@ starts from a random state.
        in that cycle. It must be taken at the third rising edge of
        ``cfg_clk_out`` after a register reset and at the first after a core
        reset. A probe offered in the same cycle waits for ``s_key_tready``,
-       which must rise 135 cycles after the core reset ends.
+       which must rise when the Interfaces, section 3, give for the stream
+       ports.
    * - Each reset at its minimum length of 8 cycles, alone and together,
        from a random start state
      - ``resets_random``
