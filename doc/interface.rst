@@ -110,8 +110,9 @@ Bits       Field    Meaning
 =========  =======  ===================================================
 
 A position with ``pair`` and ``row_end`` both 0 is idle, and all its bits are
-0. The used positions of a beat start at position 0 and have no gap. A row
-without a winner gives one position with only ``row_end`` set.
+0. The used positions of a beat start at position 0 and have no gap. A beat
+may hold fewer than eight used positions anywhere in a probe, not only at its
+end. A row without a winner gives one position with only ``row_end`` set.
 
 ``cont`` is set only on the pairs of a row that is emitted in part while the
 row is still open. The last part of such a row is emitted normally, with
@@ -149,9 +150,10 @@ Offset   Name            Access  Reset       Function
 0x038    PROBE_ROWS      RO      0x00000000  positions with ``row_end`` set that were taken
 =======  ==============  ======  ==========  ==============================================
 
-Writing 1 to CTRL.CLEAR starts a table clear, and the bit reads as 0. MODE
-and CLEAR are written only when ``s_axil_wstrb[0]`` is 1. The seed registers
-take the bytes that ``s_axil_wstrb`` selects.
+Unlisted bits read as 0, and writes to them are ignored. Writing 1 to
+CTRL.CLEAR starts a table clear, and the bit reads as 0. MODE and CLEAR are
+written only when ``s_axil_wstrb[0]`` is 1. The seed registers take the
+bytes that ``s_axil_wstrb`` selects.
 
 The bits of STATUS are listed below.
 
@@ -160,6 +162,8 @@ Bit    Name        Access  Meaning
 =====  ==========  ======  ============================================================
 0      MODE        RO      mode in effect in the core (0 probe, 1 load)
 1      BUSY        RO      entries or results in flight, or a clear requested or running
+                           (a key beat that waits for its value counts, a value beat
+                           that waits for its key beat does not)
 2      CLEARING    RO      table clear running
 3      REJECTED    RO      a load key was rejected since the last clear
 4      OFF_ERROR   W1C     offsets were repaired (Specification, section 1.3)
@@ -169,12 +173,14 @@ A write of 1 to bit 4 of STATUS (with ``s_axil_wstrb[0]``) clears OFF_ERROR.
 An offset error in the same core cycle as the clear keeps the flag set. The
 counters count in the ``core_clk`` domain, wrap at 2^32 and are zeroed by a
 core reset. The load counters are also zeroed by a table clear. A read
-returns a counter as it stood three ``core_clk`` edges before the
-``cfg_clk`` edge that accepts the read address. BUSY clears only after the
-pipeline has been empty for four ``core_clk`` cycles, so a read that shows
-BUSY clear returns final counts. After both resets overlap, STATUS and the
-counters hold their values for two ``core_clk`` cycles after the register
-reset ends.
+returns a counter as it stood just before the third ``core_clk`` edge before
+the ``cfg_clk`` edge that accepts the read address (the count up to the
+fourth edge before it). A read returns STATUS as it stood just after the
+``core_clk`` edge before the ``cfg_clk`` edge that accepts the read address.
+BUSY clears only after the pipeline, the result port included, has been
+empty for four ``core_clk`` cycles, so a read that shows BUSY clear returns
+final counts. After both resets overlap, STATUS and the counters hold their
+values for two ``core_clk`` cycles after the register reset ends.
 
 2.1 Transfers
 -------------
@@ -197,9 +203,14 @@ returns the old value.
 MODE, SEED and CLEAR take effect in the core only at an idle point
 (Specification, section 1.6). At each idle point the core takes the whole
 64-bit seed as it then stands in SEED_LO and SEED_HI. Both halves must
-therefore be written before a probe or load is started with the new seed. Two
-writes of CLEAR before the clear starts give one clear, and a write of CLEAR
-while a clear runs gives another clear after it.
+therefore be written before a probe or load is started with the new seed. A
+probe or load whose first key beat is accepted no later than the first
+``core_clk`` edge after the edge at which the write takes effect runs with the
+old MODE and SEED. Later first key beats are held until the core has taken
+the new values. The same holds from the ``cfg_clk`` edge at which a register
+reset returns them to their reset values. Two writes of CLEAR before the
+clear starts give one clear, and a write of CLEAR while a clear runs gives
+another clear after it.
 
 3 Resets at the ports
 =====================

@@ -74,8 +74,8 @@ without a present entry are dropped in load mode, although one with
 A table clear empties all ways. It runs after each core reset and after a
 write of 1 to CTRL.CLEAR, and it resets the three load counters and
 STATUS.REJECTED. It writes the 128 words of both carry memories of each bank,
-one word per cycle, so STATUS.CLEARING is 1 for about 130 cycles. No key or
-offset beat is accepted while it runs.
+one word per cycle, so STATUS.CLEARING is 1 for about 130 cycles. No key,
+value or offset beat is accepted while it runs.
 
 1.3 Probe mode
 --------------
