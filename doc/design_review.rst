@@ -226,16 +226,18 @@ pipeline model found no fault beyond those listed.
      - fixed (Interfaces, 1.1, Specification, 1.3)
      - all runs, with the driver skewing the two streams both ways
    * - R19
-     - One CTRL write of MODE and CLEAR while the unit is idle reaches the
-       core in the cycle in which the waiting mode change meets an idle
-       point, and the core takes the new mode before the clear runs.
-       STATUS reads 0x7 (MODE, BUSY, CLEARING) during the clear, where the
-       clear must run first.
-     - low
-     - The change must not be taken in the cycle in which a clear command
-       arrives. It is not in release 1.0, because its rebuild missed setup
-       by 24.0 ps on the offset decode's input paths (run r48). The streams
-       stay held until the clear ends, so only STATUS shows the deviation,
-       and the software sequence that avoids it is given with it.
-     - open (Specification, 1.6, Integration Notes, 8)
-     - ``make test-mode-clear`` (fails on release 1.0, listed)
+     - A change of MODE or SEED that reaches the core while the unit is
+       idle, by a write or a register reset, is taken at once from the
+       unregistered comparison, a cycle before ``hold`` stops the key port.
+       A key beat accepted at that edge is judged in the old mode by the
+       unpack and in the new one by the rest of the pipeline, so a probe
+       beat is inserted as load keys and never answered. After a SEED write
+       the first beat of a load is hashed with the old seed and the rest
+       with the new one. One CTRL write of MODE and CLEAR has the new mode
+       taken before the clear runs.
+     - high
+     - The change is taken only from the registered pending flag, after
+       ``hold`` has been high for a cycle, and not in a cycle with a clear
+       command.
+     - fixed (Specification, 1.6)
+     - bench runs ``change_race`` and ``mode_clear``

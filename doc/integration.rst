@@ -301,30 +301,3 @@ rows of both levels leave one row height free at the south edge, and the
 partition's at the north edge too, so no rail, strap via or cell draws
 beyond the outline, and the chip may place its own shapes up to the unit's
 edge under the kit's spacing rules.
-
-8 Known deviation
-=================
-
-Release 1.0 has one known deviation from the specification. It concerns
-the order of a table clear and a mode or seed change (specification,
-section 1.6).
-
-When a CTRL write that sets CLEAR reaches the core in the same cycle in
-which a waiting mode or seed change meets an idle point, the core takes the
-change at once, and the clear runs after it. The usual case is one write
-that sets CLEAR and changes MODE while the unit is idle. STATUS then reads
-the new MODE while CLEARING is 1 (0x7 for a clear into load mode). The
-stream readies are held low from the cycle after the write until the clear
-ends, as they are without the deviation, so no key, value or offset beat is
-taken in the new mode before the table is clear. That rests on a reading of
-the control RTL. The bench run ``mode_clear`` on the RTL of release 1.0
-reports only the STATUS reads during the clear.
-
-Software avoids it in either of two ways:
-
-* Write CLEAR in a write that leaves MODE and SEED unchanged, wait until
-  STATUS.CLEARING reads 0, and then write the new MODE or SEED.
-* Treat STATUS.MODE as settled only once BUSY and CLEARING both read 0.
-
-The change to the control logic and its trial rebuild are recorded in run
-r48. It is not part of release 1.0.

@@ -153,13 +153,14 @@ about 400 um of repeated wire and the crossbar selects on either side.
 
 The partition registers the seed at its input. The path from the control
 unit's seed register to the partitions' seed pins is a two-cycle multicycle
-path. The seed changes only at an idle point, and no key enters a lane's
-first hash stage at the edge of a change or at the two edges after it,
-which the assertion ``seed_settled_before_hash`` in the top checks. The
-lane runs the first hash stage straight from its inputs at E1 (the key XOR
-seed and a sum split at bit 32), writes the value into value staging (RAM
-write at E2, address ``lane_in_beat``, probe mode only), finishes the hash at
-E3 and pushes the queue entry ``{key, bucket, row tag, beat}`` at E3.
+path. The seed changes only at an idle point after ``hold`` has stopped
+the key port (3.7), and no key enters a lane's first hash stage at the edge
+of a change or at the two edges after it, which the assertion
+``seed_settled_before_hash`` in the top checks. The lane runs the first
+hash stage straight from its inputs at E1 (the key XOR seed and a sum split
+at bit 32), writes the value into value staging (RAM write at E2, address
+``lane_in_beat``, probe mode only), finishes the hash at E3 and pushes the
+queue entry ``{key, bucket, row tag, beat}`` at E3.
 ``lane_in_row_tag`` is driven by the top from E2 and sampled at E3.
 ``lane_bank_valid`` and ``lane_bank`` are registered at E3.
 
@@ -487,8 +488,11 @@ is registered, so ``hold`` rises one cycle after the register write. With
 ``hold`` asserted the unpack takes no key beat after a tlast. The idle point
 is reached when the last accepted key beat had tlast, the unpack, scheduler,
 reorder buffer, resolver and result port are empty, and no clear runs. A
-waiting clear starts there, and a mode or seed change is taken at the first
-idle point without a waiting clear.
+waiting clear starts there. A mode or seed change is taken at an idle point
+only from the registered comparison, once ``hold`` has been high for a
+cycle, so no key beat is accepted at the edge of the change or at the edge
+after it. It is not taken while a clear is requested or in a cycle in which
+a clear command arrives, so a waiting clear always runs first.
 
 ``cfg_clk`` is a divide-by-two register on ``core_clk`` followed by a buffer.
 Two clock mux wrappers, each a kit inverter and AO22 cell, select

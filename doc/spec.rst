@@ -184,14 +184,9 @@ after that tlast are held off until the change is taken, value beats too
 once the value of that tlast beat is in, and so are offset beats once all
 key beats of the probe have moved on. CTRL.CLEAR starts a table clear at the
 next idle point. When a clear and a mode or seed change are both waiting,
-the clear runs first and the change is taken at the idle point after it.
-
-Release 1.0 deviates from this order in one case. A clear command that
-reaches the core in the cycle in which a waiting change meets an idle point
-(one CTRL write of CLEAR and a new MODE while idle) lets the change be taken
-first, so STATUS shows the new MODE while CLEARING is 1. The streams stay
-held until the clear ends. The integration notes, section 8, give the
-software sequence that avoids it.
+whether written in one CTRL write or apart, the clear runs first and the
+change is taken at the idle point after it. The first key beat that a write
+holds off is given in the Interfaces, section 2.1.
 
 2 Clocks and resets
 ===================
