@@ -327,9 +327,14 @@ contention-free latency.
 A beat at the port may move on at its acceptance when an offset lies past its
 last entry, or when the probe's offset beat with ``s_off_tlast`` is in the
 queue and fixes where its rows end. A stored beat that needs more offsets
-than the queue holds takes them in passes before it moves on. A beat without
-tlast whose last row is still open after the last offset of the probe waits
-for the next beat with entries, or for an empty tlast beat.
+than the queue holds takes them in passes before it moves on. Between passes
+the clamp of each offset to its predecessor is carried as a floor, one level
+per entry position. The floor keeps the levels below the beat's count and,
+for a tlast beat, the level at its count too, which an empty tlast beat needs
+to give its lead count the rows of later passes that end at the probe's last
+entry. A beat without tlast whose last row is still open after the last
+offset of the probe waits for the next beat with entries, or for an empty
+tlast beat.
 
 Three stages follow the release. The pass register (E0) holds the row ends
 per offset. Stage 1 (E1) counts the rows that end at each entry position and
@@ -409,9 +414,10 @@ A beat is complete when it is allocated and decoded and all six partitions
 report it complete. Two scans around the ring from the head, in
 carry-lookahead form, give the summary for the resolver. A beat is ready
 when it is complete and its last row closes within it, or every beat up to
-the one that closes that row is complete. It can be emitted in part when it
-is complete, its last row is open, no later beat closes that row and all
-other beats are complete, which needs the buffer to hold 32 complete beats.
+the one that closes that row is complete. Only the head beat can be emitted
+in part, when it is complete, its last row is open, no later beat closes
+that row and all other beats are complete, which needs the buffer to hold 32
+complete beats.
 
 3.6 Resolver
 ------------
