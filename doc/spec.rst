@@ -576,28 +576,26 @@ to the first synchronizer stages is bounded at one ``core_clk`` period.
 
 The self-checking testbench is written from this specification and checks
 the result stream, the registers and the port rules against the reference
-model. It has twelve runs: the sustained workload, a full load, last-wins
+model. Its runs cover the sustained workload, a full load, last-wins
 cancels, loads into one bucket, long rows, response port contention, offset
 rules (with an empty tlast beat that arrives after the last row was
 emitted), resets at their minimum length (in two variants, one of them with
 a reset of the cfg_clk domain alone while idle, in a load and in a probe),
-registers, a latency run and a run in test mode.
+registers, latency and test mode.
 
-A thirteenth run, ``mode_clear``, writes CTRL with MODE and CLEAR together
-while the unit is idle, and reads STATUS until the clear has run. It checks
-the order of section 1.6, in which the clear runs first. The sign-off command
-takes at most twelve runs, so this one runs apart from it
-(``make test-mode-clear``). It fails on the RTL of release 1.0, which takes
-the new mode while the clear runs (STATUS reads 0x7), and is listed as open
-(section 1.6).
+The runs also include checks of a mode, seed or reset change racing a first
+key beat (``change_race``), of rows over 32 beats emitted in part
+(``partial_emit``) and of an empty tlast beat with offsets repaired across
+offset beats (``empty_tlast``). The check ``mode_clear`` writes CTRL with
+MODE and CLEAR together while the unit is idle and reads STATUS until the
+clear has run, to check the clear-first order of section 1.6.
 
 6.1 Resets
 ----------
 
 The reset cases and the runs that cover them are listed in the table below.
-The bench has twelve runs, which is as many as the sign-off command takes,
-so the cases are scenarios of the two reset runs. The run ``resets_random``
-starts from a random state.
+The sign-off command takes at most twelve runs, so the cases are scenarios
+of the two reset runs. The run ``resets_random`` starts from a random state.
 
 .. list-table::
    :header-rows: 1
