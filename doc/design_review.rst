@@ -242,10 +242,10 @@ pipeline model found no fault beyond those listed.
      - fixed (Specification, 1.6)
      - bench runs ``change_race`` and ``mode_clear``
    * - R20
-     - In a row of more than 32 beats, more beats than the oldest were
-       emitted in part, because the summary flagged every complete beat of
-       the open row up to the head. The receiver's superseding rule kept the
-       final rows right, but ``cont`` was set on pairs of beats that the
+     - In a row of more than 32 beats, more beats than the oldest are
+       emitted in part, because the summary flags every complete beat of the
+       open row up to the head. The receiver's superseding rule keeps the
+       final rows right, but ``cont`` is set on pairs of beats that the
        buffer rule keeps whole.
      - medium
      - Only the head beat is flagged for emission in part.
@@ -253,10 +253,10 @@ pipeline model found no fault beyond those listed.
      - bench run ``partial_emit``
    * - R21
      - A probe of one beat of 6 entries without tlast, then an empty tlast
-       key beat, with the offsets 7, 7 and 6 in three offset beats, gave two
-       rows instead of three. The clamp floor carried between passes dropped
-       the level at the stored beat's count, so the empty tlast beat lost
-       rows of later passes from its lead count.
+       key beat, with the offsets 7, 7 and 6 in three offset beats, gives
+       two rows instead of three. The clamp floor carried between passes
+       drops the level at the stored beat's count, so the empty tlast beat
+       loses rows of later passes from its lead count.
      - medium
      - A stored tlast beat keeps the level at its count in the floor.
      - fixed (Specification, 1.3 and 1.5, Microarchitecture, 3.2)
