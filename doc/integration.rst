@@ -39,14 +39,17 @@ The AXI4-Lite master must be clocked from ``cfg_clk_out``, which is
 from that pin, and a master on a divider of its own could run on the other
 phase. In test mode ``cfg_clk_out`` carries ``scan_clk``, so the master then
 runs on the scan clock like the unit's registers. ``cfg_clk_out`` keeps
-running, and keeps its phase, through either reset alone. It restarts in a
-known phase when both resets are asserted together.
+running, and keeps its phase, through either reset alone, and it restarts
+in a known phase when both resets are asserted together. A reset asserted
+just after the other is released can restart it in either phase
+(Specification, section 2).
 
 2 Resets
 ========
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low and may be asserted at any
-time, in any order and without regard to the clock. Each must be held for
+time, in any order and without regard to the clock, with the effect on
+``cfg_clk_out`` given in the Specification, section 2. Each must be held for
 at least 8 cycles of ``core_clk``, and ``core_clk`` must run while they are
 released. At power-up both are asserted together, so that the divider starts
 in a known phase. They can then be released in either order.
@@ -298,30 +301,3 @@ rows of both levels leave one row height free at the south edge, and the
 partition's at the north edge too, so no rail, strap via or cell draws
 beyond the outline, and the chip may place its own shapes up to the unit's
 edge under the kit's spacing rules.
-
-8 Known deviation
-=================
-
-Release 1.0 has one known deviation from the specification. It concerns
-the order of a table clear and a mode or seed change (specification,
-section 1.6).
-
-When a CTRL write that sets CLEAR reaches the core in the same cycle in
-which a waiting mode or seed change meets an idle point, the core takes the
-change at once, and the clear runs after it. The usual case is one write
-that sets CLEAR and changes MODE while the unit is idle. STATUS then reads
-the new MODE while CLEARING is 1 (0x7 for a clear into load mode). The
-stream readies are held low from the cycle after the write until the clear
-ends, as they are without the deviation, so no key, value or offset beat is
-taken in the new mode before the table is clear. That rests on a reading of
-the control RTL. The bench run ``mode_clear`` on the RTL of release 1.0
-reports only the STATUS reads during the clear.
-
-Software avoids it in either of two ways:
-
-* Write CLEAR in a write that leaves MODE and SEED unchanged, wait until
-  STATUS.CLEARING reads 0, and then write the new MODE or SEED.
-* Treat STATUS.MODE as settled only once BUSY and CLEARING both read 0.
-
-The change to the control logic and its trial rebuild are recorded in run
-r48. It is not part of release 1.0.

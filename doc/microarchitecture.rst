@@ -153,13 +153,14 @@ about 400 um of repeated wire and the crossbar selects on either side.
 
 The partition registers the seed at its input. The path from the control
 unit's seed register to the partitions' seed pins is a two-cycle multicycle
-path. The seed changes only at an idle point, and no key enters a lane's
-first hash stage at the edge of a change or at the two edges after it,
-which the assertion ``seed_settled_before_hash`` in the top checks. The
-lane runs the first hash stage straight from its inputs at E1 (the key XOR
-seed and a sum split at bit 32), writes the value into value staging (RAM
-write at E2, address ``lane_in_beat``, probe mode only), finishes the hash at
-E3 and pushes the queue entry ``{key, bucket, row tag, beat}`` at E3.
+path. The seed changes only at an idle point after ``hold`` has stopped
+the key port (3.7), and no key enters a lane's first hash stage at the edge
+of a change or at the two edges after it, which the assertion
+``seed_settled_before_hash`` in the top checks. The lane runs the first
+hash stage straight from its inputs at E1 (the key XOR seed and a sum split
+at bit 32), writes the value into value staging (RAM write at E2, address
+``lane_in_beat``, probe mode only), finishes the hash at E3 and pushes the
+queue entry ``{key, bucket, row tag, beat}`` at E3.
 ``lane_in_row_tag`` is driven by the top from E2 and sampled at E3.
 ``lane_bank_valid`` and ``lane_bank`` are registered at E3.
 
@@ -326,9 +327,14 @@ contention-free latency.
 A beat at the port may move on at its acceptance when an offset lies past its
 last entry, or when the probe's offset beat with ``s_off_tlast`` is in the
 queue and fixes where its rows end. A stored beat that needs more offsets
-than the queue holds takes them in passes before it moves on. A beat without
-tlast whose last row is still open after the last offset of the probe waits
-for the next beat with entries, or for an empty tlast beat.
+than the queue holds takes them in passes before it moves on. Between passes
+the clamp of each offset to its predecessor is carried as a floor, one level
+per entry position. The floor keeps the levels below the beat's count and,
+for a tlast beat, the level at its count too, which an empty tlast beat needs
+to give its lead count the rows of later passes that end at the probe's last
+entry. A beat without tlast whose last row is still open after the last
+offset of the probe waits for the next beat with entries, or for an empty
+tlast beat.
 
 Three stages follow the release. The pass register (E0) holds the row ends
 per offset. Stage 1 (E1) counts the rows that end at each entry position and
@@ -408,9 +414,10 @@ A beat is complete when it is allocated and decoded and all six partitions
 report it complete. Two scans around the ring from the head, in
 carry-lookahead form, give the summary for the resolver. A beat is ready
 when it is complete and its last row closes within it, or every beat up to
-the one that closes that row is complete. It can be emitted in part when it
-is complete, its last row is open, no later beat closes that row and all
-other beats are complete, which needs the buffer to hold 32 complete beats.
+the one that closes that row is complete. Only the head beat can be emitted
+in part, when it is complete, its last row is open, no later beat closes
+that row and all other beats are complete, which needs the buffer to hold 32
+complete beats.
 
 3.6 Resolver
 ------------
@@ -487,8 +494,11 @@ is registered, so ``hold`` rises one cycle after the register write. With
 ``hold`` asserted the unpack takes no key beat after a tlast. The idle point
 is reached when the last accepted key beat had tlast, the unpack, scheduler,
 reorder buffer, resolver and result port are empty, and no clear runs. A
-waiting clear starts there, and a mode or seed change is taken at the first
-idle point without a waiting clear.
+waiting clear starts there. A mode or seed change is taken at an idle point
+only from the registered comparison, once ``hold`` has been high for a
+cycle, so no key beat is accepted at the edge of the change or at the edge
+after it. It is not taken while a clear is requested or in a cycle in which
+a clear command arrives, so a waiting clear always runs first.
 
 ``cfg_clk`` is a divide-by-two register on ``core_clk`` followed by a buffer.
 Two clock mux wrappers, each a kit inverter and AO22 cell, select

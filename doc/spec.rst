@@ -74,8 +74,8 @@ without a present entry are dropped in load mode, although one with
 A table clear empties all ways. It runs after each core reset and after a
 write of 1 to CTRL.CLEAR, and it resets the three load counters and
 STATUS.REJECTED. It writes the 128 words of both carry memories of each bank,
-one word per cycle, so STATUS.CLEARING is 1 for about 130 cycles. No key or
-offset beat is accepted while it runs.
+one word per cycle, so STATUS.CLEARING is 1 for about 130 cycles. No key,
+value or offset beat is accepted while it runs.
 
 1.3 Probe mode
 --------------
@@ -184,14 +184,9 @@ after that tlast are held off until the change is taken, value beats too
 once the value of that tlast beat is in, and so are offset beats once all
 key beats of the probe have moved on. CTRL.CLEAR starts a table clear at the
 next idle point. When a clear and a mode or seed change are both waiting,
-the clear runs first and the change is taken at the idle point after it.
-
-Release 1.0 deviates from this order in one case. A clear command that
-reaches the core in the cycle in which a waiting change meets an idle point
-(one CTRL write of CLEAR and a new MODE while idle) lets the change be taken
-first, so STATUS shows the new MODE while CLEARING is 1. The streams stay
-held until the clear ends. The integration notes, section 8, give the
-software sequence that avoids it.
+whether written in one CTRL write or apart, the clear runs first and the
+change is taken at the idle point after it. The first key beat that a write
+holds off is given in the Interfaces, section 2.1.
 
 2 Clocks and resets
 ===================
@@ -222,7 +217,9 @@ that distributes the core reset and the divider.
   SEED at its next idle point.
 * The clock divider is reset only while both resets are asserted, so
   ``cfg_clk`` keeps running through either reset alone and ``cfg_clk_out``
-  keeps its phase. From the second ``core_clk`` rising edge at which both
+  keeps its phase. A reset asserted less than two ``core_clk`` cycles after
+  the other is released overlaps it, and ``cfg_clk_out`` may then restart
+  in either phase. From the second ``core_clk`` rising edge at which both
   resets are asserted, and for as long as both stay asserted,
   ``cfg_clk_out`` is held low in functional mode. In test mode it carries
   ``scan_clk`` through the resets.
@@ -579,28 +576,26 @@ to the first synchronizer stages is bounded at one ``core_clk`` period.
 
 The self-checking testbench is written from this specification and checks
 the result stream, the registers and the port rules against the reference
-model. It has twelve runs: the sustained workload, a full load, last-wins
+model. Its runs cover the sustained workload, a full load, last-wins
 cancels, loads into one bucket, long rows, response port contention, offset
 rules (with an empty tlast beat that arrives after the last row was
 emitted), resets at their minimum length (in two variants, one of them with
 a reset of the cfg_clk domain alone while idle, in a load and in a probe),
-registers, a latency run and a run in test mode.
+registers, latency and test mode.
 
-A thirteenth run, ``mode_clear``, writes CTRL with MODE and CLEAR together
-while the unit is idle, and reads STATUS until the clear has run. It checks
-the order of section 1.6, in which the clear runs first. The sign-off command
-takes at most twelve runs, so this one runs apart from it
-(``make test-mode-clear``). It fails on the RTL of release 1.0, which takes
-the new mode while the clear runs (STATUS reads 0x7), and is listed as open
-(section 1.6).
+The runs also include checks of a mode, seed or reset change racing a first
+key beat (``change_race``), of rows over 32 beats emitted in part
+(``partial_emit``) and of an empty tlast beat with offsets repaired across
+offset beats (``empty_tlast``). The check ``mode_clear`` writes CTRL with
+MODE and CLEAR together while the unit is idle and reads STATUS until the
+clear has run, to check the clear-first order of section 1.6.
 
 6.1 Resets
 ----------
 
 The reset cases and the runs that cover them are listed in the table below.
-The bench has twelve runs, which is as many as the sign-off command takes,
-so the cases are scenarios of the two reset runs. The run ``resets_random``
-starts from a random state.
+The sign-off command takes at most twelve runs, so the cases are scenarios
+of the two reset runs. The run ``resets_random`` starts from a random state.
 
 .. list-table::
    :header-rows: 1
@@ -622,7 +617,8 @@ starts from a random state.
        in that cycle. It must be taken at the third rising edge of
        ``cfg_clk_out`` after a register reset and at the first after a core
        reset. A probe offered in the same cycle waits for ``s_key_tready``,
-       which must rise 135 cycles after the core reset ends.
+       which must rise when the Interfaces, section 3, give for the stream
+       ports.
    * - Each reset at its minimum length of 8 cycles, alone and together,
        from a random start state
      - ``resets_random``
