@@ -33,6 +33,7 @@ module mklu_offset_decode
   output logic                          stored_complete,
   output logic                          stored_open,
   input  logic                          beat_release,
+  input  logic                          release_ready,
   input  logic [BEAT_W-1:0]             released_beat,
 
   // row tags to the lanes and row ends to the reorder buffer, at E2
@@ -585,10 +586,17 @@ module mklu_offset_decode
   logic [NEAR_W-1:0]   near_step [SLOTS+1];
   logic [NEAR_W-1:0]   near_base [SLOTS+1];
   logic                release_step;
+  logic                step_ready;
+  logic                step_port;
   logic [NEAR_W-1:0]   base_low_next;
 
   assign release_step  = beat_release & ~load_mode & ~head_last;
+  assign step_ready    = release_ready & ~load_mode & ~head_last;
   assign base_low_next = base_next[NEAR_W-1:0];
+
+  // The release is split on the port's offset test, which comes late from
+  // the keep bits, so that it meets only the last select.
+  assign step_port     = head_stored | port_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -598,8 +606,8 @@ module mklu_offset_decode
       end
     end else begin
       for (int c = 0; c <= SLOTS; c++) begin
-        near_step[c] <= release_step ? NEAR_W'(head_count) : '0;
-        near_base[c] <= release_step ? base_low_next + NEAR_W'(head_count) : base_low_next;
+        near_step[c] <= (step_port && step_ready) ? NEAR_W'(head_count) : '0;
+        near_base[c] <= (step_port && step_ready) ? base_low_next + NEAR_W'(head_count) : base_low_next;
       end
     end
   end

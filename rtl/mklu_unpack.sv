@@ -248,6 +248,7 @@ module mklu_unpack
   logic                     stored_open;
   logic                     release_ok;
   logic                     beat_release;
+  logic                     release_ready;
   logic                     probe_start;
   logic                     first_next;
 
@@ -277,6 +278,11 @@ module mklu_unpack
   // its value is held too, and moves on in the cycle its value arrives.
   assign release_ok   = held ? (stored_complete & (~stored_open | port_next) & ~merge) : (key_accept & ~swallow & port_ok);
   assign beat_release = release_ok & value_ok & lane_room & rob_room;
+
+  // The release with the port's offset test taken as passed, for the
+  // registers of offset decode that the late port_ok selects last
+  assign release_ready = (held ? (stored_complete & (~stored_open | port_next) & ~merge) : (key_accept & ~swallow))
+                       & value_ok & lane_room & rob_room;
   assign held_next    = head_valid & ~beat_release;
 
   // The beat index and the first-beat flag follow beat_valid, one edge
@@ -397,6 +403,7 @@ module mklu_unpack
     .stored_complete (stored_complete),
     .stored_open     (stored_open),
     .beat_release    (beat_release),
+    .release_ready   (release_ready),
     .released_beat   (alloc_beat),
     .lane_in_row_tag (lane_in_row_tag),
     .row_valid       (row_valid),
