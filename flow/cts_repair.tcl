@@ -12,10 +12,18 @@ set_propagated_clock [all_clocks]
 # Repair
 # ----------------------------------------------------------------------------
 
+# Where a level sets it, hold repair leaves setup this margin for the
+# routed wires, so that its delay lands on the short branch of a path and
+# not on the shared end of a long one.
+set hold_setup_margin {}
+if {[info exists ::env(LAYOUT_HOLD_SETUP_MARGIN)]} {
+  set hold_setup_margin [list -setup_margin $::env(LAYOUT_HOLD_SETUP_MARGIN)]
+}
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 15 {*}$hold_setup_margin
 detailed_placement
 check_placement
 

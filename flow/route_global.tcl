@@ -39,7 +39,11 @@ set hold_margin 40
 if {[info exists ::env(LAYOUT_HOLD_MARGIN)]} {
   set hold_margin $::env(LAYOUT_HOLD_MARGIN)
 }
-repair_timing -hold -hold_margin $hold_margin
+set hold_setup_margin {}
+if {[info exists ::env(LAYOUT_HOLD_SETUP_MARGIN)]} {
+  set hold_setup_margin [list -setup_margin $::env(LAYOUT_HOLD_SETUP_MARGIN)]
+}
+repair_timing -hold -hold_margin $hold_margin {*}$hold_setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_global_incremental.rpt
 check_placement

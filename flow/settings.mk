@@ -19,6 +19,11 @@ TOP_NOISE_REPAIR  := 0
 TOP_WIDE_NETS     := 4
 TOP_REPAIR_EFFORT := high
 
+# Hold delay at the shared D pin of a register cost the seed's load enable
+# and a response queue's input from a partition 80 to 180 ps of setup
+# (run r49), so the top's hold repair keeps a setup margin.
+TOP_HOLD_SETUP_MARGIN := 20
+
 # At that effort the clock tree stage rebuilt logic through two input port
 # buffers (s_key_tkeep[16], s_off_tvalid in run r36), which sign-off's
 # electrical check fails, so the port buffers are kept.
