@@ -196,6 +196,7 @@ $(eval $(call layout_stage,$(LAYOUT_TOP_DIR),4_groute,flow/groute.tcl,4_place, \
 # Hold at global route is repaired with the margin of the clock tree stage.
 LAYOUT_TOP_LATE = $(LAYOUT_TOP_SETTINGS) LAYOUT_FAST_LIBS="$(LAYOUT_FAST_LIBS)" \
                   LAYOUT_BLOCK_FAST_LIBS=$(LAYOUT_PART_DIR)/mklu_part_fast.lib LAYOUT_HOLD_MARGIN=15 \
+                  LAYOUT_HOLD_SETUP_MARGIN=$(TOP_HOLD_SETUP_MARGIN) \
                   LAYOUT_HOOKS=$(LAYOUT_HOOKS) LAYOUT_NOISE_REPAIR=$(TOP_NOISE_REPAIR) \
                   LAYOUT_WIDE_NETS=$(TOP_WIDE_NETS) LAYOUT_REPAIR_EFFORT=$(TOP_REPAIR_EFFORT) \
                   LAYOUT_KEEP_PORT_BUFFERS=$(TOP_KEEP_PORT_BUFFERS)
