@@ -86,6 +86,8 @@ class Row:
         self.pairs = []
         self.first_beat = None
         self.close_beat = None
+        self.emitted = []
+        self.split_known = True
 
     @property
     def empty(self):
@@ -112,6 +114,7 @@ class Entry:
         self.key = key
         self.value = value
         self.slot = None
+        self.place = None
 
 
 class Beat:
@@ -260,20 +263,63 @@ class Mklu:
                                and not boundaries[-1][2]
                                and all(offset <= len(entries) for offset in offsets))
 
+        # Reorder buffer beats, counted from the first beat of the probe with
+        # entries. Empty beats take none, except an empty tlast beat that
+        # comes after the beat before it has left the unpack, which is
+        # certain only for a late one.
+        places = 0
+        for entry in entries:
+            if entry.index == 0 or entry.beat != entries[entry.index - 1].beat:
+                places += 1
+            entry.place = places - 1
+        last_places = [places - 1]
+        if entries and beats[-1].empty:
+            last_places = [places] if beats[-1].late else [places - 1, places]
+
         rows = []
         for start, end, tail in boundaries:
             row = Row(len(rows))
             row.entries = entries[start:end]
+            row.pairs = self.winners(row.entries)
+            row.emitted = [(entry, False, False) for entry in row.pairs]
             if row.entries:
                 row.first_beat = row.entries[0].beat
                 row.close_beat = last_beat if tail else row.entries[-1].beat
-            row.pairs = self.winners(row.entries)
+                closes = last_places if tail else [row.entries[-1].place]
+                emissions = [self.emission(row.entries, close) for close in closes]
+                row.emitted = emissions[0]
+                row.split_known = all(emission == emissions[0] for emission in emissions)
             rows.append(row)
 
         self.probe_entries += len(entries)
         self.probe_rows += len(rows)
-        self.probe_pairs += sum(len(row.pairs) for row in rows)
+        self.probe_pairs += sum(len(row.emitted) for row in rows)
         return rows
+
+    @staticmethod
+    def emission(entries, close_place):
+        """Pairs of one row as the unit emits them, each as (entry, continued,
+        superseded). A row open over more than 32 buffer beats has its
+        oldest beats emitted in part, one for each beat past 32, with their
+        winners continued. A cancel reaches only an entry still in the
+        buffer, so an entry of such a beat that a later entry of its slot
+        follows 32 beats or more after is emitted too, and superseded."""
+        first_place = entries[0].place
+        parts = max(0, close_place - first_place + 1 - ROB_BEATS)
+        following = {}
+        emitted = []
+        for entry in reversed(entries):
+            if entry.slot is None:
+                continue
+            later = following.get(entry.slot)
+            continued = entry.place - first_place < parts
+            if later is None:
+                emitted.append((entry, continued, False))
+            elif continued and later.place >= entry.place + ROB_BEATS:
+                emitted.append((entry, True, True))
+            following[entry.slot] = entry
+        emitted.reverse()
+        return emitted
 
     @staticmethod
     def positions(rows, idle_close=False):

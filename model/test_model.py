@@ -293,6 +293,54 @@ class CaseTest(unittest.TestCase):
         self.assertEqual(case.unit.inserted, 0)
 
 
+class EmissionTest(unittest.TestCase):
+    def setUp(self):
+        self.unit = Mklu()
+        self.unit.seed = 0x0F1E2D3C4B5A6978
+        self.keys = [model.key_of(key_id) for key_id in range(1, 1400)]
+        self.unit.load(beats_of(self.keys))
+        self.hits = [key for key in self.keys if self.unit.lookup(key) is not None]
+
+    def continued_beats(self, row):
+        return sorted({entry.beat for entry, continued, _ in row.emitted if continued})
+
+    def test_one_beat_in_part_for_each_beat_past_32(self):
+        for beats, parts in ((31, 0), (32, 0), (33, 1), (34, 2), (40, 8), (60, 28)):
+            rows = self.unit.probe(beats_of(self.hits[:beats * LANES]), [beats * LANES])
+            self.assertTrue(rows[0].split_known)
+            self.assertEqual(self.continued_beats(rows[0]), list(range(parts)), beats)
+            self.assertEqual(len(rows[0].emitted), beats * LANES)
+
+    def test_cancel_reaches_only_beats_in_the_buffer(self):
+        for distance, emitted in ((31, 479), (32, 480), (33, 480)):
+            keys = list(self.hits[:40 * LANES])
+            keys[distance * LANES + 4] = keys[4]
+            rows = self.unit.probe(beats_of(keys), [40 * LANES])
+            self.assertEqual(len(rows[0].emitted), emitted, distance)
+            self.assertEqual(len(rows[0].pairs), 479)
+            superseded = [entry.index for entry, _, gone in rows[0].emitted if gone]
+            self.assertEqual(superseded, [] if distance == 31 else [4])
+
+    def test_tlast_beat_that_may_merge(self):
+        beats = beats_of(self.hits[:32 * LANES])
+        beats[-1].last = False
+        beats.append(Beat([None] * LANES, [0] * LANES, last=True))
+        self.assertFalse(self.unit.probe(beats, [])[0].split_known)
+        beats[-1].late = True
+        row = self.unit.probe(beats, [])[0]
+        self.assertTrue(row.split_known)
+        self.assertEqual(self.continued_beats(row), [0])
+        self.assertTrue(self.unit.probe(beats, [32 * LANES])[0].split_known)
+
+    def test_repaired_offsets_at_an_empty_tlast_beat(self):
+        for offsets in ([7, 7, 6], [7, 6, 6], [7, 7, 6, 6], [6, 6, 5], [7, 7, 7]):
+            rows, error = model.split_rows(6, offsets)
+            self.assertTrue(error, offsets)
+            self.assertEqual([end for _, end, _ in rows], [6] * len(offsets))
+        rows, error = model.split_rows(6, [1, 7, 7, 6])
+        self.assertEqual([end for _, end, _ in rows], [1, 6, 6, 6])
+
+
 class CaseFileTest(unittest.TestCase):
     def test_committed_cases_are_current(self):
         with tempfile.TemporaryDirectory() as folder:
