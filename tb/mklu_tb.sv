@@ -148,6 +148,7 @@ module mklu_tb;
   // ===========================================================================
 
   int          errors;
+  int          error_limit;
   longint      cycle;
   longint      cycle_limit;
   bit          checks_on;
@@ -264,6 +265,16 @@ module mklu_tb;
   longint      core_release_cycle;
   int          ready_after_release;
   bit          ready_rise_armed;
+  bit          val_rise_armed;
+  bit          off_rise_armed;
+  bit          ready_all_streams;
+
+  // a change of MODE or SEED raced against the first key beat after it
+  bit          race_armed;
+  bit          race_watch;
+  int          race_offset;
+  int          race_wait;
+  longint      race_effect;
 
   // ===========================================================================
   // Reporting
@@ -272,7 +283,7 @@ module mklu_tb;
   task automatic fail(input string message);
     errors++;
     $display("BENCH ERROR [%s] cycle %0d: %s", scenario, cycle, message);
-    if (errors >= 10) finish_run();
+    if (errors >= error_limit) finish_run();
   endtask
 
   // A breach of a rule that a run was written for also raises $error, so
@@ -306,6 +317,10 @@ module mklu_tb;
   function automatic int next_random(input int range);
     random_state = xorshift32(random_state);
     return (range <= 0) ? 0 : int'(random_state % 32'(range));
+  endfunction
+
+  function automatic string edge_name(input longint offset);
+    return $sformatf("E%s%0d", (offset >= 0) ? "+" : "", offset);
   endfunction
 
   function automatic int skew_gap();
@@ -363,6 +378,8 @@ module mklu_tb;
     int expected;
     int received;
     int compared;
+    int continued;
+    int continued_expected;
     logic [63:0] word;
     logic [12:0] slot;
     logic [63:0] value;
@@ -375,26 +392,63 @@ module mklu_tb;
 
     compared = 0;
     detail = "";
-    for (int place = 0; place < row_count; place++) begin
-      if (!row_live[place])
-        continue;
-      if (compared >= expected) begin
-        detail = $sformatf("extra pair slot %0d", row_slot[place]);
-        break;
+    if (expect_mem[row_record][EXPECT_EXACT_BIT]) begin
+      // every emitted pair in order, continued and superseded ones included
+      for (int place = 0; place < row_count; place++) begin
+        if (place >= expected) begin
+          detail = $sformatf("extra pair slot %0d cont %0d", row_slot[place], row_cont[place]);
+          break;
+        end
+        word = expect_mem[expect_next + place];
+        slot = word[44:32];
+        value = value_of(int'(word[31:4]), int'(word[3:0]));
+        if (row_slot[place] != slot || row_value[place] != value ||
+            row_cont[place] != word[EXPECT_CONT_BIT]) begin
+          detail = $sformatf("pair %0d is slot %0d value %h cont %0d, expected slot %0d value %h cont %0d (key line %0d lane %0d)",
+                             place, row_slot[place], row_value[place], row_cont[place], slot,
+                             value, word[EXPECT_CONT_BIT], word[31:4], word[3:0]);
+          break;
+        end
+        if (row_live[place] == word[EXPECT_SUPERSEDED_BIT]) begin
+          detail = $sformatf("pair %0d (slot %0d) %s", place, slot,
+                             row_live[place] ? "was not superseded" : "was superseded");
+          break;
+        end
       end
-      word = expect_mem[expect_next + compared];
-      slot = word[44:32];
-      value = value_of(int'(word[31:4]), int'(word[3:0]));
-      if (row_slot[place] != slot || row_value[place] != value) begin
-        detail = $sformatf("pair %0d is slot %0d value %h, expected slot %0d value %h (key line %0d lane %0d)",
-                           compared, row_slot[place], row_value[place], slot, value,
-                           word[31:4], word[3:0]);
-        break;
+      if (detail == "" && row_count != expected)
+        detail = $sformatf("%0d pairs emitted, expected %0d", row_count, expected);
+      continued_expected = 0;
+      for (int index = expect_next; index < row_record; index++)
+        continued_expected += int'(expect_mem[index][EXPECT_CONT_BIT]);
+      continued = 0;
+      for (int place = 0; place < row_count; place++)
+        continued += int'(row_cont[place]);
+      if (continued > 0 || continued_expected > 0)
+        $display("row %0d: %0d pairs emitted, %0d of them continued, expected %0d and %0d",
+                 expect_mem[row_record][31:0], row_count, continued, expected,
+                 continued_expected);
+    end else begin
+      for (int place = 0; place < row_count; place++) begin
+        if (!row_live[place])
+          continue;
+        if (compared >= expected) begin
+          detail = $sformatf("extra pair slot %0d", row_slot[place]);
+          break;
+        end
+        word = expect_mem[expect_next + compared];
+        slot = word[44:32];
+        value = value_of(int'(word[31:4]), int'(word[3:0]));
+        if (row_slot[place] != slot || row_value[place] != value) begin
+          detail = $sformatf("pair %0d is slot %0d value %h, expected slot %0d value %h (key line %0d lane %0d)",
+                             compared, row_slot[place], row_value[place], slot, value,
+                             word[31:4], word[3:0]);
+          break;
+        end
+        compared++;
       end
-      compared++;
+      if (detail == "" && received != expected)
+        detail = $sformatf("%0d pairs, expected %0d", received, expected);
     end
-    if (detail == "" && received != expected)
-      detail = $sformatf("%0d pairs, expected %0d", received, expected);
     if (detail != "")
       fail($sformatf("row %0d: %s", expect_mem[row_record][31:0], detail));
 
@@ -581,6 +635,24 @@ module mklu_tb;
         fail($sformatf("s_key_tready rose %0d cycles after the core reset ended, expected %0d",
                        cycle - 1 - core_release_cycle, ready_after_release));
     end
+    if (val_rise_armed && core_rst_n && s_val_tready) begin
+      val_rise_armed = 1'b0;
+      $display("s_val_tready rose %0d cycles after the core reset ended",
+               cycle - 1 - core_release_cycle);
+      if (checks_on && ready_all_streams &&
+          cycle - 1 - core_release_cycle != longint'(ready_after_release))
+        fail($sformatf("s_val_tready rose %0d cycles after the core reset ended, expected %0d",
+                       cycle - 1 - core_release_cycle, ready_after_release));
+    end
+    if (off_rise_armed && core_rst_n && s_off_tready) begin
+      off_rise_armed = 1'b0;
+      $display("s_off_tready rose %0d cycles after the core reset ended",
+               cycle - 1 - core_release_cycle);
+      if (checks_on && ready_all_streams &&
+          cycle - 1 - core_release_cycle != longint'(ready_after_release))
+        fail($sformatf("s_off_tready rose %0d cycles after the core reset ended, expected %0d",
+                       cycle - 1 - core_release_cycle, ready_after_release));
+    end
 
     if (cycle > cycle_limit) begin
       fail($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
@@ -648,6 +720,18 @@ module mklu_tb;
         keys_alone++;
       if (s_val_tvalid && !s_key_tvalid)
         values_alone++;
+    end
+
+    // The first key beat after a raced change is offered for the edge
+    // E+offset, where E is the edge at which the change reached the
+    // registers. Up to E+1 it must be taken there, since the unit is idle.
+    if (race_watch && key_accept && core_rst_n) begin
+      race_watch = 1'b0;
+      $display("race: first key beat offered for %s, accepted at %s",
+               edge_name(race_offset), edge_name(cycle - race_effect));
+      if (race_offset <= 1 && cycle - race_effect != longint'(race_offset))
+        fail($sformatf("first key beat offered for %s while idle, accepted at %s",
+                       edge_name(race_offset), edge_name(cycle - race_effect)));
     end
 
     // key beats
@@ -1231,6 +1315,71 @@ module mklu_tb;
                                  data, mode_after));
   endtask
 
+  // A write of CTRL or SEED, or a register reset, with the traffic of the
+  // next script operation timed against it. The write is offered just after
+  // a rising edge of cfg_clk_out and takes effect at the second edge after,
+  // four core_clk edges on. The register reset is asserted two cfg_clk_out
+  // periods later, also just after a rising edge, and resets the registers
+  // at the next one, six core_clk edges on. The first key beat is offered
+  // for the edge at the given offset from the one that changes the
+  // registers (E).
+  task automatic race(input logic [127:0] op);
+    bit register_reset;
+    int length;
+    longint start;
+
+    register_reset = op[60];
+    race_offset = int'($signed(op[68:61]));
+    length = int'(op[76:69]);
+    while (!cfg_edge())
+      tick();
+    start = cycle;
+    race_effect = start + (register_reset ? 6 : 4);
+    race_wait = int'(race_effect + longint'(race_offset) - (start + 1));
+    if (race_wait < 0) begin
+      fail($sformatf("key beat offered for %s, before the race starts", edge_name(race_offset)));
+      race_wait = 0;
+    end
+    race_armed = 1'b1;
+
+    if (register_reset) begin
+      reset_background = 1'b1;
+      fork
+        begin
+          automatic int hold_length = length;
+          automatic longint effect = race_effect;
+          repeat (4) tick();
+          if (!cfg_edge())
+            fail("register reset of a race not asserted after a rising edge of cfg_clk_out");
+          cfg_rst_n = 1'b0;
+          repeat (2) tick();
+          if (!cfg_edge() || cycle != effect)
+            fail($sformatf("no rising edge of cfg_clk_out at cycle %0d in the register reset",
+                           effect));
+          hold_reset(1'b0, 1'b1, hold_length - 2);
+          reset_background = 1'b0;
+          $display("race: register reset from cycle %0d to %0d, registers reset at cycle %0d",
+                   effect - 2, effect - 2 + hold_length, effect);
+        end
+      join_none
+    end else begin
+      axi_background = 1'b1;
+      fork
+        begin
+          automatic logic [127:0] write_op = op;
+          automatic longint effect = race_effect;
+          check_write(write_op);
+          $display("race: write of %h to %h took effect at cycle %0d", write_op[43:12],
+                   write_op[11:0], write_effect_cycle);
+          if (write_effect_cycle != effect)
+            fail($sformatf("write of %h to %h took effect at cycle %0d, expected %0d",
+                           write_op[43:12], write_op[11:0], write_effect_cycle, effect));
+          axi_background = 1'b0;
+        end
+      join_none
+    end
+  endtask
+
   // ===========================================================================
   // Resets
   // ===========================================================================
@@ -1246,6 +1395,8 @@ module mklu_tb;
       guard_until = cycle + 128;
       core_release_cycle = cycle;
       ready_rise_armed = ready_after_release > 0;
+      val_rise_armed = ready_after_release > 0 && ready_all_streams;
+      off_rise_armed = ready_after_release > 0 && ready_all_streams;
       last_tlast_line = -1;
       seen_pairs = 0;
       seen_rows = 0;
@@ -1275,6 +1426,7 @@ module mklu_tb;
     busy = op[20];
     first = op[21];
     ready_after_release = int'(op[31:24]);
+    ready_all_streams = op[22];
 
     // Phase 1 and 2 start where cfg_clk_out is low or high after the edge.
     // In test mode it is always high there, so the phase is not used. A busy
@@ -1442,6 +1594,11 @@ module mklu_tb;
     key_wait = key_delay;
     if (key_next < key_end)
       key_wait += int'(key_mem[key_start][KEY_DELAY_LSB +: 8]);
+    if (race_armed) begin
+      key_wait = race_wait;
+      race_armed = 1'b0;
+      race_watch = 1'b1;
+    end
     traffic_first = key_start;
     join_line = key_start - 1;
     join_pair = 1'b0;
@@ -1612,6 +1769,8 @@ module mklu_tb;
           cleared(op);
         OP_CLEAR_MODE:
           clear_mode(op);
+        OP_RACE:
+          race(op);
         OP_LIMIT:
           cycle_limit = longint'(op[31:0]);
         OP_MODE_OPEN:
@@ -1746,6 +1905,14 @@ module mklu_tb;
     core_release_cycle = 0;
     ready_after_release = 0;
     ready_rise_armed = 1'b0;
+    val_rise_armed = 1'b0;
+    off_rise_armed = 1'b0;
+    ready_all_streams = 1'b0;
+    race_armed = 1'b0;
+    race_watch = 1'b0;
+    race_offset = 0;
+    race_wait = 0;
+    race_effect = 0;
     scenario = "start";
     for (int index = 0; index < 8192; index++) begin
       slot_serial[index] = 0;
@@ -1762,6 +1929,8 @@ module mklu_tb;
       folder = "tests/cases";
     if (!$value$plusargs("val_skew=%d", skew_override))
       skew_override = -1;
+    if (!$value$plusargs("error_limit=%d", error_limit))
+      error_limit = 10;
     $readmemh({folder, "/", test_name, "_script.hex"}, script_mem);
     $readmemh({folder, "/", test_name, "_keys.hex"}, key_mem);
     $readmemh({folder, "/", test_name, "_offsets.hex"}, offset_mem);

@@ -58,6 +58,13 @@ package mklu_tb_pkg;
   localparam logic [3:0] EXPECT_ROW   = 4'd2;
   localparam logic [3:0] EXPECT_CLOSE = 4'd3;
 
+  // pair word: continued [59], superseded later in its row [58]
+  // row word: last row of the probe [59], may be emitted in part [58],
+  // pairs listed as emitted, continued ones included [57]
+  localparam int EXPECT_CONT_BIT       = 59;
+  localparam int EXPECT_SUPERSEDED_BIT = 58;
+  localparam int EXPECT_EXACT_BIT      = 57;
+
   // ---------------------------------------------------------------------------
   // Script operations
   // ---------------------------------------------------------------------------
@@ -84,6 +91,7 @@ package mklu_tb_pkg;
   localparam logic [7:0] OP_TEST_MODE  = 8'h13;
   localparam logic [7:0] OP_CLEARED    = 8'h14;
   localparam logic [7:0] OP_CLEAR_MODE = 8'h15;
+  localparam logic [7:0] OP_RACE       = 8'h16;
 
   // result sink behaviour
   localparam logic [3:0] READY_ALWAYS = 4'd0;
