@@ -149,6 +149,7 @@ module mklu_tb;
 
   int          errors;
   int          error_limit;
+  bit          error_limit_given;
   longint      cycle;
   longint      cycle_limit;
   bit          checks_on;
@@ -1771,8 +1772,11 @@ module mklu_tb;
           clear_mode(op);
         OP_RACE:
           race(op);
-        OP_LIMIT:
+        OP_LIMIT: begin
           cycle_limit = longint'(op[31:0]);
+          if (op[47:32] != 0 && !error_limit_given)
+            error_limit = int'(op[47:32]);
+        end
         OP_MODE_OPEN:
           mode_known = 1'b0;
         OP_TEST_MODE:
@@ -1929,7 +1933,8 @@ module mklu_tb;
       folder = "tests/cases";
     if (!$value$plusargs("val_skew=%d", skew_override))
       skew_override = -1;
-    if (!$value$plusargs("error_limit=%d", error_limit))
+    error_limit_given = $value$plusargs("error_limit=%d", error_limit);
+    if (!error_limit_given)
       error_limit = 10;
     $readmemh({folder, "/", test_name, "_script.hex"}, script_mem);
     $readmemh({folder, "/", test_name, "_keys.hex"}, key_mem);
