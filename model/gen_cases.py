@@ -62,6 +62,7 @@ OP_MODE_OPEN = 0x12
 OP_TEST_MODE = 0x13
 OP_CLEARED = 0x14
 OP_CLEAR_MODE = 0x15
+OP_RACE = 0x16
 
 READY_ALWAYS = 0
 READY_RANDOM = 1
@@ -77,8 +78,10 @@ EXPECT_ROW = 2
 EXPECT_CLOSE = 3
 
 # Cycles from the end of a core reset to the first stream ready, at the end
-# of the table clear that follows it.
+# of the table clear that follows it, and with MODE or SEED away from their
+# reset values after the core has taken them as well.
 CLEAR_AFTER_RESET = 135
+CHANGE_AFTER_RESET = 137
 
 # Idle cycles ahead of a late empty tlast beat, ample for the beat before it
 # to leave the unpack and have its rows packed.
@@ -127,6 +130,7 @@ class Case:
         self.probe_counters_known = True
         self.rejected_known = True
         self.off_error_known = True
+        self.exact_continued = False
 
     # script words
     def op(self, code, word=0):
@@ -139,8 +143,9 @@ class Case:
             word |= char << (16 + 8 * index)
         self.op(OP_SCENARIO, word)
 
-    def limit(self, cycles):
-        self.op(OP_LIMIT, cycles)
+    def limit(self, cycles, errors=0):
+        """Sets the watchdog, and the errors before the run stops where not 0."""
+        self.op(OP_LIMIT, fields((cycles, 0, 32), (errors, 32, 16)))
 
     def cycles(self, count):
         self.op(OP_CYCLES, count)
@@ -296,7 +301,7 @@ class Case:
     # -------------------------------------------------------------------------
 
     def reset(self, which, length=8, phase=0, mid=False, background=False, busy=False,
-              first=False, ready_after=0):
+              first=False, ready_after=0, all_ready=False):
         # After a register reset in load mode the core returns to probe mode
         # at an idle point that the bench cannot time, at once when idle and
         # else after the traffic in flight.
@@ -307,7 +312,8 @@ class Case:
                 self.mode_reverts = True
         self.op(OP_RESET, fields((which, 0, 2), (length, 8, 8), (phase, 16, 2),
                                  (int(mid), 18, 1), (int(background), 19, 1),
-                                 (int(busy), 20, 1), (int(first), 21, 1), (ready_after, 24, 8)))
+                                 (int(busy), 20, 1), (int(first), 21, 1),
+                                 (int(all_ready), 22, 1), (ready_after, 24, 8)))
         self.after_reset(which)
 
     def after_reset(self, which):
@@ -433,12 +439,19 @@ class Case:
             beats.append([None] * LANES)
         return beats
 
-    def offset_beats(self, offsets, holes=0.0, sparse=False, empty_last=False, delays=()):
+    def offset_beats(self, offsets, holes=0.0, sparse=False, empty_last=False, delays=(),
+                     split=None):
         """Spreads offsets over offset beats, tlast on the last one. delays
-        gives the idle cycles before each beat, zero where not listed."""
+        gives the idle cycles before each beat, zero where not listed. split
+        gives the count of offsets in each beat in place of eight a beat."""
         lines = []
         current = []
         queue = list(offsets)
+        if split is not None:
+            assert sum(split) == len(queue) and all(0 <= count <= 8 for count in split)
+            for count in split:
+                lines.append(queue[:count])
+                queue = queue[count:]
         while queue:
             if holes and self.rng.random() < holes:
                 current.append(None)
@@ -478,7 +491,7 @@ class Case:
                 self.op(OP_MODE_OPEN)
                 self.mode_reverts = False
 
-    def load(self, beat_ids, wait=True, sparse=False, mode_open=False, apply=True):
+    def load(self, beat_ids, wait=True, sparse=False, mode_open=False, apply=True, timeout=20000):
         """Loads beats of identifiers; tlast on the last beat."""
         start = len(self.key_lines)
         beats = [self.key_line(ids, last=index == len(beat_ids) - 1, sparse=sparse)
@@ -486,23 +499,23 @@ class Case:
         self.traffic(start, len(beats), load=True, mode_open=mode_open)
         outcomes = self.unit.load(beats) if apply else None
         if wait:
-            self.wait()
+            self.wait(timeout)
         return outcomes
 
     def probe(self, beat_ids, offsets, wait=True, holes=0.0, sparse_offsets=False,
               sparse_keys=False, empty_last=False, measure=False, mode_open=False,
-              apply=True, late_last=False):
+              apply=True, late_last=False, delays=(), split=None, key_delay=0, timeout=20000):
         """Probes beats of identifiers with the given row end offsets."""
         key_start = len(self.key_lines)
         offset_start = len(self.offset_lines)
         expect_start = len(self.expect)
-        rows = self.probe_lines(beat_ids, offsets, (), holes, sparse_offsets, sparse_keys,
-                                empty_last, apply, late_last)
+        rows = self.probe_lines(beat_ids, offsets, delays, holes, sparse_offsets, sparse_keys,
+                                empty_last, apply, late_last, split, key_delay)
         self.traffic(key_start, len(self.key_lines) - key_start, offset_start,
                      len(self.offset_lines) - offset_start, expect_start,
                      len(self.expect) - expect_start, measure=measure, mode_open=mode_open)
         if wait:
-            self.wait()
+            self.wait(timeout)
         return rows
 
     def probe_chain(self, probes, wait=True):
@@ -523,26 +536,41 @@ class Case:
             self.wait()
 
     def probe_lines(self, beat_ids, offsets, delays=(), holes=0.0, sparse_offsets=False,
-                    sparse_keys=False, empty_last=False, apply=True, late_last=False):
+                    sparse_keys=False, empty_last=False, apply=True, late_last=False,
+                    split=None, key_delay=0):
         """Adds the key and offset beats of one probe and its expected results.
-        late_last holds the last key beat back by LATE_GAP idle cycles."""
+        late_last holds the last key beat back by LATE_GAP idle cycles, and
+        key_delay the first one by its count of idle cycles."""
         last = len(beat_ids) - 1
         beats = [self.key_line(ids, last=index == last, sparse=sparse_keys,
-                               delay=LATE_GAP if late_last and index == last else 0)
+                               delay=LATE_GAP if late_last and index == last
+                               else key_delay if index == 0 else 0)
                  for index, ids in enumerate(beat_ids)]
-        self.offset_beats(offsets, holes, sparse_offsets, empty_last, delays)
+        self.offset_beats(offsets, holes, sparse_offsets, empty_last, delays, split)
         rows = self.unit.probe(beats, offsets) if apply else []
         idle_close = apply and self.unit.idle_close
         for row in rows:
-            for entry in row.pairs:
-                line = beats[entry.beat].line
-                self.expect.append(fields((EXPECT_PAIR, 60, 4), (entry.slot, 32, 13),
-                                          (line, 4, 28), (entry.lane, 0, 4)))
-            if row.may_split:
-                self.pairs_exact = False
+            # With exact_continued a row lists every pair it emits, the
+            # continued ones and those superseded later included, where the
+            # model knows them.
+            exact = self.exact_continued and row.split_known
+            if exact:
+                for entry, continued, superseded in row.emitted:
+                    line = beats[entry.beat].line
+                    self.expect.append(fields((EXPECT_PAIR, 60, 4), (int(continued), 59, 1),
+                                              (int(superseded), 58, 1), (entry.slot, 32, 13),
+                                              (line, 4, 28), (entry.lane, 0, 4)))
+            else:
+                for entry in row.pairs:
+                    line = beats[entry.beat].line
+                    self.expect.append(fields((EXPECT_PAIR, 60, 4), (entry.slot, 32, 13),
+                                              (line, 4, 28), (entry.lane, 0, 4)))
+                if row.may_split:
+                    self.pairs_exact = False
             closes = row is rows[-1] and not idle_close
             self.expect.append(fields((EXPECT_ROW, 60, 4), (int(closes), 59, 1),
-                                      (int(row.may_split), 58, 1), (row.number, 0, 32)))
+                                      (int(row.may_split), 58, 1), (int(exact), 57, 1),
+                                      (row.number, 0, 32)))
         if idle_close:
             self.expect.append(fields((EXPECT_CLOSE, 60, 4),))
         return rows
@@ -1978,6 +2006,333 @@ def build_mode_clear():
 
 
 # -----------------------------------------------------------------------------
+# Test 13: first key beats around a change of mode or seed
+# -----------------------------------------------------------------------------
+
+# Offsets of the first key beat from the edge E at which a write of CTRL or
+# SEED takes effect, or at which a register reset returns them to their
+# reset values. A probe or load whose first key beat is accepted no later
+# than E+1 runs with the old MODE and SEED, and a later one is held until the
+# core has taken the new ones.
+RACE_OFFSETS = range(-3, 5)
+RACE_LAST_OLD = 1
+RACE_TIMEOUT = 3000
+
+
+def race(case, offset, traffic, address=None, data=None, register_reset=False, length=8):
+    """Writes a register, or resets the registers, with the first key beat of
+    traffic(case) offered for the edge at offset from E. traffic adds one
+    probe or load without waiting for it."""
+    case.op(OP_MODE_OPEN)
+    word = fields((offset & 0xFF, 61, 8), (length, 69, 8))
+    if register_reset:
+        word |= fields((1, 60, 1))
+        case.after_reset(CFG)
+    else:
+        response = case.apply_write(address, data, 0xF)
+        word |= fields((address, 0, 12), (data, 12, 32), (0xF, 44, 4), (response, 48, 2))
+    case.op(OP_RACE, word)
+    if offset > RACE_LAST_OLD:
+        case.idle_point()
+    traffic(case)
+    if register_reset:
+        case.reset_wait()
+    case.op(OP_AXI_JOIN)
+    case.wait(RACE_TIMEOUT)
+    case.idle_point()
+    case.check_registers()
+
+
+def race_probe(beat_ids, offsets):
+    return lambda case: case.probe(beat_ids, offsets, wait=False, mode_open=True)
+
+
+def race_load(beat_ids):
+    return lambda case: case.load(beat_ids, wait=False, mode_open=True)
+
+
+def race_either(beat_ids, offsets):
+    """The same beats as a probe or a load, whichever the mode then is."""
+    def traffic(case):
+        if case.unit.load_mode:
+            case.load(beat_ids, wait=False, mode_open=True)
+        else:
+            case.probe(beat_ids, offsets, wait=False, mode_open=True)
+    return traffic
+
+
+def build_change_race():
+    case = Case("change_race", 1313)
+    case.limit(120000, errors=100)
+    common_start(case)
+    base_seed = case.rng.getrandbits(64) | 1
+    case.set_seed(base_seed)
+    table = case.fresh_ids(36)
+    case.style()
+
+    def fresh_start(load_mode=False):
+        """A core reset ahead of each race, so that its counters and table
+        do not depend on the races before it. The core takes MODE and SEED
+        again once the clear after the reset has run."""
+        case.reset(CORE, ready_after=CHANGE_AFTER_RESET, all_ready=True)
+        case.wait_idle()
+        case.set_mode(True)
+        case.load(Case.pack(table))
+        case.set_mode(load_mode)
+        case.check_registers()
+
+    def six():
+        """Three keys of the table and three that were never loaded."""
+        keys = case.rng.sample(table, 3) + case.fresh_ids(3)
+        case.rng.shuffle(keys)
+        return keys
+
+    def witness(keys):
+        case.probe(Case.pack(keys), [len(keys)], timeout=RACE_TIMEOUT)
+
+    # The stream readies rise at the end of the clear after a core reset,
+    # and two cycles later once the core has taken a MODE or SEED away from
+    # its reset value. In load mode only s_key_tready rises.
+    case.scenario("ready")
+    for load_mode, seed, ready in ((False, 0, CLEAR_AFTER_RESET),
+                                   (False, base_seed, CHANGE_AFTER_RESET),
+                                   (True, base_seed, CHANGE_AFTER_RESET),
+                                   (True, 0, CHANGE_AFTER_RESET)):
+        case.set_seed(seed)
+        case.set_mode(load_mode)
+        case.reset(CORE, ready_after=ready, all_ready=not load_mode)
+        case.wait_idle()
+        case.check_registers()
+    case.set_mode(False)
+    case.set_seed(base_seed)
+
+    # a) probe mode, CTRL written with MODE=load
+    for offset in RACE_OFFSETS:
+        case.scenario("load %+d" % offset)
+        fresh_start()
+        keys = six()
+        race(case, offset, race_either(Case.pack(keys), [2, 6]), ADDR_CTRL, 0x1)
+        case.set_mode(False)
+        witness(keys)
+
+    # b) probe mode, CTRL written with MODE=load and CLEAR
+    for offset in RACE_OFFSETS:
+        case.scenario("load clear %+d" % offset)
+        fresh_start()
+        keys = six()
+        race(case, offset, race_either(Case.pack(keys), [4, 6]), ADDR_CTRL, 0x3)
+        case.load(Case.pack(table))
+        case.check_registers()
+        case.set_mode(False)
+        witness(keys)
+
+    # c) load mode, CTRL written with MODE=probe
+    for offset in RACE_OFFSETS:
+        case.scenario("probe %+d" % offset)
+        fresh_start(load_mode=True)
+        keys = six()
+        race(case, offset, race_either(Case.pack(keys), [1, 6]), ADDR_CTRL, 0x0)
+        witness(keys)
+
+    # d) a new low seed half under a load of three beats, and a new high
+    # half under a probe of three beats
+    for offset in RACE_OFFSETS:
+        case.scenario("seed load %+d" % offset)
+        fresh_start(load_mode=True)
+        keys = case.fresh_ids(36)
+        new_low = case.rng.getrandbits(32)
+        race(case, offset, race_load(Case.pack(keys)), ADDR_SEED_LO, new_low)
+        case.set_mode(False)
+        witness(keys)
+        case.set_seed(base_seed)
+        witness(keys)
+    for offset in RACE_OFFSETS:
+        case.scenario("seed probe %+d" % offset)
+        fresh_start()
+        keys = case.rng.sample(table, 30) + case.fresh_ids(6)
+        case.rng.shuffle(keys)
+        new_high = case.rng.getrandbits(32)
+        race(case, offset, race_probe(Case.pack(keys), [5, 12, 20, 30, 36]),
+             ADDR_SEED_HI, new_high)
+        case.set_seed(base_seed)
+        witness(keys)
+
+    # e) a register reset alone while idle, with SEED not 0, in probe mode
+    # and in load mode
+    for offset in RACE_OFFSETS:
+        case.scenario("cfg probe %+d" % offset)
+        fresh_start()
+        keys = case.rng.sample(table, 24)
+        race(case, offset, race_probe(Case.pack(keys), [12, 24]), register_reset=True)
+        case.set_seed(base_seed)
+        witness(keys)
+    for offset in RACE_OFFSETS:
+        case.scenario("cfg load %+d" % offset)
+        fresh_start(load_mode=True)
+        keys = case.fresh_ids(24)
+        race(case, offset, race_either(Case.pack(keys), [12, 24]), register_reset=True)
+        case.set_seed(base_seed)
+        witness(keys)
+    return case
+
+
+# -----------------------------------------------------------------------------
+# Test 14: rows emitted in part
+# -----------------------------------------------------------------------------
+
+
+def build_partial_emit():
+    case = Case("partial_emit", 1414)
+    case.exact_continued = True
+    case.limit(60000, errors=100)
+    common_start(case)
+    case.set_seed(case.rng.getrandbits(64))
+    case.set_mode(True)
+    loaded = case.fresh_ids(1200)
+    case.load(Case.pack(loaded))
+    case.set_mode(False)
+    case.check_registers()
+    hits = loaded_ids(case, loaded)
+    case.rng.shuffle(hits)
+    assert len(hits) >= 60 * LANES
+
+    # One row over the whole probe, all lanes present and every key of the
+    # table once, with its single offset taken ahead of the keys.
+    case.scenario("one row")
+    case.style(key_delay=8)
+    for beats in (33, 34, 40, 60, 31, 32):
+        case.probe(Case.pack(hits[:beats * LANES]), [beats * LANES])
+        case.check_registers()
+
+    # The same rows closed as the tail of the probe, behind a short row, or
+    # in the middle of a beat, and with results stalled at random.
+    case.scenario("row places")
+    for beats in (33, 35):
+        entries = hits[:beats * LANES]
+        case.probe(Case.pack(entries), [])
+        case.probe(Case.pack(entries), [5])
+        case.probe(Case.pack(entries + hits[-12:]), [7, beats * LANES + 7, beats * LANES + 12])
+        case.probe(Case.pack(entries[:-5]), [3, 3])
+    case.check_registers()
+    case.style(key_delay=8, ready=READY_RANDOM, ready_low=40, seed=141)
+    case.probe(Case.pack(hits[:40 * LANES]), [40 * LANES])
+    case.probe(Case.pack(hits[:50 * LANES]), [20, 45 * LANES, 46 * LANES])
+    case.style(key_delay=8)
+    case.check_registers()
+
+    # two long rows one after the other, the second starting in the beat
+    # that closes the first
+    case.scenario("two rows")
+    entries = hits[:40 * LANES] + hits[:36 * LANES]
+    case.probe(Case.pack(entries), [40 * LANES - 6, 40 * LANES, 76 * LANES])
+    case.probe(Case.pack(entries), [34 * LANES + 6, 76 * LANES])
+    case.check_registers()
+
+    # Repeats of one key 31, 32 and 33 beats apart: the first of two is
+    # cancelled while its beat is in the buffer, and else emitted continued
+    # and superseded by the second.
+    case.scenario("repeats")
+    for distance in (31, 32, 33):
+        for lane in (0, 7, 11):
+            entries = list(hits[:40 * LANES])
+            entries[distance * LANES + lane] = entries[lane]
+            entries[39 * LANES + 5] = entries[3 * LANES + 2]
+            case.probe(Case.pack(entries), [40 * LANES])
+    case.check_registers()
+    return case
+
+
+# -----------------------------------------------------------------------------
+# Test 15: offsets repaired at an empty tlast beat
+# -----------------------------------------------------------------------------
+
+
+def build_empty_tlast():
+    case = Case("empty_tlast", 1515)
+    case.limit(120000, errors=100)
+    common_start(case)
+    case.set_seed(case.rng.getrandbits(64))
+    case.set_mode(True)
+    loaded = case.fresh_ids(48)
+    case.load(Case.pack(loaded))
+    case.set_mode(False)
+    case.check_registers()
+    hits = loaded_ids(case, loaded)
+
+    def probe(offsets, split, keys_first=False, tlast_on_entries=False):
+        """Six entries in one key beat, tlast on an empty key beat after it
+        unless tlast_on_entries. The offsets, one offset beat for each count
+        in split, are all taken ahead of the first key beat, or after the key
+        beats with keys_first."""
+        beats_text = []
+        position = 0
+        for count in split:
+            beats_text.append(",".join(str(offset) for offset in offsets[position:position + count]))
+            position += count
+        label = "|".join(beats_text)
+        if keys_first:
+            label += " kf"
+        if tlast_on_entries:
+            label += " te"
+        case.scenario(label)
+        keys = case.rng.sample(hits, 5) + case.fresh_ids(1)
+        case.rng.shuffle(keys)
+        beat_ids = [keys + [None] * 6]
+        if not tlast_on_entries:
+            beat_ids.append([None] * LANES)
+        delays = (12,) if keys_first else ()
+        case.probe(beat_ids, offsets, split=split, delays=delays,
+                   key_delay=0 if keys_first else 8, timeout=1000)
+        if case.unit.off_error:
+            case.read(ADDR_STATUS, STATUS_OFF_ERROR, STATUS_OFF_ERROR)
+            case.write(ADDR_STATUS, STATUS_OFF_ERROR)
+        else:
+            case.read(ADDR_STATUS, 0, STATUS_OFF_ERROR)
+
+    case.style()
+    case.scenario("repaired")
+    for offsets in ([7, 7, 6], [7, 6, 6], [1, 7, 7, 6], [7, 7, 6, 6]):
+        probe(offsets, [1] * len(offsets))
+    case.check_registers()
+
+    case.scenario("controls")
+    for offsets in ([7, 7, 7], [6, 6, 5]):
+        probe(offsets, [1] * len(offsets))
+    for offsets in ([7, 7, 6], [7, 6, 6], [1, 7, 7, 6], [7, 7, 6, 6]):
+        probe(offsets, [len(offsets)])
+        probe(offsets, [len(offsets) - 1, 1])
+        probe(offsets, [1] * len(offsets), keys_first=True)
+        probe(offsets, [1] * len(offsets), tlast_on_entries=True)
+    case.check_registers()
+
+    # Every order of up to three offsets from 1, 5, 6, 7 and 8 in each split
+    # over offset beats, and four offsets from 1, 6 and 7 in one offset beat
+    # each or all in one. Every eighth order also comes after the key beats,
+    # and with tlast on the beat with entries.
+    case.scenario("sweep")
+    values = (1, 5, 6, 7, 8)
+    sequences = [[a] for a in values]
+    sequences += [[a, b] for a in values for b in values]
+    sequences += [[a, b, c] for a in values for b in values for c in values]
+    sequences += [[a, b, c, d] for a in (1, 7) for b in (6, 7) for c in (6, 7) for d in (6, 7)]
+    for number, offsets in enumerate(sequences):
+        splits = [[1] * len(offsets)]
+        if len(offsets) > 1:
+            splits.append([len(offsets)])
+        if len(offsets) == 3:
+            splits += [[2, 1], [1, 2]]
+        for split in splits:
+            probe(offsets, split)
+        if number % 8 == 0:
+            probe(offsets, [1] * len(offsets), keys_first=True)
+            probe(offsets, [len(offsets)], tlast_on_entries=True)
+        if number % 25 == 0:
+            case.check_registers()
+    case.check_registers()
+    return case
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 
@@ -1995,6 +2350,9 @@ BUILDERS = [
     build_latency,
     build_test_mode,
     build_mode_clear,
+    build_change_race,
+    build_partial_emit,
+    build_empty_tlast,
 ]
 
 

@@ -341,6 +341,25 @@ class EmissionTest(unittest.TestCase):
         self.assertEqual([end for _, end, _ in rows], [1, 6, 6, 6])
 
 
+class RaceTest(unittest.TestCase):
+    def race(self, offset):
+        case = gen_cases.Case("check", 1)
+        case.unit.load(beats_of([model.key_of(1)]))
+        keys = [[1, 2] + [None] * 10]
+        gen_cases.race(case, offset, gen_cases.race_either(keys, [2]), gen_cases.ADDR_CTRL, 1)
+        return case
+
+    def test_first_key_beat_up_to_e_plus_1_keeps_the_old_mode(self):
+        for offset in gen_cases.RACE_OFFSETS:
+            case = self.race(offset)
+            word = [word for word in case.script if word >> 120 == gen_cases.OP_RACE][0]
+            self.assertEqual(word >> 61 & 0xFF, offset & 0xFF)
+            loads = [word >> 104 & 1 for word in case.script if word >> 120 == gen_cases.OP_TRAFFIC]
+            self.assertEqual(loads, [int(offset > gen_cases.RACE_LAST_OLD)], offset)
+            self.assertTrue(case.unit.load_mode)
+            self.assertEqual(case.unit.inserted, 1 if offset <= 1 else 2)
+
+
 class CaseFileTest(unittest.TestCase):
     def test_committed_cases_are_current(self):
         with tempfile.TemporaryDirectory() as folder:
