@@ -49,9 +49,8 @@ mutants:
 	$(SIGNOFF) run signoff/mklu.toml --only mutants --out $(BUILD)/signoff/mklu.mutants
 
 # STATUS across a clear written together with a change of mode or seed. The
-# current RTL takes the change while the clear runs, so the run stays out of
-# the sign-off bench and fails until that is mended (Specification, section
-# 1.6).
+# run is also in the sign-off bench, and fails on the RTL of release 1.0,
+# which takes the change while the clear runs (Specification, section 1.6).
 test-mode-clear: bench-mode_clear
 
 .PHONY: test-mode-clear
