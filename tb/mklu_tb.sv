@@ -143,6 +143,16 @@ module mklu_tb;
   string       test_name;
   string       scenario;
 
+  // parts of a case, each run from both resets as a case of its own
+  string       part_name;
+  string       part_only;
+  int          key_base;
+  int          next_part;
+  bit          part_stopped;
+  int          run_errors;
+  longint      run_cycles;
+  bit          latency_seen;
+
   // ===========================================================================
   // Shared bench state
   // ===========================================================================
@@ -281,35 +291,61 @@ module mklu_tb;
   // Reporting
   // ===========================================================================
 
+  function automatic string part_prefix();
+    return (part_name == "") ? "" : {part_name, ": "};
+  endfunction
+
   task automatic fail(input string message);
     errors++;
-    $display("BENCH ERROR [%s] cycle %0d: %s", scenario, cycle, message);
-    if (errors >= error_limit) finish_run();
+    $display("BENCH ERROR [%s%s] cycle %0d: %s", part_prefix(), scenario, cycle, message);
+    if (errors >= error_limit) stop_part();
   endtask
 
   // A breach of a rule that a run was written for also raises $error, so
   // that the simulator exits non-zero.
   task automatic fail_rule(input string section, input string message);
     fail(message);
-    $error("Specification %s: %s", section, message);
+    $error("%sSpecification %s: %s", part_prefix(), section, message);
   endtask
 
-  task automatic finish_run();
+  // A part at its error limit gives way to the next part, so that a run of
+  // several parts still reports on each. The last part ends the run.
+  task automatic stop_part();
+    if (next_part < 0) begin
+      finish_run();
+    end else if (!part_stopped) begin
+      part_stopped = 1'b1;
+      abort_traffic();
+      $display("part %s stopped at %0d errors", part_name, errors);
+    end
+  endtask
+
+  task automatic report_part();
     $display("results: %0d rows, %0d pairs, %0d of them continued", total_rows, total_pairs,
              total_continued);
     $display("streams: %0d beat pairs accepted together, %0d key beats and %0d value beats ahead",
              pairs_together, keys_ahead, values_ahead);
     $display("streams: key beat offered alone in %0d cycles, value beat in %0d", keys_alone,
              values_alone);
-    $display("FIGURE cycles %0d", cycle);
-    if (latency_beats > 0)
+    if (part_name != "") begin
+      if (errors == 0)
+        $display("part %s: all checks passed in %0d cycles", part_name, cycle);
+      else
+        $display("part %s: %0d errors in %0d cycles", part_name, errors, cycle);
+    end
+  endtask
+
+  task automatic finish_run();
+    report_part();
+    $display("FIGURE cycles %0d", run_cycles + cycle);
+    if (latency_seen)
       $display("FIGURE probe_latency_cycles %0d", response_worst);
     $display("cfg_clk_out checked low on %0d edges in reset", held_low_edges);
-    if (errors == 0) begin
+    if (run_errors + errors == 0) begin
       $display("test %s: all checks passed", test_name);
       $display("BENCH PASS");
     end else begin
-      $display("test %s: %0d errors", test_name, errors);
+      $display("test %s: %0d errors", test_name, run_errors + errors);
       $display("BENCH FAIL");
     end
     $finish;
@@ -860,7 +896,7 @@ module mklu_tb;
 
   task automatic drive_value_beat(input int line);
     for (int lane = 0; lane < LANES; lane++)
-      s_val_tdata[lane*VALUE_W +: VALUE_W] = value_of(line, lane);
+      s_val_tdata[lane*VALUE_W +: VALUE_W] = value_of(line - key_base, lane);
   endtask
 
   task automatic drive_offset_beat(input int line);
@@ -1703,12 +1739,17 @@ module mklu_tb;
     return text;
   endfunction
 
-  task automatic run_script();
+  // Runs the script from pc up to the end or the next part, where pc is left.
+  task automatic run_script(inout int pc);
     logic [127:0] op;
-    for (int pc = 0; pc < SCRIPT_DEPTH; pc++) begin
+    for (; pc < SCRIPT_DEPTH; pc++) begin
+      if (part_stopped) begin
+        pc = next_part;
+        return;
+      end
       op = script_mem[pc];
       case (op[127:120])
-        OP_END:
+        OP_END, OP_PART:
           return;
         OP_WRITE:
           if (op[60]) begin
@@ -1750,8 +1791,10 @@ module mklu_tb;
           response_max = int'(op[15:8]);
           result_path = int'(op[23:16]);
           latency_start = -1;
-          if (response_max > 0)
+          if (response_max > 0) begin
             latency_beats++;
+            latency_seen = 1'b1;
+          end
         end
         OP_HELD: begin
           held_active = 1'b1;
@@ -1793,18 +1836,8 @@ module mklu_tb;
   // Run
   // ===========================================================================
 
-  initial begin
-    string folder;
-
-    // Both resets fall just after time zero: the synchronizers assert on
-    // that edge, which a level present from time zero would not give them
-    // from a random start state.
-    core_rst_n = 1'b1;
-    cfg_rst_n = 1'b1;
-    test_mode = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
-
+  // bench state at the start of each part, as at time zero
+  task automatic init_part();
     s_key_tdata = '0;
     s_key_tkeep = '0;
     s_key_tlast = 1'b0;
@@ -1827,6 +1860,9 @@ module mklu_tb;
     s_axil_rready = 1'b0;
 
     errors = 0;
+    if (!error_limit_given)
+      error_limit = 10;
+    part_stopped = 1'b0;
     cycle = 0;
     cycle_limit = 3000000;
     checks_on = 1'b0;
@@ -1871,7 +1907,6 @@ module mklu_tb;
     result_path = 0;
     latency_beats = 0;
     latency_timed = 0;
-    response_worst = 0;
     held_active = 1'b0;
     held_until = 0;
     last_tlast_line = -1;
@@ -1892,11 +1927,8 @@ module mklu_tb;
     row_count = 0;
     row_record = -1;
     row_serial = 1;
-    cfg_before_edge = 1'b0;
-    cfg_last_edge = 1'b0;
     divider_settle = 4;
     both_reset_edges = 0;
-    held_low_edges = 0;
     cfg_cycle = 0;
     axi_background = 1'b0;
     read_background = 1'b0;
@@ -1923,34 +1955,74 @@ module mklu_tb;
       slot_place[index] = 0;
       row_live[index] = 1'b0;
     end
+  endtask
 
-    if (!$value$plusargs("test=%s", test_name)) begin
-      $display("no +test=NAME given");
-      $display("BENCH FAIL");
-      $finish;
+  function automatic int find_part(input int from);
+    for (int pc = from; pc < SCRIPT_DEPTH; pc++) begin
+      if (script_mem[pc][127:120] == OP_PART)
+        return pc;
+      if (script_mem[pc][127:120] == OP_END)
+        return -1;
     end
-    if (!$value$plusargs("cases=%s", folder))
-      folder = "tests/cases";
-    if (!$value$plusargs("val_skew=%d", skew_override))
-      skew_override = -1;
-    error_limit_given = $value$plusargs("error_limit=%d", error_limit);
-    if (!error_limit_given)
-      error_limit = 10;
-    $readmemh({folder, "/", test_name, "_script.hex"}, script_mem);
-    $readmemh({folder, "/", test_name, "_keys.hex"}, key_mem);
-    $readmemh({folder, "/", test_name, "_offsets.hex"}, offset_mem);
-    $readmemh({folder, "/", test_name, "_expect.hex"}, expect_mem);
-    if (script_mem[0][127:120] == OP_END) begin
-      $display("no script for test %s in %s", test_name, folder);
-      $display("BENCH FAIL");
-      $finish;
-    end
-    $display("test %s, core_clk period %0.4f ns", test_name, period_ns);
+    return -1;
+  endfunction
 
-    // first reset at its minimum length, then the table clear
-    #0.01;
+  function automatic int find_named_part(input string name);
+    for (int pc = 0; pc < SCRIPT_DEPTH; pc++) begin
+      if (script_mem[pc][127:120] == OP_END)
+        return -1;
+      if (script_mem[pc][127:120] == OP_PART && label_of(script_mem[pc]) == name)
+        return pc;
+    end
+    return -1;
+  endfunction
+
+  // The first part starts at time zero. Each later part starts from both
+  // resets in the same way, with the bench state of time zero and its cycle
+  // count from 0, so that it runs as it would in a run of its own. A part
+  // stopped at its error limit can leave transfers in flight, which end
+  // first, since a register reset of a race would release the new reset.
+  task automatic start_part(inout int pc, input bit first);
+    int waited;
+
+    waited = 0;
+    while (axi_background || read_background || reset_background) begin
+      if (waited++ > 4000) begin
+        fail("transfers of the part before still in flight");
+        finish_run();
+      end
+      tick();
+    end
+    part_name = "";
+    key_base = 0;
+    if (script_mem[pc][127:120] == OP_PART) begin
+      part_name = label_of(script_mem[pc]);
+      key_base = int'(script_mem[pc][15:0]);
+      pc++;
+    end
+    next_part = (part_only == "") ? find_part(pc) : -1;
+
+    if (!first && test_mode) begin
+      core_rst_n = 1'b0;
+      cfg_rst_n = 1'b0;
+      repeat (8) tick();
+      test_mode = 1'b0;
+      scan_clocked = 1'b0;
+      tick();
+    end
+    init_part();
+    if (part_name != "")
+      $display("part %s from key line %0d", part_name, key_base);
+
+    // Both resets fall just after time zero: the synchronizers assert on
+    // that edge, which a level present from time zero would not give them
+    // from a random start state.
+    if (first)
+      #0.01;
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
+
+    // first reset at its minimum length, then the table clear
     repeat (2) @(posedge core_clk);
     checks_on = 1'b1;
     repeat (6) @(posedge core_clk);
@@ -1958,9 +2030,12 @@ module mklu_tb;
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     guard_until = cycle + 128;
+  endtask
 
-    run_script();
+  task automatic end_part();
     repeat (20) tick();
+    if (part_stopped)
+      return;
     if (expect_next < expect_end)
       fail("expected results remain at the end of the script");
     if (latency_timed != latency_beats)
@@ -1973,6 +2048,77 @@ module mklu_tb;
     if (values_alone >= 50 && values_ahead == 0)
       fail($sformatf("no value beat accepted ahead of its key beat, offered alone in %0d cycles",
                      values_alone));
+  endtask
+
+  initial begin
+    string folder;
+    int pc;
+    bit first;
+
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    cfg_before_edge = 1'b0;
+    cfg_last_edge = 1'b0;
+    held_low_edges = 0;
+    response_worst = 0;
+    latency_seen = 1'b0;
+    run_errors = 0;
+    run_cycles = 0;
+    part_name = "";
+    key_base = 0;
+    next_part = -1;
+    part_stopped = 1'b0;
+    errors = 0;
+    cycle = 0;
+    scenario = "start";
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("no +test=NAME given");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (!$value$plusargs("cases=%s", folder))
+      folder = "tests/cases";
+    if (!$value$plusargs("part=%s", part_only))
+      part_only = "";
+    if (!$value$plusargs("val_skew=%d", skew_override))
+      skew_override = -1;
+    error_limit_given = $value$plusargs("error_limit=%d", error_limit);
+    $readmemh({folder, "/", test_name, "_script.hex"}, script_mem);
+    $readmemh({folder, "/", test_name, "_keys.hex"}, key_mem);
+    $readmemh({folder, "/", test_name, "_offsets.hex"}, offset_mem);
+    $readmemh({folder, "/", test_name, "_expect.hex"}, expect_mem);
+    if (script_mem[0][127:120] == OP_END) begin
+      $display("no script for test %s in %s", test_name, folder);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    pc = 0;
+    if (part_only != "") begin
+      pc = find_named_part(part_only);
+      if (pc < 0) begin
+        $display("no part %s in test %s", part_only, test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+    $display("test %s, core_clk period %0.4f ns", test_name, period_ns);
+
+    first = 1'b1;
+    forever begin
+      start_part(pc, first);
+      first = 1'b0;
+      run_script(pc);
+      end_part();
+      if (next_part < 0)
+        break;
+      report_part();
+      run_errors += errors;
+      run_cycles += cycle;
+    end
     finish_run();
   end
 

@@ -92,6 +92,11 @@ package mklu_tb_pkg;
   localparam logic [7:0] OP_CLEARED    = 8'h14;
   localparam logic [7:0] OP_CLEAR_MODE = 8'h15;
   localparam logic [7:0] OP_RACE       = 8'h16;
+  localparam logic [7:0] OP_PART       = 8'h17;
+
+  // part word: name as in a scenario word, first key line of the part [15:0].
+  // The key lines of a part count from that line, in its values and in its
+  // expected pairs, as in a case of its own.
 
   // result sink behaviour
   localparam logic [3:0] READY_ALWAYS = 4'd0;
