@@ -120,9 +120,12 @@ four-state-fault: $(SIM_CELLS)
 # bench-NAME runs the top's testbench with +test=NAME, apart from the
 # sign-off command. A run passes when poppy exits 0 and the bench prints
 # BENCH PASS. BENCH_RTL names a folder that stands in for rtl/, such as a
-# changed copy of the RTL.
+# changed copy of the RTL. BENCH_PART runs one part of a run of several
+# parts alone (+part=NAME), with a log of its own.
 BENCH_RTL   ?= rtl
+BENCH_PART  ?=
 BENCH_DIR   := $(SIM_DIR)/bench
+BENCH_LOG    = $(BENCH_DIR)/$*$(if $(BENCH_PART),.$(BENCH_PART)).log
 BENCH_FILES  = $(patsubst rtl/%,$(BENCH_RTL)/%,$(SIM_TOP_FILES)) \
                $(shell $(SIM_PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
 BENCH_SCALE  = $(shell $(SIM_PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["timescale"])' design.json)
@@ -130,7 +133,7 @@ BENCH_SCALE  = $(shell $(SIM_PYTHON) -c 'import json, sys; print(json.load(open(
 bench-%: $(SIM_CELLS)
 	mkdir -p $(BENCH_DIR)
 	status=0; $(SIM) sim $(SIM_OPTIONS) --timescale $(BENCH_SCALE) $(SIM_CELLS) $(SIM_MACROS) $(BENCH_FILES) \
-	  --top mklu_tb +test=$* > $(BENCH_DIR)/$*.log 2>&1 || status=$$?; \
-	grep -E '^(BENCH|ERROR|STATUS read|test )' $(BENCH_DIR)/$*.log || true; \
-	echo "bench $*: poppy exit $$status, log $(BENCH_DIR)/$*.log"; \
-	test $$status = 0 && grep -q '^BENCH PASS' $(BENCH_DIR)/$*.log
+	  --top mklu_tb +test=$* $(if $(BENCH_PART),+part=$(BENCH_PART)) > $(BENCH_LOG) 2>&1 || status=$$?; \
+	grep -E '^(BENCH|ERROR|STATUS read|test |part .*:)' $(BENCH_LOG) || true; \
+	echo "bench $*: poppy exit $$status, log $(BENCH_LOG)"; \
+	test $$status = 0 && grep -q '^BENCH PASS' $(BENCH_LOG)
