@@ -79,11 +79,7 @@
       "+test=resets_random +verilator+rand+reset+2 +verilator+seed+3",
       "+test=registers",
       "+test=latency",
-      "+test=test_mode",
-      "+test=mode_clear",
-      "+test=change_race",
-      "+test=partial_emit",
-      "+test=empty_tlast"
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

@@ -63,6 +63,7 @@ OP_TEST_MODE = 0x13
 OP_CLEARED = 0x14
 OP_CLEAR_MODE = 0x15
 OP_RACE = 0x16
+OP_PART = 0x17
 
 READY_ALWAYS = 0
 READY_RANDOM = 1
@@ -105,6 +106,14 @@ def fields(*pairs):
     return word
 
 
+def label_word(label):
+    text = label.encode()[:13]
+    word = 0
+    for index, char in enumerate(reversed(text)):
+        word |= char << (16 + 8 * index)
+    return word
+
+
 # -----------------------------------------------------------------------------
 # Case builder
 # -----------------------------------------------------------------------------
@@ -137,11 +146,7 @@ class Case:
         self.script.append((code << 120) | word)
 
     def scenario(self, label):
-        text = label.encode()[:13]
-        word = 0
-        for index, char in enumerate(reversed(text)):
-            word |= char << (16 + 8 * index)
-        self.op(OP_SCENARIO, word)
+        self.op(OP_SCENARIO, label_word(label))
 
     def limit(self, cycles, errors=0):
         """Sets the watchdog, and the errors before the run stops where not 0."""
@@ -2333,6 +2338,37 @@ def build_empty_tlast():
 
 
 # -----------------------------------------------------------------------------
+# Runs of several parts
+# -----------------------------------------------------------------------------
+
+# start fields of a traffic word, which point into the case memories
+TRAFFIC_STARTS = ((0, 16), (32, 16), (64, 20))
+
+
+def join(name, builders):
+    """One case from the cases of builders, each a part that the bench runs
+    from both resets as a case of its own. Only the start fields of the
+    traffic words move. The key lines of a part keep their own count in its
+    values and expected pairs, from the first line that its part word gives."""
+    case = Case(name, 0)
+    for builder in builders:
+        part = builder()
+        assert len(part.name) <= 13 and part.script and part.script[-1] >> 120 != OP_END
+        bases = (len(case.key_lines), len(case.offset_lines), len(case.expect))
+        case.op(OP_PART, label_word(part.name) | bases[0])
+        for word in part.script:
+            if word >> 120 == OP_TRAFFIC:
+                for (lsb, width), base in zip(TRAFFIC_STARTS, bases):
+                    start = word >> lsb & ((1 << width) - 1)
+                    word = word & ~(((1 << width) - 1) << lsb) | fields((start + base, lsb, width))
+            case.script.append(word)
+        case.key_lines += part.key_lines
+        case.offset_lines += part.offset_lines
+        case.expect += part.expect
+    return case
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 
@@ -2341,18 +2377,14 @@ BUILDERS = [
     build_load_full,
     build_cancel,
     build_load_bucket,
-    build_long_rows,
+    lambda: join("long_rows", [build_long_rows, build_partial_emit]),
     build_contention,
-    build_offsets,
+    lambda: join("offsets", [build_offsets, build_empty_tlast]),
     lambda: build_resets("resets", 808, short=False),
     lambda: build_resets("resets_random", 818, short=True),
-    build_registers,
+    lambda: join("registers", [build_registers, build_mode_clear, build_change_race]),
     build_latency,
     build_test_mode,
-    build_mode_clear,
-    build_change_race,
-    build_partial_emit,
-    build_empty_tlast,
 ]
 
 

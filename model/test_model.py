@@ -3,6 +3,7 @@
 # =============================================================================
 
 import filecmp
+import json
 import os
 import random
 import tempfile
@@ -360,7 +361,64 @@ class RaceTest(unittest.TestCase):
             self.assertEqual(case.unit.inserted, 1 if offset <= 1 else 2)
 
 
+class PartTest(unittest.TestCase):
+    CHECKS = ["workload", "load_full", "cancel", "load_bucket", "long_rows", "partial_emit",
+              "contention", "offsets", "empty_tlast", "resets", "resets_random", "registers",
+              "latency", "test_mode", "mode_clear", "change_race"]
+
+    @staticmethod
+    def parts_of(case):
+        """Splits the script of a case at its part words into (name, key base,
+        script) triples."""
+        parts = []
+        for word in case.script:
+            if word >> 120 == gen_cases.OP_PART:
+                text = bytes(word >> shift & 0xFF for shift in range(112, 8, -8))
+                parts.append((text.strip(b"\0").decode(), word & 0xFFFF, []))
+            else:
+                parts[-1][2].append(word)
+        return parts
+
+    def test_parts_are_their_own_cases(self):
+        names = []
+        for builder in gen_cases.BUILDERS:
+            case = builder()
+            if case.script[0] >> 120 != gen_cases.OP_PART:
+                names.append(case.name)
+                continue
+            bases = [0, 0, 0]
+            for name, key_base, script in self.parts_of(case):
+                names.append(name)
+                alone = getattr(gen_cases, "build_" + name)()
+                self.assertEqual(key_base, bases[0], name)
+                moved = []
+                for word in script:
+                    if word >> 120 == gen_cases.OP_TRAFFIC:
+                        for (lsb, width), base in zip(gen_cases.TRAFFIC_STARTS, bases):
+                            self.assertGreaterEqual(word >> lsb & ((1 << width) - 1), base)
+                            word -= base << lsb
+                    moved.append(word)
+                self.assertEqual(moved, alone.script, name)
+                memories = ((case.key_lines, alone.key_lines), (case.offset_lines, alone.offset_lines),
+                            (case.expect, alone.expect))
+                for index, (joined, own) in enumerate(memories):
+                    self.assertEqual(joined[bases[index]:bases[index] + len(own)], own, name)
+                    bases[index] += len(own)
+            self.assertEqual(bases, [len(case.key_lines), len(case.offset_lines), len(case.expect)],
+                             case.name)
+        self.assertEqual(sorted(names), sorted(self.CHECKS))
+
+
 class CaseFileTest(unittest.TestCase):
+    def test_cases_are_the_bench_runs(self):
+        with open(os.path.join(CASES, "..", "..", "design.json")) as handle:
+            runs = [entry.split()[0] for entry in json.load(handle)["bench"]["plusargs"]]
+        files = sorted(name[:-len("_script.hex")] for name in os.listdir(CASES)
+                       if name.endswith("_script.hex"))
+        built = sorted(builder().name for builder in gen_cases.BUILDERS)
+        self.assertEqual(sorted(run[len("+test="):] for run in runs), built)
+        self.assertEqual(files, built)
+
     def test_committed_cases_are_current(self):
         with tempfile.TemporaryDirectory() as folder:
             for builder in gen_cases.BUILDERS:
