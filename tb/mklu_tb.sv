@@ -2107,18 +2107,20 @@ module mklu_tb;
     end
     $display("test %s, core_clk period %0.4f ns", test_name, period_ns);
 
+    // A loop with timing controls that is left by break can lose what it wrote
+    // to module variables in Verilator 5.046, so this one ends on its test.
     first = 1'b1;
-    forever begin
+    do begin
       start_part(pc, first);
       first = 1'b0;
       run_script(pc);
       end_part();
-      if (next_part < 0)
-        break;
-      report_part();
-      run_errors += errors;
-      run_cycles += cycle;
-    end
+      if (next_part >= 0) begin
+        report_part();
+        run_errors += errors;
+        run_cycles += cycle;
+      end
+    end while (next_part >= 0);
     finish_run();
   end
 
