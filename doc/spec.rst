@@ -579,30 +579,32 @@ to the first synchronizer stages is bounded at one ``core_clk`` period.
 
 The self-checking testbench is written from this specification and checks
 the result stream, the registers and the port rules against the reference
-model. Its sign-off list has sixteen runs: the sustained workload, a full
-load, last-wins cancels, loads into one bucket, long rows, response port
-contention, offset rules (with an empty tlast beat that arrives after the
-last row was emitted), resets at their minimum length (in two variants, one
-of them with a reset of the cfg_clk domain alone while idle, in a load and in
-a probe), registers, a latency run, a run in test mode and the four runs of
-the table below. The sign-off command takes at most twelve runs, and its
-design check fails on the sixteen.
+model. It has twelve runs, as many as the sign-off command takes: the
+sustained workload, a full load, last-wins cancels, loads into one bucket,
+long rows, response port contention, offset rules (with an empty tlast beat
+that arrives after the last row was emitted), resets at their minimum length
+(in two variants, one of them with a reset of the cfg_clk domain alone while
+idle, in a load and in a probe), registers, a latency run and a run in test
+mode.
 
-The four runs below check the rules of sections 1.3 to 1.6 where they meet.
-All four fail on the RTL of release 1.0.
+The four checks below test the rules of sections 1.3 to 1.6 where they meet.
+All four fail on the RTL of release 1.0. Each is a part of one of the twelve
+runs, which the bench starts from both resets at their minimum length and
+from the bench state of a run's start, so that it runs as it would alone.
+Its errors name the part and the scenario.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 22 78
 
-   * - Run
+   * - Run and part
      - Cases and checks
-   * - ``mode_clear``
+   * - ``registers``, part ``mode_clear``
      - CTRL written with MODE and CLEAR together while idle, and STATUS read
        until the clear has run. MODE must keep its old value until the clear
        has finished (section 1.6). Release 1.0 reads 0x7 during the clear
        (``make test-mode-clear``).
-   * - ``change_race``
+   * - ``registers``, part ``change_race``
      - A probe or a load whose first key beat is offered for each edge from
        E-3 to E+4, where E is the ``cfg_clk_out`` edge at which a write of
        CTRL (MODE, or MODE with CLEAR) or of one SEED half takes effect, or at
@@ -615,14 +617,14 @@ All four fail on the RTL of release 1.0.
        135 cycles after the release with MODE and SEED at their reset values
        and 137 cycles after it otherwise (in load mode only
        ``s_key_tready``).
-   * - ``partial_emit``
+   * - ``long_rows``, part ``partial_emit``
      - Rows of 31 to 60 beats of twelve hits, closed by an offset, by the end
        of the probe or within a beat, with results stalled at random, and
        with repeats of a key 31, 32, 33 and 36 beats apart. Every pair is
        checked with its continued bit (section 1.4), so that exactly the
        winners of one beat for each buffer beat past 32 are continued, and a
        pair that a repeat at least 32 beats later supersedes is emitted.
-   * - ``empty_tlast``
+   * - ``offsets``, part ``empty_tlast``
      - Six entries in one key beat and an empty tlast beat behind it, under
        offsets that are repaired (sections 1.3 and 1.5), such as 7, 7 and 6
        in three offset beats. Every order of up to three offsets from 1, 5, 6,
@@ -634,8 +636,8 @@ All four fail on the RTL of release 1.0.
 ----------
 
 The reset cases and the runs that cover them are listed in the table below.
-The cases are scenarios of the two reset runs, and the run ``resets_random``
-starts from a random state.
+The bench has no run to spare, so the cases are scenarios of the two reset
+runs. The run ``resets_random`` starts from a random state.
 
 .. list-table::
    :header-rows: 1
