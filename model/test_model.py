@@ -3,6 +3,7 @@
 # =============================================================================
 
 import filecmp
+import json
 import os
 import random
 import tempfile
@@ -293,7 +294,131 @@ class CaseTest(unittest.TestCase):
         self.assertEqual(case.unit.inserted, 0)
 
 
+class EmissionTest(unittest.TestCase):
+    def setUp(self):
+        self.unit = Mklu()
+        self.unit.seed = 0x0F1E2D3C4B5A6978
+        self.keys = [model.key_of(key_id) for key_id in range(1, 1400)]
+        self.unit.load(beats_of(self.keys))
+        self.hits = [key for key in self.keys if self.unit.lookup(key) is not None]
+
+    def continued_beats(self, row):
+        return sorted({entry.beat for entry, continued, _ in row.emitted if continued})
+
+    def test_one_beat_in_part_for_each_beat_past_32(self):
+        for beats, parts in ((31, 0), (32, 0), (33, 1), (34, 2), (40, 8), (60, 28)):
+            rows = self.unit.probe(beats_of(self.hits[:beats * LANES]), [beats * LANES])
+            self.assertTrue(rows[0].split_known)
+            self.assertEqual(self.continued_beats(rows[0]), list(range(parts)), beats)
+            self.assertEqual(len(rows[0].emitted), beats * LANES)
+
+    def test_cancel_reaches_only_beats_in_the_buffer(self):
+        for distance, emitted in ((31, 479), (32, 480), (33, 480)):
+            keys = list(self.hits[:40 * LANES])
+            keys[distance * LANES + 4] = keys[4]
+            rows = self.unit.probe(beats_of(keys), [40 * LANES])
+            self.assertEqual(len(rows[0].emitted), emitted, distance)
+            self.assertEqual(len(rows[0].pairs), 479)
+            superseded = [entry.index for entry, _, gone in rows[0].emitted if gone]
+            self.assertEqual(superseded, [] if distance == 31 else [4])
+
+    def test_tlast_beat_that_may_merge(self):
+        beats = beats_of(self.hits[:32 * LANES])
+        beats[-1].last = False
+        beats.append(Beat([None] * LANES, [0] * LANES, last=True))
+        self.assertFalse(self.unit.probe(beats, [])[0].split_known)
+        beats[-1].late = True
+        row = self.unit.probe(beats, [])[0]
+        self.assertTrue(row.split_known)
+        self.assertEqual(self.continued_beats(row), [0])
+        self.assertTrue(self.unit.probe(beats, [32 * LANES])[0].split_known)
+
+    def test_repaired_offsets_at_an_empty_tlast_beat(self):
+        for offsets in ([7, 7, 6], [7, 6, 6], [7, 7, 6, 6], [6, 6, 5], [7, 7, 7]):
+            rows, error = model.split_rows(6, offsets)
+            self.assertTrue(error, offsets)
+            self.assertEqual([end for _, end, _ in rows], [6] * len(offsets))
+        rows, error = model.split_rows(6, [1, 7, 7, 6])
+        self.assertEqual([end for _, end, _ in rows], [1, 6, 6, 6])
+
+
+class RaceTest(unittest.TestCase):
+    def race(self, offset):
+        case = gen_cases.Case("check", 1)
+        case.unit.load(beats_of([model.key_of(1)]))
+        keys = [[1, 2] + [None] * 10]
+        gen_cases.race(case, offset, gen_cases.race_either(keys, [2]), gen_cases.ADDR_CTRL, 1)
+        return case
+
+    def test_first_key_beat_up_to_e_plus_1_keeps_the_old_mode(self):
+        for offset in gen_cases.RACE_OFFSETS:
+            case = self.race(offset)
+            word = [word for word in case.script if word >> 120 == gen_cases.OP_RACE][0]
+            self.assertEqual(word >> 61 & 0xFF, offset & 0xFF)
+            loads = [word >> 104 & 1 for word in case.script if word >> 120 == gen_cases.OP_TRAFFIC]
+            self.assertEqual(loads, [int(offset > gen_cases.RACE_LAST_OLD)], offset)
+            self.assertTrue(case.unit.load_mode)
+            self.assertEqual(case.unit.inserted, 1 if offset <= 1 else 2)
+
+
+class PartTest(unittest.TestCase):
+    CHECKS = ["workload", "load_full", "cancel", "load_bucket", "long_rows", "partial_emit",
+              "contention", "offsets", "empty_tlast", "resets", "resets_random", "registers",
+              "latency", "test_mode", "mode_clear", "change_race"]
+
+    @staticmethod
+    def parts_of(case):
+        """Splits the script of a case at its part words into (name, key base,
+        script) triples."""
+        parts = []
+        for word in case.script:
+            if word >> 120 == gen_cases.OP_PART:
+                text = bytes(word >> shift & 0xFF for shift in range(112, 8, -8))
+                parts.append((text.strip(b"\0").decode(), word & 0xFFFF, []))
+            else:
+                parts[-1][2].append(word)
+        return parts
+
+    def test_parts_are_their_own_cases(self):
+        names = []
+        for builder in gen_cases.BUILDERS:
+            case = builder()
+            if case.script[0] >> 120 != gen_cases.OP_PART:
+                names.append(case.name)
+                continue
+            bases = [0, 0, 0]
+            for name, key_base, script in self.parts_of(case):
+                names.append(name)
+                alone = getattr(gen_cases, "build_" + name)()
+                self.assertEqual(key_base, bases[0], name)
+                moved = []
+                for word in script:
+                    if word >> 120 == gen_cases.OP_TRAFFIC:
+                        for (lsb, width), base in zip(gen_cases.TRAFFIC_STARTS, bases):
+                            self.assertGreaterEqual(word >> lsb & ((1 << width) - 1), base)
+                            word -= base << lsb
+                    moved.append(word)
+                self.assertEqual(moved, alone.script, name)
+                memories = ((case.key_lines, alone.key_lines), (case.offset_lines, alone.offset_lines),
+                            (case.expect, alone.expect))
+                for index, (joined, own) in enumerate(memories):
+                    self.assertEqual(joined[bases[index]:bases[index] + len(own)], own, name)
+                    bases[index] += len(own)
+            self.assertEqual(bases, [len(case.key_lines), len(case.offset_lines), len(case.expect)],
+                             case.name)
+        self.assertEqual(sorted(names), sorted(self.CHECKS))
+
+
 class CaseFileTest(unittest.TestCase):
+    def test_cases_are_the_bench_runs(self):
+        with open(os.path.join(CASES, "..", "..", "design.json")) as handle:
+            runs = [entry.split()[0] for entry in json.load(handle)["bench"]["plusargs"]]
+        files = sorted(name[:-len("_script.hex")] for name in os.listdir(CASES)
+                       if name.endswith("_script.hex"))
+        built = sorted(builder().name for builder in gen_cases.BUILDERS)
+        self.assertEqual(sorted(run[len("+test="):] for run in runs), built)
+        self.assertEqual(files, built)
+
     def test_committed_cases_are_current(self):
         with tempfile.TemporaryDirectory() as folder:
             for builder in gen_cases.BUILDERS:

@@ -143,11 +143,23 @@ module mklu_tb;
   string       test_name;
   string       scenario;
 
+  // parts of a case, each run from both resets as a case of its own
+  string       part_name;
+  string       part_only;
+  int          key_base;
+  int          next_part;
+  bit          part_stopped;
+  int          run_errors;
+  longint      run_cycles;
+  bit          latency_seen;
+
   // ===========================================================================
   // Shared bench state
   // ===========================================================================
 
   int          errors;
+  int          error_limit;
+  bit          error_limit_given;
   longint      cycle;
   longint      cycle_limit;
   bit          checks_on;
@@ -264,40 +276,76 @@ module mklu_tb;
   longint      core_release_cycle;
   int          ready_after_release;
   bit          ready_rise_armed;
+  bit          val_rise_armed;
+  bit          off_rise_armed;
+  bit          ready_all_streams;
+
+  // a change of MODE or SEED raced against the first key beat after it
+  bit          race_armed;
+  bit          race_watch;
+  int          race_offset;
+  int          race_wait;
+  longint      race_effect;
 
   // ===========================================================================
   // Reporting
   // ===========================================================================
 
+  function automatic string part_prefix();
+    return (part_name == "") ? "" : {part_name, ": "};
+  endfunction
+
   task automatic fail(input string message);
     errors++;
-    $display("BENCH ERROR [%s] cycle %0d: %s", scenario, cycle, message);
-    if (errors >= 10) finish_run();
+    $display("BENCH ERROR [%s%s] cycle %0d: %s", part_prefix(), scenario, cycle, message);
+    if (errors >= error_limit) stop_part();
   endtask
 
   // A breach of a rule that a run was written for also raises $error, so
   // that the simulator exits non-zero.
   task automatic fail_rule(input string section, input string message);
     fail(message);
-    $error("Specification %s: %s", section, message);
+    $error("%sSpecification %s: %s", part_prefix(), section, message);
   endtask
 
-  task automatic finish_run();
+  // A part at its error limit gives way to the next part, so that a run of
+  // several parts still reports on each. The last part ends the run.
+  task automatic stop_part();
+    if (next_part < 0) begin
+      finish_run();
+    end else if (!part_stopped) begin
+      part_stopped = 1'b1;
+      abort_traffic();
+      $display("part %s stopped at %0d errors", part_name, errors);
+    end
+  endtask
+
+  task automatic report_part();
     $display("results: %0d rows, %0d pairs, %0d of them continued", total_rows, total_pairs,
              total_continued);
     $display("streams: %0d beat pairs accepted together, %0d key beats and %0d value beats ahead",
              pairs_together, keys_ahead, values_ahead);
     $display("streams: key beat offered alone in %0d cycles, value beat in %0d", keys_alone,
              values_alone);
-    $display("FIGURE cycles %0d", cycle);
-    if (latency_beats > 0)
+    if (part_name != "") begin
+      if (errors == 0)
+        $display("part %s: all checks passed in %0d cycles", part_name, cycle);
+      else
+        $display("part %s: %0d errors in %0d cycles", part_name, errors, cycle);
+    end
+  endtask
+
+  task automatic finish_run();
+    report_part();
+    $display("FIGURE cycles %0d", run_cycles + cycle);
+    if (latency_seen)
       $display("FIGURE probe_latency_cycles %0d", response_worst);
     $display("cfg_clk_out checked low on %0d edges in reset", held_low_edges);
-    if (errors == 0) begin
+    if (run_errors + errors == 0) begin
       $display("test %s: all checks passed", test_name);
       $display("BENCH PASS");
     end else begin
-      $display("test %s: %0d errors", test_name, errors);
+      $display("test %s: %0d errors", test_name, run_errors + errors);
       $display("BENCH FAIL");
     end
     $finish;
@@ -306,6 +354,10 @@ module mklu_tb;
   function automatic int next_random(input int range);
     random_state = xorshift32(random_state);
     return (range <= 0) ? 0 : int'(random_state % 32'(range));
+  endfunction
+
+  function automatic string edge_name(input longint offset);
+    return $sformatf("E%s%0d", (offset >= 0) ? "+" : "", offset);
   endfunction
 
   function automatic int skew_gap();
@@ -363,6 +415,8 @@ module mklu_tb;
     int expected;
     int received;
     int compared;
+    int continued;
+    int continued_expected;
     logic [63:0] word;
     logic [12:0] slot;
     logic [63:0] value;
@@ -375,26 +429,63 @@ module mklu_tb;
 
     compared = 0;
     detail = "";
-    for (int place = 0; place < row_count; place++) begin
-      if (!row_live[place])
-        continue;
-      if (compared >= expected) begin
-        detail = $sformatf("extra pair slot %0d", row_slot[place]);
-        break;
+    if (expect_mem[row_record][EXPECT_EXACT_BIT]) begin
+      // every emitted pair in order, continued and superseded ones included
+      for (int place = 0; place < row_count; place++) begin
+        if (place >= expected) begin
+          detail = $sformatf("extra pair slot %0d cont %0d", row_slot[place], row_cont[place]);
+          break;
+        end
+        word = expect_mem[expect_next + place];
+        slot = word[44:32];
+        value = value_of(int'(word[31:4]), int'(word[3:0]));
+        if (row_slot[place] != slot || row_value[place] != value ||
+            row_cont[place] != word[EXPECT_CONT_BIT]) begin
+          detail = $sformatf("pair %0d is slot %0d value %h cont %0d, expected slot %0d value %h cont %0d (key line %0d lane %0d)",
+                             place, row_slot[place], row_value[place], row_cont[place], slot,
+                             value, word[EXPECT_CONT_BIT], word[31:4], word[3:0]);
+          break;
+        end
+        if (row_live[place] == word[EXPECT_SUPERSEDED_BIT]) begin
+          detail = $sformatf("pair %0d (slot %0d) %s", place, slot,
+                             row_live[place] ? "was not superseded" : "was superseded");
+          break;
+        end
       end
-      word = expect_mem[expect_next + compared];
-      slot = word[44:32];
-      value = value_of(int'(word[31:4]), int'(word[3:0]));
-      if (row_slot[place] != slot || row_value[place] != value) begin
-        detail = $sformatf("pair %0d is slot %0d value %h, expected slot %0d value %h (key line %0d lane %0d)",
-                           compared, row_slot[place], row_value[place], slot, value,
-                           word[31:4], word[3:0]);
-        break;
+      if (detail == "" && row_count != expected)
+        detail = $sformatf("%0d pairs emitted, expected %0d", row_count, expected);
+      continued_expected = 0;
+      for (int index = expect_next; index < row_record; index++)
+        continued_expected += int'(expect_mem[index][EXPECT_CONT_BIT]);
+      continued = 0;
+      for (int place = 0; place < row_count; place++)
+        continued += int'(row_cont[place]);
+      if (continued > 0 || continued_expected > 0)
+        $display("row %0d: %0d pairs emitted, %0d of them continued, expected %0d and %0d",
+                 expect_mem[row_record][31:0], row_count, continued, expected,
+                 continued_expected);
+    end else begin
+      for (int place = 0; place < row_count; place++) begin
+        if (!row_live[place])
+          continue;
+        if (compared >= expected) begin
+          detail = $sformatf("extra pair slot %0d", row_slot[place]);
+          break;
+        end
+        word = expect_mem[expect_next + compared];
+        slot = word[44:32];
+        value = value_of(int'(word[31:4]), int'(word[3:0]));
+        if (row_slot[place] != slot || row_value[place] != value) begin
+          detail = $sformatf("pair %0d is slot %0d value %h, expected slot %0d value %h (key line %0d lane %0d)",
+                             compared, row_slot[place], row_value[place], slot, value,
+                             word[31:4], word[3:0]);
+          break;
+        end
+        compared++;
       end
-      compared++;
+      if (detail == "" && received != expected)
+        detail = $sformatf("%0d pairs, expected %0d", received, expected);
     end
-    if (detail == "" && received != expected)
-      detail = $sformatf("%0d pairs, expected %0d", received, expected);
     if (detail != "")
       fail($sformatf("row %0d: %s", expect_mem[row_record][31:0], detail));
 
@@ -581,6 +672,24 @@ module mklu_tb;
         fail($sformatf("s_key_tready rose %0d cycles after the core reset ended, expected %0d",
                        cycle - 1 - core_release_cycle, ready_after_release));
     end
+    if (val_rise_armed && core_rst_n && s_val_tready) begin
+      val_rise_armed = 1'b0;
+      $display("s_val_tready rose %0d cycles after the core reset ended",
+               cycle - 1 - core_release_cycle);
+      if (checks_on && ready_all_streams &&
+          cycle - 1 - core_release_cycle != longint'(ready_after_release))
+        fail($sformatf("s_val_tready rose %0d cycles after the core reset ended, expected %0d",
+                       cycle - 1 - core_release_cycle, ready_after_release));
+    end
+    if (off_rise_armed && core_rst_n && s_off_tready) begin
+      off_rise_armed = 1'b0;
+      $display("s_off_tready rose %0d cycles after the core reset ended",
+               cycle - 1 - core_release_cycle);
+      if (checks_on && ready_all_streams &&
+          cycle - 1 - core_release_cycle != longint'(ready_after_release))
+        fail($sformatf("s_off_tready rose %0d cycles after the core reset ended, expected %0d",
+                       cycle - 1 - core_release_cycle, ready_after_release));
+    end
 
     if (cycle > cycle_limit) begin
       fail($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
@@ -648,6 +757,18 @@ module mklu_tb;
         keys_alone++;
       if (s_val_tvalid && !s_key_tvalid)
         values_alone++;
+    end
+
+    // The first key beat after a raced change is offered for the edge
+    // E+offset, where E is the edge at which the change reached the
+    // registers. Up to E+1 it must be taken there, since the unit is idle.
+    if (race_watch && key_accept && core_rst_n) begin
+      race_watch = 1'b0;
+      $display("race: first key beat offered for %s, accepted at %s",
+               edge_name(race_offset), edge_name(cycle - race_effect));
+      if (race_offset <= 1 && cycle - race_effect != longint'(race_offset))
+        fail($sformatf("first key beat offered for %s while idle, accepted at %s",
+                       edge_name(race_offset), edge_name(cycle - race_effect)));
     end
 
     // key beats
@@ -775,7 +896,7 @@ module mklu_tb;
 
   task automatic drive_value_beat(input int line);
     for (int lane = 0; lane < LANES; lane++)
-      s_val_tdata[lane*VALUE_W +: VALUE_W] = value_of(line, lane);
+      s_val_tdata[lane*VALUE_W +: VALUE_W] = value_of(line - key_base, lane);
   endtask
 
   task automatic drive_offset_beat(input int line);
@@ -1231,6 +1352,71 @@ module mklu_tb;
                                  data, mode_after));
   endtask
 
+  // A write of CTRL or SEED, or a register reset, with the traffic of the
+  // next script operation timed against it. The write is offered just after
+  // a rising edge of cfg_clk_out and takes effect at the second edge after,
+  // four core_clk edges on. The register reset is asserted two cfg_clk_out
+  // periods later, also just after a rising edge, and resets the registers
+  // at the next one, six core_clk edges on. The first key beat is offered
+  // for the edge at the given offset from the one that changes the
+  // registers (E).
+  task automatic race(input logic [127:0] op);
+    bit register_reset;
+    int length;
+    longint start;
+
+    register_reset = op[60];
+    race_offset = int'($signed(op[68:61]));
+    length = int'(op[76:69]);
+    while (!cfg_edge())
+      tick();
+    start = cycle;
+    race_effect = start + (register_reset ? 6 : 4);
+    race_wait = int'(race_effect + longint'(race_offset) - (start + 1));
+    if (race_wait < 0) begin
+      fail($sformatf("key beat offered for %s, before the race starts", edge_name(race_offset)));
+      race_wait = 0;
+    end
+    race_armed = 1'b1;
+
+    if (register_reset) begin
+      reset_background = 1'b1;
+      fork
+        begin
+          automatic int hold_length = length;
+          automatic longint effect = race_effect;
+          repeat (4) tick();
+          if (!cfg_edge())
+            fail("register reset of a race not asserted after a rising edge of cfg_clk_out");
+          cfg_rst_n = 1'b0;
+          repeat (2) tick();
+          if (!cfg_edge() || cycle != effect)
+            fail($sformatf("no rising edge of cfg_clk_out at cycle %0d in the register reset",
+                           effect));
+          hold_reset(1'b0, 1'b1, hold_length - 2);
+          reset_background = 1'b0;
+          $display("race: register reset from cycle %0d to %0d, registers reset at cycle %0d",
+                   effect - 2, effect - 2 + hold_length, effect);
+        end
+      join_none
+    end else begin
+      axi_background = 1'b1;
+      fork
+        begin
+          automatic logic [127:0] write_op = op;
+          automatic longint effect = race_effect;
+          check_write(write_op);
+          $display("race: write of %h to %h took effect at cycle %0d", write_op[43:12],
+                   write_op[11:0], write_effect_cycle);
+          if (write_effect_cycle != effect)
+            fail($sformatf("write of %h to %h took effect at cycle %0d, expected %0d",
+                           write_op[43:12], write_op[11:0], write_effect_cycle, effect));
+          axi_background = 1'b0;
+        end
+      join_none
+    end
+  endtask
+
   // ===========================================================================
   // Resets
   // ===========================================================================
@@ -1246,6 +1432,8 @@ module mklu_tb;
       guard_until = cycle + 128;
       core_release_cycle = cycle;
       ready_rise_armed = ready_after_release > 0;
+      val_rise_armed = ready_after_release > 0 && ready_all_streams;
+      off_rise_armed = ready_after_release > 0 && ready_all_streams;
       last_tlast_line = -1;
       seen_pairs = 0;
       seen_rows = 0;
@@ -1275,6 +1463,7 @@ module mklu_tb;
     busy = op[20];
     first = op[21];
     ready_after_release = int'(op[31:24]);
+    ready_all_streams = op[22];
 
     // Phase 1 and 2 start where cfg_clk_out is low or high after the edge.
     // In test mode it is always high there, so the phase is not used. A busy
@@ -1442,6 +1631,11 @@ module mklu_tb;
     key_wait = key_delay;
     if (key_next < key_end)
       key_wait += int'(key_mem[key_start][KEY_DELAY_LSB +: 8]);
+    if (race_armed) begin
+      key_wait = race_wait;
+      race_armed = 1'b0;
+      race_watch = 1'b1;
+    end
     traffic_first = key_start;
     join_line = key_start - 1;
     join_pair = 1'b0;
@@ -1545,12 +1739,17 @@ module mklu_tb;
     return text;
   endfunction
 
-  task automatic run_script();
+  // Runs the script from pc up to the end or the next part, where pc is left.
+  task automatic run_script(inout int pc);
     logic [127:0] op;
-    for (int pc = 0; pc < SCRIPT_DEPTH; pc++) begin
+    for (; pc < SCRIPT_DEPTH; pc++) begin
+      if (part_stopped) begin
+        pc = next_part;
+        return;
+      end
       op = script_mem[pc];
       case (op[127:120])
-        OP_END:
+        OP_END, OP_PART:
           return;
         OP_WRITE:
           if (op[60]) begin
@@ -1592,8 +1791,10 @@ module mklu_tb;
           response_max = int'(op[15:8]);
           result_path = int'(op[23:16]);
           latency_start = -1;
-          if (response_max > 0)
+          if (response_max > 0) begin
             latency_beats++;
+            latency_seen = 1'b1;
+          end
         end
         OP_HELD: begin
           held_active = 1'b1;
@@ -1612,8 +1813,13 @@ module mklu_tb;
           cleared(op);
         OP_CLEAR_MODE:
           clear_mode(op);
-        OP_LIMIT:
+        OP_RACE:
+          race(op);
+        OP_LIMIT: begin
           cycle_limit = longint'(op[31:0]);
+          if (op[47:32] != 0 && !error_limit_given)
+            error_limit = int'(op[47:32]);
+        end
         OP_MODE_OPEN:
           mode_known = 1'b0;
         OP_TEST_MODE:
@@ -1630,18 +1836,8 @@ module mklu_tb;
   // Run
   // ===========================================================================
 
-  initial begin
-    string folder;
-
-    // Both resets fall just after time zero: the synchronizers assert on
-    // that edge, which a level present from time zero would not give them
-    // from a random start state.
-    core_rst_n = 1'b1;
-    cfg_rst_n = 1'b1;
-    test_mode = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
-
+  // bench state at the start of each part, as at time zero
+  task automatic init_part();
     s_key_tdata = '0;
     s_key_tkeep = '0;
     s_key_tlast = 1'b0;
@@ -1664,6 +1860,9 @@ module mklu_tb;
     s_axil_rready = 1'b0;
 
     errors = 0;
+    if (!error_limit_given)
+      error_limit = 10;
+    part_stopped = 1'b0;
     cycle = 0;
     cycle_limit = 3000000;
     checks_on = 1'b0;
@@ -1708,7 +1907,6 @@ module mklu_tb;
     result_path = 0;
     latency_beats = 0;
     latency_timed = 0;
-    response_worst = 0;
     held_active = 1'b0;
     held_until = 0;
     last_tlast_line = -1;
@@ -1729,11 +1927,8 @@ module mklu_tb;
     row_count = 0;
     row_record = -1;
     row_serial = 1;
-    cfg_before_edge = 1'b0;
-    cfg_last_edge = 1'b0;
     divider_settle = 4;
     both_reset_edges = 0;
-    held_low_edges = 0;
     cfg_cycle = 0;
     axi_background = 1'b0;
     read_background = 1'b0;
@@ -1746,37 +1941,88 @@ module mklu_tb;
     core_release_cycle = 0;
     ready_after_release = 0;
     ready_rise_armed = 1'b0;
+    val_rise_armed = 1'b0;
+    off_rise_armed = 1'b0;
+    ready_all_streams = 1'b0;
+    race_armed = 1'b0;
+    race_watch = 1'b0;
+    race_offset = 0;
+    race_wait = 0;
+    race_effect = 0;
     scenario = "start";
     for (int index = 0; index < 8192; index++) begin
       slot_serial[index] = 0;
       slot_place[index] = 0;
       row_live[index] = 1'b0;
     end
+  endtask
 
-    if (!$value$plusargs("test=%s", test_name)) begin
-      $display("no +test=NAME given");
-      $display("BENCH FAIL");
-      $finish;
+  function automatic int find_part(input int from);
+    for (int pc = from; pc < SCRIPT_DEPTH; pc++) begin
+      if (script_mem[pc][127:120] == OP_PART)
+        return pc;
+      if (script_mem[pc][127:120] == OP_END)
+        return -1;
     end
-    if (!$value$plusargs("cases=%s", folder))
-      folder = "tests/cases";
-    if (!$value$plusargs("val_skew=%d", skew_override))
-      skew_override = -1;
-    $readmemh({folder, "/", test_name, "_script.hex"}, script_mem);
-    $readmemh({folder, "/", test_name, "_keys.hex"}, key_mem);
-    $readmemh({folder, "/", test_name, "_offsets.hex"}, offset_mem);
-    $readmemh({folder, "/", test_name, "_expect.hex"}, expect_mem);
-    if (script_mem[0][127:120] == OP_END) begin
-      $display("no script for test %s in %s", test_name, folder);
-      $display("BENCH FAIL");
-      $finish;
-    end
-    $display("test %s, core_clk period %0.4f ns", test_name, period_ns);
+    return -1;
+  endfunction
 
-    // first reset at its minimum length, then the table clear
-    #0.01;
+  function automatic int find_named_part(input string name);
+    for (int pc = 0; pc < SCRIPT_DEPTH; pc++) begin
+      if (script_mem[pc][127:120] == OP_END)
+        return -1;
+      if (script_mem[pc][127:120] == OP_PART && label_of(script_mem[pc]) == name)
+        return pc;
+    end
+    return -1;
+  endfunction
+
+  // The first part starts at time zero. Each later part starts from both
+  // resets in the same way, with the bench state of time zero and its cycle
+  // count from 0, so that it runs as it would in a run of its own. A part
+  // stopped at its error limit can leave transfers in flight, which end
+  // first, since a register reset of a race would release the new reset.
+  task automatic start_part(inout int pc, input bit first);
+    int waited;
+
+    waited = 0;
+    while (axi_background || read_background || reset_background) begin
+      if (waited++ > 4000) begin
+        fail("transfers of the part before still in flight");
+        finish_run();
+      end
+      tick();
+    end
+    part_name = "";
+    key_base = 0;
+    if (script_mem[pc][127:120] == OP_PART) begin
+      part_name = label_of(script_mem[pc]);
+      key_base = int'(script_mem[pc][15:0]);
+      pc++;
+    end
+    next_part = (part_only == "") ? find_part(pc) : -1;
+
+    if (!first && test_mode) begin
+      core_rst_n = 1'b0;
+      cfg_rst_n = 1'b0;
+      repeat (8) tick();
+      test_mode = 1'b0;
+      scan_clocked = 1'b0;
+      tick();
+    end
+    init_part();
+    if (part_name != "")
+      $display("part %s from key line %0d", part_name, key_base);
+
+    // Both resets fall just after time zero: the synchronizers assert on
+    // that edge, which a level present from time zero would not give them
+    // from a random start state.
+    if (first)
+      #0.01;
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
+
+    // first reset at its minimum length, then the table clear
     repeat (2) @(posedge core_clk);
     checks_on = 1'b1;
     repeat (6) @(posedge core_clk);
@@ -1784,9 +2030,12 @@ module mklu_tb;
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     guard_until = cycle + 128;
+  endtask
 
-    run_script();
+  task automatic end_part();
     repeat (20) tick();
+    if (part_stopped)
+      return;
     if (expect_next < expect_end)
       fail("expected results remain at the end of the script");
     if (latency_timed != latency_beats)
@@ -1799,6 +2048,79 @@ module mklu_tb;
     if (values_alone >= 50 && values_ahead == 0)
       fail($sformatf("no value beat accepted ahead of its key beat, offered alone in %0d cycles",
                      values_alone));
+  endtask
+
+  initial begin
+    string folder;
+    int pc;
+    bit first;
+
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    cfg_before_edge = 1'b0;
+    cfg_last_edge = 1'b0;
+    held_low_edges = 0;
+    response_worst = 0;
+    latency_seen = 1'b0;
+    run_errors = 0;
+    run_cycles = 0;
+    part_name = "";
+    key_base = 0;
+    next_part = -1;
+    part_stopped = 1'b0;
+    errors = 0;
+    cycle = 0;
+    scenario = "start";
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("no +test=NAME given");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (!$value$plusargs("cases=%s", folder))
+      folder = "tests/cases";
+    if (!$value$plusargs("part=%s", part_only))
+      part_only = "";
+    if (!$value$plusargs("val_skew=%d", skew_override))
+      skew_override = -1;
+    error_limit_given = $value$plusargs("error_limit=%d", error_limit);
+    $readmemh({folder, "/", test_name, "_script.hex"}, script_mem);
+    $readmemh({folder, "/", test_name, "_keys.hex"}, key_mem);
+    $readmemh({folder, "/", test_name, "_offsets.hex"}, offset_mem);
+    $readmemh({folder, "/", test_name, "_expect.hex"}, expect_mem);
+    if (script_mem[0][127:120] == OP_END) begin
+      $display("no script for test %s in %s", test_name, folder);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    pc = 0;
+    if (part_only != "") begin
+      pc = find_named_part(part_only);
+      if (pc < 0) begin
+        $display("no part %s in test %s", part_only, test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+    $display("test %s, core_clk period %0.4f ns", test_name, period_ns);
+
+    // A loop with timing controls that is left by break can lose what it wrote
+    // to module variables in Verilator 5.046, so this one ends on its test.
+    first = 1'b1;
+    do begin
+      start_part(pc, first);
+      first = 1'b0;
+      run_script(pc);
+      end_part();
+      if (next_part >= 0) begin
+        report_part();
+        run_errors += errors;
+        run_cycles += cycle;
+      end
+    end while (next_part >= 0);
     finish_run();
   end
 
