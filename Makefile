@@ -13,7 +13,7 @@ all: help
 
 help:
 	@echo "make test      RTL checks and the testbench under the sign-off command"
-	@echo "make test-mode-clear   the bench's check of a clear with a mode or seed change, part of registers (fails on the current RTL)"
+	@echo "make test-mode-clear   the bench's check of a clear with a mode or seed change alone (part of registers)"
 	@echo "make early     constraint and tap checks of every level before routing"
 	@echo "make ci        what CI runs: test, early, flow at full size, equivalence, floorplan check"
 	@echo "make check-route-part  router violations and extracted slack of the routed partition"
@@ -48,10 +48,8 @@ test:
 mutants:
 	$(SIGNOFF) run signoff/mklu.toml --only mutants --out $(BUILD)/signoff/mklu.mutants
 
-# STATUS across a clear written together with a change of mode or seed, run
-# alone as a part of the sign-off run registers. It fails on the RTL of
-# release 1.0, which takes the change while the clear runs (Specification,
-# section 1.6).
+# STATUS across a clear written together with a change of mode or seed, the
+# part mode_clear of the sign-off run registers, run alone.
 test-mode-clear: BENCH_PART := mode_clear
 test-mode-clear: bench-registers
 
