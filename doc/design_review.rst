@@ -240,7 +240,7 @@ pipeline model found no fault beyond those listed.
        ``hold`` has been high for a cycle, and not in a cycle with a clear
        command.
      - fixed (Specification, 1.6)
-     - bench runs ``change_race`` and ``mode_clear``
+     - ``+test=registers``, parts ``change_race`` and ``mode_clear``
    * - R20
      - In a row of more than 32 beats, more beats than the oldest are
        emitted in part, because the summary flags every complete beat of the
@@ -250,7 +250,7 @@ pipeline model found no fault beyond those listed.
      - medium
      - Only the head beat is flagged for emission in part.
      - fixed (Specification, 1.4, Microarchitecture, 3.5)
-     - bench run ``partial_emit``
+     - ``+test=long_rows``, part ``partial_emit``
    * - R21
      - A probe of one beat of 6 entries without tlast, then an empty tlast
        key beat, with the offsets 7, 7 and 6 in three offset beats, gives
@@ -260,4 +260,4 @@ pipeline model found no fault beyond those listed.
      - medium
      - A stored tlast beat keeps the level at its count in the floor.
      - fixed (Specification, 1.3 and 1.5, Microarchitecture, 3.2)
-     - bench run ``empty_tlast``
+     - ``+test=offsets``, part ``empty_tlast``
