@@ -589,10 +589,20 @@ module mklu_offset_decode
   logic                step_ready;
   logic                step_port;
   logic [NEAR_W-1:0]   base_low_next;
+  logic [NEAR_W-1:0]   base_released;
 
   assign release_step  = beat_release & ~load_mode & ~head_last;
   assign step_ready    = release_ready & ~load_mode & ~head_last;
   assign base_low_next = base_next[NEAR_W-1:0];
+
+  // The next base plus each possible count is formed ahead of the count,
+  // which then only selects one.
+  always_comb begin
+    base_released = '0;
+    for (int k = 0; k <= LANES; k++) begin
+      base_released = base_released | ((base_low_next + NEAR_W'(k)) & {NEAR_W{head_hot[k]}});
+    end
+  end
 
   // The release is split on the port's offset test, which comes late from
   // the keep bits, so that it meets only the last select.
@@ -607,7 +617,7 @@ module mklu_offset_decode
     end else begin
       for (int c = 0; c <= SLOTS; c++) begin
         near_step[c] <= (step_port && step_ready) ? NEAR_W'(head_count) : '0;
-        near_base[c] <= (step_port && step_ready) ? base_low_next + NEAR_W'(head_count) : base_low_next;
+        near_base[c] <= (step_port && step_ready) ? base_released : base_low_next;
       end
     end
   end
