@@ -33,9 +33,10 @@ TOP_DESIGN  := design.json
 PART_FILES  := $(if $(wildcard $(PART_DESIGN)),$(call design_files,$(PART_DESIGN)))
 TOP_FILES   := $(if $(wildcard $(TOP_DESIGN)),$(call design_files,$(TOP_DESIGN)))
 
-# The top takes the partition as a black box, with its slow-corner timing
-# view once the partition's layout has written one. The view is no
-# prerequisite, so a top synthesis never starts a partition layout.
+# The top takes the partition as a black box without timing, so that its
+# netlist does not depend on whether the partition's layout ran first. The
+# layout times the partition pins from its views. The equivalence rules
+# read the view.
 PART_VIEW ?= $(BUILD)/layout/mklu_part/mklu_part_slow.lib
 
 PART_NETLIST := $(SYNTH_DIR)/mklu_part/mklu_part.v
@@ -59,15 +60,13 @@ $(PART_NETLIST): $(PART_DESIGN) $(PART_FILES) constraints/mklu_part_func.sdc too
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_AVOID="$(SYNTH_AVOID)" SYNTH_FILES="$(PART_FILES)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	flock $(SYNTH_DIR)/.lock $(SYNTH) tools/synth.tcl 2>&1 | tee $(@D)/synth.log
 
-# The partition's timing view guides the top's synthesis, so a new view
-# synthesizes the top again.
-$(TOP_NETLIST): $(TOP_DESIGN) $(TOP_FILES) constraints/mklu_func.sdc tools/synth.tcl tools/synthesis.mk $(wildcard $(PART_VIEW))
+$(TOP_NETLIST): $(TOP_DESIGN) $(TOP_FILES) constraints/mklu_func.sdc tools/synth.tcl tools/synthesis.mk
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp constraints/mklu_func.sdc $(@D)/
 	SYNTH_TOP=mklu SYNTH_OUT=$(@D) SYNTH_SDC=constraints/mklu_func.sdc \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_AVOID="$(SYNTH_AVOID)" SYNTH_FILES="$(TOP_FILES)" SYNTH_THREADS=$(SYNTH_THREADS) \
-	SYNTH_BLACKBOX=mklu_part SYNTH_BLOCK_LIBS="$(wildcard $(PART_VIEW))" \
+	SYNTH_BLACKBOX=mklu_part \
 	flock $(SYNTH_DIR)/.lock $(SYNTH) tools/synth.tcl 2>&1 | tee $(@D)/synth.log
 
 count-part:
