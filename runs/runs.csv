@@ -70,3 +70,8 @@ r47,b51d2bc,mklu,release run (signoff run --release; layout of r47),,,,,,,ended 
 r48,b10d6b8,mklu,detailed route (trial of the control change for MODE with CLEAR; not committed),-23.99,-985.5,+2.50,,0,,bench 12 of 12 and mode_clear pass with the change; offset decode inputs from s_key_tkeep -24.0 ps (synthesis 111285 cells against 110955) and seed load enable -16.2 ps; change kept out of the RTL of record; runs/r48_mode_clear_trial.rst
 r47,b10d6b8,mklu,release run alone (signoff run --release; layout of r47),+1.9,,+3.5,0,0,182157,SIGNOFF PASS: 30 passed (lock size structure design placement bench crossings equiv coverage grid macros power rtl electrical parasitics slack corners gatesim ir mutants drc lvs exceptions clocks constrained sdc routing levels goals record); 194 minutes alone; runs/r47_mklu_release.txt
 r47,8e25ebf,mklu,view check with the chip constraints for the AXI4-Lite pins (make check-views; layout of r47),,,,,,,AXI4-Lite ports agree with the netlist within 1.03 ps setup and 0.64 ps hold at every corner (-741.73 ps without the file); both resets still fail (+488.61 ps slow); partition views and both abstracts pass as before; a missing chip constraints file fails the check
+r49,2513607,mklu,final (RTL mends of control; reorder buffer and offset decode; alone on the machine),-10.38,,+10.20,,0,182157,near_base from s_key_tkeep through the count and base adders; runs/r49_rtl_mends_layouts.rst (trial a)
+r49,2b9d12d,mklu,final (same RTL and scripts beside other runs),-20.65,-542.1,+9.65,,0,182157,ended 10 ps from trial a on the same netlist; cause not found (trial b)
+r49,9d411e2,mklu,final (port_ok as the last select of the near registers),-14.44,-326.5,+4.03,,0,182157,next paths into the seed register and a response queue end in 80 to 180 ps of hold buffers (trial d)
+r49,0874e52,mklu,final (hold repair keeps a 20 ps setup margin),-4.68,-17.6,+10.08,,0,182157,ten near_base endpoints from s_key_tkeep -0.1 to -4.7 ps (trial f)
+r49,d8b133d,mklu,final (near base from sums ahead of the count; partition a black box without timing in synthesis),+0.39,0,+13.76,,0,182157,110058 cells at synthesis; the same RTL with the partition's view gave -19.09 ps (trial m); repeated from a fresh folder with the same figures (trials l and n); the layout of r50
