@@ -14,17 +14,17 @@ aggregator and its southwest corner at the end of the chip's clock spine.
 at the southwest corner. The insertion delay and skew budgets of the unit,
 which balance it with the other pipelines, are given in the Specification,
 section 5.6. The table below gives the unit's figures read flat across both
-levels on extracted wires (``make flat-timing``, run r47). The chip's spine
+levels on extracted wires (``make flat-timing``, run r50). The chip's spine
 should deliver the edge at the same time to every unit's clock pin, since
 each unit's registers are balanced behind it to the mean given.
 
 ==================  =================  ==============  ==========  ===============
 Clock, mode         Corner             Mean arrival    Skew        Insertion
 ==================  =================  ==============  ==========  ===============
-``core_clk``        slow               527.8 ps        71.0 ps     608.6 ps
-``core_clk``        fast               339.3 ps        67.2 ps     401.3 ps
-``scan_clk``        slow               539.9 ps        71.0 ps     621.5 ps
-``scan_clk``        fast               348.3 ps        67.2 ps     410.8 ps
+``core_clk``        slow               545.8 ps        64.6 ps     623.8 ps
+``core_clk``        fast               351.5 ps        60.4 ps     407.4 ps
+``scan_clk``        slow               557.2 ps        64.6 ps     636.1 ps
+``scan_clk``        fast               360.1 ps        60.4 ps     416.6 ps
 ==================  =================  ==============  ==========  ===============
 
 The mean arrival is taken over the 73,084 core registers of the unit, each
@@ -223,23 +223,23 @@ Ports                                   Pins                                    
 
 The table below gives the worst slack of each port group against these
 budgets in ``func`` mode, setup at the slow corner and hold at the fast
-corner, as the flow's final stage reads it on extracted wires (run r47).
+corner, as the sign-off reads it on extracted wires (run r50).
 The core budgets count from the register nearest the mean clock arrival at
 each corner, the AXI4-Lite budgets from ``cfg_clk_out``.
 
 ==================  ===============  ===============  ===============  ===============
 Ports               Input setup      Input hold       Output setup     Output hold
 ==================  ===============  ===============  ===============  ===============
-``s_key_*``         +0.5 ps          +20.3 ps         +66.5 ps         +82.5 ps
-``s_val_*``         +17.6 ps         +24.1 ps         +87.4 ps         +48.5 ps
-``s_off_*``         +4.6 ps          +13.4 ps         +50.4 ps         +69.8 ps
-``m_res_*``         +6.7 ps          +15.2 ps         +20.4 ps         +19.9 ps
-``s_axil_*``        +232.0 ps        +11.3 ps         +130.4 ps        +107.4 ps
+``s_key_*``         +2.0 ps          +19.1 ps         +107.2 ps        +91.7 ps
+``s_val_*``         +19.6 ps         +20.0 ps         +100.8 ps        +105.3 ps
+``s_off_*``         +6.0 ps          +19.9 ps         +87.2 ps         +91.3 ps
+``m_res_*``         +6.2 ps          +21.0 ps         +49.8 ps         +55.9 ps
+``s_axil_*``        +208.7 ps        +30.8 ps         +271.7 ps        +113.7 ps
 ==================  ===============  ===============  ===============  ===============
 
 The AXI4-Lite ports are timed against ``cfg_clk_out``, whose rising edge
-leaves the unit 376.3 ps after the ``core_clk`` edge at its pin at the slow
-corner and 206.0 ps after it at the fast corner (run r47, late arrival). The
+leaves the unit 418.2 ps after the ``core_clk`` edge at its pin at the slow
+corner and 224.9 ps after it at the fast corner (run r50, late arrival). The
 master has 600 ps of the 1,481.4 ps ``cfg_clk_out`` period for each
 direction, counted from that pin's edge: its outputs must be valid 600 ps
 after the edge at the latest and held past it, and the unit's outputs are
@@ -268,9 +268,9 @@ the top with each partition drawing the power of its own run.
 ============================  ==========  ==========  ==========  ============
 Level                         VDD         VSS         Share       Run
 ============================  ==========  ==========  ==========  ============
-top (``mklu``)                1.51%       1.43%       2%          r47
-partition (``mklu_part``)     0.66%       0.63%       1%          r41, r47
-sum along one path            2.17%       2.06%       3%          r47
+top (``mklu``)                1.40%       1.43%       2%          r50
+partition (``mklu_part``)     0.66%       0.63%       1%          r41, r50
+sum along one path            2.06%       2.06%       3%          r50
 ============================  ==========  ==========  ==========  ============
 
 Macro power is taken as 3.0 mW for each of the 12 ``fakeram_256x128`` and

@@ -239,7 +239,7 @@ which half are loaded keys and half are absent, in rows of 1 to 16 entries
 drawn uniformly. It must sustain two-thirds of the peak, which is 8,000
 entries per 1,000 cycles. The testbench measures 8,982 entries per 1,000
 cycles on this workload (``FIGURE entries_per_kcycle``, as recorded by the
-sign-off of run r47).
+sign-off of run r50).
 
 Cancels pass between the partitions on one channel, and each partition has
 it once every six cycles. A stream whose duplicates all fall in the lanes
@@ -261,7 +261,7 @@ cycles after the beat's acceptance.
 The testbench times every contention-free beat of its latency run and
 measures 24 cycles to the first result beat and 16 cycles to the last
 response (``FIGURE probe_latency_cycles``, the worst beat, as recorded by
-the sign-off of run r47). The reorder buffer cannot be seen at the ports, so
+the sign-off of run r50). The reorder buffer cannot be seen at the ports, so
 the response time is taken as the transfer of the first result beat less
 the eight edges from the last response to the result port
 (Microarchitecture, section 1).
@@ -498,17 +498,18 @@ latest group. A partition's registers count at its clock pin plus the middle
 of the earliest and latest tree delay that its timing view gives. The table
 below gives the mean arrival of each group of registers read flat at the
 slow corner in ``func``, before the balance (run r38), after it (run r44),
-after the balance on routed wires described below (run r46), and with the
-partitions rounded down (run r47).
+after the balance on routed wires described below (run r46), with the
+partitions rounded down (run r47), and on the layout of release 1.1 (run
+r50).
 
-==================================  ==========  ==========  ==========  ==========
-Registers (count)                   Run r38     Run r44     Run r46     Run r47
-==================================  ==========  ==========  ==========  ==========
-top, unpack and result packer       468.7 ps    520.3 ps    532.9 ps    532.9 ps
-top, all (20,650)                   468.8 ps    523.7 ps    534.4 ps    534.4 ps
-partitions (52,434)                 511.5 ps    503.7 ps    537.0 ps    525.3 ps
-all core registers (73,084)         499.5 ps    509.4 ps    536.3 ps    527.8 ps
-==================================  ==========  ==========  ==========  ==========
+==================================  ==========  ==========  ==========  ==========  ==========
+Registers (count)                   Run r38     Run r44     Run r46     Run r47     Run r50
+==================================  ==========  ==========  ==========  ==========  ==========
+top, unpack and result packer       468.7 ps    520.3 ps    532.9 ps    532.9 ps    553.5 ps
+top, all (20,650)                   468.8 ps    523.7 ps    534.4 ps    534.4 ps    551.6 ps
+partitions (52,434)                 511.5 ps    503.7 ps    537.0 ps    525.3 ps    543.5 ps
+all core registers (73,084)         499.5 ps    509.4 ps    536.3 ps    527.8 ps    545.8 ps
+==================================  ==========  ==========  ==========  ==========  ==========
 
 The balance at the clock tree stage works on placement estimates. Once
 routed, the partitions' registers came 20 ps before the top's and the west
@@ -521,28 +522,24 @@ the taps: every partition output ends on a register of the top, and these
 paths have the least setup margin at the slow corner. With the count
 rounded to the nearest, one column came 5 ps after the target and a tap
 that it sends to 9 ps before it, and sign-off missed setup on that path by
-1.9 ps (run r46). Run r47 holds 13 groups back by 14 buffers, one of them
-on each column of partitions, and the partitions' registers come 9 ps
-before the top's at the slow corner. Its partial sign-off passes that path,
-with the worst setup slack at +1.9 ps and the worst hold slack at +3.5 ps
-in both modes at every corner. At the fast corner the delay buffers give
-less than the partitions' own trees, and they come 20 ps before the top's
-(333.7 ps against 353.8 ps). The mean over all registers is then 14.5 ps
-earlier than the top's at the fast corner, and flat timing, which counts
-the input budgets from it, misses hold by 1.4 ps on one input register
-(run r47, listed as open).
+1.9 ps (run r46). Run r50 holds 16 groups back by 22 buffers, and the
+partitions' registers come 8 ps before the top's at the slow corner. Its
+sign-off passes with the worst setup slack at +2.0 ps and the worst hold
+slack at +4.1 ps. At the fast corner the delay buffers give less than the
+partitions' own trees, so the mean over all registers comes before the
+top's, and flat timing counts the input budgets from it. On this layout
+flat timing passes hold at the fast corner by 5.9 ps.
 
 Input registers whose setup path still comes within 10 ps of its limit
 take their clock through one more buffer off their leaf net, which the flow
 counts as 34 ps. A register is moved only where the paths that it launches
 have 44 ps to give and its clock stays within 36 ps of the flow's mean
-arrival. In run r47, 94 registers are behind 49 buffers, which add 26.8 to
-33.6 ps at the slow corner (29.8 ps on average). The sign-off's bound on
+arrival. In run r50, 20 registers are behind 10 buffers. The sign-off's bound on
 registers of port paths is 37 ps (5% of the period) from its own mean.
 
 The table below gives the insertion delay and skew read flat across both
 levels on extracted wires, with each partition's own tree and parasitics
-(run r47). Skew counts every register and macro clock pin of the domain,
+(run r50). Skew counts every register and macro clock pin of the domain,
 except clock gates and the divider register. The divider register is
 clocked from the trunk's root on purpose, so that ``cfg_clk`` starts early,
 and its arrival is part of the insertion delay behind the divider.
@@ -550,12 +547,12 @@ and its arrival is part of the insertion delay behind the divider.
 ===========================  ================  ================
 Clock, corner                Insertion         Skew
 ===========================  ================  ================
-``core_clk``, slow           608.6 ps          71.0 ps
-``core_clk``, fast           401.3 ps          67.2 ps
-``scan_clk``, slow           621.5 ps          71.0 ps
-``scan_clk``, fast           410.8 ps          67.2 ps
-behind the divider, slow     608.3 ps          12.9 ps
-behind the divider, fast     338.3 ps          7.9 ps
+``core_clk``, slow           623.8 ps          64.6 ps
+``core_clk``, fast           407.4 ps          60.4 ps
+``scan_clk``, slow           636.1 ps          64.6 ps
+``scan_clk``, fast           416.6 ps          60.4 ps
+behind the divider, slow     629.8 ps          14.1 ps
+behind the divider, fast     349.1 ps          9.4 ps
 ===========================  ================  ================
 
 The insertion delay and the skew meet their limits in both modes at both
