@@ -153,7 +153,7 @@ resets of the top (below), the largest difference at any port, level and corner 
 and hold never differed by more than 0.68 ps. The tolerance leaves about
 1 ps over that, which is 0.4% of the ``core_clk`` period, while an arc
 shifted by 20 ps reads as 21.5 ps. The table below gives the worst
-difference of each level and corner on the views of run r47, as the
+difference of each level and corner on the views of run r50, as the
 view's slack less the netlist's, with the port where it occurs. The last
 column is the largest removal of common clock pessimism at a port that
 the view gives up against the level's sign-off.
@@ -164,9 +164,9 @@ Level            Corner     Setup                            Hold               
 ``mklu_part``    slow       +2.08 ps ``lane_in_key[0]``      -0.29 ps ``scan_out[0]``         26.1 ps     pass
 ``mklu_part``    typical    +1.32 ps ``lane_in_key[29]``     -0.22 ps ``val_rd_data[109]``    23.4 ps     pass
 ``mklu_part``    fast       +1.62 ps ``lane_in_key[29]``     -0.17 ps ``val_rd_data[63]``     12.7 ps     pass
-``mklu``         slow       -1.34 ps ``m_res_tdata[384]``    -0.68 ps ``scan_out[47]``        45.8 ps     fail
-``mklu``         typical    -0.82 ps ``scan_out[39]``        -0.56 ps ``scan_out[24]``        51.0 ps     fail
-``mklu``         fast       -0.76 ps ``scan_out[9]``         -0.52 ps ``scan_out[0]``         30.2 ps     fail
+``mklu``         slow       -1.34 ps ``m_res_tdata[166]``    -0.76 ps ``scan_out[18]``        64.8 ps     fail
+``mklu``         typical    -1.00 ps ``scan_out[20]``        -0.54 ps ``scan_out[15]``        38.3 ps     fail
+``mklu``         fast       -0.77 ps ``scan_out[9]``         -0.49 ps ``scan_out[10]``        36.8 ps     fail
 ===============  =========  ===============================  ===============================  ==========  ========
 
 Both abstracts pass. The AXI4-Lite ports are timed against ``cfg_clk_out``
@@ -179,9 +179,9 @@ inputs and at the launch end for outputs, and keeps hold at the edges that
 the netlist checks. The file expects the instance's name in the Tcl variable
 ``mklu_instance`` (``u_mklu`` when it is not set). The check reads the view
 with that file, as the chip would, and the AXI4-Lite ports then agree with
-the netlist within 1.03 ps for setup and 0.64 ps for hold at every corner
-(layout of r47). Without it they differ by -741.73 ps at the slow corner,
-which is how the check was seen to fail on them.
+the netlist within 1.01 ps for setup and 0.62 ps for hold at every corner
+(layout of r50). Without it they differed by -741.73 ps at the slow corner
+on the layout of r47, which is how the check was seen to fail on them.
 
 The two resets still fail at every corner, by the figures in the table
 below, and are left out of the setup column above. They are bounded by a
@@ -194,8 +194,8 @@ use has not been tried at chip level.
 ==================  ============  ============  ============
 Ports               slow          typical       fast
 ==================  ============  ============  ============
-``core_rst_n``      +488.61 ps    +381.73 ps    +323.50 ps
-``cfg_rst_n``       +483.13 ps    +345.80 ps    +267.07 ps
+``core_rst_n``      +512.01 ps    +400.00 ps    +338.63 ps
+``cfg_rst_n``       +503.49 ps    +358.02 ps    +276.25 ps
 ==================  ============  ============  ============
 
 5 Port budgets and pins
