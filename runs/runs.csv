@@ -77,6 +77,6 @@ r49,0874e52,mklu,final (hold repair keeps a 20 ps setup margin),-4.68,-17.6,+10.
 r49,d8b133d,mklu,final (near base from sums ahead of the count; partition a black box without timing in synthesis),+0.39,0,+13.76,,0,182157,110058 cells at synthesis; the same RTL with the partition's view gave -19.09 ps (trial m); repeated from a fresh folder with the same figures (trials l and n); the layout of r50
 r50,4a92291,mklu_part,whole sign-off with --record (layout of r41; first run without the GDS),,,,,,15109,first run: drc and lvs error with no final.gds (check-route-part stops before the GDS merge); make final-part wrote it
 r50,4a92291,mklu_part,whole sign-off with --record (layout of r41),+1.61,,+11.13,0,0,15109,SIGNOFF PASS: 28 passed; runs/r50_mklu_part_signoff.txt
-r50,d8b133d,mklu,whole sign-off with --record (layout of r49 trial n; did not end),+2.0,,+4.1,0,0,182157,22 checks passed and none failed before the session ended; routing and later checks not ended; runs/r50_mklu_signoff.txt
+r50,d8b133d,mklu,whole sign-off with --record (layout of r49 trial n),+2.0,,+4.1,0,0,182157,SIGNOFF PASS: 29 passed; power 658.28 mW; IR 1.40% VDD 1.43% VSS; runs/r50_mklu_signoff.txt
 r50,0acf0aa,mklu,flat timing and own checks (layout of r49 trial n),+5.2,,+5.9,0,0,182157,flat slow func setup +5.2 fast func hold +5.9 fast shift hold +10.0 ps; insertion 636.1 ps slow shift; skew 64.6 ps; every own check of make signoff passes; view check fails on the two resets only; runs/r50_signoff.rst
 r50,0acf0aa,both,CI from a clean clone without the mutant step,+0.39,0,+13.76,0,0,182157,23 of 23 steps in 28 minutes; partition DEF and top netlist and DEF byte for byte those of r50

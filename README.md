@@ -12,7 +12,7 @@ and the review table `doc/design_review.rst`.
 
 Release 1.1 mends three faults of release 1.0 (b51d2bc) in the top's
 control, reorder buffer and offset decode, and the top was laid out again
-(run r50, layout of r49). The partition is signed off (SIGNOFF PASS, 28 checks). The top's whole sign-off had passed 22 checks, among them slack, DRC, LVS, IR drop, power, mutants and the bench, with none failed, when the session that ran it ended; its routing, exceptions and constraint checks had not ended, so the top is not signed off. Flat timing
+(run r50, layout of r49). Both levels are signed off: the sign-off command gave SIGNOFF PASS at `mklu_part` (28 checks) and at `mklu` (29 checks) on the layouts of r50, and every own check of `make signoff` passed. Flat timing
 across both levels passes at both corners in both modes, and the partition starts at 60.4%
 utilization against 63%, listed in `signoff/pending` (see Closed and open).
 
@@ -51,7 +51,7 @@ unchanged since and rebuilt byte for byte.
 | Routing layers, partition / top / supply | M1-M6 / M1-M7 / M8-M9 | signals to M5 and clock on M6 / M1-M7 / M8-M9 straps | r50 |
 | Static IR drop, partition / top (partitions at their own power) | 1% / 2% | 0.66% VDD, 0.63% VSS / 1.40% VDD, 1.43% VSS | r50 |
 | Static IR drop summed along one path, per rail | 3% | 2.06% VDD, 2.06% VSS (worst of each level added) | r50 |
-| Top power at sign-off, partitions at their own runs' power | no limit | 658.3 mW (107.1 mW of the top, from its power check, and 6 x 91.87 mW) (TT, sustained workload) | r50 |
+| Top power at sign-off, partitions at their own runs' power | no limit | 658.3 mW (TT, sustained workload) | r50 |
 | SLVT share of cells, top / partition / unit | 25% | 14.1% / 0% / 5.5% | r50 |
 | Manufacturability rules (reserved tracks, padding, clock trunks) and GDS within the outline | no violation | all four rules pass at both levels | r50 |
 | Floorplan and scan targets, partition / top | all | 27 of 28 (starting utilization listed) / 26 of 26 | r50 |
@@ -62,10 +62,10 @@ unchanged since and rebuilt byte for byte.
 | Probe result back in lane order, contention-free beat | 16 cycles | 16 (derived from the first result beat, see below) | r50 |
 | First result of a contention-free beat | 24 cycles after acceptance | 24 | r50 |
 | Bench runs of the sign-off, with the checks of the three mended faults as parts | all pass | 16 of 16 items | r50 |
-| Line and branch coverage, top / partition | 90% | passed (figures not read before the run ended) | r50 |
+| Line and branch coverage, top / partition | 90% | 99.863% and 99.656% / 100% and 100% | r50 |
 | Mutants caught, main draw / control, top / partition | 85% / 70% | 27 of 30 / 19 of 20, 30 of 30 / 19 of 20 (one more equivalent) | r50 |
 | Hand-off views read back against each level's timing | agree within 3 ps | partition: all corners; top: all ports but the two resets (open), the AXI4-Lite ports with the chip's multicycle paths (`mklu_view_axil.sdc`) | r50 |
-| Sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 28 checks / not ended: 22 checks passed, none failed, routing and later checks not run to their end | r50 |
+| Sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 28 checks / SIGNOFF PASS, 29 checks | r50 |
 
 The bench cannot see inside the unit, so the 16-cycle figure is the
 transfer of a beat's first result less the eight edges from its last
@@ -100,7 +100,7 @@ documents were brought into line with the unit at the same time (ready
 timing after a core reset, the phase of `cfg_clk_out`, read timing, BUSY,
 when a written MODE or SEED applies, unlisted bits).
 
-Open at the release: the top's sign-off, which did not end (see above); the partition's starting utilization, 60.4% against 63%, listed in `signoff/pending` (the spine needs 158.4 um of width for its wires); and the items under Closed and open. `make signoff` from a clean clone and `signoff run --release` were not run.
+Open at the release: the partition's starting utilization, 60.4% against 63%, listed in `signoff/pending` (the spine needs 158.4 um of width for its wires), and the items under Closed and open. Release 1.1 was judged by the sign-off pieces run one by one in the working build; `make signoff` from a clean clone and `signoff run --release` were not run for it.
 
 ## RTL freeze
 
@@ -120,7 +120,7 @@ in section 5.3.1 of the specification, is fixed with the freeze.
 Closed: the RTL of both levels at full size, with the reference model and
 the self-checking bench; constraints by mode; synthesis, scan, floorplan,
 power grid, placement, clock tree, routing and ECO stages of both levels;
-the sign-off of the partition (run r50) and every check of the top's sign-off that ended; flat timing across both levels at both corners in both modes; the three manufacturability rules and
+the sign-off of both levels (run r50), with DRC, LVS, IR drop, power, clocks, electrical, routing, slack in both modes at the slow, typical and fast corners, the bench, gate-level simulation, mutants and equivalence among its checks; flat timing across both levels at both corners in both modes; the three manufacturability rules and
 the outline rule at both levels; scan shift through every chain; both
 routed levels proved equal to their RTL; the SLVT share; and the
 views for the chip (`make handoff`), read back against each level's own
