@@ -18,13 +18,18 @@ read, because ``make check-route-part`` stops before the GDS merge. ``make
 final-part`` wrote it, and the second run gave SIGNOFF PASS with 28 checks
 in 24 minutes (``runs/r50_mklu_part_signoff.txt``).
 
-The top's sign-off gave SIGNOFF PASS, 29 checks passed (``runs/r50_mklu_signoff.txt``). Setup slack +2.0 ps, hold slack +4.1 ps, power 658.3 mW with each partition at the 91.87 mW of its own run, static IR drop 1.40% VDD and 1.43% VSS, line and branch coverage 99.863% and 99.656%, mutants 27 of 30 and 19 of 20 with the survivors of r47 (8, 11, 12 and 102).
+The top's sign-off gave SIGNOFF PASS, 29 checks passed
+(``runs/r50_mklu_signoff.txt``). Setup slack +2.0 ps, hold slack +4.1 ps,
+power 658.3 mW with each partition at the 91.87 mW of its own run, static IR
+drop 1.40% VDD and 1.43% VSS, line and branch coverage 99.863% and 99.656%,
+mutants 27 of 30 and 19 of 20 with the survivors of r47 (8, 11, 12 and 102).
 
 Own checks
 ==========
 
-Each own check of ``make signoff`` passed on the layouts of r50 but the
-view check, which fails on the two resets only, as in r47:
+Every own check of ``make signoff`` passed on the layouts of r50. The view
+check (``make check-views``), which is not one of them, fails on the two
+resets only, as in r47. The results are listed below.
 
 ==================  ========================================================
 Check               Result

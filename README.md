@@ -44,7 +44,7 @@ unchanged since and rebuilt byte for byte.
 | AXI4-Lite, 600 ps budget from cfg_clk_out: input setup / hold, output setup / hold | 0 ps | +208.7 / +30.8 / +271.7 / +113.7 ps | r50 |
 | Clock insertion, flat, core_clk / behind the divider | 640 ps / 765 ps | 636.1 ps (slow shift) / 629.8 ps (slow shift) | r50 |
 | Clock skew, flat | 120 ps | 64.6 ps (slow), 60.4 ps (fast) | r50 |
-| Cells, partition / top / whole unit (routed) | 57,000 / 228,000 at synthesis | 28,316 / 110,058 at synthesis; 44,520 / 167,738 / 434,858 routed (20,246 hold buffers in the top) | r50 |
+| Cells, partition / top / whole unit (routed) | 57,000 / 228,000 at synthesis | 28,316 / 110,052 at synthesis (the sign-off's count; the synthesis report gives 110,058); 44,520 / 167,738 / 434,858 routed (20,246 hold buffers in the top) | r50 |
 | SRAM macros; lanes per partition | 48; 1 to 2 | 48 (12 fakeram_256x128, 36 fakeregfile_128x64); 2 | r50 |
 | Outline, die (3:2) / partition | 182,160 um2 / 15,110 um2 | 522.72 x 348.48 um (182,157 um2) / 158.976 x 95.04 um (15,109 um2) | r50 |
 | Starting utilization, partition / die | 63% | 60.4% (listed miss, set by the spine) / 58.4% (specification, section 5.3.1) | r50 |
