@@ -80,3 +80,5 @@ r50,4a92291,mklu_part,whole sign-off with --record (layout of r41),+1.61,,+11.13
 r50,d8b133d,mklu,whole sign-off with --record (layout of r49 trial n),+2.0,,+4.1,0,0,182157,SIGNOFF PASS: 29 passed; power 658.28 mW; IR 1.40% VDD 1.43% VSS; runs/r50_mklu_signoff.txt
 r50,0acf0aa,mklu,flat timing and own checks (layout of r49 trial n),+5.2,,+5.9,0,0,182157,flat slow func setup +5.2 fast func hold +5.9 fast shift hold +10.0 ps; insertion 636.1 ps slow shift; skew 64.6 ps; every own check of make signoff passes; view check fails on the two resets only; runs/r50_signoff.rst
 r50,0acf0aa,both,CI from a clean clone without the mutant step,+0.39,0,+13.76,0,0,182157,23 of 23 steps in 28 minutes; partition DEF and top netlist and DEF byte for byte those of r50
+r51,5b1b76f,mklu_part,release run (layout of r41),+1.61,,+11.13,0,0,15109,SIGNOFF PASS: 29 passed with --release; runs/r51_mklu_part_release.txt
+r51,d59dd2b,both,CI from a clean clone with an empty HOME,+0.39,0,+13.76,0,0,182157,24 of 24 steps in 42 minutes beside make signoff; both DEFs byte for byte those of r50
