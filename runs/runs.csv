@@ -82,3 +82,5 @@ r50,0acf0aa,mklu,flat timing and own checks (layout of r49 trial n),+5.2,,+5.9,0
 r50,0acf0aa,both,CI from a clean clone without the mutant step,+0.39,0,+13.76,0,0,182157,23 of 23 steps in 28 minutes; partition DEF and top netlist and DEF byte for byte those of r50
 r51,5b1b76f,mklu_part,release run (layout of r41),+1.61,,+11.13,0,0,15109,SIGNOFF PASS: 29 passed with --release; runs/r51_mklu_part_release.txt
 r51,d59dd2b,both,CI from a clean clone with an empty HOME,+0.39,0,+13.76,0,0,182157,24 of 24 steps in 42 minutes beside make signoff; both DEFs byte for byte those of r50
+r51,d59dd2b,mklu_part,make signoff from a clean clone (layout of r41),+1.61,,+11.13,0,0,15109,SIGNOFF PASS: 28 passed; runs/r51_mklu_part_signoff.txt
+r51,d59dd2b,mklu,make signoff from a clean clone (layout of r50),+2.0,,+4.1,0,0,182157,SIGNOFF PASS: 29 passed; every own check passes; both DEFs byte for byte those of r50; 261 minutes; runs/r51_make_signoff.rst

@@ -12,7 +12,7 @@ and the review table `doc/design_review.rst`.
 
 Release 1.1 mends three faults of release 1.0 (b51d2bc) in the top's
 control, reorder buffer and offset decode, and the top was laid out again
-(run r50, layout of r49). Both levels are signed off: the sign-off command gave SIGNOFF PASS at `mklu_part` (28 checks) and at `mklu` (29 checks) on the layouts of r50, and every own check of `make signoff` passed. Flat timing
+(run r50, layout of r49). Both levels are signed off: the sign-off command gave SIGNOFF PASS at `mklu_part` (28 checks) and at `mklu` (29 checks) on the layouts of r50, and every own check of `make signoff` passed. `make signoff` from a clean clone of d59dd2b repeated both verdicts and every own check with the same figures (run r51). Flat timing
 across both levels passes at both corners in both modes, and the partition starts at 60.4%
 utilization against 63%, listed in `signoff/pending` (see Closed and open).
 
@@ -65,7 +65,7 @@ unchanged since and rebuilt byte for byte.
 | Line and branch coverage, top / partition | 90% | 99.863% and 99.656% / 100% and 100% | r50 |
 | Mutants caught, main draw / control, top / partition | 85% / 70% | 27 of 30 / 19 of 20, 30 of 30 / 19 of 20 (one more equivalent) | r50 |
 | Hand-off views read back against each level's timing | agree within 3 ps | partition: all corners; top: all ports but the two resets (open), the AXI4-Lite ports with the chip's multicycle paths (`mklu_view_axil.sdc`) | r50 |
-| Sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 28 checks / SIGNOFF PASS, 29 checks | r50 |
+| Sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 28 checks / SIGNOFF PASS, 29 checks; the same from a clean clone with `make signoff` | r50, r51 |
 
 The bench cannot see inside the unit, so the 16-cycle figure is the
 transfer of a beat's first result less the eight edges from its last
@@ -100,7 +100,7 @@ documents were brought into line with the unit at the same time (ready
 timing after a core reset, the phase of `cfg_clk_out`, read timing, BUSY,
 when a written MODE or SEED applies, unlisted bits).
 
-Open at the release: the partition's starting utilization, 60.4% against 63%, listed in `signoff/pending` (the spine needs 158.4 um of width for its wires), and the items under Closed and open. Release 1.1 was judged by the sign-off pieces run one by one in the working build; `make signoff` from a clean clone and `signoff run --release` were not run for it.
+Open at the release: the partition's starting utilization, 60.4% against 63%, listed in `signoff/pending` (the spine needs 158.4 um of width for its wires), and the items under Closed and open. `make signoff` from a clean clone of d59dd2b gave SIGNOFF PASS at both levels, passed every own check and rebuilt both layouts byte for byte (run r51, `runs/r51_make_signoff.rst`). `signoff run --release` passed at the partition (29 checks, `runs/r51_mklu_part_release.txt`) and was not run at the top, whose release run needs about three hours with the machine to itself.
 
 ## RTL freeze
 
@@ -124,7 +124,7 @@ the sign-off of both levels (run r50), with DRC, LVS, IR drop, power, clocks, el
 the outline rule at both levels; scan shift through every chain; both
 routed levels proved equal to their RTL; the SLVT share; and the
 views for the chip (`make handoff`), read back against each level's own
-timing (`make check-views`). CI from a clean clone of 0acf0aa with an empty HOME passed 23 of 23 steps in 28 minutes, all but the mutant step, which the top's sign-off ran on the same RTL, and rebuilt the layouts of r50 byte for byte.
+timing (`make check-views`). CI from a clean clone of d59dd2b with an empty HOME passed 24 of 24 steps in 42 minutes (run r51) and rebuilt the layouts of r50 byte for byte.
 
 Open: mutants 8, 11, 12 and 102 of the top and 91 of the partition survive. By a reading of the RTL
 (runs/r14_top_split.rst, runs/r34_top_repair.rst; neither proved nor
@@ -148,6 +148,8 @@ equivalence and views, the four-state reset run, then the top's synthesis,
 early run, placement, clock trunk, global and detailed routing with its
 route check, routed equivalence and conformance report, the SLVT share with
 its self-test, and the floorplan check of both levels.
+`.ci/run` first checks the tools and stops when `build/` has less than
+20 GB free.
 `make signoff` rebuilds both levels to GDS and runs the sign-off command at
 each level and every own check (flat timing with `make flat-timing`, the
 floorplan check, the SLVT share and the equivalence of both routed levels
