@@ -84,3 +84,4 @@ r51,5b1b76f,mklu_part,release run (layout of r41),+1.61,,+11.13,0,0,15109,SIGNOF
 r51,d59dd2b,both,CI from a clean clone with an empty HOME,+0.39,0,+13.76,0,0,182157,24 of 24 steps in 42 minutes beside make signoff; both DEFs byte for byte those of r50
 r51,d59dd2b,mklu_part,make signoff from a clean clone (layout of r41),+1.61,,+11.13,0,0,15109,SIGNOFF PASS: 28 passed; runs/r51_mklu_part_signoff.txt
 r51,d59dd2b,mklu,make signoff from a clean clone (layout of r50),+2.0,,+4.1,0,0,182157,SIGNOFF PASS: 29 passed; every own check passes; both DEFs byte for byte those of r50; 261 minutes; runs/r51_make_signoff.rst
+r51,78e480f,both,CI from a clean clone with an empty HOME (free-space check in .ci/run),+0.39,0,+13.76,0,0,182157,24 of 24 steps in 37 minutes alone; top DEF byte for byte that of r50
