@@ -44,7 +44,8 @@ beside it; ``signoff lock`` passes in the working tree. The excerpts are in
 Figures
 =======
 
-Every figure equals that of r50, as the table shows for the top.
+Every figure that the sign-off printed for either level equals that of
+r50, as the table shows for the top.
 
 ======================================  ===================  ===================
 Figure                                  r50                  r51

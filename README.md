@@ -100,7 +100,9 @@ documents were brought into line with the unit at the same time (ready
 timing after a core reset, the phase of `cfg_clk_out`, read timing, BUSY,
 when a written MODE or SEED applies, unlisted bits).
 
-Open at the release: the partition's starting utilization, 60.4% against 63%, listed in `signoff/pending` (the spine needs 158.4 um of width for its wires), and the items under Closed and open. `make signoff` from a clean clone of d59dd2b gave SIGNOFF PASS at both levels, passed every own check and rebuilt both layouts byte for byte (run r51, `runs/r51_make_signoff.rst`). `signoff run --release` passed at the partition (29 checks, `runs/r51_mklu_part_release.txt`) and was not run at the top, whose release run needs about three hours with the machine to itself.
+`make signoff` from a clean clone of d59dd2b gave SIGNOFF PASS at both levels, passed every own check and rebuilt both layouts byte for byte (run r51, `runs/r51_make_signoff.rst`), and `signoff run --release` passed at the partition (29 checks, `runs/r51_mklu_part_release.txt`).
+
+Open at the release: the partition's starting utilization, 60.4% against 63%, listed in `signoff/pending` (the spine needs 158.4 um of width for its wires), the top's `signoff run --release`, which was not run (it needs about three hours with the machine to itself), and the items under Closed and open.
 
 ## RTL freeze
 
